@@ -1,0 +1,528 @@
+Horsens-FSA specification
+=========================
+
+Horsens-FSA is the frame-synchronous clock aligner of the qubit controller
+chip. The chassis sends its reference as marker sequences on four sync lanes.
+The aligner measures each lane's lag against the local frame, filters it, and
+delays four NCO banks by the measured lag through fractional-delay
+interpolators, so that every module's waveforms start on the same sample. It
+is one flat level, ``fsa``, with the top module ``fsa_top``, built in ASAP7 at
+1.125 GHz.
+
+What the ports and registers show is specified in :doc:`interface`. This
+chapter describes how the block is built and why. The lag detection and its
+fractional refinement follow "Digital Compensation for Timing Mismatches in
+Interleaved ADCs" (Yi, Wu, Asami, Kobayashi et al.), sections III.A and III.B,
+with the departures listed at the end.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 52 22
+
+   * - Unit (module, instances)
+     - Copies
+     - Function
+     - Memory
+   * - Lane front end (``fsa_lane``, ``u_lane0`` to ``u_lane3``)
+     - 4
+     - Input registers on ``rclkK``, parity and sequence count, elastic
+       buffer with Gray pointers and restart handshake, skip removal and
+       the lane's part of deskew on the read side.
+     - ``fakeregfile_32x46``
+   * - Deskew (``fsa_deskew``, ``u_deskew``)
+     - 1
+     - Group control: alignment on ``FRAME``, lockstep reads, fill control,
+       realignment.
+     - none
+   * - Local timebase (``fsa_seq``, ``u_seq``)
+     - 1
+     - Local frame counter restarted by ``frame_tick``, slot phase, frame
+       start pulse.
+     - none
+   * - Correlator (``fsa_corr``, ``u_corr0`` to ``u_corr3``)
+     - 4
+     - Own marker generator, 16 lags per word, XNOR and popcount, window
+       sums, peak search, six-step fraction, acquisition by history replay,
+       tracking on the live stream.
+     - two ``fakeram_256x64``
+   * - Loop controller (``fsa_loop``, ``u_loop``)
+     - 1
+     - Lane selection per bank, PI filter per bank on the lag minus the
+       applied correction, delay word and phase step.
+     - none
+   * - NCO bank (``fsa_nco``, ``u_nco0`` to ``u_nco3``)
+     - 4
+     - 32-bit phase accumulator with frequency and phase step in one cycle,
+       sine and cosine table.
+     - ``fakeram7_128x64``
+   * - Interpolator (``fsa_interp``, ``u_interp0`` to ``u_interp3``)
+     - 4
+     - Delay line of 32 plus ``INTERP_TAPS`` samples, window select, FIR with
+       8-bit coefficients of 256 phases, rounding and output register.
+     - ``fakeram_256x64``
+   * - Configuration (``fsa_cfg``, ``u_cfg``)
+     - 1
+     - Lane 0 packet parser, registers, table and coefficient writes with
+       broadcast, status reads.
+     - none
+
+Each lane writes one word per ``rclkK`` cycle into its elastic buffer, skips
+included. The core reads each lane at most once per slot (two core cycles).
+Skips are dropped at the head of the buffer and never leave the lane. The four
+lanes are read as one aligned group, so the correlators see their frames in
+the same slots, and the configuration parser sees every lane 0 word in order.
+Each correlator turns one frame's marker words into a lag estimate, which goes
+to the loop controller at the centre. The loop controller filters it for each
+bank that follows the lane and sends the delay word and phase step to the
+bank, whose interpolator delays the NCO's samples by that amount.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Period in the SDC
+     - Sinks
+   * - ``clk_core``
+     - 888 ps
+     - All core logic, the read side of every elastic buffer, the other 16
+       SRAMs.
+   * - ``rclk0`` to ``rclk3``
+     - 1777 ps
+     - Lane K input registers, the buffer's write side and its
+       synchronizers.
+   * - ``clk_scan``
+     - 5000 ps
+     - Every register in the shift mode.
+
+The lane clocks are 562.5 MHz at +200 ppm, asynchronous to each other and to
+``clk_core``. There are two modes. In ``func``, ``test_mode`` and ``scan_en``
+are held at 0. In ``shift`` both are held at 1, and every clock root's
+``fsa_clkmux`` selects ``clk_scan``. The kit has no mux cell, so the wrapper
+is built from an AO22 cell and an inverter, marked dont_touch.
+
+The SDC uses no clock groups. Every crossing has ``set_max_delay
+-ignore_clock_latency`` of at most 800 ps and ``set_false_path -hold``: the
+eight Gray pointer buses, the restart-handshake flags between each lane and
+the core, and the reset inputs. Each is listed as a crossing in the sign-off
+configuration.
+
+The clock trees meet 80 ps of skew and 350 ps of insertion delay in every
+domain and both modes. The root mux, clock gates and clock buffers are SLVT,
+the tree is built with the M5 wire parasitics, and the extra stage of every
+clock gate is counted in the balance. Insertion is planned at about 310 ps for
+``clk_core``. In ``shift`` the ``clk_scan`` branch to each lane mux carries
+balancing delay so that lane and core registers meet the skew together. The
+registers on the ports of each clock form one balancing group, held within
+25 ps of their mean arrival at SS and FF, because sign-off holds them to
+30 ps. Early leaves are padded after the tree is built.
+
+Clock gates are ICG cells behind ``fsa_clkgate``, used where 16 or more
+registers share an enable, with the test enable driven by ``scan_en``. A
+gate's enable is its group's enable or its domain's synchronized reset, so
+gated registers receive their synchronous reset.
+
+Resets
+------
+
+``rst_n`` resets the core domain and flushes all four elastic buffers.
+``laneK_rst_n`` resets lane K's ``rclkK`` domain and flushes its buffer. Every
+reset input is asserted asynchronously and released by ``fsa_rst_sync`` in
+each domain that it reaches: two flops with asynchronous clear, followed by
+two ordinary flops. Synchronous resets and clock-gate enables are driven from
+the last ordinary flop, so an asynchronous assertion reaches them only at a
+clock edge and never inside a setup window.
+
+ASAP7's scan flops have no asynchronous reset, so every functional register
+has a synchronous reset. The first two flops of each ``fsa_rst_sync`` are the
+only asynchronous-reset flops, and they stay out of the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Core registers take their reset values. All four buffers are flushed
+       and their lanes' words dropped. Correlators return to acquisition,
+       banks to zero correction, ``smp_valid`` and ``sts_valid`` are low, a
+       partial packet is discarded. Lane input registers keep running.
+   * - ``laneK_rst_n`` alone
+     - Lane K's buffer is flushed and its words dropped. Lane K leaves the
+       deskew group, and the group realigns without it. Correlator K returns
+       to acquisition. A bank that follows lane K holds its correction until
+       the lane tracks again. For lane 0, the parser returns to idle and
+       discards a partial packet. Other lanes and banks run on.
+
+Buffer restart handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides of a buffer are reset by both ``rst_n`` and ``laneK_rst_n``. Each
+side keeps a run flag that is low in its reset and for at least eight of its
+own cycles after it, and sends it to the other side through ``fsa_sync``. A
+side runs only when its own flag is high, it has seen the other side's flag
+low since its own reset began, and it now sees that flag high. The other
+side's flag goes low only after that side's pointers are zero, so neither
+side can read or write against a pointer from before the reset, whatever the
+lengths of the two reset pulses. Neither side waits for an event that the
+other side may already have passed, so the handshake cannot deadlock.
+
+Lane front end
+--------------
+
+The write side registers ``laneK_data`` and ``laneK_ctl`` in the input
+registers, adds an 8-bit sequence count (one per word, skips included) and two
+parity bits, and writes the 46-bit entry into the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Entry bits
+     - Field
+   * - 31 to 0
+     - Lane data.
+   * - 35 to 32
+     - Control code.
+   * - 43 to 36
+     - Sequence count.
+   * - 44
+     - Even parity of data bits 15 to 0.
+   * - 45
+     - Even parity of data bits 31 to 16, the control code and the sequence
+       count.
+
+Pointers are 6 bits (5 address bits and a wrap bit) and cross in Gray code
+through ``fsa_sync``. The write side drops a word when the buffer holds 32
+entries and records an overflow. Its six Gray source flops and the six first
+synchronizer stages on the other side are placed together beside the buffer.
+
+The read side reads one entry per core cycle at most. A ``SKIP`` at the head
+is read past and dropped, within the slot when a word follows it. The entry's
+parity and sequence count are checked. A parity error or a gap in the count
+is counted in ``ERRORS`` and marked on the word, which the parser then
+rejects. The head word waits in the lane word register until the deskew
+control takes it.
+
+Deskew
+------
+
+``fsa_deskew`` sees each lane's head word (present, ``FRAME`` or not) and its
+fill, and decides once per slot. In alignment every lane discards words until
+a ``FRAME`` is at its head. When every lane of the group shows ``FRAME``, all
+are taken in the same slot and the group is aligned. Aligned, the group takes
+one word from every lane in a slot when every lane has one and the smallest
+fill is at least 14, resuming after a stop at 16. The lane that arrives last
+thus runs near 16 entries and an earlier lane holds its skew on top, up to 8
+words, with 4 words of ppm wander on either side within 32 entries. A frame
+marker that is not seen on every lane in the same slot, an overflow, or a
+change of the group's members starts alignment again.
+
+Correlator
+----------
+
+Each correlator has its own PRBS31 generator, which produces one 32-bit word
+per step through a fixed 32-step XOR network. The generator restarts from
+``SEED`` at every ``FRAME`` word of its lane, so a misread marker word costs at
+most one window.
+
+The XNOR and popcount array compares one lane word with 47 local bits and
+gives 16 sums per word, for the lags ``B`` to ``B+15``. For the lane's marker
+word j these are the bits ``s[32*j + 529 - B]`` to ``s[32*j + 575 - B]``, which
+lie in the generator words ``j + 15 - floor(B/32)`` to ``j + 17 -
+floor(B/32)`` and are selected from them by a barrel shift of ``B mod 32``.
+Before the window starts, the generator steps from its restart state, one
+word per cycle, until its three newest words are those for ``j = 0``, and then
+steps once per marker word. The sums are accumulated over the window in 16
+registers of 14 bits.
+
+In acquisition, the window is captured into one history SRAM, two words to an
+entry, while the other SRAM may be replayed. The captured window is then
+replayed at one word per cycle in 37 passes with bases ``14*n`` (n from 0 to
+36), which covers lags 0 to 519. Each pass contributes its peak candidates at
+its lags ``B+1`` to ``B+14`` that lie between 1 and 510, with the lags beside
+each candidate taken from the same pass. At the end of the last pass the lane has its first lag estimate. A
+valid estimate moves the lane to tracking, from the next window that starts
+after it. An invalid one starts the replay of the other SRAM's window, if one
+has been captured meanwhile, or a new capture.
+
+In tracking, the array runs on the live stream at the 16 lags around the last
+peak, and every window gives one estimate. At the end of a window the peak
+search takes two cycles (a four-way compare tree, then a final compare), and
+the fraction takes six, one restoring-division step each. The lag estimate,
+about 17 bits, and a valid bit travel to the centre through two pipeline
+registers.
+
+Loop controller
+---------------
+
+``fsa_loop`` keeps each bank's correction and integrator, takes the estimates
+of the lane that each bank follows, and computes the new correction in two
+cycles (error and integrator, then step and clamp). The delay word and the
+phase step travel to the bank through two pipeline registers. Because the loop
+filters the lane's lag minus the correction that the bank has already applied,
+a steady lag settles and the correction then stops moving.
+
+With the reset values (``KP`` 1, ``KI`` 4) the loop has real poles at 0.85 and
+0.59 per update, so a step in lag settles to within one code in about 50
+windows. At the reset frame length of 128 words a window is 256 cycles, and
+the loop settles within 50,000 cycles of the first valid estimate.
+
+NCO bank
+--------
+
+The phase accumulator adds the frequency word and the phase step in one cycle,
+as required. The table SRAM is read every cycle at ``phi[31:25]``, and its
+output is registered before any logic. The sample register feeds the
+interpolator's delay line.
+
+Interpolator
+------------
+
+The delay line holds the last ``32 + INTERP_TAPS`` samples. A delay word from
+the loop sets the coefficient SRAM's read address to its code. Its whole part
+waits in a register for the two cycles that the SRAM read and the coefficient
+register take, and then moves the window select and the coefficient register's
+contents into use in the same cycle, so a code that wraps between 255 and 0
+never meets an unshifted window. The coefficient register bank sits beside the
+SRAM and drives the ``2 * INTERP_TAPS`` multipliers (I and Q). The product, a
+two-stage adder tree, rounding and saturation, and the output register take
+five cycles.
+
+The delay range of 32 whole samples covers the whole lag range of 512 lags,
+so no part of a correction is left to the NCO. The tap count is a parameter
+(``INTERP_TAPS``, 3 to 5). The coefficient entry holds up to eight 8-bit taps.
+
+Configuration
+-------------
+
+``fsa_cfg`` parses lane 0's words as they leave the lane, ahead of the deskew
+hold, so a packet is accepted whether or not the group is aligned. It holds
+at most two data words before it commits a write. Table and coefficient
+writes go to the addressed bank, or to all four at once, through the bank's
+write port, and the displaced read is marked invalid in that bank. Reads are
+answered from the register file and the lanes' status in a fixed number of
+cycles.
+
+Loop latency
+------------
+
+The loop from the elastic buffer's read register to the first interpolated
+sample takes at most 32 core cycles. An assertion in ``fsa_top`` measures it in
+every testbench run, from the cycle in which a tracking window's last marker
+word is in the read register to the first output sample that uses the
+resulting delay word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Read register to lane word register
+     - 1
+   * - Skip removal and deskew
+     - 2
+   * - XNOR and popcount
+     - 2
+   * - Lag-sum accumulation
+     - 1
+   * - Peak search over 16 lags
+     - 2
+   * - Fraction, six steps
+     - 6
+   * - Transport to the centre
+     - 2
+   * - Loop filter, phase step and delay word
+     - 2
+   * - Transport to the bank
+     - 2
+   * - Coefficient and NCO paths, aligned to the same sample
+     - 4
+   * - Multiply, adder tree, rounding and output register
+     - 5
+   * - Total, with 3 cycles spare
+     - 29
+
+Floorplan
+---------
+
+The outline is 5:1 with the long edges north and south, sized so that the
+standard cells (with scan flops) and the macros fill 52% of the core. The
+floorplan script computes the core from the synthesized area. The die is
+divided into four lane slices from west to east, lane K above bank K. Slices 2
+and 3 mirror slices 0 and 1 about the centre, so that the loop controller, the
+local timebase and the configuration sit in a clear region at the centre,
+equally far from all four banks.
+
+In every slice the lane's two history SRAMs are flush with the north edge, and
+the bank's coefficient SRAM and NCO table are flush with the south edge,
+staggered so that no vertical line meets both groups. The 42 um macros take
+half of the core height, so a column with both would block every vertical
+route. The lane pins and the elastic buffer sit in the part of the north edge
+that has no macro, and the bank's sample pins in the part of the south edge
+that has none. Macro pins (all on one edge, M4) face the logic that they
+serve, with room for about five hold buffers at each input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 10 38
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Place
+   * - ``fakeram_256x64`` (history)
+     - 16.72 x 42.0
+     - 8
+     - north edge, two per lane
+   * - ``fakeram_256x64`` (coefficients)
+     - 16.72 x 42.0
+     - 4
+     - south edge, one per bank
+   * - ``fakeram7_128x64`` (NCO table)
+     - 16.72 x 21.6
+     - 4
+     - south edge, one per bank
+   * - ``fakeregfile_32x46`` (elastic buffer)
+     - 6.08 x 16.8
+     - 4
+     - north edge, beside the lane pins
+
+The macros cover 10,280 um2. Signals use M1 to M7. The power grid has M1 and
+M2 rails, M5 and M6 straps over the core and over the macros (whose supply
+pins are on M4), and M8 and M9 straps, with the block's supply pins on M9.
+Static IR drop is at most 3% per rail with 1.5 mW per 256x64 or 128x64 macro
+and 0.8 mW per 32x46 macro. The Vt plan is LVT for registers, SLVT for the
+clock tree and critical paths (at most 35% of cells together), and RVT where
+slack allows.
+
+Timing
+------
+
+Every SDC is in ps and fF and is arranged by clock and interface. Setup is met
+at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and
+10% on the SRAMs, which have a typical view only. Uncertainty is 25 ps for
+setup on ``clk_core`` and ``clk_scan``, 50 ps on the lane clocks and 8 ps for
+hold. Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Interface
+     - Budget
+     - Edge
+   * - ``laneK_data``, ``laneK_ctl`` to ``rclkK``
+     - 710 ps input
+     - north
+   * - ``frame_tick``
+     - 445 ps input
+     - north
+   * - ``smp*``
+     - 400 ps output
+     - south
+   * - ``sts_*``
+     - 450 ps output
+     - south
+   * - scan ports in ``shift``
+     - 1500 ps
+     - west and east
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and outputs see 5 fF. Each Gray
+bus has ``set_max_delay -ignore_clock_latency 800`` with ``set_false_path
+-hold``, and its bit-to-bit skew (launch latency plus data arrival minus
+capture latency, spread over the bits) is at most 150 ps at SS and FF. No
+multicycle or false path is used inside one clock.
+
+The design is flat, so the one level ``fsa`` is every level, and flat timing
+across a hierarchy is the block's own timing.
+
+Scan
+----
+
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), declared in the RTL
+with their outputs tied low before insertion. Chains 0 to 11 hold ``clk_core``
+registers and chains 12 to 15 hold lanes 0 to 3. No chain crosses a domain, so
+no lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The platform's don't-use list bars ``SDF*`` and ``ICG*``, and the flow lifts
+that bar for the scan swap and the clock gates alone.
+
+Departures from the plan
+------------------------
+
+The architecture plan was made precise here, and in these points it was
+changed, each for the reason given. Every change is carried in the design
+review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Reason
+   * - The lag is carried in the marker bits against the frame marker, 0 to
+       511 lags, and measured from the bits alone. Idle slots and skips are
+       not reported to the loop.
+     - Counting deskew holds and idle slots as lag moved a bank when its lane
+       had not moved, and an ordinary idle slot added 32 lags to a stationary
+       lane in every frame.
+   * - Each correlator's generator restarts at every ``FRAME`` word. A window
+       below ``THRESH`` returns the lane to acquisition and holds its banks.
+     - One misread marker word otherwise left tracking a word off the peak for
+       good, with the bank following noise.
+   * - The interpolator's delay line covers 32 whole samples.
+     - One extra sample register allowed only 0 or 1 sample of delay, less
+       than a single one-word lag step.
+   * - The fraction divides the adjacent-sum difference by the peak's excess
+       plus that difference.
+     - Twice the excess gives f/(2(1-f)) on a triangular peak, 0.17 for a
+       quarter lag. The changed divisor is exact on a triangle and still a
+       six-step restoring division.
+   * - The buffer's two sides restart by the handshake above.
+     - A short core reset could let the read side restart before the write
+       side had flushed, and old entries with good parity were read again.
+   * - Each reset synchronizer is followed by two ordinary flops that drive
+       the synchronous resets.
+     - The synchronizer's asynchronous clear otherwise changed synchronous
+       reset and clock-gate enable inputs inside their setup window.
+   * - Deskew holds words in the elastic buffers, and the group reads in
+       lockstep.
+     - It needs no separate deskew store, and the fill target then includes
+       the hold by construction.
+   * - ``fsa_seq`` keeps the local frame only. Each correlator has its own
+       generator restarted by its lane's frame marker.
+     - The lag is measured against the lane's own frame marker, so no
+       generator state travels from the centre.
+
+Verification
+------------
+
+The self-checking testbench ``fsa_tb`` drives the ports only, and its
+scoreboard uses the behavioural reference model in ``model/``, which follows
+this specification and :doc:`interface` at the level of windows, packets and
+samples. For every output sample the scoreboard accepts the model's sample for
+the delay word currently in use or for the next one that the model expects,
+and moves on to the next one when it matches. It thus observes, from the
+sample outputs alone, which delay word each bank applies.
+
+The loop is settled when, for every bank, the delay word observed on its
+outputs is within one code of ``L/4``, where ``L`` is the true lag of the lane
+that the bank follows, in 1/64 lag, and stays so to the end of the run. The
+settling time is counted in core cycles from the first cycle in which every
+lane is out of reset and its transmitter is sending frames, to the first
+cycle of that final settled stretch. The sustained throughput is the number of
+valid complex samples over all four banks per core cycle, counted over the
+part of the run after settling.
+
+The workload run has 8 words of lane-to-lane skew, one lane at +200 ppm, one
+at -200 ppm and the others in between, each lane carrying its own skips. It
+prints ``FIGURE settle_cycles`` and ``FIGURE samples_per_cycle``. The required
+values are at most 50,000 cycles and 4.0 samples per cycle.

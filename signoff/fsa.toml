@@ -1,0 +1,58 @@
+include = "signoff/fsa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fsa/1_synth.v"
+odb = "build/fsa/6_final.odb"
+gds = "build/fsa/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fsa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsa_shift.sdc"]
+
+# macros with our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+modes = ["func"]
+reason = "reset inputs are asserted asynchronously and released through fsa_rst_sync in every domain they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_write.write_gray", "u_lane*.u_read.read_gray"]
+reason = "elastic buffer pointers cross in Gray code, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_write_restart.flag", "u_lane*.u_read_restart.flag"]
+reason = "restart handshake flags are levels held for at least eight cycles of their own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_buffer.u_macro"]
+reason = "buffer entries are read only behind the synchronized write pointer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement and compared in the functional mode"
