@@ -1,0 +1,153 @@
+module fsa_loop_bank (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        estimate_valid,
+  input  logic [15:0] estimate,
+  input  logic [3:0]  kp,
+  input  logic [3:0]  ki,
+  input  logic        phase_en,
+  input  logic [3:0]  phase_shift,
+  output logic        delay_valid,
+  output logic [12:0] delay,
+  output logic        step_valid,
+  output logic [31:0] phase_step,
+  output logic [12:0] delay_word,
+  output logic [17:0] integrator
+);
+
+  // estimate admission
+  // An estimate in the cycle after another would meet a correction that is
+  // not yet updated, so it waits one cycle. Only a change of the lane select
+  // can bring two estimates that close.
+  logic        error_valid;
+  logic        waiting;
+  logic [15:0] waiting_estimate;
+  logic        accept;
+  logic [15:0] accepted;
+
+  assign accept = (estimate_valid || waiting) && !error_valid;
+  assign accepted = waiting ? waiting_estimate : estimate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+      waiting_estimate <= 16'd0;
+    end else begin
+      waiting <= estimate_valid && (error_valid || waiting);
+      waiting_estimate <= estimate;
+    end
+  end
+
+  // error and its shifts
+  // C + I is formed from the state beside the error, so the second cycle
+  // adds only three terms.
+  logic [14:0]        correction;
+  logic signed [16:0] difference;
+  logic signed [16:0] error_integral;
+  logic signed [16:0] error_proportional;
+  logic signed [19:0] state_sum;
+
+  assign difference = signed'({1'b0, accepted}) - signed'({2'd0, correction});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_valid <= 1'b0;
+      error_integral <= 17'sd0;
+      error_proportional <= 17'sd0;
+      state_sum <= 20'sd0;
+    end else begin
+      error_valid <= accept;
+      error_integral <= difference >>> ki;
+      error_proportional <= difference >>> kp;
+      state_sum <= signed'({5'd0, correction}) + 20'(signed'(integrator));
+    end
+  end
+
+  // integrator, step and clamp
+  // The saturated and the free integrator are both carried into the step and
+  // the correction, and the saturation test selects among them at the end.
+  localparam logic signed [19:0] IntegratorMax = 20'sd131071;
+  localparam logic signed [19:0] IntegratorMin = -20'sd131072;
+
+  logic signed [18:0] integrator_sum;
+  logic               above_range;
+  logic               below_range;
+  logic signed [19:0] step_next;
+  logic signed [19:0] correction_sum;
+  logic [14:0]        correction_next;
+  logic               filter_valid;
+  logic signed [19:0] step;
+
+  always_comb begin
+    integrator_sum = 19'(signed'(integrator)) + 19'(error_integral);
+    above_range = integrator_sum > 19'sd131071;
+    below_range = integrator_sum < -19'sd131072;
+    if (above_range) begin
+      step_next = 20'(error_proportional) + IntegratorMax;
+      correction_sum = signed'({5'd0, correction}) + 20'(error_proportional) + IntegratorMax;
+    end else if (below_range) begin
+      step_next = 20'(error_proportional) + IntegratorMin;
+      correction_sum = signed'({5'd0, correction}) + 20'(error_proportional) + IntegratorMin;
+    end else begin
+      step_next = 20'(error_proportional) + 20'(signed'(integrator)) + 20'(error_integral);
+      correction_sum = state_sum + 20'(error_proportional) + 20'(error_integral);
+    end
+    if (correction_sum < 20'sd0) begin
+      correction_next = 15'd0;
+    end else if (correction_sum > 20'sd32767) begin
+      correction_next = 15'h7fff;
+    end else begin
+      correction_next = correction_sum[14:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filter_valid <= 1'b0;
+      step <= 20'sd0;
+      correction <= 15'd0;
+      integrator <= 18'd0;
+    end else begin
+      filter_valid <= error_valid;
+      step <= step_next;
+      if (error_valid) begin
+        correction <= correction_next;
+        if (above_range) begin
+          integrator <= 18'h1ffff;
+        end else if (below_range) begin
+          integrator <= 18'h20000;
+        end else begin
+          integrator <= integrator_sum[17:0];
+        end
+      end
+    end
+  end
+
+  assign delay_word = correction[14:2];
+
+  // transport to the bank
+  logic [1:0]       transport_valid;
+  logic [1:0]       transport_step_valid;
+  logic [1:0][12:0] transport_delay;
+  logic [1:0][31:0] transport_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transport_valid <= 2'b00;
+      transport_step_valid <= 2'b00;
+      transport_delay <= '0;
+      transport_phase <= '0;
+    end else begin
+      transport_valid <= {transport_valid[0], filter_valid};
+      transport_step_valid <= {transport_step_valid[0], filter_valid && phase_en};
+      transport_delay <= {transport_delay[0], correction[14:2]};
+      transport_phase <= {transport_phase[0], 32'(step) << phase_shift};
+    end
+  end
+
+  assign delay_valid = transport_valid[1];
+  assign step_valid = transport_step_valid[1];
+  assign delay = transport_delay[1];
+  assign phase_step = transport_phase[1];
+
+endmodule
