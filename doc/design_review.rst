@@ -1,0 +1,187 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. A second review of
+the plan followed, and the specification added findings of its own while the
+plan was made precise. Each row gives the failing case, its severity, the fix,
+and the test or run that covers it. Bench runs are named by their plusargs.
+Where the covering check is not built yet, the row says so, and the finding
+stays open until it is.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The loop filtered the lag against the fixed local frame. A steady lag
+       was measured again after every slew, so the integrator ran away.
+     - high
+     - Each bank keeps its applied correction, and the filter works on the lag
+       minus that correction.
+     - ``test=steady_step``: a steady lag settles and stops moving, then a lag
+       step settles again.
+   * - DR-02
+     - The six fraction steps compared the same two sums, so the result was
+       only a sign.
+     - high
+     - A restoring division of the adjacent-sum difference, one step a cycle.
+       The divisor was changed again (SR-01).
+     - ``test=fraction_sweep``: fractions from -0.5 to 0.5 lag.
+   * - DR-03
+     - Replay met the live sequence at the wrong position and rate, and no
+       pass had its lag offset.
+     - high
+     - Each correlator has its own generator. Each pass starts it from the
+       window's restart state, advanced to the pass's base.
+     - ``test=search_ends``: lags 1 and 510.
+   * - DR-04
+     - Skips at shared positions and a half-full rule undid deskew, and the
+       early lane's buffer overflowed near 20,000 cycles.
+     - high
+     - Each lane carries its own skips, removed on the read side. The group
+       reads in lockstep against a fill target, with a dead band of two.
+     - ``test=workload``: +200 and -200 ppm lanes with 8 words of skew, no
+       realignment after settling.
+   * - DR-05
+     - A skip deletion moved the lane one word against a time-stepped
+       sequence, outside the tracking lags.
+     - high
+     - The generator steps with marker words only, and the lag is carried in
+       the marker bits (SR-02).
+     - ``test=workload``: skips fall inside windows at both ppm extremes
+       without loss of lock.
+   * - DR-06
+     - The code wrapped one or two cycles before the whole-sample step reached
+       the samples.
+     - high
+     - One delay word, whose two parts take effect on the same output sample.
+     - ``test=delay_ramp``: a delay ramp through several wraps on a tone.
+   * - DR-07
+     - A lane 0 reset inside a write packet left the parser waiting, and the
+       next word was written to a register.
+     - high
+     - The parser returns to idle and drops the packet. Writes commit after
+       the last word. Parity errors and sequence gaps abort.
+     - ``test=lane_reset`` and ``test=registers``.
+   * - DR-08
+     - Registers behind a clock gate never took their synchronous reset.
+     - high
+     - A gate's enable is its group's enable or its domain's reset.
+     - Four-state Icarus run of the whole design: not built yet.
+   * - DR-09
+     - Only the Gray buses had a bound, and the reset inputs were
+       unconstrained.
+     - high
+     - No clock groups. Every crossing and reset input has a bounded maximum
+       delay and a false hold path, each with its comment and crossing entry.
+     - ``signoff run --early`` in CI. The crossings check needs the final
+       netlist and has not run yet.
+   * - DR-10
+     - The kit has no mux cell, and the don't-use list bars scan and gate
+       cells.
+     - medium
+     - ``fsa_clkmux`` is an AO22 and an inverter. The flow lifts the bar for
+       scan flops and clock gates alone.
+     - First synthesis links both. The scan shift simulation is not built
+       yet.
+   * - DR-11
+     - An LVT tree behind the root mux and a gate came to about 360 ps of
+       insertion.
+     - high
+     - SLVT tree cells, M5 wire parasitics, gate stages counted.
+     - Clock report per clock and mode: not built yet.
+   * - DR-12
+     - One loop controller took four window ends in turn, and the ledger left
+       out two transports.
+     - high
+     - Peak search and fraction sit in each correlator, and the ledger counts
+       every transport.
+     - Loop-latency assertion in ``fsa_top``, active in every bench run.
+   * - DR-13
+     - Port registers could sit 46 ps from their clock's mean arrival.
+     - high
+     - Each clock's port registers are balanced as one group within 25 ps.
+     - Sign-off clocks check and the clock report: not run yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Deskew holds and idle slots counted as lag. A lane that rejoined late
+       moved the other banks by 16 samples, and an ordinary idle slot added 32
+       lags in every frame.
+     - high
+     - The lag is carried in the marker bits against the frame marker and
+       measured from the bits alone. No event is accumulated.
+     - ``test=lane_reset``: a lane rejoins and the banks of the other lanes
+       do not move.
+   * - R2-2
+     - One misread marker word left tracking a word off its peak for good,
+       with the bank following noise.
+     - high
+     - The generator restarts from the seed for every window. A window below
+       the threshold holds the bank and returns the lane to acquisition.
+     - ``test=misread``.
+   * - R2-3
+     - The window select reached only 0 or 1 sample of delay.
+     - high
+     - The delay line covers every whole-sample delay of the lag range.
+     - ``test=delay_ramp`` and ``test=workload`` (lags of several samples).
+   * - R2-4
+     - After a short core reset the read side restarted before the write side
+       had flushed, and old entries were read again.
+     - high
+     - Restart handshake: each side waits to see the other's flag low since
+       its own reset began, and then high.
+     - ``test=core_reset``: a two-cycle ``rst_n`` pulse during packets.
+   * - R2-5
+     - The asynchronous assertion of a reset synchronizer reached synchronous
+       resets and gate enables inside their setup window.
+     - high
+     - Two ordinary flops follow each synchronizer and drive every synchronous
+       reset.
+     - By structure of ``fsa_rst_sync``. The timing of those paths as
+       ordinary synchronous paths is judged at sign-off, not run yet.
+
+Specification findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-01
+     - The plan's divisor, twice the peak's excess, gives f/(2(1-f)) on a
+       triangular peak: 0.17 for a quarter lag.
+     - medium
+     - Divide by the excess plus the difference, exact on a triangle.
+     - ``test=fraction_sweep``.
+   * - SR-02
+     - A lag measured from word arrival times inherits a word of jitter from
+       the clock crossing and from skip insertion.
+     - high
+     - The chassis encodes the lag in the marker bits, 0 to 511 lags.
+     - ``test=workload``.
