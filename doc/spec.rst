@@ -139,9 +139,12 @@ two ordinary flops. Synchronous resets and clock-gate enables are driven from
 the last ordinary flop, so an asynchronous assertion reaches them only at a
 clock edge and never inside a setup window.
 
-ASAP7's scan flops have no asynchronous reset, so every functional register
-has a synchronous reset. The first two flops of each ``fsa_rst_sync`` are the
-only asynchronous-reset flops, and they stay out of the scan chains.
+ASAP7's scan flops have no asynchronous reset, so every register that needs a
+reset has a synchronous one. Pure datapath registers, whose contents are used
+only under a valid or state register that is reset, or which are always
+written before they are read, have none. The first two flops of each
+``fsa_rst_sync`` are the only asynchronous-reset flops, and they stay out of
+the scan chains.
 
 .. list-table::
    :header-rows: 1

@@ -151,11 +151,7 @@ module fsa_corr (
   );
 
   always_ff @(posedge hold_clk) begin
-    if (rst) begin
-      hold <= 32'd0;
-    end else begin
-      hold <= word_data;
-    end
+    hold <= word_data;
   end
 
   // replay passes
@@ -284,19 +280,11 @@ module fsa_corr (
   );
 
   always_ff @(posedge history_clk0) begin
-    if (rst) begin
-      history_data0 <= 64'd0;
-    end else begin
-      history_data0 <= history_rdata0;
-    end
+    history_data0 <= history_rdata0;
   end
 
   always_ff @(posedge history_clk1) begin
-    if (rst) begin
-      history_data1 <= 64'd0;
-    end else begin
-      history_data1 <= history_rdata1;
-    end
+    history_data1 <= history_rdata1;
   end
 
   // local sequence generator
@@ -352,7 +340,6 @@ module fsa_corr (
 
   fsa_corr_array u_array (
     .clk        (clk),
-    .rst        (rst),
     .word       (feed_word),
     .local_bits (local_bits),
     .counts     (counts)
@@ -361,23 +348,20 @@ module fsa_corr (
   always_ff @(posedge clk) begin
     if (clear) begin
       compare_valid <= 1'b0;
-      compare_first <= 1'b0;
-      compare_last <= 1'b0;
-      compare_tag <= 12'd0;
       count_valid <= 1'b0;
-      count_first <= 1'b0;
-      count_last <= 1'b0;
-      count_tag <= 12'd0;
     end else begin
       compare_valid <= feed_valid;
-      compare_first <= feed_first;
-      compare_last <= feed_last;
-      compare_tag <= feed_tag;
       count_valid <= compare_valid;
-      count_first <= compare_first;
-      count_last <= compare_last;
-      count_tag <= compare_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_first <= feed_first;
+    compare_last <= feed_last;
+    compare_tag <= feed_tag;
+    count_first <= compare_first;
+    count_last <= compare_last;
+    count_tag <= compare_tag;
   end
 
   // window sums
@@ -395,9 +379,7 @@ module fsa_corr (
 
   always_ff @(posedge sum_clk) begin
     for (int k = 0; k < 16; k++) begin
-      if (rst) begin
-        sums[k] <= 14'd0;
-      end else if (count_first) begin
+      if (count_first) begin
         sums[k] <= {8'd0, counts[k]};
       end else begin
         sums[k] <= sums[k] + {8'd0, counts[k]};
@@ -412,16 +394,17 @@ module fsa_corr (
   always_ff @(posedge clk) begin
     if (clear) begin
       sum_done <= 1'b0;
-      sum_tag <= 12'd0;
-      threshold <= 14'd0;
     end else begin
       sum_done <= count_valid && count_last;
-      if (count_valid && count_last) begin
-        sum_tag <= count_tag;
-      end
-      if (count_valid) begin
-        threshold <= (count_first ? 14'd0 : threshold) + {8'd0, thresh};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid && count_last) begin
+      sum_tag <= count_tag;
+    end
+    if (count_valid) begin
+      threshold <= (count_first ? 14'd0 : threshold) + {8'd0, thresh};
     end
   end
 
@@ -438,7 +421,6 @@ module fsa_corr (
 
   fsa_corr_peak u_peak (
     .clk        (clk),
-    .rst        (rst),
     .sums       (sums),
     .last_pass  (sum_tag[11] && sum_tag[9]),
     .peak_index (peak_index),
@@ -451,15 +433,16 @@ module fsa_corr (
   always_ff @(posedge clk) begin
     if (clear) begin
       search_valid <= 1'b0;
-      search_tag <= 12'd0;
       found_valid <= 1'b0;
-      found_tag <= 12'd0;
     end else begin
       search_valid <= sum_done;
-      search_tag <= sum_tag;
       found_valid <= search_valid;
-      found_tag <= search_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    search_tag <= sum_tag;
+    found_tag <= search_tag;
   end
 
   // best of the acquisition passes
@@ -491,21 +474,12 @@ module fsa_corr (
   );
 
   always_ff @(posedge best_clk) begin
-    if (rst) begin
-      best_base <= 9'd0;
-      best_index <= 4'd0;
-      best_sum <= 14'd0;
-      best_high <= 14'd0;
-      best_low <= 14'd0;
-      best_positive <= 1'b0;
-    end else begin
-      best_base <= found_tag[8:0];
-      best_index <= peak_index;
-      best_sum <= peak_sum;
-      best_high <= peak_high;
-      best_low <= peak_low;
-      best_positive <= peak_positive;
-    end
+    best_base <= found_tag[8:0];
+    best_index <= peak_index;
+    best_sum <= peak_sum;
+    best_high <= peak_high;
+    best_low <= peak_low;
+    best_positive <= peak_positive;
   end
 
   always_ff @(posedge clk) begin
@@ -563,11 +537,13 @@ module fsa_corr (
   always_ff @(posedge clk) begin
     if (clear) begin
       transport_valid <= 2'b00;
-      transport_lag <= '0;
     end else begin
       transport_valid <= {transport_valid[0], result_done && result_above};
-      transport_lag <= {transport_lag[0], estimate};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    transport_lag <= {transport_lag[0], estimate};
   end
 
   assign lag_valid = transport_valid[1];

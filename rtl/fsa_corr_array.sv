@@ -1,6 +1,5 @@
 module fsa_corr_array (
   input  logic             clk,
-  input  logic             rst,
   input  logic [31:0]      word,
   input  logic [46:0]      local_bits,
   output logic [15:0][5:0] counts
@@ -29,26 +28,18 @@ module fsa_corr_array (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
+  for (genvar k = 0; k < 16; k++) begin : g_byte_count
+    always_ff @(posedge clk) begin
       for (int m = 0; m < 4; m++) begin
-        if (rst) begin
-          partial[k][m] <= 4'd0;
-        end else begin
-          partial[k][m] <= ones8(agree[k][8*m +: 8]);
-        end
+        partial[k][m] <= ones8(agree[k][8*m +: 8]);
       end
     end
   end
 
   // word counts
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
-      if (rst) begin
-        counts[k] <= 6'd0;
-      end else begin
-        counts[k] <= {2'b00, partial[k][0]} + {2'b00, partial[k][1]} + {2'b00, partial[k][2]} + {2'b00, partial[k][3]};
-      end
+  for (genvar k = 0; k < 16; k++) begin : g_word_count
+    always_ff @(posedge clk) begin
+      counts[k] <= {2'b00, partial[k][0]} + {2'b00, partial[k][1]} + {2'b00, partial[k][2]} + {2'b00, partial[k][3]};
     end
   end
 

@@ -77,27 +77,24 @@ module fsa_corr_fraction (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      remainder <= 14'd0;
-      quotient <= 6'd0;
-      divisor <= 15'd0;
-      excess_zero <= 1'b0;
-      magnitude_zero <= 1'b0;
-      sign_positive <= 1'b0;
-      above <= 1'b0;
-      peak <= 9'd0;
       sum <= 14'd0;
-    end else begin
-      remainder <= trial_bit ? trial[13:0] : shifted;
-      quotient <= {quotient[4:0], trial_bit};
-      if (start) begin
-        divisor <= {1'b0, peak_sum} + {1'b0, high} - {low, 1'b0};
-        excess_zero <= peak_sum == low;
-        magnitude_zero <= high == low;
-        sign_positive <= positive;
-        above <= peak_sum >= threshold;
-        peak <= base + {5'd0, peak_index};
-        sum <= peak_sum;
-      end
+    end else if (start) begin
+      sum <= peak_sum;
+    end
+  end
+
+  // above and peak are read only with done or in tracking, and a start
+  // always loads them first.
+  always_ff @(posedge gclk) begin
+    remainder <= trial_bit ? trial[13:0] : shifted;
+    quotient <= {quotient[4:0], trial_bit};
+    if (start) begin
+      divisor <= {1'b0, peak_sum} + {1'b0, high} - {low, 1'b0};
+      excess_zero <= peak_sum == low;
+      magnitude_zero <= high == low;
+      sign_positive <= positive;
+      above <= peak_sum >= threshold;
+      peak <= base + {5'd0, peak_index};
     end
   end
 

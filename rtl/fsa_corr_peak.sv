@@ -1,6 +1,5 @@
 module fsa_corr_peak (
   input  logic              clk,
-  input  logic              rst,
   input  logic [15:0][13:0] sums,
   input  logic              last_pass,
   output logic [3:0]        peak_index,
@@ -59,25 +58,18 @@ module fsa_corr_peak (
   logic [3:0][13:0] group_before;
   logic [3:0][13:0] group_after;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (rst) begin
-        group_index[g] <= 4'd0;
-        group_sum[g] <= 14'd0;
-        group_before[g] <= 14'd0;
-        group_after[g] <= 14'd0;
-      end else begin
-        group_index[g] <= 4'(4*g + 1);
-        group_sum[g] <= candidate[4*g + 1];
-        group_before[g] <= neighbour[4*g];
-        group_after[g] <= neighbour[4*g + 2];
-        for (int m = 1; m < 4; m++) begin
-          if (win[g][m]) begin
-            group_index[g] <= 4'(4*g + 1 + m);
-            group_sum[g] <= candidate[4*g + 1 + m];
-            group_before[g] <= neighbour[4*g + m];
-            group_after[g] <= neighbour[4*g + 2 + m];
-          end
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    always_ff @(posedge clk) begin
+      group_index[g] <= 4'(4*g + 1);
+      group_sum[g] <= candidate[4*g + 1];
+      group_before[g] <= neighbour[4*g];
+      group_after[g] <= neighbour[4*g + 2];
+      for (int m = 1; m < 4; m++) begin
+        if (win[g][m]) begin
+          group_index[g] <= 4'(4*g + 1 + m);
+          group_sum[g] <= candidate[4*g + 1 + m];
+          group_before[g] <= neighbour[4*g + m];
+          group_after[g] <= neighbour[4*g + 2 + m];
         end
       end
     end
@@ -99,26 +91,18 @@ module fsa_corr_peak (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      peak_index <= 4'd0;
-      peak_sum <= 14'd0;
-      high <= 14'd0;
-      low <= 14'd0;
-      positive <= 1'b0;
-    end else begin
-      peak_index <= group_index[0];
-      peak_sum <= group_sum[0];
-      high <= group_high[0];
-      low <= group_low[0];
-      positive <= group_rising[0];
-      for (int g = 1; g < 4; g++) begin
-        if (final_win[g]) begin
-          peak_index <= group_index[g];
-          peak_sum <= group_sum[g];
-          high <= group_high[g];
-          low <= group_low[g];
-          positive <= group_rising[g];
-        end
+    peak_index <= group_index[0];
+    peak_sum <= group_sum[0];
+    high <= group_high[0];
+    low <= group_low[0];
+    positive <= group_rising[0];
+    for (int g = 1; g < 4; g++) begin
+      if (final_win[g]) begin
+        peak_index <= group_index[g];
+        peak_sum <= group_sum[g];
+        high <= group_high[g];
+        low <= group_low[g];
+        positive <= group_rising[g];
       end
     end
   end

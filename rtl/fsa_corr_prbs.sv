@@ -60,25 +60,30 @@ module fsa_corr_prbs (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      local_bits <= 47'd0;
       remaining <= 5'd0;
       fresh <= 1'b0;
-      seed_used <= 31'd0;
-      base_used <= 9'd0;
     end else if (restart) begin
-      local_bits <= head[{2'b00, start[4:0]} +: 47];
       remaining <= start[9:5];
       fresh <= 1'b1;
-      seed_used <= seed;
-      base_used <= base;
     end else begin
-      local_bits <= extended[78:32];
       if (seeking) begin
         remaining <= remaining - 5'd1;
       end
       if (step) begin
         fresh <= 1'b0;
       end
+    end
+  end
+
+  // seed_used and base_used are compared only while fresh is set, and the
+  // restart that sets it loads them.
+  always_ff @(posedge gclk) begin
+    if (restart) begin
+      local_bits <= head[{2'b00, start[4:0]} +: 47];
+      seed_used <= seed;
+      base_used <= base;
+    end else begin
+      local_bits <= extended[78:32];
     end
   end
 

@@ -99,11 +99,7 @@ module fsa_interp #(
   );
 
   always_ff @(posedge coef_clk) begin
-    if (rst) begin
-      coef_bank <= '0;
-    end else begin
-      coef_bank <= coef_entry;
-    end
+    coef_bank <= coef_entry;
   end
 
   // delay line
@@ -119,11 +115,7 @@ module fsa_interp #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < POSITIONS - 1; k++) begin
-      if (rst) begin
-        history[k] <= 28'd0;
-      end else begin
-        history[k] <= line[k];
-      end
+      history[k] <= line[k];
     end
   end
 
@@ -158,13 +150,8 @@ module fsa_interp #(
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < INTERP_TAPS; n++) begin
-      if (rst) begin
-        window_i[n] <= 14'sd0;
-        window_q[n] <= 14'sd0;
-      end else begin
-        window_i[n] <= select1[n][13:0];
-        window_q[n] <= select1[n][27:14];
-      end
+      window_i[n] <= select1[n][13:0];
+      window_q[n] <= select1[n][27:14];
     end
   end
 
@@ -181,13 +168,8 @@ module fsa_interp #(
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < INTERP_TAPS; n++) begin
-      if (rst) begin
-        product_i[n] <= 22'sd0;
-        product_q[n] <= 22'sd0;
-      end else begin
-        product_i[n] <= window_i[n] * coef[n];
-        product_q[n] <= window_q[n] * coef[n];
-      end
+      product_i[n] <= window_i[n] * coef[n];
+      product_q[n] <= window_q[n] * coef[n];
     end
   end
 
@@ -197,10 +179,7 @@ module fsa_interp #(
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < PAIRS; m++) begin
-      if (rst) begin
-        partial_i[m] <= 23'sd0;
-        partial_q[m] <= 23'sd0;
-      end else if (2*m + 1 < INTERP_TAPS) begin
+      if (2*m + 1 < INTERP_TAPS) begin
         partial_i[m] <= 23'(product_i[2*m]) + 23'(product_i[2*m + 1]);
         partial_q[m] <= 23'(product_q[2*m]) + 23'(product_q[2*m + 1]);
       end else begin
@@ -226,13 +205,8 @@ module fsa_interp #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rounded_i <= 18'sd0;
-      rounded_q <= 18'sd0;
-    end else begin
-      rounded_i <= 18'(sum_i >>> 7);
-      rounded_q <= 18'(sum_q >>> 7);
-    end
+    rounded_i <= 18'(sum_i >>> 7);
+    rounded_q <= 18'(sum_q >>> 7);
   end
 
   // saturation and output register

@@ -46,13 +46,8 @@ module fsa_nco (
 
   // sample register
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sample_i <= 14'd0;
-      sample_q <= 14'd0;
-    end else begin
-      sample_i <= entry_i;
-      sample_q <= entry_q;
-    end
+    sample_i <= entry_i;
+    sample_q <= entry_q;
   end
 
 endmodule

@@ -594,8 +594,9 @@ module fsa_top #(
       end
     end
 
+    // rst_n keeps the check quiet until the reset has reached every register
     always @(posedge clk) begin
-      if (!core_rst && open && estimate) begin
+      if (rst_n && !core_rst && open && estimate) begin
         assert (age + 6'd3 <= 6'd32)
           else $error("bank %0d: no delay word applied within 32 cycles of the window end", k);
       end
