@@ -148,12 +148,20 @@ module fsa_cfg (
           thresh <= write_data[13:8];
         end
         5'h08, 5'h09, 5'h0a, 5'h0b: begin
-          lane_sel[2 * write_index[1:0] +: 2] <= write_data[1:0];
-          phase_en[write_index[1:0]] <= write_data[2];
-          phase_shift[4 * write_index[1:0] +: 4] <= write_data[7:4];
+          for (int k = 0; k < 4; k++) begin
+            if (write_index[1:0] == 2'(k)) begin
+              lane_sel[2 * k +: 2] <= write_data[1:0];
+              phase_en[k] <= write_data[2];
+              phase_shift[4 * k +: 4] <= write_data[7:4];
+            end
+          end
         end
         5'h0c, 5'h0d, 5'h0e, 5'h0f: begin
-          freq[32 * write_index[1:0] +: 32] <= write_data[31:0];
+          for (int k = 0; k < 4; k++) begin
+            if (write_index[1:0] == 2'(k)) begin
+              freq[32 * k +: 32] <= write_data[31:0];
+            end
+          end
         end
         default: begin
         end

@@ -129,12 +129,20 @@ module fsa_corr (
         capture_count <= capture_count + 8'd1;
         if (capture_last) begin
           capture_open <= 1'b0;
-          full[capture_buffer] <= 1'b1;
-          stored_len[capture_buffer] <= capture_len;
+          if (capture_buffer) begin
+            full[1] <= 1'b1;
+            stored_len[1] <= capture_len;
+          end else begin
+            full[0] <= 1'b1;
+            stored_len[0] <= capture_len;
+          end
         end
       end
-      if (replay_drop) begin
-        full[replay_buffer] <= 1'b0;
+      if (replay_drop && replay_buffer) begin
+        full[1] <= 1'b0;
+      end
+      if (replay_drop && !replay_buffer) begin
+        full[0] <= 1'b0;
       end
     end
   end
