@@ -105,7 +105,9 @@
       "+test=fraction_sweep",
       "+test=search_ends",
       "+test=delay_ramp",
-      "+test=misread"
+      "+test=misread",
+      "+test=seed_change",
+      "+test=history"
     ]
   },
   "spec": "doc/spec.rst",

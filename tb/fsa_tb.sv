@@ -137,7 +137,12 @@ module fsa_tb;
   int tx_frame_len = 128;
   int tx_mark_len = 32;
   logic [30:0] tx_seed = 31'h2AC3E5F1;
-  logic [31:0] tx_sequence [];
+  logic [30:0] tx_seed_next = 31'h2AC3E5F1;
+  longint tx_seed_frame = -1;
+  logic [30:0] frame_seed [4] = '{0, 0, 0, 0};
+  bit tx_inverted [4][longint];
+  bit frame_inverted [4] = '{0, 0, 0, 0};
+  bit tx_restart_frames = 1'b0;
   int tx_skew [4] = '{0, 0, 0, 0};
   int tx_lag [4] = '{10, 20, 30, 40};
   int tx_late [4] = '{0, 0, 0, 0};
@@ -192,14 +197,20 @@ module fsa_tb;
   endfunction
 
   function automatic void new_frame(input int k);
-    if (tx_lag[k] != frame_lag[k] || tx_late[k] != frame_late[k]) begin
+    logic [30:0] seed;
+    seed = (tx_seed_frame >= 0 && tx_frames[k] >= tx_seed_frame) ? tx_seed_next : tx_seed;
+    frame_inverted[k] = tx_inverted[k].exists(tx_frames[k]);
+    if (tx_lag[k] != frame_lag[k] || tx_late[k] != frame_late[k] || seed != frame_seed[k]) begin
+      logic [31:0] marker_bits [];
       logic [31:0] words [];
       frame_lag[k] = tx_lag[k];
       frame_late[k] = tx_late[k];
-      frame_words(tx_sequence, frame_lag[k], frame_late[k], tx_mark_len, words);
+      frame_seed[k] = seed;
+      marker_sequence(seed, sequence_length(tx_mark_len), marker_bits);
+      frame_words(marker_bits, frame_lag[k], frame_late[k], tx_mark_len, words);
       for (int j = 0; j < tx_mark_len; j++)
         frame_marks[k][j] = words[j];
-      announce_lag(k, words);
+      announce_lag(k, words, seed);
     end
     tx_frames[k]++;
   endfunction
@@ -221,6 +232,8 @@ module fsa_tb;
     end else if (position <= tx_mark_len) begin
       ctl = CtlMark;
       data = frame_marks[k][position - 1];
+      if (frame_inverted[k])
+        data = ~data;
       if (k == tx_misread_lane && position - 1 == tx_misread_word) begin
         ctl = CtlSkip;
         tx_misread_lane = -1;
@@ -263,6 +276,9 @@ module fsa_tb;
       tx_since_skip[k] = 0;
     else
       tx_since_skip[k]++;
+    // the restart handshake drops these words, so a frame marker among them must leave no trace
+    if (tx_restart_frames && edges_since_release[k] < 12)
+      ctl = CtlFrame;
     lane_ctl[k] = ctl;
     lane_data[k] = data;
   endfunction
@@ -289,7 +305,6 @@ module fsa_tb;
     longint due;
     due = chassis_due(0) + tx_skew[0];
     tx_first_word = ((due + 8) / tx_frame_len + 1) * tx_frame_len;
-    marker_sequence(tx_seed, sequence_length(tx_mark_len), tx_sequence);
     tx_framing = 1'b1;
   endtask
 
@@ -323,12 +338,12 @@ module fsa_tb;
   endfunction
 
   // the model checks itself here: the correlator must find what the transmitter sent
-  function automatic void announce_lag(input int k, ref logic [31:0] words []);
+  function automatic void announce_lag(input int k, ref logic [31:0] words [], input logic [30:0] seed);
     estimate_t acquired;
     estimate_t tracked;
     logic [31:0] local_sequence [];
     int truth;
-    marker_sequence(regs.seed(), sequence_length(regs.mark_len()), local_sequence);
+    marker_sequence(seed, sequence_length(regs.mark_len()), local_sequence);
     acquired = acquire(local_sequence, words, regs.thresh());
     tracked = track(local_sequence, words, regs.thresh(), lane_peak[k]);
     truth = 64 * frame_lag[k] + (64 * frame_late[k]) / tx_mark_len;
@@ -1279,11 +1294,15 @@ module fsa_tb;
 
   task automatic test_lane_reset();
     logic [31:0] status;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
     tx_lag = '{44, 130, 260, 390};
     write_register(AddrBank + 3, 1);
     bring_up(64, 16, 24, 1'b1, 0, 15);
     wait_tracking(4'b1111, 20000);
     wait_fixed_point(40000);
+    tx_restart_frames = 1'b1;
+    read_value(AddrErrors, errors_before);
     for (int k = 0; k < 4; k++) begin
       wait_position(k, 28);
       tx_lag[k] = tx_lag[k] + 3;
@@ -1302,6 +1321,11 @@ module fsa_tb;
       check_lags(4'b1111);
       check_delays();
     end
+
+    // leaving and joining the group is no misalignment
+    read_value(AddrErrors, errors_after);
+    if (errors_after[31:8] != errors_before[31:8])
+      fail($sformatf("ERRORS reads 0x%08h before the lane resets and 0x%08h after them", errors_before, errors_after));
   endtask
 
   // steady lag and lag steps
@@ -1436,6 +1460,98 @@ module fsa_tb;
     read_value(AddrErrors, errors_after);
     if (errors_after[31:24] == errors_before[31:24] || errors_after[23:0] != errors_before[23:0])
       fail($sformatf("ERRORS reads 0x%08h before and 0x%08h after the misread word", errors_before, errors_after));
+  endtask
+
+  // seed change while every lane tracks
+
+  task automatic test_seed_change();
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [63:0] entry;
+    packet_t packet;
+    // lane 2 peaks on the 13th candidate of an acquisition pass
+    tx_lag = '{45, 120, 209, 330};
+    tx_late = '{0, 6, 2, 10};
+    bring_up(64, 16, 24, 1'b1, 0, 15);
+    wait_tracking(4'b1111, 20000);
+    wait_fixed_point(40000);
+    check_lags(4'b1111);
+    read_value(AddrErrors, errors_before);
+
+    // the transmitters change sequence at the frame marker after the write
+    wait_position(0, tx_mark_len + 4);
+    write_register(AddrSeed, 32'h01234567);
+    tx_seed_next = 31'h01234567;
+    tx_seed_frame = tx_frames[0];
+    wait_packets();
+    for (int f = 0; f < 3; f++) begin
+      wait_position(0, tx_frame_len - 4);
+      check_tracking_status(4'b1111);
+      wait_position(0, 4);
+    end
+    check_lags(4'b1111);
+    wait_fixed_point(40000);
+    check_delays();
+
+    // a table write that loses its first data word is aborted, and the next one, with a skip inside, is written whole
+    entry = nco_table[0][9];
+    packet.length = 2;
+    packet.immediate = 1'b0;
+    packet.ctl = '{CtlCfg, CtlData, CtlCfg, CtlCfg};
+    packet.data = '{write_header(table_address(4, 9), 2), 32'h5A5A5A5A, 0, 0};
+    packets.push_back(packet);
+    packet.length = 4;
+    packet.ctl = '{CtlCfg, CtlSkip, CtlCfg, CtlCfg};
+    packet.data = '{write_header(table_address(4, 9), 2), 32'hA5A5A5A5, entry[31:0], entry[63:32]};
+    packets.push_back(packet);
+    wait_packets();
+    read_value(AddrErrors, errors_after);
+    if (errors_after[7:0] != errors_before[7:0] + 8'd1 || errors_after[31:8] != errors_before[31:8])
+      fail($sformatf("ERRORS reads 0x%08h before the broken table write and 0x%08h after it", errors_before,
+                     errors_after));
+    wait_cycles(4 * tx_frame_len);
+    check_lags(4'b1111);
+    check_delays();
+  endtask
+
+  // acquisition from the window captured while the first one is replayed
+
+  task automatic test_history();
+    longint first;
+    int span;
+    tx_lag = '{60, 170, 250, 350};
+    bring_up(64, 16, 24, 1'b1, 0, 15);
+    wait_tracking(4'b1111, 20000);
+    wait_fixed_point(40000);
+    check_lags(4'b1111);
+
+    // every lane restarts mid-frame, and only the second frame after it carries a true marker sequence
+    // two replays of a 16-word window take about 18 frames, so the true window is the only one for 28 frames
+    span = 28;
+    wait_position(0, 28);
+    first = tx_frames[0];
+    for (int k = 0; k < 4; k++)
+      for (longint f = first; f < first + span; f++)
+        if (f != first + 1)
+          tx_inverted[k][f] = 1'b1;
+    // lane 2 peaks on the 14th candidate of an acquisition pass
+    tx_lag = '{75, 190, 209, 330};
+    tx_late = '{4, 0, 14, 2};
+    fork
+      pulse_lane_reset(0, 10);
+      pulse_lane_reset(1, 10);
+      pulse_lane_reset(2, 10);
+      pulse_lane_reset(3, 10);
+    join
+    while (tx_frames[0] < first + span - 2)
+      wait_cycles(8);
+    check_lags(4'b1111);
+    for (int k = 0; k < 4; k++)
+      tx_inverted[k].delete();
+    wait_tracking(4'b1111, 20000);
+    wait_fixed_point(40000);
+    check_lags(4'b1111);
+    check_delays();
   endtask
 
   // loop steps added to the NCO phase
@@ -1621,6 +1737,8 @@ module fsa_tb;
       "search_ends": test_search_ends();
       "delay_ramp": test_delay_ramp();
       "misread": test_misread();
+      "seed_change": test_seed_change();
+      "history": test_history();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
