@@ -1,0 +1,63 @@
+DESIGN := fsa
+BUILD_DIR := build/$(DESIGN)
+FLOW_DIR := flow
+THREADS := 8
+export DESIGN BUILD_DIR FLOW_DIR THREADS
+
+# abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+export OMP_NUM_THREADS := $(THREADS)
+
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+LIB := $(FLOW_DIR)/lib
+BLOCK := $(FLOW_DIR)/$(DESIGN)
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
+OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
+
+.PHONY: all synth floorplan place check check_floorplan clean FORCE
+
+all: place
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_2_grid.odb
+place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/place.png
+
+# a stage reruns when the content of its inputs changes, not their dates
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: $(RTL) $(BLOCK)/setup.tcl $(LIB)/synth.tcl
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	$(YOSYS) -l $(LOGS)/1_synth.log -c $(LIB)/synth.tcl
+
+$(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v $(OPEN) $(LIB)/floorplan.tcl $(BLOCK)/floorplan.tcl
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log $(LIB)/floorplan.tcl
+
+$(STAMPS)/grid.sha: $(BUILD_DIR)/2_1_floorplan.odb $(OPEN) $(LIB)/grid.tcl
+$(BUILD_DIR)/2_2_grid.odb: $(STAMPS)/grid.sha
+	$(OPENROAD) -log $(LOGS)/2_2_grid.log $(LIB)/grid.tcl
+
+$(STAMPS)/place.sha: $(BUILD_DIR)/2_2_grid.odb $(OPEN) $(LIB)/place.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
+	$(OPENROAD) -log $(LOGS)/3_place.log $(LIB)/place.tcl
+
+$(STAMPS)/place_image.sha: $(BUILD_DIR)/3_place.odb $(LIB)/image.tcl
+$(BUILD_DIR)/reports/place.png: $(STAMPS)/place_image.sha
+	QT_QPA_PLATFORM=offscreen STAGE=3_place $(OPENROAD) -gui -log $(LOGS)/place_image.log $(LIB)/image.tcl
+
+check_floorplan: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+check: check_floorplan
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,1 @@
+error "fsa has no ECO yet"

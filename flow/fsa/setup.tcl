@@ -1,0 +1,98 @@
+# design
+set design_name fsa
+set top_module fsa_top
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+set thread_count $::env(THREADS)
+set func_sdc constraints/${design_name}_func.sdc
+set shift_sdc constraints/${design_name}_shift.sdc
+file mkdir $report_dir
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.270
+
+# threshold voltages, the first gives flops, ties and buffers
+set vt_list {L R SL}
+set primary_vt [lindex $vt_list 0]
+
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_list {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_${primary_vt}VT_SS_nldm_220123.lib
+
+# macros, typical view only
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_32x46}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# cells kept out of mapping and repair
+# flops map to DFFHQN, since DFFHQx4 has no scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set tie_high [list TIEHIx1_ASAP7_75t_$primary_vt H]
+set tie_low [list TIELOx1_ASAP7_75t_$primary_vt L]
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+
+# synthesis
+set clock_period 888
+set keep_modules {fsa_lane fsa_deskew fsa_seq fsa_corr fsa_loop fsa_nco fsa_interp fsa_cfg}
+set abc_driver BUFx2_ASAP7_75t_$primary_vt
+set abc_load 3.898
+
+# floorplan
+set core_utilization 0.52
+set aspect_ratio 5.0
+set height_step 2.160
+set width_step 0.432
+set core_margin {0.432 0.270}
+set macro_step_y 0.048
+set macro_halo {1.296 1.080}
+set pin_channel 5.184
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_count 16
+
+# power grid, layer width spacing pitch offset
+# sparse M7 straps join M6 to M8, which run the same way
+set rail_layers {M1 M2}
+set rail_width 0.018
+set core_straps {
+  {M5 0.120 0.072 5.400 0.300}
+  {M6 0.288 0.096 5.400 0.513}
+  {M7 0.544 0.480 21.600 4.000}
+  {M8 1.600 2.000 10.800 2.000}
+  {M9 1.600 2.000 10.800 2.000}
+}
+set macro_straps {
+  {M5 0.120 0.072 2.400 0.600}
+}
+set cut_pitches {M6-M7 0.078 M8-M9 0.114}
+set supply_pin_layer M9
+
+# layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# placement
+set place_density 0.60
+set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_$primary_vt
