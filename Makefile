@@ -32,7 +32,7 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/synth.sha: $(RTL) $(BLOCK)/setup.tcl $(LIB)/synth.tcl
+$(STAMPS)/synth.sha: $(RTL) $(BLOCK)/setup.tcl $(BLOCK)/abc_delay.script $(LIB)/synth.tcl
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(YOSYS) -l $(LOGS)/1_synth.log -c $(LIB)/synth.tcl
 
@@ -55,9 +55,21 @@ $(BUILD_DIR)/reports/place.png: $(STAMPS)/place_image.sha
 check_floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-check: check_floorplan
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
+# the checks of every landing, each step counted whether or not an earlier one failed
+CHECK_STEPS := \
+  "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
+  "$(MAKE) place" \
+  "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early" \
+  "$(MAKE) check_floorplan"
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "check: $$step"; \
+	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -50,9 +50,13 @@ set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 
 # synthesis
 set clock_period 888
+set top_parameters {}
 set keep_modules {fsa_lane fsa_deskew fsa_seq fsa_corr fsa_loop fsa_nco fsa_interp fsa_cfg}
 set abc_driver BUFx2_ASAP7_75t_$primary_vt
 set abc_load 3.898
+# the stock abc step turns adders into ripple chains at any delay target, so
+# the mapping script structures for delay and aims below the clock period
+set abc_script $::env(FLOW_DIR)/$design_name/abc_delay.script
 
 # floorplan
 set core_utilization 0.52

@@ -15,7 +15,11 @@ if {[file exists design.json]} {
 } else {
   set rtl_files [lsort [glob rtl/*.sv]]
 }
-read_slang --top $top_module -D SYNTHESIS --keep-hierarchy --ignore-assertions --threads $thread_count {*}$rtl_files
+set parameter_args {}
+foreach {name value} $top_parameters {
+  lappend parameter_args -G $name=$value
+}
+read_slang --top $top_module -D SYNTHESIS --keep-hierarchy --ignore-assertions --threads $thread_count {*}$parameter_args {*}$rtl_files
 hierarchy -check -top $top_module
 
 # units stay modules, wrappers are flattened into them
@@ -51,7 +55,7 @@ foreach lib $slow_libs {
   lappend liberty_args -liberty $lib
 }
 setundef -zero
-abc -D $clock_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+abc -script $abc_script -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 
 # netlist clean-up
 splitnets
