@@ -252,7 +252,7 @@ The interpolator computes, for each output cycle t,
     ``y(t) = sat14((sum over n < TAPS of h_c[n] * x(t - 7 - W - n) + 64) >>> 7)``
 
 separately for I and Q, where ``x(u)`` is the table sample of the phase that
-the NCO held in cycle u, ``TAPS`` is the tap count (4), ``h_c[n]`` is the
+the NCO held in cycle u, ``TAPS`` is the tap count (3), ``h_c[n]`` is the
 signed 8-bit coefficient in bits ``8n+7`` to ``8n`` of coefficient entry
 ``c``, and ``W`` and ``c`` come from the same delay word. A new delay word
 applies to both parts from the same output sample on. Bank K's outputs are

@@ -60,7 +60,7 @@ Data flow
      - ``fakeram7_128x64``
    * - Interpolator (``fsa_interp``, ``u_interp0`` to ``u_interp3``)
      - 4
-     - Delay line of 32 plus ``INTERP_TAPS`` samples, window select, FIR with
+     - Delay line of 31 plus ``INTERP_TAPS`` samples, window select, FIR with
        8-bit coefficients of 256 phases, rounding and output register.
      - ``fakeram_256x64``
    * - Configuration (``fsa_cfg``, ``u_cfg``)
@@ -289,7 +289,8 @@ interpolator's delay line.
 Interpolator
 ------------
 
-The delay line holds the last ``32 + INTERP_TAPS`` samples. A delay word from
+The delay line holds the last ``31 + INTERP_TAPS`` samples: the NCO's sample
+register and ``30 + INTERP_TAPS`` more, which is as far as a window reaches. A delay word from
 the loop sets the coefficient SRAM's read address to its code. Its whole part
 waits in a register for the two cycles that the SRAM read and the coefficient
 register take, and then moves the window select and the coefficient register's
@@ -300,8 +301,40 @@ two-stage adder tree, rounding and saturation, and the output register take
 five cycles.
 
 The delay range of 32 whole samples covers the whole lag range of 512 lags,
-so no part of a correction is left to the NCO. The tap count is a parameter
-(``INTERP_TAPS``, 3 to 5). The coefficient entry holds up to eight 8-bit taps.
+so no part of a correction is left to the NCO. The coefficient entry holds up
+to eight 8-bit taps.
+
+The tap count is the parameter ``INTERP_TAPS``, which the requirements allow
+from 3 to 5. It is 3, the setting nearest the planned 50,000 cells. Trial
+synthesis with the delay-oriented mapping of the flow gave these counts, and
+the block is well above the plan at every setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``INTERP_TAPS``
+     - Cells
+     - Interpolator cells (four)
+     - Cell area (um2)
+   * - 3
+     - 97,347
+     - 35,318
+     - 12,854
+   * - 4
+     - 104,973
+     - 42,944
+     - 13,795
+   * - 5
+     - 112,085
+     - 50,056
+     - 14,671
+
+Most of the excess over the plan comes from the review's fixes and the
+correlator. The delay line that covers the whole lag range holds 34 complex
+samples in flops for each bank, with a 32-way window select for each tap, and
+each correlator's 16-lag XNOR and popcount array, window sums and peak search
+come to about 11,000 cells.
 
 Configuration
 -------------

@@ -3,7 +3,7 @@
 package fsa_model_pkg;
 
   localparam int Lags = 512;
-  localparam int Taps = 4;
+  localparam int Taps = 3;
   localparam int TableEntries = 128;
   localparam int Phases = 256;
 

@@ -1,5 +1,5 @@
 module fsa_top #(
-  parameter int INTERP_TAPS = 4
+  parameter int INTERP_TAPS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
