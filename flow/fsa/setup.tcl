@@ -61,7 +61,8 @@ set abc_script $::env(FLOW_DIR)/$design_name/abc_delay.script
 # floorplan
 set core_utilization 0.52
 set aspect_ratio 5.0
-set height_step 2.160
+# two rows, so the core starts and ends on the same rail
+set height_step 0.540
 set width_step 0.432
 set core_margin {0.432 0.270}
 set macro_step_y 0.048
