@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place check check_floorplan clean FORCE
+.PHONY: all synth floorplan place check check_floorplan report_vt_mix check_xprop clean FORCE
 
 all: place
 
@@ -55,12 +55,20 @@ $(BUILD_DIR)/reports/place.png: $(STAMPS)/place_image.sha
 check_floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
+report_vt_mix: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
+
+check_xprop:
+	bash scripts/check_xprop.sh
+
 # the checks of every landing, each step counted whether or not an earlier one failed
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
+  "$(MAKE) check_xprop" \
   "$(MAKE) place" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early" \
-  "$(MAKE) check_floorplan"
+  "$(MAKE) check_floorplan" \
+  "$(MAKE) report_vt_mix"
 
 check:
 	@passed=0; failed=0; \
