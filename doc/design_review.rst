@@ -76,7 +76,10 @@ First review
      - Registers behind a clock gate never took their synchronous reset.
      - high
      - A gate's enable is its group's enable or its domain's reset.
-     - Four-state Icarus run of the whole design: not built yet.
+     - ``make check_xprop``, a four-state Icarus run of the whole design
+       through three resets. Icarus takes the else branch of an ``if`` on an
+       unknown condition, so a unit can hide an unknown enable, and the run
+       is too short to reach tracking.
    * - DR-09
      - Only the Gray buses had a bound, and the reset inputs were
        unconstrained.

@@ -258,6 +258,11 @@ signed 8-bit coefficient in bits ``8n+7`` to ``8n`` of coefficient entry
 applies to both parts from the same output sample on. Bank K's outputs are
 zero while ``CTRL.BANK_EN[K]`` is low.
 
+Table and coefficient contents are undefined at power-up and are kept through
+every reset. Samples mean something only once the bank's table and the
+coefficient phases in use have been written, which ``smp_valid`` does not
+track.
+
 ``smp_valid[K]`` is high when ``BANK_EN[K]`` is set, the core is out of reset,
 and 48 cycles or more have passed since the later of the reset release, the
 setting of ``BANK_EN[K]``, and the last write to bank K's table or

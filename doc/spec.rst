@@ -562,3 +562,52 @@ The workload run has 8 words of lane-to-lane skew, one lane at +200 ppm, one
 at -200 ppm and the others in between, each lane carrying its own skips. It
 prints ``FIGURE settle_cycles`` and ``FIGURE samples_per_cycle``. The required
 values are at most 50,000 cycles and 4.0 samples per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - Settling and throughput as above, tables and coefficients broadcast,
+       a skip inside every window.
+   * - ``test=registers``
+     - Every register's reset value, read-back and read-only fields,
+       malformed and truncated packets, a lane 0 reset inside a write packet,
+       ``ERRORS``, a coefficient write invalidating its own bank for 48 cycles.
+   * - ``test=core_reset``
+     - A long ``rst_n`` in mid-traffic and a two-cycle pulse during write
+       packets, with a read in the first accepted cycle after each.
+   * - ``test=lane_reset``
+     - Each lane reset alone, words sent during and right after it dropped,
+       the lane rejoining at a new lag while the other banks run on.
+   * - ``test=steady_step``
+     - A steady lag settles and stops moving, then lag steps of +3, +150 and
+       -2 lags.
+   * - ``test=fraction_sweep``
+     - Fractions from -0.5 to +0.5 lag in sixteenths on all four lanes.
+   * - ``test=search_ends``
+     - Acquisition at lags 1, 509, 510 and 256.25, the phase step path and
+       ``NCO_SYNC``.
+   * - ``test=delay_ramp``
+     - A lag ramp through several code wraps on a full-scale tone.
+   * - ``test=misread``
+     - A marker word sent as a skip, tracking again within one frame.
+   * - ``test=seed_change``
+     - A ``SEED`` change while tracking, taken at the next frame marker, and
+       aborted and skip-interrupted table writes.
+   * - ``test=history``
+     - Acquisition from the second history SRAM after an invalid first
+       window, peaks on the last candidates of a pass.
+
+Of the 30 mutants that sign-off draws over all modules, four survive the
+bench: a stop flag stuck after an overflow of an aligned group (probably
+equivalent, since the only way back to alignment sets the flag again), an
+equal-neighbour compare in the fraction that needs a three-way tie at a window
+edge, a word error on a packet's first data word, and an inverted SRAM clock
+that zero-delay simulation cannot show. Of the 20 drawn in control logic, four
+survive: a clock-gate enable that only saves power, a write into a full
+buffer, the end of the replay passes, and two estimates for one bank in
+successive cycles. Tests for the write into a full buffer and for the two
+estimates are not written yet.

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow. Stage is the last stage reached. Slack is
+the worst setup slack in ``func`` at SS with placement parasitics and ideal
+clocks, and TNS its total. Hold, global-route overflow and DRC are not
+measured before the clock tree and routing exist. Area is the synthesized
+standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 10 12 8 10 8 14
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place-e6bffa3
+     - e6bffa3
+     - placement
+     - -69.5
+     - -44,596
+     - not run
+     - not run
+     - not run
+     - 12,464
+   * - expA
+     - e99d611, four taps
+     - placement
+     - -10.3
+     - -14.1
+     - not run
+     - not run
+     - not run
+     - 13,795
+   * - expB
+     - e99d611, four taps, 480 ps target
+     - placement
+     - -0.0
+     - -0.0
+     - not run
+     - not run
+     - not run
+     - 13,837
+   * - expT3
+     - e99d611, three taps
+     - placement
+     - -0.4
+     - -0.4
+     - not run
+     - not run
+     - not run
+     - 12,854
+   * - place-e653e1a
+     - e653e1a
+     - placement
+     - +0.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 12,854
+
+Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
+(mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
+(the floorplan check on a bad input). Run place-e653e1a is ``make place`` from
+a clean build on 8 threads; it passes every line of ``make check_floorplan``
+(die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
+``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its
+layout picture is ``place.png``.
