@@ -107,7 +107,8 @@
       "+test=delay_ramp",
       "+test=misread",
       "+test=seed_change",
-      "+test=history"
+      "+test=history",
+      "+test=overflow"
     ]
   },
   "spec": "doc/spec.rst",

@@ -600,14 +600,26 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
    * - ``test=history``
      - Acquisition from the second history SRAM after an invalid first
        window, peaks on the last candidates of a pass.
+   * - ``test=overflow``
+     - Lane 0 overflows while the other lanes pause: no word written into a
+       full buffer is read, packets before the overflow commit, the
+       overflow, gap and abort counts show it, and the lane rejoins.
 
 Of the 30 mutants that sign-off draws over all modules, four survive the
 bench: a stop flag stuck after an overflow of an aligned group (probably
 equivalent, since the only way back to alignment sets the flag again), an
 equal-neighbour compare in the fraction that needs a three-way tie at a window
-edge, a word error on a packet's first data word, and an inverted SRAM clock
-that zero-delay simulation cannot show. Of the 20 drawn in control logic, four
-survive: a clock-gate enable that only saves power, a write into a full
-buffer, the end of the replay passes, and two estimates for one bank in
-successive cycles. Tests for the write into a full buffer and for the two
-estimates are not written yet.
+edge, a word error on a packet's first data word (probably equivalent, since
+the parser already holds that word in the idle cycle before it), and an
+inverted SRAM clock that zero-delay simulation cannot show. Of the 20 drawn in
+control logic, three survive: a clock-gate enable that only saves power, the
+next value of the pass base in the cycle that ends the replay, which nothing
+reads, and a waiting flag raised in a cycle where the estimate cannot be
+accepted anyway. These readings rest on reasoning and targeted simulation,
+not on proofs.
+
+After an overflow the lane rejoins the aligned group about 27 frames later,
+not at its next frame marker as :doc:`interface` states. During alignment a
+full lane discards words at the rate at which they arrive, so it cannot
+drain. ``test=overflow`` allows 8,000 cycles for the return, and the defect
+is open.

@@ -154,6 +154,7 @@ module fsa_tb;
   int tx_skip_before_mark = -1;
   int tx_misread_lane = -1;
   int tx_misread_word = 5;
+  int tx_pause [4] = '{0, 0, 0, 0};
   longint tx_frames [4] = '{0, 0, 0, 0};
   int edges_since_release [4] = '{0, 0, 0, 0};
 
@@ -270,6 +271,11 @@ module fsa_tb;
       end else begin
         chassis_word(k, tx_next[k], ctl, data);
         tx_next[k]++;
+        // a paused transmitter sends a skip in place of each word that falls due
+        if (tx_pause[k] > 0) begin
+          ctl = CtlSkip;
+          tx_pause[k]--;
+        end
       end
     end
     if (ctl == CtlSkip)
@@ -687,9 +693,15 @@ module fsa_tb;
   read_t reads [$];
   logic [31:0] read_results [int];
   int next_tag = 1;
+  bit status_collect = 1'b0;
+  logic [31:0] status_log [$];
 
   function automatic void take_status();
     read_t entry;
+    if (status_collect) begin
+      status_log.push_back(sts_data);
+      return;
+    end
     if (reads.size() == 0)
       fail($sformatf("status result 0x%08h with no read outstanding", sts_data));
     entry = reads.pop_front();
@@ -1514,6 +1526,74 @@ module fsa_tb;
     check_delays();
   endtask
 
+  // lane 0 overflows while the other lanes send only skips
+
+  task automatic test_overflow();
+    logic [31:0] status;
+    logic [31:0] errors;
+    int pairs;
+    int results;
+    longint start;
+    tx_lag = '{50, 160, 270, 380};
+    bring_up(64, 16, 24, 1'b0, 0, 15);
+    wait_tracking(4'b1111, 20000);
+    read_value(AddrLaneSts, status);
+    read_value(AddrErrors, errors);
+    if (status[3] || errors[23:16] != 0)
+      fail($sformatf("lane 0 overflows before the test (LANE_STS 0x%08h, ERRORS 0x%08h)", status, errors));
+
+    // each pair writes the next value and reads it back, so the results never fall
+    pairs = 48;
+    wait_position(0, tx_mark_len + 2);
+    status_collect = 1'b1;
+    for (int n = 1; n <= pairs; n++) begin
+      push_packet(2, write_header(AddrFreq, 1), 32'(n), 0);
+      push_packet(1, read_header(AddrFreq), 0, 0);
+    end
+    tx_pause = '{0, 80, 80, 80};
+    while (packets.size() > 0)
+      wait_cycles(8);
+    wait_cycles(200);
+    status_collect = 1'b0;
+    results = status_log.size();
+    note($sformatf("%0d of %0d reads returned, last %0d", results, pairs, (results > 0) ? status_log[results-1] : -1));
+    if (verbose)
+      foreach (status_log[m])
+        note($sformatf("result %0d: %0d", m, status_log[m]));
+    for (int m = 0; m < results; m++) begin
+      if (status_log[m] > 32'(pairs))
+        fail($sformatf("read %0d returns %0d, which was never written", m, status_log[m]));
+      if (m > 0 && status_log[m] < status_log[m-1])
+        fail($sformatf("read %0d returns %0d after %0d, so an older word was read late", m, status_log[m],
+                       status_log[m-1]));
+    end
+    // these pairs leave the lane before the group stops, well ahead of the overflow
+    for (int m = 0; m < 5; m++)
+      if (m >= results || status_log[m] != 32'(m + 1))
+        fail($sformatf("pair %0d, sent before the overflow, is not committed in order", m + 1));
+
+    // the overflow is recorded, and packets after it are committed
+    write_register(AddrFreq, 32'h0000_1000);
+    expect_register(AddrFreq);
+    wait_packets();
+    read_value(AddrErrors, errors);
+    if (errors[23:16] == 0 || errors[7:0] == 0)
+      fail($sformatf("ERRORS reads 0x%08h after the overflow", errors));
+    read_value(AddrLaneSts, status);
+    if (!status[3])
+      fail($sformatf("LANE_STS_0 reads 0x%08h after the overflow", status));
+    start = cycle;
+    while (status[2:0] != 3'b110) begin
+      if (cycle - start > 8000)
+        fail($sformatf("lane 0 does not rejoin the aligned group (LANE_STS_0 0x%08h)", status));
+      wait_frames(1);
+      read_value(AddrLaneSts, status);
+    end
+    note($sformatf("lane 0 tracks in the aligned group %0d cycles after the overflow was read", cycle - start));
+    wait_tracking(4'b1111, 20000);
+    check_tracking_status(4'b1111);
+  endtask
+
   // acquisition from the window captured while the first one is replayed
 
   task automatic test_history();
@@ -1739,6 +1819,7 @@ module fsa_tb;
       "misread": test_misread();
       "seed_change": test_seed_change();
       "history": test_history();
+      "overflow": test_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

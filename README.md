@@ -42,7 +42,10 @@ The size is twice the plan at every tap count (3, 4 and 5 taps give 97,347,
 104,973 and 112,085 cells). The 32-sample interpolator delay lines that the
 design review asked for and the 16-lag correlators hold most of it. The
 specification's Interpolator section gives the counts, and `signoff/pending`
-lists the miss. Run names and the short records behind them are in `runs/`.
+lists the miss. One defect is open: after a buffer overflow, a lane rejoins
+the aligned group about 27 frames later instead of at its next frame marker
+(specification, Verification). Run names and the short records behind them
+are in `runs/`.
 
 ## What is needed
 
@@ -62,7 +65,8 @@ the four-state reset check (`make check_xprop`), the flow through placement (`ma
 database in both modes, and the floorplan and scan target check
 (`make check_floorplan`) and the Vt mix (`make report_vt_mix`), and ends with a
 line of passed and failed steps. CI
-runs it through `.ci/run`.
+runs it through `.ci/run`. On a clean clone of commit 6bec5be it took 19
+minutes and ended with 6 passed, 0 failed.
 
 ## Building
 
