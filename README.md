@@ -22,11 +22,11 @@ have not been made yet, so most targets are not measured.
 
 | Target | Required | Measured | Status | Commit, run |
 |---|---|---|---|---|
-| Bench, every run passes on the RTL | 11 of 11 | 11 of 11 | met | a11d0aa, `signoff run --only design,bench,coverage,mutants` |
+| Bench, every run passes on the RTL | 12 of 12 | 12 of 12 | met | 600f8fe, `signoff run --only design,bench,coverage,mutants` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | same run (`bench_settle_cycles`) |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | met | same run (`bench_samples_per_cycle`) |
-| Line and branch coverage | 90% each | 97.5% and 95.6% | met | a11d0aa, same run |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 80.0% | met | a11d0aa, same run |
+| Line and branch coverage | 90% each | 97.5% and 95.6% | met | 600f8fe, same run |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 85.0% | met | 600f8fe, same run |
 | Size | about 50,000 placed cells | 97,347 synthesized, 99,104 placed (taps aside) | missed | e653e1a, run place-e653e1a (`signoff/pending`: size_cells) |
 | Outline | 5:1 at 52% starting utilization | die 483.4 x 96.7 um, 5.001:1, 52.0% | met | e653e1a, place-e653e1a, `make check_floorplan` |
 | Setup at placement, func, SS | within 5% of the period (-44 ps) | +0.1 ps, no failing endpoint | met | e653e1a, place-e653e1a (`reports/place_timing.txt`) |
