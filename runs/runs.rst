@@ -73,3 +73,7 @@ a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
 ``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its
 layout picture is ``place.png``.
+
+``make report_vt_mix`` was seen to fail once on a bad input: with the limit
+lowered to 10% (``SLVT_LIMIT=10``) on the database of run place-e653e1a it
+printed ``FAIL SLVT 13.1% of cells, limit 10.0%`` and exited with status 1.
