@@ -70,8 +70,9 @@ Data flow
      - none
 
 Each lane writes one word per ``rclkK`` cycle into its elastic buffer, skips
-included. The core reads each lane at most once per slot (two core cycles).
-Skips are dropped at the head of the buffer and never leave the lane. The four
+included. The core reads each lane at most once per slot (two core cycles),
+except while the group aligns, when a lane drops the words ahead of its frame
+marker at up to one per core cycle. Skips are dropped at the head of the buffer and never leave the lane. The four
 lanes are read as one aligned group, so the correlators see their frames in
 the same slots, and the configuration parser sees every lane 0 word in order.
 Each correlator turns one frame's marker words into a lag estimate, which goes
@@ -218,8 +219,10 @@ Deskew
 ------
 
 ``fsa_deskew`` sees each lane's head word (present, ``FRAME`` or not) and its
-fill, and decides once per slot. In alignment every lane discards words until
-a ``FRAME`` is at its head. When every lane of the group shows ``FRAME``, all
+fill, and decides once per slot. In alignment every lane of the group drops
+the words at its head until a ``FRAME`` is there. The lane drops them itself,
+one per core cycle, because a lane that is popped once per slot only keeps
+pace with its input, so a full lane would never drain. When every lane of the group shows ``FRAME``, all
 are taken in the same slot and the group is aligned. Aligned, the group takes
 one word from every lane in a slot when every lane has one and the smallest
 fill is at least 14, resuming after a stop at 16. The lane that arrives last
@@ -603,7 +606,8 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
    * - ``test=overflow``
      - Lane 0 overflows while the other lanes pause: no word written into a
        full buffer is read, packets before the overflow commit, the
-       overflow, gap and abort counts show it, and the lane rejoins.
+       overflow, gap and abort counts show it, and the lane rejoins at its
+       next frame marker.
 
 Of the 30 mutants that sign-off draws over all modules, four survive the
 bench: a stop flag stuck after an overflow of an aligned group (probably
@@ -618,8 +622,8 @@ reads, and a waiting flag raised in a cycle where the estimate cannot be
 accepted anyway. These readings rest on reasoning and targeted simulation,
 not on proofs.
 
-After an overflow the lane rejoins the aligned group about 27 frames later,
-not at its next frame marker as :doc:`interface` states. During alignment a
-full lane discards words at the rate at which they arrive, so it cannot
-drain. ``test=overflow`` allows 8,000 cycles for the return, and the defect
-is open.
+After an overflow the group realigns on a frame marker that is already in
+the buffers, so it restarts with fills near 25 entries rather than 16, and
+only skips bring them down again. ``test=overflow`` does not show a second
+overflow from this, and it still allows 8,000 cycles for the return, so a
+slow rejoin would pass it.

@@ -9,6 +9,7 @@ module fsa_deskew (
   input  logic [23:0] fill,
   input  logic [3:0]  gap_event,
   output logic [3:0]  pop,
+  output logic [3:0]  hunt,
   output logic [3:0]  take,
   output logic [3:0]  member,
   output logic        aligned,
@@ -23,7 +24,6 @@ module fsa_deskew (
   logic [3:0] group;
   logic [3:0] group_last;
   logic [3:0] frame_head;
-  logic [3:0] other_head;
   logic [3:0] early;
   logic [5:0] group_fill [4];
   logic [5:0] min_low;
@@ -48,7 +48,6 @@ module fsa_deskew (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       frame_head[k] = head_valid[k] && head_ctl[4 * k +: 4] == CTL_FRAME;
-      other_head[k] = head_valid[k] && head_ctl[4 * k +: 4] != CTL_FRAME;
       early[k] = fill[6 * k +: 6] >= FILL_EARLY;
       group_fill[k] = group[k] ? fill[6 * k +: 6] : 6'd63;
     end
@@ -88,7 +87,7 @@ module fsa_deskew (
           aligned_next = 1'b1;
           stopped_next = 1'b1;
         end else begin
-          pop_next = pop_next | (group & (other_head | (frame_head & early)));
+          pop_next = pop_next | (group & frame_head & early);
         end
       end else if (ready && any_frame && !all_frame) begin
         aligned_next = 1'b0;
@@ -122,5 +121,6 @@ module fsa_deskew (
   end
 
   assign member = aligned ? group_last : 4'd0;
+  assign hunt = aligned ? 4'd0 : group;
 
 endmodule

@@ -6,9 +6,11 @@ module fsa_lane_read (
   input  logic [5:0]  write_gray,
   input  logic [45:0] buffer_rdata,
   input  logic        pop,
+  input  logic        hunt,
   output logic        buffer_re,
   output logic [4:0]  buffer_addr,
   output logic [5:0]  read_gray,
+  output logic        head_pop,
   output logic        head_valid,
   output logic [31:0] head_data,
   output logic [3:0]  head_ctl,
@@ -18,6 +20,7 @@ module fsa_lane_read (
   output logic        gap_event
 );
 
+  localparam logic [3:0] CTL_FRAME = 4'd1;
   localparam logic [3:0] CTL_SKIP = 4'd3;
 
   logic [5:0]  read_ptr;
@@ -41,6 +44,7 @@ module fsa_lane_read (
   logic [3:0]  next_ctl;
   logic        next_error;
   logic        pop_head;
+  logic        head_drop;
   logic        head_free;
   logic        head_load;
   logic        next_load;
@@ -68,7 +72,11 @@ module fsa_lane_read (
   assign word_error = parity_bad || gap || carried_error;
 
   // word queue moves
-  assign pop_head = pop && head_valid;
+  // a hunting lane drops its own non-frame heads, one per cycle, because a full
+  // lane popped once per slot never drains
+  assign head_drop = hunt && head_valid && head_ctl != CTL_FRAME;
+  assign pop_head = (pop && head_valid) || head_drop;
+  assign head_pop = pop_head;
   assign head_free = !head_valid || pop_head;
   assign head_load = head_free && (next_valid || entry_word);
   assign next_load = entry_word && (next_valid == head_free);

@@ -113,6 +113,11 @@ module fsa_top #(
 
   // lane front ends
   logic [3:0]       pop;
+  logic [3:0]       hunt;
+  // only lane 0 pops are used, by the parser
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       head_pop;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       head_valid;
   logic [3:0][31:0] head_data;
   logic [3:0][3:0]  head_ctl;
@@ -136,6 +141,8 @@ module fsa_top #(
     .scan_en      (scan_en),
     .slot         (slot),
     .pop          (pop[0]),
+    .hunt         (hunt[0]),
+    .head_pop     (head_pop[0]),
     .head_valid   (head_valid[0]),
     .head_data    (head_data[0]),
     .head_ctl     (head_ctl[0]),
@@ -157,6 +164,8 @@ module fsa_top #(
     .scan_en      (scan_en),
     .slot         (slot),
     .pop          (pop[1]),
+    .hunt         (hunt[1]),
+    .head_pop     (head_pop[1]),
     .head_valid   (head_valid[1]),
     .head_data    (head_data[1]),
     .head_ctl     (head_ctl[1]),
@@ -178,6 +187,8 @@ module fsa_top #(
     .scan_en      (scan_en),
     .slot         (slot),
     .pop          (pop[2]),
+    .hunt         (hunt[2]),
+    .head_pop     (head_pop[2]),
     .head_valid   (head_valid[2]),
     .head_data    (head_data[2]),
     .head_ctl     (head_ctl[2]),
@@ -199,6 +210,8 @@ module fsa_top #(
     .scan_en      (scan_en),
     .slot         (slot),
     .pop          (pop[3]),
+    .hunt         (hunt[3]),
+    .head_pop     (head_pop[3]),
     .head_valid   (head_valid[3]),
     .head_data    (head_data[3]),
     .head_ctl     (head_ctl[3]),
@@ -230,6 +243,7 @@ module fsa_top #(
     .fill          (fill),
     .gap_event     (gap_event),
     .pop           (pop),
+    .hunt          (hunt),
     .take          (take),
     .member        (member),
     .aligned       (aligned),
@@ -369,7 +383,7 @@ module fsa_top #(
     .rst                 (core_rst),
     .scan_en             (scan_en),
     .lane0_running       (running[0]),
-    .word_valid          (pop[0]),
+    .word_valid          (head_pop[0]),
     .word_data           (head_data[0]),
     .word_ctl            (head_ctl[0]),
     .word_error          (head_error[0]),
