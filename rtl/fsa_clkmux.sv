@@ -15,7 +15,7 @@ module fsa_clkmux (
   );
 
   (* dont_touch = "true" *)
-  AO22x1_ASAP7_75t_SL u_ao22 (
+  AO22x2_ASAP7_75t_SL u_ao22 (
     .Y  (clk_out),
     .A1 (clk_func),
     .A2 (select_n),

@@ -25,7 +25,7 @@ module INVx1_ASAP7_75t_SL (
 
 endmodule
 
-module AO22x1_ASAP7_75t_SL (
+module AO22x2_ASAP7_75t_SL (
   output Y,
   input  A1,
   input  A2,
