@@ -18,13 +18,18 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place check check_floorplan report_vt_mix check_xprop clean FORCE
+.PHONY: all synth floorplan place scan cts route final views check check_floorplan report_vt_mix check_xprop check_scan clean FORCE
 
-all: place
+all: final views
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_grid.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/place.png
+scan: $(BUILD_DIR)/3_scan.odb
+cts: $(BUILD_DIR)/4_2_shift.odb
+route: $(BUILD_DIR)/5_2_route.odb
+final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/final.png
+views: $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib
 
 # a stage reruns when the content of its inputs changes, not their dates
 $(STAMPS)/%.sha: FORCE
@@ -52,11 +57,53 @@ $(STAMPS)/place_image.sha: $(BUILD_DIR)/3_place.odb $(LIB)/image.tcl
 $(BUILD_DIR)/reports/place.png: $(STAMPS)/place_image.sha
 	QT_QPA_PLATFORM=offscreen STAGE=3_place $(OPENROAD) -gui -log $(LOGS)/place_image.log $(LIB)/image.tcl
 
+$(STAMPS)/scan.sha: $(BUILD_DIR)/3_place.odb $(OPEN) $(LIB)/scan.tcl
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sha
+	$(OPENROAD) -log $(LOGS)/3_scan.log $(LIB)/scan.tcl
+
+# stages after the tree time setup at SS and hold at SS and FF
+CORNERED := $(OPEN) $(LIB)/report.tcl
+
+$(STAMPS)/cts.sha: $(BUILD_DIR)/3_scan.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/cts.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/cts.sha
+	$(OPENROAD) -log $(LOGS)/4_1_cts.log $(LIB)/cts.tcl
+
+$(STAMPS)/shift.sha: $(BUILD_DIR)/4_1_cts.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/shift.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_shift.sdc
+$(BUILD_DIR)/4_2_shift.odb: $(STAMPS)/shift.sha
+	$(OPENROAD) -log $(LOGS)/4_2_shift.log $(LIB)/shift.tcl
+
+$(STAMPS)/grt.sha: $(BUILD_DIR)/4_2_shift.odb $(CORNERED) $(LIB)/grt.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log $(LIB)/grt.tcl
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/5_1_grt.odb $(OPEN) $(LIB)/route.tcl
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
+	$(OPENROAD) -log $(LOGS)/5_2_route.log $(LIB)/route.tcl
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/finish.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final.sha
+	$(OPENROAD) -log $(LOGS)/6_final.log $(LIB)/finish.tcl
+
+$(STAMPS)/final_image.sha: $(BUILD_DIR)/6_final.odb $(LIB)/image.tcl
+$(BUILD_DIR)/reports/final.png: $(STAMPS)/final_image.sha
+	QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD) -gui -log $(LOGS)/final_image.log $(LIB)/image.tcl
+
+# hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
+$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(OPEN) $(LIB)/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+$(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib &: $(STAMPS)/views.sha
+	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_slow.log $(LIB)/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_fast.log $(LIB)/views.tcl
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(BUILD_DIR)/6_final.gds \
+	  $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/
+
 check_floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 report_vt_mix: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
+
+check_scan:
+	bash scripts/check_scan.sh
 
 check_xprop:
 	bash scripts/check_xprop.sh
@@ -68,7 +115,9 @@ CHECK_STEPS := \
   "$(MAKE) place" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early" \
   "$(MAKE) check_floorplan" \
-  "$(MAKE) report_vt_mix"
+  "$(MAKE) report_vt_mix" \
+  "$(MAKE) scan" \
+  "$(MAKE) check_scan ODB=$(BUILD_DIR)/3_scan.odb"
 
 check:
 	@passed=0; failed=0; \

@@ -1,1 +1,30 @@
-error "the clock tree settings of fsa are not written yet, so the flow stops after placement"
+# tree cells, all SLVT
+set clock_buffers {BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_pad_buffer BUFx2_ASAP7_75t_SL
+
+# the kit's clock wire estimate is 51 ohm/um, while M5 has 19, so the tree is built for M5
+set clock_wire_layer M5
+
+# leaf clusters (registers, um) and trunk repeater spacing (um)
+# smaller clusters and closer repeaters than the defaults took the slowest register from 359 to 343 ps at SS
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_buffer_distance 60
+
+# sram clock pins
+set clock_macro_pins {clk rclk wclk}
+
+# early leaves are padded until every clock's registers lie within this window at SS, in ps
+set clock_skew_goal 70.0
+set clock_pad_rounds 4
+
+# port registers within this much of their clock's mean arrival at SS, in ps
+set port_balance_goal 20.0
+
+# scan clock branches to the lane muxes, with HB4 delay cells of about 55 ps each at SS
+set scan_branch_buffer BUFx4_ASAP7_75t_SL
+set scan_branch_wire 100
+set scan_delay_cell HB4xp67_ASAP7_75t_L
+set scan_branch_step 55.0
+set scan_branch_rounds 8

@@ -21,14 +21,22 @@ set primary_vt [lindex $vt_list 0]
 
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
 foreach vt $vt_list {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  foreach corner {SS FF} {
+    set libs [list \
+      $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+    if {$corner eq "SS"} {
+      lappend slow_libs {*}$libs
+    } else {
+      lappend fast_libs {*}$libs
+    }
+  }
 }
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_${primary_vt}VT_SS_nldm_220123.lib
 
@@ -74,6 +82,9 @@ set pin_layer_vertical M5
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chain_count 16
+# chains of each clock, in the order of their ports
+set scan_clocks {clk_core 12 rclk0 1 rclk1 1 rclk2 1 rclk3 1}
+set sync_first_stages *_sync.stage1*
 
 # power grid, layer width spacing pitch offset
 # sparse M7 straps join M6 to M8, which run the same way
@@ -101,3 +112,15 @@ set supply_layers {M8 M9}
 set place_density 0.60
 set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_$primary_vt
+
+# clock tree and routing
+set hold_margin 5
+set routing_adjustment 0.25
+# every threshold voltage needs its own fill, since the implant layers differ
+set fill_cells {}
+foreach vt $vt_list {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set gds_files [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds}]

@@ -1,0 +1,30 @@
+proc violations {side corner} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -scenes $corner -format end -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+# slack summary at both corners, then the worst paths and electrical misses
+proc report_stage_timing {stage title} {
+  global report_dir
+  set file $report_dir/${stage}_timing.txt
+  set report [open $file w]
+  puts $report "$title\n"
+  puts $report [format "%-6s %-6s %12s %14s %10s" Corner Check "Worst ps" "Total ps" Failing]
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      puts $report [format "%-6s %-6s %12.1f %14.1f %10d" $corner $check \
+        [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner] \
+        [violations $side $corner]]
+    }
+  }
+  puts $report ""
+  close $report
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $file
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
+      -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+}

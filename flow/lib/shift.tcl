@@ -1,0 +1,144 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/clock_query.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+read_db $build_dir/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# registers behind a clock net, through buffers, inverters and gates
+proc tree_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|ICG|HB|CKINV)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pins {*}[tree_registers [$output getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend pins [$inst getName]
+    }
+  }
+  return $pins
+}
+
+# the five clock muxes and the registers behind each
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(core|lane[0-3])_clkmux\.u_ao22$} [$inst getName] -> domain]} {
+    dict set muxes $domain $inst
+  }
+}
+if {[dict size $muxes] != 5} {
+  error "expected 5 clock muxes, found [dict size $muxes]"
+}
+set register_domain {}
+dict for {domain mux} $muxes {
+  foreach name [tree_registers [[$mux findITerm Y] getNet]] {
+    dict set register_domain $name $domain
+  }
+}
+set domain_pins {}
+foreach pin [all_registers -clock_pins] {
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  if {[dict exists $register_domain $name]} {
+    dict lappend domain_pins [dict get $register_domain $name] $pin
+  }
+}
+dict for {domain pins} $domain_pins {
+  puts "$domain: [llength $pins] registers"
+}
+if {[dict size $domain_pins] != 5} {
+  error "registers found behind [dict size $domain_pins] of the 5 clock muxes"
+}
+
+proc mean_latency {pins corner} {
+  set latencies {}
+  foreach pin $pins {
+    set latency [clock_arrival $pin $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {![llength $latencies]} {
+    error "no clock arrival at [llength $pins] register pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc mux_location {mux} {
+  lassign [$mux getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# scan clock branches
+# the lane trees are shallower than the core tree, so each lane mux gets its own branch from
+# the scan clock, with delay cells ahead of the mux until its registers meet the core's mean arrival
+dict for {domain mux} $muxes {
+  if {$domain eq "core"} continue
+  insert_buffer -buffer_cell $scan_branch_buffer -load_pins [get_pins [$mux getName]/B1] \
+    -location [mux_location $mux] -buffer_name scan_branch_$domain -net_name scan_branch_$domain
+}
+# one buffer beside the core mux drives the four branches, so the core mux sees a short net
+set branch_inputs {}
+dict for {domain mux} $muxes {
+  if {$domain eq "core"} continue
+  set branch [[[[$mux findITerm B1] getNet] getFirstOutput] getInst]
+  lappend branch_inputs [get_pins [$branch getName]/A]
+}
+insert_buffer -buffer_cell $scan_branch_buffer -load_pins $branch_inputs \
+  -location [mux_location [dict get $muxes core]] -buffer_name scan_branch_root -net_name scan_branch_root
+repair_clock_nets -max_wire_length $scan_branch_wire
+detailed_placement
+
+for {set round 0} {$round < $scan_branch_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set core_mean [mean_latency [dict get $domain_pins core] slow]
+  set added 0
+  dict for {domain mux} $muxes {
+    if {$domain eq "core"} continue
+    set lane_mean [mean_latency [dict get $domain_pins $domain] slow]
+    puts [format "round %d %s: mean %.1f ps against core %.1f ps" $round $domain $lane_mean $core_mean]
+    if {$lane_mean < $core_mean - $scan_branch_step / 2} {
+      insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins [$mux getName]/B1] \
+        -location [mux_location $mux] -buffer_name scan_delay_$domain -net_name scan_delay_$domain
+      incr added
+    }
+  }
+  if {!$added} break
+}
+detailed_placement
+
+# hold of the shift paths at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build_dir/4_2_shift.odb
+
+estimate_parasitics -placement
+report_stage_timing shift "mode shift, placement parasitics, propagated clocks"
+set report [open $report_dir/shift_balance.txt w]
+puts $report [format "%-6s %-6s %9s" Domain Corner "Mean ps"]
+foreach corner {slow fast} {
+  dict for {domain pins} $domain_pins {
+    puts $report [format "%-6s %-6s %9.1f" $domain $corner [mean_latency $pins $corner]]
+  }
+}
+close $report
