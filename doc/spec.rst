@@ -494,6 +494,28 @@ no lockup latch is needed, and no chain ends on a synchronizer's first stage.
 The platform's don't-use list bars ``SDF*`` and ``ICG*``, and the flow lifts
 that bar for the scan swap and the clock gates alone.
 
+The flow stitches the chains after placement. Each clock's scan flops are
+split between the west and east edges by position, cut into one horizontal
+band per chain in the order of that edge's pins, and ordered in a serpentine
+inside each band, so every chain starts and ends at its own pins. At freeze
+the twelve core chains hold 1,110 or 1,111 flops and the lane chains 80 each.
+``make check_scan`` shifts a pattern through every chain of a database in
+Icarus, with cell models from the kit's Liberty, and fails on a chain whose
+output is not its input delayed by its length (inverted for an odd length,
+since SDFH has only QN).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b0ae861. From then on an RTL change names, in its
+commit, the report, review finding or failing test that calls for it.
+
+At freeze, synthesis gives 97,432 cells and 12,861.8 um2 of standard cells,
+and 13,856.5 um2 once the floorplan has swapped the 13,645 scan flops in. The
+20 macros take 10,280.1 um2. At 52% utilization and 5:1 these give a core of
+482.976 x 96.120 um and, with one placement step and one row of margin on
+each side, a die of 483.840 x 96.660 um (46,768 um2).
+
 Departures from the plan
 ------------------------
 

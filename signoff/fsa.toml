@@ -1,6 +1,9 @@
 include = "signoff/fsa.limits.toml"
 design = "design.json"
 
+# about 100,000 cells flat, so every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/fsa/1_synth.v"
 odb = "build/fsa/6_final.odb"
