@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route final views check check_floorplan report_vt_mix check_xprop check_scan clean FORCE
+.PHONY: all synth floorplan place scan cts route final views check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
 
 all: final views
 
@@ -105,10 +105,31 @@ report_vt_mix: $(BUILD_DIR)/3_place.odb
 check_scan:
 	bash scripts/check_scan.sh
 
+report_timing_own: $(BUILD_DIR)/6_final.odb
+	bash scripts/report_timing_own.sh 6_final
+
+RUN ?= $(shell git rev-parse --short HEAD)
+run_table:
+	tclsh scripts/run_table.tcl $(BUILD_DIR) flow-$(RUN) > $(BUILD_DIR)/reports/run_table.rst
+	cat $(BUILD_DIR)/reports/run_table.rst
+
+# every result from a clean checkout to GDS and the views, the sign-off and the own checks
+SIGNOFF_STEPS := \
+  "signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)" \
+  "$(MAKE) check_xprop" \
+  "$(MAKE) check_floorplan" \
+  "$(MAKE) report_vt_mix STAGE=5_2_route" \
+  "$(MAKE) check_scan" \
+  "$(MAKE) report_timing_own" \
+  "$(MAKE) run_table"
+
+signoff: final views
+	@bash scripts/run_steps.sh signoff $(SIGNOFF_STEPS)
+
 check_xprop:
 	bash scripts/check_xprop.sh
 
-# the checks of every landing, each step counted whether or not an earlier one failed
+# the checks of every landing
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
   "$(MAKE) check_xprop" \
@@ -120,13 +141,7 @@ CHECK_STEPS := \
   "$(MAKE) check_scan ODB=$(BUILD_DIR)/3_scan.odb"
 
 check:
-	@passed=0; failed=0; \
-	for step in $(CHECK_STEPS); do \
-	  echo "check: $$step"; \
-	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check: failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@bash scripts/run_steps.sh check $(CHECK_STEPS)
 
 clean:
 	rm -rf $(BUILD_DIR)
