@@ -70,7 +70,7 @@ if {[file exists $report_dir/final_timing.txt]} {
 }
 
 set area "The final design area is not measured yet."
-if {[file exists $report_dir/final_area.txt] && [regexp {Design area (\S+) um\^2} [read_file $report_dir/final_area.txt] -> value]} {
+if {[file exists $build_dir/logs/6_final.log] && [regexp {Design area (\S+) um\^2} [read_file $build_dir/logs/6_final.log] -> value]} {
   set area "The final design area is $value um2."
 }
 

@@ -40,18 +40,17 @@ reason = "reset inputs are asserted asynchronously and released through fsa_rst_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.u_write.write_gray", "u_lane*.u_read.read_gray"]
+from = ["u_lane*.u_write.write_gray[*]_reg", "u_lane*.read_gray[*]_reg"]
 reason = "elastic buffer pointers cross in Gray code, one bit changing per word"
 
+# the flag registers go by their output nets, which synthesis names after the synchronizer's input
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.u_write_restart.flag", "u_lane*.u_read_restart.flag"]
+from = ["u_lane*.u_write_flag_sync.d_reg", "u_lane*.read_flag_reg"]
 reason = "restart handshake flags are levels held for at least eight cycles of their own clock"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane*.u_buffer.u_macro"]
-reason = "buffer entries are read only behind the synchronized write pointer"
+# buffer entries cross inside fakeregfile_32x46, which the crossing search does not see into;
+# they are read only behind the synchronized write pointer, which the bench checks
 
 # scan
 [[inserted]]

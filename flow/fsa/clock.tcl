@@ -28,3 +28,7 @@ set scan_branch_wire 100
 set scan_delay_cell HB4xp67_ASAP7_75t_L
 set scan_branch_step 55.0
 set scan_branch_rounds 8
+
+# first synchronizer stages placed on the stage they feed
+set clock_gather_pattern {^(.*_rst\.)(meta|hold)_reg}
+set clock_gather_anchor delay_reg

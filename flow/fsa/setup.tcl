@@ -114,7 +114,11 @@ set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_$primary_vt
 
 # clock tree and routing
-set hold_margin 5
+# margins of the repairs after the tree, in ps and percent
+# sign-off's extraction read hold up to 12 ps and slews up to 40% worse than the flow's (run flow-ac6b5ad)
+set hold_margin 20
+set setup_margin 10
+set slew_margin 30
 set routing_adjustment 0.25
 # every threshold voltage needs its own fill, since the implant layers differ
 set fill_cells {}

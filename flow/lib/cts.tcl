@@ -12,10 +12,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
+# synchronizer stages gathered beside the stage they feed
+# the placer pulls a lane's core-reset synchronizer towards rst_n at the centre, and its
+# first stages then hang on a long wire at the far end of the lane's clock tree
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp $clock_gather_pattern [$inst getName] -> prefix]} continue
+  set anchor [$block findInst $prefix$clock_gather_anchor]
+  if {$anchor eq "NULL"} {
+    error "no $prefix$clock_gather_anchor beside [$inst getName]"
+  }
+  $inst setLocation {*}[$anchor getLocation]
+}
+detailed_placement
+
 # sram clock pins off their nets
 # the tree builder gives macros a tree of their own, which clocked srams well ahead of their
 # registers, so the pins are taken off for the build and hung on the register tree after
-set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -35,6 +48,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -repair_clock_nets
 
 # leaf nets below a clock net, those that drive register clock pins
+# only the tree's buffers are followed, since a leaf behind a clock gate carries another clock
 proc clock_leaves {net} {
   set leaves {}
   set registers 0
@@ -42,7 +56,7 @@ proc clock_leaves {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
+    if {[string match BUF* $master]} {
       set output [$inst getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend leaves {*}[clock_leaves [$output getNet]]

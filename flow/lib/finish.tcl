@@ -27,7 +27,7 @@ write_spef $build_dir/6_final.spef
 read_spef -corner slow $build_dir/6_final.spef
 read_spef -corner fast $build_dir/6_final.spef
 report_stage_timing final "mode func, extracted parasitics, propagated clocks"
-report_design_area > $report_dir/final_area.txt
+report_design_area
 
 # gds
 # klayout finds the lef files relative to the def, so its technology file is written beside it

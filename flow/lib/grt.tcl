@@ -15,9 +15,10 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
 # electrical and timing repair on the routed estimate
+# margins cover the gap to sign-off's own extraction, which read slews up to 40% higher
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

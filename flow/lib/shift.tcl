@@ -6,6 +6,9 @@ read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
+# a clock gate whose test enable is held at 1 passes no rising edge in the timer, which would
+# leave the gated registers out of the balance and the hold repair, so scan_en is left free here
+unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 
 source $platform_dir/setRC.tcl
