@@ -106,7 +106,7 @@ check_scan:
 	bash scripts/check_scan.sh
 
 report_timing_own: $(BUILD_DIR)/6_final.odb
-	bash scripts/report_timing_own.sh 6_final
+	SPEF=$(BUILD_DIR)/6_final.spef bash scripts/report_timing_own.sh 6_final
 
 RUN ?= $(shell git rev-parse --short HEAD)
 run_table:
