@@ -73,7 +73,9 @@ set buffer_width [footprint fakeregfile_32x46]
 # every pin edge faces a channel of open rows beyond its keep-out, with room for hold buffers
 set history_west [expr {$halo_x + $pin_channel}]
 set history_east [expr {$history_west + $ram_width + 2 * $halo_x}]
-set buffer_x [expr {$history_east + $ram_width + 2 * $halo_x + $pin_channel}]
+# one placement step of slack, since a mirrored slice rounds each macro to the grid on its own
+# and came 0.032 um short of the channel in slice 2
+set buffer_x [expr {$history_east + $ram_width + 2 * $halo_x + $pin_channel + $width_step}]
 set coefficient_x [expr {$buffer_x + $buffer_width + 2 * $halo_x}]
 set table_x [expr {$coefficient_x + $ram_width + 2 * $halo_x}]
 set slice_used [expr {$table_x + $table_width + $halo_x + $pin_channel}]
