@@ -114,8 +114,9 @@ run_table:
 	cat $(BUILD_DIR)/reports/run_table.rst
 
 # every result from a clean checkout to GDS and the views, the sign-off and the own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_STEPS := \
-  "signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)" \
+  "signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_floorplan" \
   "$(MAKE) report_vt_mix STAGE=5_2_route" \
