@@ -6,8 +6,8 @@ in it and worked from the requirements and the plan alone. A second review of
 the plan followed, and the specification added findings of its own while the
 plan was made precise. Each row gives the failing case, its severity, the fix,
 and the test or run that covers it. Bench runs are named by their plusargs.
-Where the covering check is not built yet, the row says so, and the finding
-stays open until it is.
+A row whose covering check misses its target stays open, and the miss is
+listed in ``signoff/pending``.
 
 First review
 ------------
@@ -86,22 +86,23 @@ First review
      - high
      - No clock groups. Every crossing and reset input has a bounded maximum
        delay and a false hold path, each with its comment and crossing entry.
-     - ``signoff run --early`` in CI. The crossings check needs the final
-       netlist and has not run yet.
+     - ``signoff run --early`` in CI, and the crossings check of the whole
+       sign-off run on the routed netlist (run flow-84d2e63).
    * - DR-10
      - The kit has no mux cell, and the don't-use list bars scan and gate
        cells.
      - medium
      - ``fsa_clkmux`` is an AO22 and an inverter. The flow lifts the bar for
        scan flops and clock gates alone.
-     - First synthesis links both. The scan shift simulation is not built
-       yet.
+     - First synthesis links both. ``make check_scan`` shifts every chain of
+       the stitched and the routed database.
    * - DR-11
      - An LVT tree behind the root mux and a gate came to about 360 ps of
        insertion.
      - high
      - SLVT tree cells, M5 wire parasitics, gate stages counted.
-     - Clock report per clock and mode: not built yet.
+     - ``make report_timing_own``, the clock report per clock, mode and
+       corner (run flow-84d2e63; its misses stand in ``signoff/pending``).
    * - DR-12
      - One loop controller took four window ends in turn, and the ledger left
        out two transports.
@@ -113,7 +114,8 @@ First review
      - Port registers could sit 46 ps from their clock's mean arrival.
      - high
      - Each clock's port registers are balanced as one group within 25 ps.
-     - Sign-off clocks check and the clock report: not run yet.
+     - Sign-off clocks check and the clock report's port-register spread
+       (run flow-84d2e63).
 
 Second review
 -------------
@@ -161,8 +163,8 @@ Second review
      - high
      - Two ordinary flops follow each synchronizer and drive every synchronous
        reset.
-     - By structure of ``fsa_rst_sync``. The timing of those paths as
-       ordinary synchronous paths is judged at sign-off, not run yet.
+     - By structure of ``fsa_rst_sync``, and the sign-off slack checks, which
+       time those paths as ordinary synchronous paths (run flow-84d2e63).
 
 Specification findings
 ----------------------

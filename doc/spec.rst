@@ -121,8 +121,25 @@ clock gate is counted in the balance. Insertion is planned at about 310 ps for
 ``clk_core``. In ``shift`` the ``clk_scan`` branch to each lane mux carries
 balancing delay so that lane and core registers meet the skew together. The
 registers on the ports of each clock form one balancing group, held within
-25 ps of their mean arrival at SS and FF, because sign-off holds them to
-30 ps. Early leaves are padded after the tree is built.
+25 ps of their mean arrival at SS and FF, inside sign-off's bar of 5% of the
+period or 30 ps on ASAP7. Early leaves are padded
+after the tree is built.
+
+The flow builds the trees as follows. The SRAM clock pins are taken off their
+nets while the tree builder runs, because it gives macros a tree of their own
+that clocked them well ahead of their registers, and each is then driven by a
+copy of the nearest leaf buffer of its own clock. The first stages of every
+reset synchronizer are placed on the stage that they feed before the build,
+since the placer pulls them towards the reset pin. The tree uses leaf
+clusters of 30 registers within 40 um and trunk repeaters every 60 um
+(runs/cts-trials.rst). A leaf whose registers arrive more than 70 ps before
+the latest, and a port register more than 20 ps before its clock's mean, gets
+a buffer ahead of it. In ``shift`` one buffer beside the core mux drives a
+branch to each lane mux, and HB4 delay cells of about 55 ps each are added
+ahead of a lane mux until its registers reach the core's mean arrival within
+half a cell. The shift stage leaves ``scan_en`` free, because a clock gate
+whose test enable is held at 1 passes no rising edge in the timer and its
+registers would be left out of the balance and the hold repair.
 
 Clock gates are ICG cells behind ``fsa_clkgate``, used where 16 or more
 registers share an enable, with the test enable driven by ``scan_en``. A

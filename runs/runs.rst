@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow. Stage is the last stage reached. Slack is
-the worst setup slack in ``func`` at SS with placement parasitics and ideal
-clocks, and TNS its total. Hold, global-route overflow and DRC are not
-measured before the clock tree and routing exist. Area is the synthesized
-standard-cell area.
+the worst setup slack in ``func`` at SS, and TNS its total: at placement with
+placement parasitics and ideal clocks, for a routed run as ``signoff run``
+measured it on its own extraction. Hold is the worst hold slack of both modes
+at SS, TT and FF from the same sign-off run. Hold, global-route overflow and
+DRC are not measured before the clock tree and routing exist. Area is the
+synthesized standard-cell area for a placement, and the placed standard-cell
+area (sign-off's ``cell_area_um2``) for a routed run.
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +68,34 @@ standard-cell area.
      - not run
      - not run
      - 12,854
+   * - flow-ac6b5ad
+     - ac6b5ad
+     - GDS, sign-off
+     - -0.1
+     - -0.1
+     - -16.1
+     - 0
+     - 0
+     - 14,941
+   * - flow-84d2e63
+     - 84d2e63
+     - GDS, sign-off
+     - +7.4
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     - 15,902
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
-(the floorplan check on a bad input). Run place-e653e1a is ``make place`` from
+(the floorplan check on a bad input), ``cts-trials.rst`` (tree settings, runs
+cts-C to cts-H), ``flow-ac6b5ad.rst`` and ``flow-84d2e63.rst`` (the two full
+passes and their sign-off runs), ``flow-84d2e63-stages.rst`` (the stage table
+of the second pass, written by ``scripts/run_table.tcl``) and
+``own-checks-fail.rst`` (the own checks on bad inputs). ``final.png`` is the
+routed layout of run flow-84d2e63, and ``signoff.csv`` the figures that its
+sign-off run recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
 ``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its
