@@ -18,8 +18,8 @@ The design is **not signed off**. The RTL is frozen (specification, RTL
 freeze). The whole flow runs from a clean checkout to GDS and hand-off views,
 and the last whole `signoff run` in both modes ended `SIGNOFF FAIL`; the
 failing items, the static IR drop of both rails and one port register 0.6 ps
-over its bar, are listed in `signoff/pending` with the own checks' misses,
-so that the same layout would now read `SIGNOFF OPEN`. That run's layout was
+over its bar, are listed in `signoff/pending` with the own checks' misses.
+That run's layout was
 built before commit 87b7898, which moved each slice's elastic buffer one
 placement step east so that every SRAM pin edge faces its full 5.184 um
 channel; the layout of the current commit has not been routed yet.
