@@ -48,7 +48,7 @@ channel; the layout of the current commit has not been routed yet.
 | DRC, LVS, routing | clean | 0 DRC (44,893 stock markers not judged), LVS 7 of 7, 0 router violations | met | same run |
 | Size | about 50,000 placed cells | 97,452 synthesized, 117,831 placed | missed | same run (`signoff/pending`: size_cells) |
 | Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan, 56.8% after routing | met | same run, `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | passes at 87b7898 in a clean clone; the routed run's placement misses one SRAM pin channel by 0.032 um | open | 87b7898 (CI dry run); flow-84d2e63 |
+| Floorplan and scan targets | `make check_floorplan` passes | passes in a clean clone of 17641d7, which holds the fix of 87b7898; the routed run's placement misses one SRAM pin channel by 0.032 um | open | 17641d7 (CI dry run); flow-84d2e63 |
 | Scan chains | 16 chains shift | 16 of 16 on the routed netlist | met | same run (`make check_scan`) |
 | SLVT share | at most 35% of cells | 12.4% of the routed cells | met | same run (`make report_vt_mix STAGE=5_2_route`) |
 | Four-state reset check | no control output unknown | passes | met | same run (`make check_xprop`) |
