@@ -16,11 +16,13 @@ set clock_buffer_distance 60
 set clock_macro_pins {clk rclk wclk}
 
 # early leaves are padded until every clock's registers lie within this window at SS, in ps
-set clock_skew_goal 70.0
+# routing added about 10 ps to the skew that the tree stage measured (run flow-84d2e63)
+set clock_skew_goal 60.0
 set clock_pad_rounds 4
 
 # port registers within this much of their clock's mean arrival at SS, in ps
-set port_balance_goal 20.0
+# the status valid register met 20 ps here and came 45 ps late after routing (run flow-84d2e63)
+set port_balance_goal 10.0
 
 # scan clock branches to the lane muxes, with HB4 delay cells of about 55 ps each at SS
 set scan_branch_buffer BUFx4_ASAP7_75t_SL

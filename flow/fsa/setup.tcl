@@ -87,19 +87,28 @@ set scan_clocks {clk_core 12 rclk0 1 rclk1 1 rclk2 1 rclk3 1}
 set sync_first_stages *_sync.stage1*
 
 # power grid, layer width spacing pitch offset
-# sparse M7 straps join M6 to M8, which run the same way
+# M7 straps join M6 to M8, which run the same way
+# at a 21.6 um M7 pitch the elastic buffers' VSS dropped 3.08% (run flow-84d2e63), and halving
+# the pitch cut the drop at placement from 1.29% to 0.78%
 set rail_layers {M1 M2}
 set rail_width 0.018
 set core_straps {
   {M5 0.120 0.072 5.400 0.300}
   {M6 0.288 0.096 5.400 0.513}
-  {M7 0.544 0.480 21.600 4.000}
+  {M7 0.544 0.480 10.800 4.000}
   {M8 1.600 2.000 10.800 2.000}
   {M9 1.600 2.000 10.800 2.000}
 }
-set macro_straps {
-  {M5 0.120 0.072 2.400 0.600}
+# macro grids, each with its masters and straps
+# the elastic buffers' 0.8 mW leaves through short M4 stripes, so they get twice the straps
+set macro_grids {
+  rams {{fakeram_256x64 fakeram7_128x64} {{M5 0.120 0.072 2.400 0.600}}}
+  buffers {fakeregfile_32x46 {{M5 0.120 0.072 1.200 0.300}}}
 }
+# core grid kept this far from the macros, left, bottom, right and top, in um
+# at the placement halo the first row's rail above or below a macro lay 0.036 um inside the
+# grid, got no via to the straps and hung on 20 to 25 um of rail (run flow-84d2e63)
+set grid_halo {1.296 0.540 1.296 0.540}
 set cut_pitches {M6-M7 0.078 M8-M9 0.114}
 set supply_pin_layer M9
 

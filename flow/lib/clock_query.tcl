@@ -81,3 +81,86 @@ proc port_registers {} {
   }
   return [dict keys $names]
 }
+
+# latencies of the register clock pins at one corner, by clock
+proc register_latencies {corner parasitics} {
+  estimate_parasitics -$parasitics
+  sta::worst_slack -max
+  set latencies {}
+  foreach clock [all_clocks] {
+    foreach pin [register_clock_pins $clock] {
+      set latency [clock_arrival $pin $corner]
+      if {$latency ne ""} {
+        dict lappend latencies [get_name $clock] [list $pin $latency]
+      }
+    }
+  }
+  return $latencies
+}
+
+# first net above a clock net that a buffer does not drive
+proc tree_root {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# padding only delays a leaf, so a port register whose own leaf comes late is moved to the
+# nearest leaf of the same ungated tree whose registers arrive within half the goal of the mean
+proc move_late_port_registers {latencies port_names goal} {
+  set moved 0
+  dict for {clock entries} $latencies {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set leaf_total {}
+    set leaf_count {}
+    foreach entry $entries {
+      lassign $entry pin latency
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {![dict exists $leaf_count $net]} {
+        dict set leaf_count $net 0
+        dict set leaf_total $net 0.0
+      }
+      dict incr leaf_count $net
+      dict set leaf_total $net [expr {[dict get $leaf_total $net] + $latency}]
+    }
+    foreach entry $entries {
+      lassign $entry pin latency
+      if {$latency <= $mean + $goal} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {$name ni $port_names} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set root [tree_root [$iterm getNet]]
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      dict for {net count} $leaf_count {
+        set arrival [expr {[dict get $leaf_total $net] / $count}]
+        if {abs($arrival - $mean) > $goal / 2} continue
+        if {[tree_root $net] ne $root} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts [format "late port register %s at %.1f ps, mean %.1f ps: no leaf near the mean" $name $latency $mean]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "late port register %s at %.1f ps, mean %.1f ps: moved to %s" $name $latency $mean [$best getName]]
+      incr moved
+    }
+  }
+  puts "late port registers moved: $moved"
+}

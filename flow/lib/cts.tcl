@@ -106,22 +106,6 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
-# latencies of the register clock pins at SS, by clock
-proc register_latencies {corner} {
-  estimate_parasitics -placement
-  sta::worst_slack -max
-  set latencies {}
-  foreach clock [all_clocks] {
-    foreach pin [register_clock_pins $clock] {
-      set latency [clock_arrival $pin $corner]
-      if {$latency ne ""} {
-        dict lappend latencies [get_name $clock] [list $pin $latency]
-      }
-    }
-  }
-  return $latencies
-}
-
 # a buffer ahead of a group of register clock pins, all on one net
 proc pad_pins {pins} {
   global clock_pad_buffer
@@ -134,7 +118,7 @@ proc pad_pins {pins} {
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set groups {}
-  dict for {clock entries} [register_latencies slow] {
+  dict for {clock entries} [register_latencies slow placement] {
     set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
     foreach entry $entries {
       lassign $entry pin latency
@@ -164,7 +148,7 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 set port_names [port_registers]
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set groups {}
-  dict for {clock entries} [register_latencies slow] {
+  dict for {clock entries} [register_latencies slow placement] {
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
     foreach entry $entries {
       lassign $entry pin latency
@@ -179,6 +163,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   puts "port register padding round $round: [dict size $groups] groups padded"
   if {![dict size $groups]} break
 }
+
+# late port registers onto an earlier leaf
+move_late_port_registers [register_latencies slow placement] $port_names $port_balance_goal
 detailed_placement
 
 # port budgets against the built tree

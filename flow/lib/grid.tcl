@@ -32,14 +32,16 @@ for {set i 1} {$i < [llength $layers]} {incr i} {
 }
 
 # macro grids, supply pins on M4 and the core M6 straps passing over
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [lrepeat 4 [lindex $macro_halo 0]]
-foreach strap $macro_straps {
-  lassign $strap layer width spacing pitch offset
-  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+dict for {name entry} $macro_grids {
+  lassign $entry masters straps
+  define_pdn_grid -name $name -macro -cells $masters -voltage_domains CORE -halo $grid_halo
+  foreach strap $straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  connect_layers $name M4 M5
+  connect_layers $name M5 M6
 }
-connect_layers macros M4 M5
-connect_layers macros M5 M6
 
 pdngen
 check_power_grid -net VDD -floorplanning
