@@ -148,6 +148,8 @@ module fsa_tb;
   int tx_late [4] = '{0, 0, 0, 0};
   int frame_lag [4] = '{-1, -1, -1, -1};
   int frame_late [4] = '{-1, -1, -1, -1};
+  int tx_tie [4] = '{0, 0, 0, 0};
+  int frame_tie [4] = '{-1, -1, -1, -1};
   logic [31:0] frame_marks [4][256];
   longint tx_next [4] = '{0, 0, 0, 0};
   int tx_since_skip [4] = '{0, 0, 0, 0};
@@ -197,18 +199,82 @@ module fsa_tb;
     end
   endfunction
 
+  // a window whose sums at lags 0, 1 and 2 all equal `level`: each bit takes the majority of its three
+  // sequence bits, then enough bits take the minority, or the opposite of three equal bits, to even them out
+  function automatic void tied_words(ref logic [31:0] s[], input int mark_len, input int level,
+                                     ref logic [31:0] words[]);
+    int kind [];
+    bit majority [];
+    int count [4];
+    int flips [4];
+    int least;
+    int top;
+    logic [31:0] x [3];
+    bit b;
+    kind = new[32 * mark_len];
+    majority = new[32 * mark_len];
+    count = '{0, 0, 0, 0};
+    for (int j = 0; j < mark_len; j++) begin
+      for (int l = 0; l < 3; l++)
+        x[l] = marker_word(s, j, l);
+      for (int i = 0; i < 32; i++) begin
+        // kind 0 to 2: that lag's bit is the odd one; kind 3: all three agree
+        if (x[0][i] == x[1][i] && x[1][i] == x[2][i])
+          kind[32*j + i] = 3;
+        else if (x[1][i] == x[2][i])
+          kind[32*j + i] = 0;
+        else if (x[0][i] == x[2][i])
+          kind[32*j + i] = 1;
+        else
+          kind[32*j + i] = 2;
+        majority[32*j + i] = (kind[32*j + i] == 0) ? x[1][i] : x[0][i];
+        count[kind[32*j + i]]++;
+      end
+    end
+    least = count[0];
+    for (int m = 1; m < 3; m++)
+      if (count[m] < least)
+        least = count[m];
+    top = count[3] + (count[0] + count[1] + count[2] + least) / 2;
+    for (int m = 0; m < 3; m++)
+      flips[m] = (count[m] - least) / 2;
+    flips[3] = top - level;
+    if ((count[0] - least) % 2 != 0 || (count[1] - least) % 2 != 0 || (count[2] - least) % 2 != 0 ||
+        flips[3] < 0 || flips[3] > count[3])
+      fail($sformatf("no window of %0d marker words ties at %0d", mark_len, level));
+    words = new[mark_len];
+    for (int n = 0; n < 32 * mark_len; n++) begin
+      b = majority[n];
+      if (flips[kind[n]] > 0) begin
+        b = !b;
+        flips[kind[n]]--;
+      end
+      words[n / 32][n % 32] = b;
+    end
+    for (int l = 0; l < 3; l++)
+      if (window_sum(s, words, l) != level)
+        fail($sformatf("the tied window sums to %0d at lag %0d, not %0d", window_sum(s, words, l), l, level));
+  endfunction
+
   function automatic void new_frame(input int k);
     logic [30:0] seed;
     seed = (tx_seed_frame >= 0 && tx_frames[k] >= tx_seed_frame) ? tx_seed_next : tx_seed;
     frame_inverted[k] = tx_inverted[k].exists(tx_frames[k]);
-    if (tx_lag[k] != frame_lag[k] || tx_late[k] != frame_late[k] || seed != frame_seed[k]) begin
+    if (tx_lag[k] != frame_lag[k] || tx_late[k] != frame_late[k] || seed != frame_seed[k] ||
+        tx_tie[k] != frame_tie[k]) begin
       logic [31:0] marker_bits [];
       logic [31:0] words [];
       frame_lag[k] = tx_lag[k];
       frame_late[k] = tx_late[k];
       frame_seed[k] = seed;
+      frame_tie[k] = tx_tie[k];
       marker_sequence(seed, sequence_length(tx_mark_len), marker_bits);
-      frame_words(marker_bits, frame_lag[k], frame_late[k], tx_mark_len, words);
+      if (tx_tie[k] > 0) begin
+        tied_words(marker_bits, tx_mark_len, tx_tie[k], words);
+        frame_lag[k] = 1;
+        frame_late[k] = 0;
+      end else
+        frame_words(marker_bits, frame_lag[k], frame_late[k], tx_mark_len, words);
       for (int j = 0; j < tx_mark_len; j++)
         frame_marks[k][j] = words[j];
       announce_lag(k, words, seed);
@@ -1253,6 +1319,19 @@ module fsa_tb;
       fail($sformatf("smp_valid[2] is low for %0d cycles after a coefficient write", longest_low));
     if (!smp_valid[2])
       fail("smp_valid[2] stays low");
+
+    // sums tied at lags 0, 1 and 2: lag 0 cannot be the peak, so p is 1 with e and d both zero, and q is 0
+    // a tie needs an even count of bits that differ between neighbouring lags, which the default seed gives at
+    // 20 marker words and not at 16; 368 clears THRESH * MARK_LEN and every other lag, and has bit 7 clear
+    tx_tie = '{368, 368, 368, 368};
+    bring_up(64, 20, 17, 1'b0);
+    wait_tracking(4'b1111, 20000);
+    wait_frames(2);
+    for (int k = 0; k < 4; k++)
+      if (lane_last[k].estimate != 64 || lane_last[k].peak_sum != 368)
+        fail($sformatf("the model reads the tied window of lane %0d as %0d", k, lane_last[k].estimate));
+    check_lags(4'b1111);
+    check_tracking_status(4'b1111);
   endtask
 
   // resets of the core in mid-traffic
@@ -1702,6 +1781,7 @@ module fsa_tb;
   task automatic check_nco_sync();
     int offset;
     int expected;
+    int shift_seen [4];
     bit holding;
     do begin
       wait_cycles(64);
@@ -1730,10 +1810,14 @@ module fsa_tb;
       for (int shift = -2; shift <= 2; shift++)
         if (((entries_per_cycle(b) * shift) % TableEntries + TableEntries) % TableEntries == offset) begin
           note($sformatf("bank %0d restarts its phase %0d cycles from the frame tick's nominal point", b, shift));
+          shift_seen[b] = shift;
           offset = -1;
         end
       if (offset >= 0)
         fail($sformatf("bank %0d phase after the frame tick is %0d entries away from zero", b, offset));
+      // every NCO restarts in the same cycle, and every bank has the same latency from phase to output
+      if (shift_seen[b] != shift_seen[0])
+        fail($sformatf("bank %0d restarts its phase %0d cycles from bank 0", b, shift_seen[b] - shift_seen[0]));
     end
   endtask
 
