@@ -132,9 +132,11 @@ copy of the nearest leaf buffer of its own clock. The first stages of every
 reset synchronizer are placed on the stage that they feed before the build,
 since the placer pulls them towards the reset pin. The tree uses leaf
 clusters of 30 registers within 40 um and trunk repeaters every 60 um
-(runs/cts-trials.rst). A leaf whose registers arrive more than 70 ps before
-the latest, and a port register more than 20 ps before its clock's mean, gets
-a buffer ahead of it. In ``shift`` one buffer beside the core mux drives a
+(runs/cts-trials.rst). A leaf whose registers arrive more than 60 ps before
+the latest, and a port register more than 10 ps before its clock's mean, gets
+a buffer ahead of it. A port register more than 10 ps after the mean is moved
+to the nearest leaf of the same ungated tree whose registers arrive within
+5 ps of the mean, because padding cannot make a register earlier. In ``shift`` one buffer beside the core mux drives a
 branch to each lane mux, and HB4 delay cells of about 55 ps each are added
 ahead of a lane mux until its registers reach the core's mean arrival within
 half a cell. The shift stage leaves ``scan_en`` free, because a clock gate
@@ -454,7 +456,40 @@ serve, with room for about five hold buffers at each input.
 
 The macros cover 10,280 um2. Signals use M1 to M7. The power grid has M1 and
 M2 rails, M5 and M6 straps over the core and over the macros (whose supply
-pins are on M4), and M8 and M9 straps, with the block's supply pins on M9.
+pins are on M4), and M7, M8 and M9 straps, with the block's supply pins on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of each pair (um)
+     - Direction
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+     - horizontal
+   * - M5
+     - 0.12
+     - 5.4 (core), 2.4 (SRAMs), 1.2 (elastic buffers)
+     - vertical
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+   * - M8, M9
+     - 1.6
+     - 10.8
+     - horizontal, vertical
+
+The core grid stops 1.296 um short of a macro's side edges and 0.54 um short
+of its top and bottom edges. At the placement halo of 1.08 um the first
+row's rail beside a macro would lie too close to the grid's edge to take a
+via, and would be fed only from the far end of the row.
 Static IR drop is at most 3% per rail with 1.5 mW per 256x64 or 128x64 macro
 and 0.8 mW per 32x46 macro. The Vt plan is LVT for registers, SLVT for the
 clock tree and critical paths (at most 35% of cells together), and RVT where
@@ -617,7 +652,8 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
    * - ``test=registers``
      - Every register's reset value, read-back and read-only fields,
        malformed and truncated packets, a lane 0 reset inside a write packet,
-       ``ERRORS``, a coefficient write invalidating its own bank for 48 cycles.
+       ``ERRORS``, a coefficient write invalidating its own bank for 48 cycles,
+       and a window whose sums tie at lags 0, 1 and 2 (fraction code 0).
    * - ``test=core_reset``
      - A long ``rst_n`` in mid-traffic and a two-cycle pulse during write
        packets, with a read in the first accepted cycle after each.
@@ -631,7 +667,8 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
      - Fractions from -0.5 to +0.5 lag in sixteenths on all four lanes.
    * - ``test=search_ends``
      - Acquisition at lags 1, 509, 510 and 256.25, the phase step path and
-       ``NCO_SYNC``.
+       ``NCO_SYNC``, after which every bank restarts its phase in the same
+       cycle.
    * - ``test=delay_ramp``
      - A lag ramp through several code wraps on a full-scale tone.
    * - ``test=misread``
@@ -648,18 +685,17 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
        overflow, gap and abort counts show it, and the lane rejoins at its
        next frame marker.
 
-Of the 30 mutants that sign-off draws over all modules, four survive the
-bench: a stop flag stuck after an overflow of an aligned group (probably
-equivalent, since the only way back to alignment sets the flag again), an
-equal-neighbour compare in the fraction that needs a three-way tie at a window
-edge, a word error on a packet's first data word (probably equivalent, since
-the parser already holds that word in the idle cycle before it), and an
-inverted SRAM clock that zero-delay simulation cannot show. Of the 20 drawn in
-control logic, three survive: a clock-gate enable that only saves power, the
-next value of the pass base in the cycle that ends the replay, which nothing
-reads, and a waiting flag raised in a cycle where the estimate cannot be
-accepted anyway. These readings rest on reasoning and targeted simulation,
-not on proofs.
+Of the 30 mutants that sign-off draws over all modules, one survives the
+bench: a stop flag stuck after an overflow of an aligned group. A k-induction
+proof of the deskew module against its mutant (SymbiYosys) shows every output
+equal from reset, since the only way back to alignment sets the flag again.
+Of the 20 drawn in control logic, three survive. A waiting flag raised in a
+cycle where the estimate cannot be accepted anyway was shown equivalent at the
+loop bank's outputs by the same kind of proof. A clock-gate enable that only
+saves power, and the next value of the pass base in the cycle that ends the
+replay, which nothing reads before the next replay reloads it, rest on
+reasoning and on shadow comparisons in all twelve runs, not on proofs. The
+proofs need a mutated copy of the RTL and are not kept in the repository.
 
 After an overflow the group realigns on a frame marker that is already in
 the buffers, so it restarts with fills near 25 entries rather than 16, and
