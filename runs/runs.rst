@@ -86,16 +86,26 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - 15,902
+   * - flow-0efa348
+     - 0efa348
+     - GDS, sign-off
+     - +12.1
+     - 0.0
+     - +0.1
+     - 0
+     - 0
+     - 15,891
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
 (the floorplan check on a bad input), ``cts-trials.rst`` (tree settings, runs
-cts-C to cts-H), ``flow-ac6b5ad.rst`` and ``flow-84d2e63.rst`` (the two full
-passes and their sign-off runs), ``flow-84d2e63-stages.rst`` (the stage table
-of the second pass, written by ``scripts/run_table.tcl``) and
-``own-checks-fail.rst`` (the own checks on bad inputs). ``final.png`` is the
-routed layout of run flow-84d2e63, and ``signoff.csv`` the figures that its
-sign-off run recorded. Run place-e653e1a is ``make place`` from
+cts-C to cts-H), ``flow-ac6b5ad.rst``, ``flow-84d2e63.rst`` and
+``flow-0efa348.rst`` (the three full passes and their sign-off runs),
+``flow-84d2e63-stages.rst`` and ``flow-0efa348-stages.rst`` (stage tables,
+written by ``scripts/run_table.tcl``) and ``own-checks-fail.rst`` (the own
+checks on bad inputs). ``final.png`` is the routed layout of run
+flow-0efa348, and ``signoff.csv`` the figures that its sign-off run
+recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
 ``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its
