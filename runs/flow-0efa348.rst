@@ -35,7 +35,7 @@ the grid database found the same fault above all four NCO tables and
 coefficient SRAMs, below the history SRAMs (one VSS rail with a 48.6 um gap)
 and below the elastic buffers. The grid now keeps 0.54 um in y.
 
-The VSS drop at the elastic buffers was in the straps above M6. OpenROAD's
+The VSS drop at the elastic buffers came mostly from the sparse M7 straps. OpenROAD's
 own analysis on the placed design, with the macro power of the requirements,
 read 1.29% at lane 3's elastic buffer with the old grid and 0.78% with M7
 straps at 10.8 um instead of 21.6 um. M7 carries 0.08% of the global
@@ -49,20 +49,25 @@ The leaf padding window went from 70 to 60 ps and the port-register goal
 from 20 to 10 ps. The tree stage now also moves a port register that arrives
 more than 10 ps after its clock's mean to the nearest leaf of the same
 ungated tree within 5 ps of the mean. It moved 25 sample registers of bank 1
-(8 minutes, since every move updates the timer). Hold repair after the tree
+in about 8 minutes, a slowness whose cause was not traced. Hold repair after the tree
 inserted 6,016 buffers in func, 3,019 in shift and 717 after global route,
 9,752 in all against 17,019 in flow-84d2e63.
 
-The new clock-pin slew miss is one leaf. ``clkbuf_leaf_246_clk_regs`` stands
-above slice 2's NCO table and drives 30 registers from x 245 to 317 um, on
-both sides of the coefficient SRAM, so its wire runs round the macro. The
-tree builder's clusters do not see macros. The fix is to split such a leaf,
-with a copy of its buffer beside each group, by ECO on the routed database.
+The new clock-pin slew miss lies on three leaves of 30 registers each.
+``clknet_leaf_246_clk_regs`` (21 of the 47 pins) spreads from x 245 to
+317 um on both sides of slice 2's coefficient SRAM, ``clknet_leaf_89_clk_regs``
+(16) from x 113 to 198 um along the north edge and
+``clknet_leaf_329_clk_regs`` (10) from x 40 to 125 um beside slice 0's south
+SRAMs. Each is 73 to 85 um wide against the tree's 40 um cluster diameter.
+The fix is to split such leaves, with a copy of the buffer beside each
+group, by ECO on the routed database.
 
-In ``shift`` the lane 0 and lane 1 registers arrive at a mean of 342 ps
-against the core's 314 ps, and lane 3's at 288 ps. The two western scan
-branches are late without a delay cell, and the others are balanced only in
-steps of one 55 ps cell, so clk_scan misses the plan's 80 ps of skew, its
+In ``shift`` each scan branch to a lane mux is balanced in steps of one
+55 ps delay cell, added while the lane's mean lies more than half a step
+before the core's. The shift stage's placement estimate left lane 0 at
+341.8 ps after one cell, lane 1 at 341.9 ps after two, lane 2 at 304.3 ps
+after one and lane 3 at 288.0 ps with none, against the core's 313.5 ps
+(``reports/shift_balance.txt`` of the build). So clk_scan misses the plan's 80 ps of skew, its
 350 ps of insertion by 0.1 ps and its 25 ps port balance. Sign-off's port
 bar for clk_scan is 250 ps, so these are misses of the own clock report only.
 
@@ -86,7 +91,7 @@ bar for clk_scan is 250 ps, so these are misses of the own clock report only.
      - within the bar
    * - Clock-pin slew at TT (sign-off, 60 ps)
      - 57.1 ps
-     - 93.3 ps, 47 pins on one leaf
+     - 93.3 ps, 47 pins on three leaves
    * - clk_core skew and insertion at SS, func (own report)
      - 80.5 ps, 332.9 ps
      - 73.1 ps, 343.2 ps

@@ -17,8 +17,8 @@ eastern two mirror the western two.
 The design is **not signed off**. The RTL is frozen (specification, RTL
 freeze). The whole flow runs from a clean checkout to GDS and hand-off views,
 and the last whole `signoff run` in both modes ended `SIGNOFF FAIL`. Its one
-real miss is the clock-pin slew of one leaf of the core tree, 93.3 ps against
-60 ps at TT on 47 pins. Its other failing items were pending rows of the
+real miss is the clock-pin slew of three wide leaves of the core tree,
+93.3 ps against 60 ps at TT on 47 pins. Its other failing items were pending rows of the
 previous run whose checks now pass, and those rows are gone. The own clock
 report misses skew, insertion and port balance for `clk_scan` in `shift`.
 Every miss is listed in `signoff/pending`.
@@ -38,7 +38,7 @@ Every miss is listed in `signoff/pending`.
 | Setup, both modes, SS | no negative slack | +12.1 ps (func, SS) | met | same run (`slack`) |
 | Hold, both modes, SS, TT and FF | no negative slack | +0.1 ps | met | same run (`slack`) |
 | Slew and capacitance | Liberty and SDC | all within | met | same run (`electrical`) |
-| Clock-pin slew | 60 ps at TT | 93.3 ps, 47 pins on one leaf | missed | same run (`clocks`) |
+| Clock-pin slew | 60 ps at TT | 93.3 ps, 47 pins on three leaves | missed | same run (`clocks`) |
 | Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | within the bar for every clock | met | same run (`clocks`) |
 | Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 73.1 ps (func, SS); `clk_scan` 96.1 ps (shift, SS) and 80.5 ps (FF); lane clocks up to 45.6 ps | missed | same run (`make report_timing_own`) |
 | Clock insertion | at most 350 ps | 343.2 ps (`clk_core`, SS), 350.1 ps (`clk_scan`, SS) | missed | same run |
@@ -73,7 +73,7 @@ the four-state reset check (`make check_xprop`), the flow through placement
 the floorplan and scan target check (`make check_floorplan`), the Vt mix
 (`make report_vt_mix`), scan stitching (`make scan`) and the shift simulation
 of every chain on the stitched database (`make check_scan`), and ends with a
-line of passed and failed steps. CI runs it through `.ci/run`. On a clean clone of commit 4457010 with an empty HOME it took 26 minutes and ended with 8 passed, 0 failed.
+line of passed and failed steps. CI runs it through `.ci/run`. On a clean clone of commit 7518845 with an empty HOME it took 32 minutes and ended with 8 passed, 0 failed.
 
 ## Building
 
