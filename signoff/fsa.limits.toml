@@ -89,3 +89,8 @@ max = 50000
 [[goal]]
 figure = "macro_area_um2"
 min = 10280.0
+
+# outline at RTL freeze: frozen standard cells with scan flops (13,856 um2) and macros (10,280 um2) at 52% of a 5:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 46800
