@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route final views check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
 
 all: final views
 
@@ -28,14 +28,15 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/place.png
 scan: $(BUILD_DIR)/3_scan.odb
 cts: $(BUILD_DIR)/4_2_shift.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/final.png
 views: $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib
 
 # a stage reruns when the content of its inputs changes, not their dates
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D) $(LOGS)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMPS)/synth.sha: $(RTL) $(BLOCK)/setup.tcl $(BLOCK)/abc_delay.script $(LIB)/synth.tcl
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -80,7 +81,12 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/5_1_grt.odb $(OPEN) $(LIB)/route.tcl
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_2_route.log $(LIB)/route.tcl
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/finish.tcl constraints/$(DESIGN)_func.sdc
+# the last fixes on the routed database, then a new extraction in the final stage
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_shift.sdc
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log $(LIB)/eco.tcl
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb $(CORNERED) $(LIB)/finish.tcl constraints/$(DESIGN)_func.sdc
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(LIB)/finish.tcl
 
@@ -96,11 +102,18 @@ $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib &: $(STA
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(BUILD_DIR)/6_final.gds \
 	  $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/
 
-check_floorplan: $(BUILD_DIR)/3_place.odb
-	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+# synthesized cells of every unit, for the specification
+unit_cells: $(BUILD_DIR)/1_synth.v
+	tclsh scripts/report_unit_cells.tcl $< > doc/unit_cells.rst
 
-report_vt_mix: $(BUILD_DIR)/3_place.odb
-	$(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
+# the placed database that the floorplan check and the Vt report read
+STAGE ?= 3_place
+
+check_floorplan: $(BUILD_DIR)/$(STAGE).odb
+	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
+	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
 
 check_scan:
 	bash scripts/check_scan.sh
@@ -119,13 +132,13 @@ SIGNOFF_STEPS := \
   "signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_floorplan" \
-  "$(MAKE) report_vt_mix STAGE=5_2_route" \
+  "$(MAKE) report_vt_mix STAGE=5_3_eco" \
   "$(MAKE) check_scan" \
-  "$(MAKE) report_timing_own" \
-  "$(MAKE) run_table"
+  "$(MAKE) report_timing_own"
 
+# the steps run side by side, and the run table reads their reports after them
 signoff: final views
-	@bash scripts/run_steps.sh signoff $(SIGNOFF_STEPS)
+	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table; exit $$status
 
 check_xprop:
 	bash scripts/check_xprop.sh

@@ -3,7 +3,7 @@ if {[info exists ::env(SETUP)]} {
 } else {
   source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 }
-set placed_db $build_dir/3_place.odb
+set placed_db $build_dir/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}].odb
 set floorplan_db $build_dir/2_1_floorplan.odb
 read_db $placed_db
 set block [ord::get_db_block]

@@ -24,12 +24,24 @@ set clock_pad_rounds 4
 # the status valid register met 20 ps here and came 45 ps late after routing (run flow-84d2e63)
 set port_balance_goal 10.0
 
-# scan clock branches to the lane muxes, with HB4 delay cells of about 55 ps each at SS
+# scan clock branches to the lane muxes, delayed by chains of small SLVT buffers
+# HB delay cells slow down far more from FF to SS than the core tree's buffers, so a lane
+# balanced with them at SS came out up to 29 ps early at FF
 set scan_branch_buffer BUFx4_ASAP7_75t_SL
 set scan_branch_wire 100
-set scan_delay_cell HB4xp67_ASAP7_75t_L
-set scan_branch_step 55.0
-set scan_branch_rounds 8
+set scan_delay_cell BUFx2_ASAP7_75t_SL
+set scan_branch_step 16.0
+set scan_branch_rounds 10
+
+# the cells nearest each lane mux are then tuned among these sizes and threshold voltages
+set scan_fine_step 8.0
+set scan_tuned_cells 2
+set scan_delay_masters {}
+foreach cell {BUFx2 HB1xp67 BUFx3 BUFx4} {
+  foreach vt {SL L R} {
+    lappend scan_delay_masters ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # first synchronizer stages placed on the stage they feed
 set clock_gather_pattern {^(.*_rst\.)(meta|hold)_reg}

@@ -164,3 +164,122 @@ proc move_late_port_registers {latencies port_names goal} {
   }
   puts "late port registers moved: $moved"
 }
+
+# registers behind a clock net, through buffers, inverters and gates
+proc tree_registers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|ICG|HB|CKINV)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend names {*}[tree_registers [$output getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# the five clock muxes, by domain
+proc clock_muxes {} {
+  set muxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_(core|lane[0-3])_clkmux\.u_ao22$} [$inst getName] -> domain]} {
+      dict set muxes $domain $inst
+    }
+  }
+  if {[dict size $muxes] != 5} {
+    error "expected 5 clock muxes, found [dict size $muxes]"
+  }
+  return $muxes
+}
+
+# register clock pins behind each clock mux, by domain
+proc mux_register_pins {muxes} {
+  set register_domain {}
+  dict for {domain mux} $muxes {
+    foreach name [tree_registers [[$mux findITerm Y] getNet]] {
+      dict set register_domain $name $domain
+    }
+  }
+  set domain_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $register_domain $name]} {
+      dict lappend domain_pins [dict get $register_domain $name] $pin
+    }
+  }
+  if {[dict size $domain_pins] != [dict size $muxes]} {
+    error "registers found behind [dict size $domain_pins] of the [dict size $muxes] clock muxes"
+  }
+  return $domain_pins
+}
+
+proc mean_latency {pins corner} {
+  set latencies {}
+  foreach pin $pins {
+    set latency [clock_arrival $pin $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {![llength $latencies]} {
+    error "no clock arrival at [llength $pins] register pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc mux_location {mux} {
+  lassign [$mux getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# delay cells between the scan branch buffer and a lane mux, nearest the mux first
+proc branch_delay_cells {mux} {
+  set cells {}
+  set net [[$mux findITerm B1] getNet]
+  while 1 {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^scan_(delay|trim)_} [$inst getName]]} break
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+# distance of a lane's mean arrival from the core's, the larger of SS and FF
+proc branch_error {pins core_means} {
+  sta::worst_slack -max
+  set error 0.0
+  dict for {corner core_mean} $core_means {
+    set error [expr {max($error, abs([mean_latency $pins $corner] - $core_mean))}]
+  }
+  return $error
+}
+
+# the delay cells of a lane's scan branch nearest its mux tried as every given master, keeping the one
+# that brings the lane's mean arrival nearest the core's at both corners
+# on a routed database only masters of the cell's own width are tried
+proc tune_lane_branch {mux pins core_means masters count {same_width 0}} {
+  foreach cell [lrange [branch_delay_cells $mux] 0 $count-1] {
+    set best [[$cell getMaster] getName]
+    set width [[$cell getMaster] getWidth]
+    set best_error [branch_error $pins $core_means]
+    foreach master $masters {
+      if {$same_width && [[[ord::get_db] findMaster $master] getWidth] != $width} continue
+      replace_cell [$cell getName] $master
+      set error [branch_error $pins $core_means]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    replace_cell [$cell getName] $best
+    puts [format "%s: %s as %s, %.1f ps from the core mean" [$mux getName] [$cell getName] $best $best_error]
+  }
+}

@@ -71,6 +71,113 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# groups of leaf loads, cut until none is wider than the diameter or spans a macro
+# each cut falls at the widest gap along the longer side, or at the spanned macro
+proc leaf_groups {loads diameter macro_boxes} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set cut ""
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$left > $x_low && $right < $x_high && $bottom < $y_high && $top > $y_low} {
+      set cut [list 1 [expr {($left + $right) / 2}]]
+      break
+    }
+  }
+  if {$cut eq "" && max($x_high - $x_low, $y_high - $y_low) > $diameter} {
+    set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set widest 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut [list $axis [expr {[lindex $sorted $i-1 $axis] + $gap / 2}]]
+      }
+    }
+  }
+  if {$cut eq ""} {
+    return [list $loads]
+  }
+  lassign $cut axis position
+  set below {}
+  set above {}
+  foreach load $loads {
+    if {[lindex $load $axis] < $position} {
+      lappend below $load
+    } else {
+      lappend above $load
+    }
+  }
+  return [concat [leaf_groups $below $diameter $macro_boxes] [leaf_groups $above $diameter $macro_boxes]]
+}
+
+# wide leaves split
+# the builder's clusters can straddle a macro or outgrow the diameter (up to 85 um in run
+# flow-0efa348, with 93 ps of clock slew at TT), so each further group of a wide leaf gets a
+# copy of the leaf buffer at its centre, on the leaf buffer's own input net
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set diameter [expr {round($clock_cluster_diameter * [$block getDbUnitsPerMicron])}]
+set split_leaves 0
+set split_index 0
+set leaves {}
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $output eq "NULL"} continue
+  if {![string match BUF* [[[$output getInst] getMaster] getName]]} continue
+  if {[clock_leaves $net] eq [list $net]} {
+    lappend leaves $net
+  }
+}
+foreach net $leaves {
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set groups [leaf_groups $loads $diameter $macro_boxes]
+  if {[llength $groups] < 2} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set centres {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    lappend centres [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  set kept [lindex [lsort -integer -indices -index 2 $centres] 0]
+  set input [[$driver findITerm A] getNet]
+  foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
+    if {$index == $kept} continue
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
+    set split_net [odb::dbNet_create $block clknet_split_$split_index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $split_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+    $buffer setPlacementStatus PLACED
+    incr split_index
+  }
+  incr split_leaves
+}
+puts "wide leaves split: $split_leaves, buffers added: $split_index"
+
 # sram clock pins onto the nearest leaf of their own tree
 # each sram gets a copy of that leaf's buffer beside its pin, so the leaf's own load stays as built
 set index 0
@@ -105,6 +212,71 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# late gated branches trimmed
+# the builder delays gated branches with buffers to match the register tree, and overshoots,
+# so the latest registers of run flow-0efa348 (343 ps at SS) sat behind four of them; a delay
+# buffer comes out when all of its registers stay at or above their clock's mean without it
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  set latency_of {}
+  set mean_of {}
+  dict for {clock entries} [register_latencies slow placement] {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    foreach entry $entries {
+      lassign $entry pin latency
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set latency_of $iterm $latency
+      dict set mean_of $iterm $mean
+    }
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] && ![string match */delaybuf_* [$inst getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    set pins {}
+    foreach name [tree_registers $output] {
+      set pin [[$block findInst $name] findITerm CLK]
+      if {[dict exists $latency_of $pin]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} continue
+    set delay [expr {[clock_arrival [get_pins [$inst getName]/Y] slow] - [clock_arrival [get_pins [$inst getName]/A] slow]}]
+    set lowest [tcl::mathfunc::min {*}[lmap pin $pins {expr {[dict get $latency_of $pin] - [dict get $mean_of $pin]}}]]
+    if {$lowest - $delay >= 0} {
+      lappend candidates [list $inst [llength $pins] $pins]
+    }
+  }
+  # one buffer a branch a round, the widest first
+  set taken {}
+  set removed 0
+  foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+    lassign $candidate inst count pins
+    set overlap 0
+    foreach pin $pins {
+      if {[dict exists $taken $pin]} {
+        set overlap 1
+      }
+    }
+    if {$overlap} continue
+    foreach pin $pins {
+      dict set taken $pin 1
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst getFirstOutput] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "late branch trimming round $round: $removed delay buffers removed"
+  if {!$removed} break
+}
 
 # a buffer ahead of a group of register clock pins, all on one net
 proc pad_pins {pins} {

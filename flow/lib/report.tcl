@@ -28,3 +28,16 @@ proc report_stage_timing {stage title} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
 }
+
+# timing on extracted parasitics, one rule set for both corners
+# the kit gives M8 and M9 no resistance
+proc extract_corners {spef} {
+  global platform_dir
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}

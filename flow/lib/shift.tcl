@@ -17,73 +17,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# registers behind a clock net, through buffers, inverters and gates
-proc tree_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|ICG|HB|CKINV)} $master]} {
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pins {*}[tree_registers [$output getNet]]
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-      lappend pins [$inst getName]
-    }
-  }
-  return $pins
-}
-
-# the five clock muxes and the registers behind each
-set muxes {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(core|lane[0-3])_clkmux\.u_ao22$} [$inst getName] -> domain]} {
-    dict set muxes $domain $inst
-  }
-}
-if {[dict size $muxes] != 5} {
-  error "expected 5 clock muxes, found [dict size $muxes]"
-}
-set register_domain {}
-dict for {domain mux} $muxes {
-  foreach name [tree_registers [[$mux findITerm Y] getNet]] {
-    dict set register_domain $name $domain
-  }
-}
-set domain_pins {}
-foreach pin [all_registers -clock_pins] {
-  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-  if {[dict exists $register_domain $name]} {
-    dict lappend domain_pins [dict get $register_domain $name] $pin
-  }
-}
+set muxes [clock_muxes]
+set domain_pins [mux_register_pins $muxes]
 dict for {domain pins} $domain_pins {
   puts "$domain: [llength $pins] registers"
-}
-if {[dict size $domain_pins] != 5} {
-  error "registers found behind [dict size $domain_pins] of the 5 clock muxes"
-}
-
-proc mean_latency {pins corner} {
-  set latencies {}
-  foreach pin $pins {
-    set latency [clock_arrival $pin $corner]
-    if {$latency ne ""} {
-      lappend latencies $latency
-    }
-  }
-  if {![llength $latencies]} {
-    error "no clock arrival at [llength $pins] register pins"
-  }
-  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
-
-proc mux_location {mux} {
-  lassign [$mux getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # scan clock branches
@@ -122,6 +59,33 @@ for {set round 0} {$round < $scan_branch_rounds} {incr round} {
     }
   }
   if {!$added} break
+}
+
+# lane branches tuned
+# whole cells leave up to half a step, so a branch still early by more than half the fine step
+# gets one more, and then the cells nearest the mux are tried in every size and threshold
+# voltage, keeping the one that brings the lane's mean nearest the core's at SS and FF
+# every delay cell goes in ahead of the swaps, since insert_buffer fails after a swap until the
+# parasitics are estimated again (EST-0104)
+estimate_parasitics -placement
+sta::worst_slack -max
+set core_mean [mean_latency [dict get $domain_pins core] slow]
+dict for {domain mux} $muxes {
+  if {$domain eq "core"} continue
+  if {[mean_latency [dict get $domain_pins $domain] slow] < $core_mean - $scan_fine_step / 2} {
+    insert_buffer -buffer_cell [lindex $scan_delay_masters 0] -load_pins [get_pins [$mux getName]/B1] \
+      -location [mux_location $mux] -buffer_name scan_trim_$domain -net_name scan_trim_$domain
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack -max
+set core_means {}
+foreach corner {slow fast} {
+  dict set core_means $corner [mean_latency [dict get $domain_pins core] $corner]
+}
+dict for {domain mux} $muxes {
+  if {$domain eq "core"} continue
+  tune_lane_branch $mux [dict get $domain_pins $domain] $core_means $scan_delay_masters $scan_tuned_cells
 }
 detailed_placement
 
