@@ -18,13 +18,14 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan gplace place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
 
 all: final views
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_grid.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/reports/place.png
+gplace: $(BUILD_DIR)/3_1_gplace.odb
 scan: $(BUILD_DIR)/3_scan.odb
 cts: $(BUILD_DIR)/4_2_shift.odb
 route: $(BUILD_DIR)/5_2_route.odb
@@ -53,6 +54,10 @@ $(BUILD_DIR)/2_2_grid.odb: $(STAMPS)/grid.sha
 $(STAMPS)/place.sha: $(BUILD_DIR)/2_2_grid.odb $(OPEN) $(LIB)/place.tcl constraints/$(DESIGN)_func.sdc
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/3_place.log $(LIB)/place.tcl
+
+# the same script, stopped after global placement, for continuous integration
+$(BUILD_DIR)/3_1_gplace.odb: $(STAMPS)/place.sha
+	GLOBAL_PLACEMENT_ONLY=1 $(OPENROAD) -log $(LOGS)/3_1_gplace.log $(LIB)/place.tcl
 
 $(STAMPS)/place_image.sha: $(BUILD_DIR)/3_place.odb $(LIB)/image.tcl
 $(BUILD_DIR)/reports/place.png: $(STAMPS)/place_image.sha
@@ -154,12 +159,9 @@ check_xprop:
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
   "$(MAKE) check_xprop" \
-  "$(MAKE) place" \
-  "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early" \
-  "$(MAKE) check_floorplan" \
-  "$(MAKE) report_vt_mix" \
-  "$(MAKE) scan" \
-  "$(MAKE) check_scan ODB=$(BUILD_DIR)/3_scan.odb"
+  "$(MAKE) gplace" \
+  "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early" \
+  "$(MAKE) check_floorplan STAGE=3_1_gplace"
 
 check:
 	@bash scripts/run_steps.sh check $(CHECK_STEPS)

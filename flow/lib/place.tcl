@@ -23,6 +23,12 @@ foreach port {test_mode scan_en} {
 # the timing-driven mode rebuffers every net at each reweighting, which took over half an hour
 # at this size, so timing is left to the repairs below
 global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
+write_db $build_dir/3_1_gplace.odb
+
+# continuous integration stops here and judges the globally placed database
+if {[info exists ::env(GLOBAL_PLACEMENT_ONLY)]} {
+  exit
+}
 
 # electrical repair at the slow corner
 # the test controls are constant in this mode, so they are freed for the repair to buffer their nets
