@@ -115,6 +115,13 @@ check_floorplan: $(BUILD_DIR)/$(STAGE).odb
 report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
 	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
 
+# hold buffers of a routed database (STAGE or ODB) by unit, path kind and stage
+# it reads what is built, the stage databases beside it included, and builds nothing
+.PHONY: report_hold_buffers
+report_hold_buffers:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/report_hold_buffers.log scripts/report_hold_buffers.tcl
+
 check_scan:
 	bash scripts/check_scan.sh
 
