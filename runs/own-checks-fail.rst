@@ -54,3 +54,11 @@ of the floorplan, not a planted one::
 The mirrored slice 2 left 7.744 um between the history SRAM and the elastic
 buffer, 0.032 um short of two keep-outs and the channel. Commit 87b7898 adds
 one placement step of slack, and the check then passes on a fresh floorplan.
+
+Unit cell table
+---------------
+
+``tclsh scripts/report_unit_cells.tcl`` on a netlist that holds only
+``module x (a); endmodule`` printed ``no unit modules found`` and exited with
+status 1. On ``1_synth.v`` of the freeze RTL it wrote the table in the
+specification (97,452 cells, 13,671 flops).
