@@ -59,6 +59,6 @@ Unit cell table
 ---------------
 
 ``tclsh scripts/report_unit_cells.tcl`` on a netlist that holds only
-``module x (a); endmodule`` printed ``no unit modules found`` and exited with
+``module x (a); endmodule`` stopped with ``no unit modules found in /tmp/bad.v`` and exit
 status 1. On ``1_synth.v`` of the freeze RTL it wrote the table in the
 specification (97,452 cells, 13,671 flops).
