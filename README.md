@@ -68,12 +68,14 @@ make check
 ```
 
 It runs `signoff run signoff/fsa.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check (`make check_xprop`), the flow through placement
-(`make place`), `signoff run --early` on the placed database in both modes,
-the floorplan and scan target check (`make check_floorplan`), the Vt mix
-(`make report_vt_mix`), scan stitching (`make scan`) and the shift simulation
-of every chain on the stitched database (`make check_scan`), and ends with a
-line of passed and failed steps. CI runs it through `.ci/run`. On a clean clone of commit 7518845 with an empty HOME it took 32 minutes and ended with 8 passed, 0 failed.
+the four-state reset check (`make check_xprop`), the flow through global
+placement (`make gplace`), `signoff run --early` on the globally placed
+database in both modes, and the floorplan and scan target check
+(`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
+failed steps. Detailed placement, scan stitching and the shift simulation of
+every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
+threads. On a clean clone of commit d63ff04 with an empty HOME it took 12
+minutes and ended with 5 passed, 0 failed.
 
 ## Building
 
