@@ -62,3 +62,10 @@ Unit cell table
 ``module x (a); endmodule`` stopped with ``no unit modules found in /tmp/bad.v`` and exit
 status 1. On ``1_synth.v`` of the freeze RTL it wrote the table in the
 specification (97,452 cells, 13,671 flops).
+
+Hold buffer report
+------------------
+
+``make report_hold_buffers ODB=build/fsa/3_place.odb`` on the placed
+database of run flow-f104b8c, which has no tree and so no hold buffer, stopped
+with ``no hold buffers in .../3_place.odb`` and exit status 1.
