@@ -132,16 +132,33 @@ copy of the nearest leaf buffer of its own clock. The first stages of every
 reset synchronizer are placed on the stage that they feed before the build,
 since the placer pulls them towards the reset pin. The tree uses leaf
 clusters of 30 registers within 40 um and trunk repeaters every 60 um
-(runs/cts-trials.rst). A leaf whose registers arrive more than 60 ps before
-the latest, and a port register more than 10 ps before its clock's mean, gets
-a buffer ahead of it. A port register more than 10 ps after the mean is moved
-to the nearest leaf of the same ungated tree whose registers arrive within
-5 ps of the mean, because padding cannot make a register earlier. In ``shift`` one buffer beside the core mux drives a
-branch to each lane mux, and HB4 delay cells of about 55 ps each are added
-ahead of a lane mux until its registers reach the core's mean arrival within
-half a cell. The shift stage leaves ``scan_en`` free, because a clock gate
-whose test enable is held at 1 passes no rising edge in the timer and its
-registers would be left out of the balance and the hold repair.
+(runs/cts-trials.rst). The tree builder can still leave a leaf whose
+registers spread across a macro or over 40 um, because clusters are formed
+before the sinks' final legal places are known. Such a leaf is cut at the
+macro that it spans, or else at its widest gap, until every group fits the
+diameter, and each extra group gets a copy of the leaf buffer at its centre.
+A leaf whose registers arrive more than 60 ps before the latest, and a port
+register more than 10 ps before its clock's mean, gets a buffer ahead of it. A
+port register more than 10 ps after the mean is moved to the nearest leaf of
+the same ungated tree whose registers arrive within 5 ps of the mean, because
+padding cannot make a register earlier. A balancing delay buffer that the tree
+builder put ahead of a clock gate is removed again when every register behind
+it still arrives at or after its clock's mean without it, since it only adds
+insertion.
+
+In ``shift`` one buffer beside the core mux drives a branch to each lane mux.
+Small SLVT buffers of about 16 ps each at SS are added ahead of a lane mux
+until its registers reach the core's mean arrival within half a step. The
+HB delay cells were given up for this, because their delay grows far more
+from FF to SS than that of the core tree's buffers, and a lane balanced with
+them at SS came out up to 29 ps early at FF. The two buffers nearest the mux
+are then tried in every size and threshold voltage of a short list, keeping
+the choice that brings the lane's mean nearest the core's at both SS and FF.
+The ECO stage repeats this choice on the routed and extracted database with
+threshold-voltage swaps only, so footprints and wires stay as routed. The
+shift stage leaves ``scan_en`` free, because a clock gate whose test enable is
+held at 1 passes no rising edge in the timer and its registers would be left
+out of the balance and the hold repair.
 
 Clock gates are ICG cells behind ``fsa_clkgate``, used where 16 or more
 registers share an enable, with the test enable driven by ``scan_en``. A
