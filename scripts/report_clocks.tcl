@@ -52,6 +52,7 @@ line [format "%-9s %6s %7s %7s %7s %6s %5s %8s %8s %5s %6s %-5s %-5s  %s" \
 
 set failed_clocks 0
 set reached {}
+set pin_objects {}
 set details {}
 foreach clock_name $mode_clocks {
   set misses {}
@@ -78,6 +79,7 @@ foreach clock_name $mode_clocks {
       continue
     }
     dict set latencies $name [midway $latency]
+    dict set pin_objects $name $pin
   }
   if {$unparsed} {
     lappend misses "$unparsed pins without a rising propagated arrival"
@@ -156,6 +158,50 @@ foreach clock_name $mode_clocks {
     $ports $spread $plan $floor $verdict]
 }
 
+# clock path of the latest register, stage by stage back to the clock port
+proc clock_stages {pin clock_name} {
+  set stages {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port]} {
+        lappend stages [list [get_full_name $port] port [midway [clock_latency [sta::get_port_pin $port] $clock_name]]]
+      }
+      break
+    }
+    set driver [lindex $driver 0]
+    set cell [get_cells -of_objects $driver]
+    set latency [clock_latency $driver $clock_name]
+    if {$latency eq ""} break
+    lappend stages [list [get_full_name $cell] [get_property $cell ref_name] [midway $latency]]
+    set next {}
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[clock_latency $input $clock_name] ne ""} {
+        set next $input
+      }
+    }
+    if {$next eq ""} break
+    set pin $next
+  }
+  return [lreverse $stages]
+}
+
+set stage_lines {}
+foreach detail $details {
+  if {![regexp {^(\S+)\s+latest\s+(\S+)\s+(\S+)$} $detail -> clock_name name latency]} continue
+  lappend stage_lines [format "Clock path of %s at %s, %.1f ps" $clock_name $name $latency]
+  set previous 0.0
+  foreach stage [clock_stages [dict get $pin_objects $name] $clock_name] {
+    lassign $stage instance master arrival
+    lappend stage_lines [format "  %-52s %-22s %8.1f %7.1f" $instance $master $arrival [expr {$arrival - $previous}]]
+    set previous $arrival
+  }
+  lappend stage_lines [format "  %-52s %-22s %8.1f %7.1f" $name pin $latency [expr {$latency - $previous}]]
+}
+
 # every register on a clock of the mode
 set missed [lmap pin $all_pins { if {[dict exists $reached [get_full_name $pin]]} continue; get_full_name $pin }]
 line ""
@@ -167,6 +213,11 @@ line ""
 line [format "%-9s %-8s %-50s %10s" Clock Register "Clock pin" "Latency ps"]
 foreach detail $details {
   line $detail
+}
+line ""
+line [format "  %-52s %-22s %8s %7s" Stage Cell "Arr ps" "Incr ps"]
+foreach stage_line $stage_lines {
+  line $stage_line
 }
 line ""
 
