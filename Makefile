@@ -55,7 +55,7 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/3_place.log $(LIB)/place.tcl
 
 $(STAMPS)/place_image.sha: $(BUILD_DIR)/3_place.odb $(LIB)/image.tcl
-$(BUILD_DIR)/reports/place.png: $(STAMPS)/place_image.sha
+$(BUILD_DIR)/reports/place.png $(BUILD_DIR)/reports/place_units.png &: $(STAMPS)/place_image.sha
 	QT_QPA_PLATFORM=offscreen STAGE=3_place $(OPENROAD) -gui -log $(LOGS)/place_image.log $(LIB)/image.tcl
 
 $(STAMPS)/scan.sha: $(BUILD_DIR)/3_place.odb $(OPEN) $(LIB)/scan.tcl
@@ -91,7 +91,7 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(LIB)/finish.tcl
 
 $(STAMPS)/final_image.sha: $(BUILD_DIR)/6_final.odb $(LIB)/image.tcl
-$(BUILD_DIR)/reports/final.png: $(STAMPS)/final_image.sha
+$(BUILD_DIR)/reports/final.png $(BUILD_DIR)/reports/final_units.png &: $(STAMPS)/final_image.sha
 	QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD) -gui -log $(LOGS)/final_image.log $(LIB)/image.tcl
 
 # hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
