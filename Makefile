@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan place scan cts route eco final views check_views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
 
 all: final views
 
@@ -30,7 +30,7 @@ cts: $(BUILD_DIR)/4_2_shift.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/final.png
-views: $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib
+views: $(BUILD_DIR)/views/$(DESIGN)_views.txt
 
 # a stage reruns when the content of its inputs changes, not their dates
 $(STAMPS)/%.sha: FORCE
@@ -87,20 +87,50 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log $(LIB)/eco.tcl
 
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb $(CORNERED) $(LIB)/finish.tcl constraints/$(DESIGN)_func.sdc
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(STAMPS)/final.sha
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log $(LIB)/finish.tcl
 
 $(STAMPS)/final_image.sha: $(BUILD_DIR)/6_final.odb $(LIB)/image.tcl
 $(BUILD_DIR)/reports/final.png: $(STAMPS)/final_image.sha
 	QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD) -gui -log $(LOGS)/final_image.log $(LIB)/image.tcl
 
-# hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
-$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(OPEN) $(LIB)/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
-$(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib &: $(STAMPS)/views.sha
-	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_slow.log $(LIB)/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_fast.log $(LIB)/views.tcl
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(BUILD_DIR)/6_final.gds \
-	  $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/
+# hand-off views of the final stage, or of the stage that VIEW_STAGE names
+# the constraints are written first, since every timing model is read from them
+VIEW_STAGE ?= 6_final
+VIEWS := $(BUILD_DIR)/views
+export VIEW_STAGE
+
+$(STAMPS)/views.sha: $(addprefix $(BUILD_DIR)/$(VIEW_STAGE),.odb .gds .v .spef) $(OPEN) $(LIB)/views_sdc.tcl $(LIB)/views.tcl \
+  scripts/list_views.sh constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+$(VIEWS)/$(DESIGN)_views.txt: $(STAMPS)/views.sha
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	VIEW_MODE=func $(OPENROAD) -log $(LOGS)/views_func.log $(LIB)/views_sdc.tcl
+	VIEW_MODE=shift $(OPENROAD) -log $(LOGS)/views_shift.log $(LIB)/views_sdc.tcl
+	VIEW_MODE=func VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_func_SS.log $(LIB)/views.tcl
+	VIEW_MODE=func VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_func_FF.log $(LIB)/views.tcl
+	VIEW_MODE=shift VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_shift_SS.log $(LIB)/views.tcl
+	VIEW_MODE=shift VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_shift_FF.log $(LIB)/views.tcl
+	cp $(BUILD_DIR)/$(VIEW_STAGE).gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD_DIR)/$(VIEW_STAGE).v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD_DIR)/$(VIEW_STAGE).spef $(VIEWS)/$(DESIGN).spef
+	bash scripts/list_views.sh $(VIEWS) $(VIEW_STAGE) > $@.part
+	mv $@.part $@
+
+# every view read back once, in sessions that load none of the flow's scripts
+VIEW_CHECKS := \
+  "bash scripts/check_views_list.sh $(VIEWS)" \
+  "VIEW_MODE=func VIEW_CORNER=SS $(OPENROAD) -log $(LOGS)/check_views_func_SS.log scripts/check_views_model.tcl" \
+  "VIEW_MODE=func VIEW_CORNER=FF $(OPENROAD) -log $(LOGS)/check_views_func_FF.log scripts/check_views_model.tcl" \
+  "VIEW_MODE=shift VIEW_CORNER=SS $(OPENROAD) -log $(LOGS)/check_views_shift_SS.log scripts/check_views_model.tcl" \
+  "VIEW_MODE=shift VIEW_CORNER=FF $(OPENROAD) -log $(LOGS)/check_views_shift_FF.log scripts/check_views_model.tcl" \
+  "VIEW_MODE=func $(OPENROAD) -log $(LOGS)/check_views_func.log scripts/check_views_sdc.tcl" \
+  "VIEW_MODE=shift $(OPENROAD) -log $(LOGS)/check_views_shift.log scripts/check_views_sdc.tcl" \
+  "\$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/check_views_gds.py $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef fsa_top"
+
+check_views:
+	@mkdir -p $(LOGS)
+	@VIEWS_DIR=$(VIEWS) WRAPPER=tests/cases/fsa_wrapper.v bash scripts/run_steps.sh check_views $(VIEW_CHECKS)
 
 # synthesized cells of every unit, for the specification
 unit_cells: $(BUILD_DIR)/1_synth.v
@@ -134,7 +164,8 @@ SIGNOFF_STEPS := \
   "$(MAKE) check_floorplan" \
   "$(MAKE) report_vt_mix STAGE=5_3_eco" \
   "$(MAKE) check_scan" \
-  "$(MAKE) report_timing_own"
+  "$(MAKE) report_timing_own" \
+  "$(MAKE) check_views"
 
 # the steps run side by side, and the run table reads their reports after them
 signoff: final views

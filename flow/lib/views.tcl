@@ -1,30 +1,35 @@
 set corners [list $::env(VIEW_CORNER)]
 source $::env(FLOW_DIR)/lib/open.tcl
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
-file mkdir $build_dir/views
-
-# one corner a session, since with several loaded the fast view takes the slow clock-to-output
+set stage $::env(VIEW_STAGE)
+set mode $::env(VIEW_MODE)
 set suffix [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
+read_db $build_dir/$stage.odb
+read_spef $build_dir/$stage.spef
 
-# the model would count the ports' driving cell into every arc, so it is read from a copy
-# of the constraints without set_driving_cell
-set sdc_channel [open $func_sdc]
+# one corner a session, since with several loaded the fast model takes the slow clock-to-output
+# the model counts the ports' driving cell into every arc, so the mode's written constraints
+# are read without set_driving_cell
+set sdc_channel [open $build_dir/views/${design_name}_$mode.sdc]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
-set driving_lines [regsub -all -line {^set_driving_cell .*$} $sdc_text {} sdc_text]
+set driving_lines [regsub -all -line {^set_driving_cell (?:.*\\\n)*.*$} $sdc_text {} sdc_text]
 if {$driving_lines == 0} {
-  error "no set_driving_cell in $func_sdc"
+  error "no set_driving_cell in ${design_name}_$mode.sdc"
 }
-set view_sdc $build_dir/views_$suffix.sdc
-set sdc_channel [open $view_sdc w]
+set model_sdc $build_dir/views_${mode}_$suffix.sdc
+set sdc_channel [open $model_sdc w]
 puts $sdc_channel $sdc_text
 close $sdc_channel
-set ::clock_tree_built 1
-read_sdc $view_sdc
-set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design_name}_$suffix -cell_name $top_module $build_dir/views/${design_name}_$suffix.lib
+read_sdc $model_sdc
 
-if {$::env(VIEW_CORNER) eq "slow"} {
+# a clock gate whose test enable is held at 1 passes no rising edge in the timer, so scan_en
+# is left free in shift, and chains that start or end behind a gate keep their arcs
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+write_timing_model -library_name ${design_name}_${mode}_$suffix -cell_name $top_module \
+  $build_dir/views/${design_name}_${mode}_$suffix.lib
+
+if {$mode eq "func" && $suffix eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design_name.lef
 }
