@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final views check_views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan place scan cts route eco final views check_views unit_cells pin_table check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
 
 all: final views
 
@@ -144,6 +144,10 @@ check_floorplan: $(BUILD_DIR)/$(STAGE).odb
 
 report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
 	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
+
+# pins are placed with the floorplan, so any later database gives the same table
+pin_table: $(BUILD_DIR)/$(STAGE).odb
+	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/pin_table.log scripts/report_pins.tcl
 
 check_scan:
 	bash scripts/check_scan.sh
