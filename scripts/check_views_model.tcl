@@ -190,15 +190,18 @@ set link_lines [utl::teeStringEnd]
 set link_warnings [regexp -all -line {^\[(WARNING|ERROR) } $link_lines]
 report link [expr {$link_warnings == 0}] "fsa_wrapper with $top, $link_warnings warnings"
 
+# the model holds the block's clock latency in its arcs only for a propagated clock
 if {$mode eq "func"} {
   create_clock -name clk_core -period 888 [get_ports clk_core]
   create_clock -name rclk0 -period 1777 [get_ports {rclk[0]}]
+  set_propagated_clock [all_clocks]
   set_input_delay 0 -clock rclk0 [get_ports {lane0_data[0]}]
   set_output_delay 0 -clock clk_core [get_ports {smp0_i[0]}]
   report_checks -from [get_ports {lane0_data[0]}] -format full_clock -digits 1
   report_checks -to [get_ports {smp0_i[0]}] -format full_clock -digits 1
 } else {
   create_clock -name clk_scan -period 5000 [get_ports clk_scan]
+  set_propagated_clock [all_clocks]
   set_input_delay 0 -clock clk_scan [get_ports {scan_in[0]}]
   set_output_delay 0 -clock clk_scan [get_ports {scan_out[0]}]
   report_checks -from [get_ports {scan_in[0]}] -format full_clock -digits 1

@@ -73,8 +73,14 @@ set propagated [llength [lmap clock [all_clocks] {expr {[get_property $clock is_
 report sdc_clocks [expr {$clocks eq $expected && $propagated == [llength $clocks]}] \
   "[join $clocks {, }], $propagated propagated"
 
-# parasitics, every loaded net annotated
+# parasitics, every line applied and every loaded net annotated
+utl::teeStringBegin
 read_spef $views/$design.spef
+set spef_warnings [warnings_in [utl::teeStringEnd]]
+report spef_read [expr {![llength $spef_warnings]}] "$design.spef, [llength $spef_warnings] warnings"
+foreach line [lrange $spef_warnings 0 9] {
+  puts "     $line"
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -83,11 +89,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
   error "unreadable parasitic annotation report: $annotation"
 }
 # dummy clock loads and unused sram outputs drive nothing, so only loaded drivers count
+# an output pin without a net gives the name NULL, which is no net
 set bare 0
 foreach {match name} [regexp -all -inline -line {^\s+(\S+)$} $annotation] {
   set pin [get_pins -quiet $name]
   set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr bare
   }
 }
