@@ -54,3 +54,25 @@ of the floorplan, not a planted one::
 The mirrored slice 2 left 7.744 um between the history SRAM and the elastic
 buffer, 0.032 um short of two keep-outs and the channel. Commit 87b7898 adds
 one placement step of slack, and the check then passes on a fresh floorplan.
+
+View read-back
+--------------
+
+A copy of the views of ``4_1_cts`` (run flow-f104b8c), which pass ``make
+check_views``, had three faults: ``fsa_func_SS.lib`` cut after its first
+150,000 bytes, ``fsa.gds`` deleted, and one constraint on a pin that does not
+exist appended to ``fsa_shift.sdc`` (``set_false_path -to [get_pins
+u_missing/D]``). ``make check_views VIEWS=COPY`` exited with status 2, and
+each fault failed its own step::
+
+  FAIL list             fsa.gds is listed but missing or empty
+  [ERROR STA-0164] build/fsa/views_bad/fsa_func_SS.lib line 5412, syntax error
+  FAIL sdc_read         fsa_shift.sdc, 2 warnings
+       [WARNING STA-0363] pin 'u_missing/D' not found.
+       [WARNING STA-0473] no valid objects specified for -to.
+  RuntimeError: Unable to open file: /var/cache/fsa-wt/views-build/fsa/views_bad//fsa.gds (errno=2) in Layout.read
+  4 passed, 4 failed
+
+The GDS step also fails, with status 127, when ``PYTHON_EXE`` is not set.
+On ``4_2_shift`` the check failed on a real fault of the SPEF, described in
+the record "Views read back".

@@ -102,8 +102,9 @@ Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 cts-C to cts-H), ``flow-ac6b5ad.rst``, ``flow-84d2e63.rst`` and
 ``flow-0efa348.rst`` (the three full passes and their sign-off runs),
 ``flow-84d2e63-stages.rst`` and ``flow-0efa348-stages.rst`` (stage tables,
-written by ``scripts/run_table.tcl``) and ``own-checks-fail.rst`` (the own
-checks on bad inputs). ``final.png`` is the routed layout of run
+written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
+checks on bad inputs) and ``views-readback.rst`` (the hand-off views of run
+flow-f104b8c read back on its databases before routing). ``final.png`` is the routed layout of run
 flow-0efa348, and ``signoff.csv`` the figures that its sign-off run
 recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``

@@ -86,13 +86,15 @@ line of passed and failed steps. CI runs it through `.ci/run`. On a clean clone 
 | `make cts` | clock trees of both modes, with timing repair at SS and FF |
 | `make route` | global routing with repair, then detailed routing |
 | `make final` | fill, extraction, the GDS and the layout picture |
-| `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
+| `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both modes as the tool writes it, and their list |
+| `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` and every own check, and the stage table of the build |
 | `make check_floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan ports |
 | `make report_vt_mix` | threshold-voltage mix against the SLVT limit |
 | `make check_xprop` | four-state Icarus run: no control output unknown after any reset |
 | `make check_scan` | Icarus shift of every chain of a database, cells from the kit's Liberty |
 | `make report_timing_own` | Gray-bus report and clock report, one session per mode and corner |
+| `make pin_table` | the pin table of the integration notes, from a database |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes. A clean build to GDS takes about three and a half
@@ -102,10 +104,11 @@ hours on 8 threads, two of them in detailed routing (run flow-0efa348).
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, integration notes, design review table |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the three SRAM macros and of three kit cells |
 | `model/`, `tb/` | reference model, self-checking testbench, four-state and scan benches |
+| `tests/cases/` | the wrapper that the view read-back links |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | Tcl flow: stage scripts in `flow/lib`, the block's settings in `flow/fsa` |
 | `scripts/` | own checks and reports of what sign-off does not measure |
