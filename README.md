@@ -60,6 +60,8 @@ Every miss is listed in `signoff/pending`.
   project builds. Only its `SIGNOFF PASS` counts as signed off.
 - OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog and KLayout,
   and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- For `make check_views`, a Python in `$PYTHON_EXE` that has KLayout's
+  `klayout` module.
 
 ## Test command
 
