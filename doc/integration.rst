@@ -385,7 +385,10 @@ M9 and V1 to V8. The record "Views read back" gives the tool's lines.
 The three SRAM macros have a typical timing view only (0.7 V, 25 C), which
 the flow and sign-off use at SS and FF with a cell derate of 10%, and no
 layout. Figures that rest on them are estimates. These are setup and hold on
-paths into and out of the SRAMs, the block's power and the IR drop.
+paths into and out of the SRAMs, the block's power and the IR drop. A
+simulation of the netlist needs the functional models of the three macros
+in ``sim/``, because the kit's model of ``fakeram7_128x64`` is an empty
+black box.
 
 Open items
 ----------
