@@ -9,9 +9,8 @@ Wide leaves
 -----------
 
 In flow-0efa348 three leaves of 30 registers spread 73 to 85 um across
-macros. The registers had not moved after the tree was built, so the
-clusters were formed that wide; why the tree builder's clustering allowed it
-was not traced inside the tool. Run cts-I cut every leaf that spans a macro or
+macros. Whether the tree builder formed these clusters that wide or the
+later legalization pulled their registers apart was not traced. Run cts-I cut every leaf that spans a macro or
 exceeds the 40 um cluster diameter, at the macro or at the widest gap, and
 drove each new group from a copy of the leaf buffer::
 
