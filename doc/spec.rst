@@ -250,6 +250,28 @@ words, with 4 words of ppm wander on either side within 32 entries. A frame
 marker that is not seen on every lane in the same slot, an overflow, or a
 change of the group's members starts alignment again.
 
+A lane that holds a ``FRAME`` at its head while its fill reaches 30 drops
+that marker as well and waits for the next one. Such a marker is older than
+any that the other lanes still hold, and waiting on it would overflow the
+buffer.
+
+Realignment ends at the next frame marker that reaches every lane, so a lane
+that leaves the group through an overflow or a misplaced marker rejoins within
+one frame. When alignment starts, a lane holds at most 35 words (32 entries
+and three in the read pipeline). It drops them at one per cycle while new
+words arrive at one per slot, so it meets every later marker at its head
+within 35 cycles plus half the time since the start, which lies inside the
+bound below. A marker is sent every ``FRAME_LEN`` words, the lanes are at most
+8 words apart, and the skips received in that time add n words. The buffer
+write, the pointer synchronizer, the read pipeline and the slot decision take
+about 12 cycles, and a status read that shows the membership at most 4 more.
+``LANE_STS_K`` therefore shows the lane in the group again within
+
+    ``2 * (FRAME_LEN + 8 + n) + 16`` core cycles
+
+of the cycle in which it left. This is 164 cycles at ``FRAME_LEN`` 64 with
+two skips, the figure that ``test=overflow`` checks.
+
 Correlator
 ----------
 
@@ -713,5 +735,11 @@ proofs need a mutated copy of the RTL and are not kept in the repository.
 After an overflow the group realigns on a frame marker that is already in
 the buffers, so it restarts with fills near 25 entries rather than 16, and
 only skips bring them down again. ``test=overflow`` does not show a second
-overflow from this, and it still allows 8,000 cycles for the return, so a
-slow rejoin would pass it.
+overflow from this.
+
+``test=overflow`` polls ``LANE_STS_0`` after every write and read pair on
+lane 0 and holds the rejoin to the bound under Deskew. It counts from the
+last poll that shows the lane in the group before it leaves to the first
+poll that shows it back and tracking, so the polling can only lengthen the
+figure. Polls stop while lane 0 carries its 17 marker words, so the figure
+can exceed the true time by up to about 40 cycles at either end.

@@ -761,11 +761,13 @@ module fsa_tb;
   int next_tag = 1;
   bit status_collect = 1'b0;
   logic [31:0] status_log [$];
+  longint status_log_cycle [$];
 
   function automatic void take_status();
     read_t entry;
     if (status_collect) begin
       status_log.push_back(sts_data);
+      status_log_cycle.push_back(cycle);
       return;
     end
     if (reads.size() == 0)
@@ -1610,8 +1612,15 @@ module fsa_tb;
   task automatic test_overflow();
     logic [31:0] status;
     logic [31:0] errors;
+    logic [31:0] value;
+    logic [31:0] written [$];
     int pairs;
     int results;
+    int rejoin_limit;
+    bit overflow_shown;
+    longint last_in;
+    longint first_out;
+    longint back;
     longint start;
     tx_lag = '{50, 160, 270, 380};
     bring_up(64, 16, 24, 1'b0, 0, 15);
@@ -1621,34 +1630,58 @@ module fsa_tb;
     if (status[3] || errors[23:16] != 0)
       fail($sformatf("lane 0 overflows before the test (LANE_STS 0x%08h, ERRORS 0x%08h)", status, errors));
 
-    // each pair writes the next value and reads it back, so the results never fall
+    // each pair writes the next value and reads it back, so the results never fall, and lane 0's
+    // status is polled after every pair
     pairs = 48;
     wait_position(0, tx_mark_len + 2);
     status_collect = 1'b1;
     for (int n = 1; n <= pairs; n++) begin
       push_packet(2, write_header(AddrFreq, 1), 32'(n), 0);
       push_packet(1, read_header(AddrFreq), 0, 0);
+      push_packet(1, read_header(AddrLaneSts), 0, 0);
     end
     tx_pause = '{0, 80, 80, 80};
     while (packets.size() > 0)
       wait_cycles(8);
     wait_cycles(200);
     status_collect = 1'b0;
-    results = status_log.size();
-    note($sformatf("%0d of %0d reads returned, last %0d", results, pairs, (results > 0) ? status_log[results-1] : -1));
+
+    // a tracking lane's status carries its peak sum in the upper half, so it never reads as a written value
+    last_in = -1;
+    first_out = -1;
+    back = -1;
+    overflow_shown = 1'b0;
+    foreach (status_log[m]) begin
+      value = status_log[m];
+      if (value <= 32'hFFFF) begin
+        written.push_back(value);
+        continue;
+      end
+      if (value[3])
+        overflow_shown = 1'b1;
+      if (first_out < 0) begin
+        if (value[2])
+          last_in = status_log_cycle[m];
+        else
+          first_out = status_log_cycle[m];
+      end else if (back < 0 && value[2:0] == 3'b110)
+        back = status_log_cycle[m];
+    end
+    results = written.size();
+    note($sformatf("%0d of %0d reads returned, last %0d", results, pairs, (results > 0) ? written[results-1] : -1));
     if (verbose)
       foreach (status_log[m])
-        note($sformatf("result %0d: %0d", m, status_log[m]));
+        note($sformatf("result %0d at cycle %0d: 0x%08h", m, status_log_cycle[m], status_log[m]));
     for (int m = 0; m < results; m++) begin
-      if (status_log[m] > 32'(pairs))
-        fail($sformatf("read %0d returns %0d, which was never written", m, status_log[m]));
-      if (m > 0 && status_log[m] < status_log[m-1])
-        fail($sformatf("read %0d returns %0d after %0d, so an older word was read late", m, status_log[m],
-                       status_log[m-1]));
+      if (written[m] > 32'(pairs))
+        fail($sformatf("read %0d returns %0d, which was never written", m, written[m]));
+      if (m > 0 && written[m] < written[m-1])
+        fail($sformatf("read %0d returns %0d after %0d, so an older word was read late", m, written[m],
+                       written[m-1]));
     end
     // these pairs leave the lane before the group stops, well ahead of the overflow
     for (int m = 0; m < 5; m++)
-      if (m >= results || status_log[m] != 32'(m + 1))
+      if (m >= results || written[m] != 32'(m + 1))
         fail($sformatf("pair %0d, sent before the overflow, is not committed in order", m + 1));
 
     // the overflow is recorded, and packets after it are committed
@@ -1659,16 +1692,29 @@ module fsa_tb;
     if (errors[23:16] == 0 || errors[7:0] == 0)
       fail($sformatf("ERRORS reads 0x%08h after the overflow", errors));
     read_value(AddrLaneSts, status);
-    if (!status[3])
-      fail($sformatf("LANE_STS_0 reads 0x%08h after the overflow", status));
+    if (!status[3] && !overflow_shown)
+      fail($sformatf("LANE_STS_0 never shows the overflow (last 0x%08h)", status));
+
+    // the polls bracket the realignment, so the time between the last one in the group and the first one
+    // back can only overstate the rejoin
+    if (last_in < 0 || first_out < 0)
+      fail($sformatf("the polls do not show lane 0 leave the aligned group (first out %0d)", first_out));
+    rejoin_limit = 2 * (tx_frame_len + 8 + 2) + 16;
     start = cycle;
-    while (status[2:0] != 3'b110) begin
-      if (cycle - start > 8000)
+    while (back < 0) begin
+      if (cycle - start > 8 * rejoin_limit)
         fail($sformatf("lane 0 does not rejoin the aligned group (LANE_STS_0 0x%08h)", status));
-      wait_frames(1);
       read_value(AddrLaneSts, status);
+      if (status[2:0] == 3'b110)
+        back = cycle;
     end
-    note($sformatf("lane 0 tracks in the aligned group %0d cycles after the overflow was read", cycle - start));
+    note($sformatf("lane 0 leaves the aligned group after cycle %0d, is seen out at %0d and back at %0d", last_in,
+                   first_out, back));
+    if (back - last_in > rejoin_limit)
+      fail($sformatf("lane 0 rejoins the aligned group %0d cycles after it left, limit %0d", back - last_in,
+                     rejoin_limit));
+    else
+      note($sformatf("lane 0 rejoins within %0d cycles, limit %0d", back - last_in, rejoin_limit));
     wait_tracking(4'b1111, 20000);
     check_tracking_status(4'b1111);
   endtask
