@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff proofs clean FORCE
 
 all: final views
 
@@ -156,6 +156,21 @@ CHECK_STEPS := \
 
 check:
 	@bash scripts/run_steps.sh check $(CHECK_STEPS)
+
+# equivalence proofs of the mutants that the bench cannot catch, outside CI
+# each case with a mutation that changes an output must end in a counterexample
+PROVE := bash tests/cases/prove_mutant.sh
+PROOF_STEPS := \
+  "$(PROVE) tests/cases/deskew_stop_after_overflow.patch" \
+  "$(PROVE) tests/cases/loop_bank_waiting.patch tests/cases/fsa_loop_bank_nco.sv" \
+  "$(PROVE) tests/cases/corr_history_gate.patch" \
+  "$(PROVE) tests/cases/corr_pass_base.patch" \
+  "$(PROVE) tests/cases/nonequivalent/deskew_stop_after_alignment.patch | tee /dev/stderr | grep -q counterexample" \
+  "$(PROVE) tests/cases/nonequivalent/loop_bank_waiting_never.patch tests/cases/fsa_loop_bank_nco.sv | tee /dev/stderr | grep -q counterexample" \
+  "$(PROVE) tests/cases/nonequivalent/corr_capture_held.patch | tee /dev/stderr | grep -q counterexample"
+
+proofs:
+	@bash scripts/run_steps.sh proofs $(PROOF_STEPS)
 
 clean:
 	rm -rf $(BUILD_DIR)

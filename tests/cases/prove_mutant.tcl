@@ -1,0 +1,67 @@
+yosys -import
+
+lassign $argv module gold_dir gate_dir boxes miter_file
+set wrappers {fsa_clkgate.sv fsa_sram_256x64.sv fsa_sram_128x64.sv fsa_rf_32x46.sv}
+
+proc select_list {expression} {
+  return [tee -q -s result.string select -list {*}$expression]
+}
+
+# one side of the miter
+proc elaborate {dir module name boxes wrappers} {
+  design -reset
+  read_verilog $boxes
+  set files {}
+  foreach file [lsort [glob $dir/rtl/*.sv]] {
+    if {[file tail $file] ni $wrappers} {
+      lappend files $file
+    }
+  }
+  read_slang --top $module -j 1 --single-unit --ignore-timing --ignore-assertions {*}$files
+  hierarchy -top $module
+  procs
+  flatten
+
+  # A register behind an ICG loads at the clock edge when the enable held low
+  # before it is high, so it becomes an enable flop on the core clock.
+  set count 0
+  foreach box [select_list "t:proof_gated_clock"] {
+    set box [string trim [lindex [split $box /] end]]
+    set gate [string range $box 0 end-[string length ".u_clock"]]
+    incr count
+    renames -enumerate -pattern gate${count}_flop_% c:$box %co6:+\[gclk,CLK\] t:\$dff %i
+    foreach flop [select_list "c:gate${count}_flop_*"] {
+      set flop [string trim [lindex [split $flop /] end]]
+      chtype -set \$dffe c:$flop
+      setparam -set EN_POLARITY 1 c:$flop
+      connect -port $flop EN $gate.open_now
+      connect -port $flop CLK $gate.clk
+    }
+    delete c:$box
+    set loads [select_list "w:$gate.gclk %co2 c:* %i"]
+    if {[llength $loads] != 0} {
+      error "gate $gate: its clock also reaches [join $loads]"
+    }
+  }
+
+  # SRAM pins become ports, so both sides read the same data and the miter
+  # compares what they send to the SRAMs
+  if {[llength [select_list "t:fsa_sram_*"]] > 0} {
+    expose -evert t:fsa_sram_*
+  }
+  opt_clean
+  renames $module $name
+  design -stash $name
+}
+
+elaborate $gold_dir $module gold $boxes $wrappers
+elaborate $gate_dir $module gate $boxes $wrappers
+design -reset
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_assert gold gate miter
+hierarchy -top miter
+setundef -undriven -zero -init
+opt_clean
+stat
+write_rtlil $miter_file
