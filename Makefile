@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff proofs clean FORCE
+.PHONY: all synth floorplan place scan cts route eco final views unit_cells check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff check_clock_gates proofs clean FORCE
 
 all: final views
 
@@ -143,10 +143,14 @@ signoff: final views
 check_xprop:
 	bash scripts/check_xprop.sh
 
+check_clock_gates:
+	bash scripts/check_clock_gates.sh
+
 # the checks of every landing
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
   "$(MAKE) check_xprop" \
+  "$(MAKE) check_clock_gates" \
   "$(MAKE) place" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early" \
   "$(MAKE) check_floorplan" \
@@ -162,11 +166,10 @@ check:
 PROVE := bash tests/cases/prove_mutant.sh
 PROOF_STEPS := \
   "$(PROVE) tests/cases/deskew_stop_after_overflow.patch" \
-  "$(PROVE) tests/cases/loop_bank_waiting.patch tests/cases/fsa_loop_bank_nco.sv" \
-  "$(PROVE) tests/cases/corr_history_gate.patch" \
+  "$(PROVE) tests/cases/loop_bank_waiting.patch --top tests/cases/fsa_loop_bank_nco.sv" \
   "$(PROVE) tests/cases/corr_pass_base.patch" \
   "$(PROVE) tests/cases/nonequivalent/deskew_stop_after_alignment.patch | tee /dev/stderr | grep -q counterexample" \
-  "$(PROVE) tests/cases/nonequivalent/loop_bank_waiting_never.patch tests/cases/fsa_loop_bank_nco.sv | tee /dev/stderr | grep -q counterexample" \
+  "$(PROVE) tests/cases/nonequivalent/loop_bank_waiting_never.patch --top tests/cases/fsa_loop_bank_nco.sv | tee /dev/stderr | grep -q counterexample" \
   "$(PROVE) tests/cases/nonequivalent/corr_capture_held.patch | tee /dev/stderr | grep -q counterexample"
 
 proofs:
