@@ -1,10 +1,23 @@
 #!/usr/bin/env bash
-# usage: prove_mutant.sh PATCH [TOP_FILE]
+# usage: prove_mutant.sh PATCH [--top FILE] [--observe PATCH] [--differ REGISTER,...] [--depth N]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 patch_file=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
-top_file=${2:-}
+shift
+top_file=
+observe=
+differ=
+depth=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --top) top_file=$2; shift 2 ;;
+    --observe) observe=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    --differ) differ=$2; shift 2 ;;
+    --depth) depth=$2; shift 2 ;;
+    *) echo "prove_mutant.sh: unknown option $1"; exit 2 ;;
+  esac
+done
 limit=${PROOF_SECONDS:-1800}
 name=$(basename "$patch_file" .patch)
 work=$root/build/proofs/$name
@@ -23,6 +36,13 @@ rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 cp -r "$root/rtl" "$work/gold/"
 cp -r "$root/rtl" "$work/gate/"
+
+# observers add conditions under which a register that may differ must agree
+if [ -n "$observe" ]; then
+  for side in gold gate; do
+    (cd "$work/$side" && patch -s -p1 < "$observe") || fail "the observers do not apply"
+  done
+fi
 (cd "$work/gate" && patch -s -p1 < "$patch_file") || fail "the patch does not apply"
 
 files=$(grep -c '^+++ ' "$patch_file")
@@ -40,17 +60,26 @@ if [ -n "$top_file" ]; then
 fi
 
 # miter of the two copies of the module
-yosys -q -l "$work/miter.log" -p "tcl $root/tests/cases/prove_mutant.tcl $top $work/gold $work/gate $root/tests/cases/proof_boxes.v $work/miter.il" \
+yosys -q -l "$work/miter.log" -p "tcl $root/tests/cases/prove_mutant.tcl $top $work/gold $work/gate $root/tests/cases/proof_boxes.v $work/miter.il $differ" \
   > /dev/null || fail "the miter was not built (see $work/miter.log)"
 
-# unbounded proof by property-directed reachability, one thread
+# unbounded proof, one thread: property-directed reachability, or k-induction
+# where a depth is given
+if [ -n "$depth" ]; then
+  options="depth $depth"
+  engine="smtbmc yices"
+else
+  options=
+  engine="abc pdr"
+fi
 cat > "$work/proof.sby" <<EOF
 [options]
 mode prove
 timeout $limit
+$options
 
 [engines]
-abc pdr
+$engine
 
 [script]
 read_rtlil miter.il
@@ -68,4 +97,4 @@ case "$status" in
   FAIL) fail "counterexample, the outputs differ (trace in $work/proof/engine_0)" ;;
   *) fail "sby ended ${status:-without a result}, so nothing is proven (see $work/sby.log)" ;;
 esac
-echo "PROOF PASS $name: $top with the patched $module equals the RTL at every output and SRAM pin"
+echo "PROOF PASS $name: $top with the patched $module equals the RTL at every compared output"

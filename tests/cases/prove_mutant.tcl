@@ -1,6 +1,6 @@
 yosys -import
 
-lassign $argv module gold_dir gate_dir boxes miter_file
+lassign $argv module gold_dir gate_dir boxes miter_file differ
 set wrappers {fsa_clkgate.sv fsa_sram_256x64.sv fsa_sram_128x64.sv fsa_rf_32x46.sv}
 
 proc select_list {expression} {
@@ -8,7 +8,7 @@ proc select_list {expression} {
 }
 
 # one side of the miter
-proc elaborate {dir module name boxes wrappers} {
+proc elaborate {dir module name boxes wrappers differ} {
   design -reset
   read_verilog $boxes
   set files {}
@@ -17,7 +17,7 @@ proc elaborate {dir module name boxes wrappers} {
       lappend files $file
     }
   }
-  read_slang --top $module -j 1 --single-unit --ignore-timing --ignore-assertions {*}$files
+  read_slang --top $module -j 1 --single-unit --ignore-timing {*}$files
   hierarchy -top $module
   procs
   flatten
@@ -50,12 +50,45 @@ proc elaborate {dir module name boxes wrappers} {
     expose -evert t:fsa_sram_*
   }
   opt_clean
+
+  # With a list of registers that may differ, every other register becomes an
+  # output too, so the miter holds them equal and k-induction needs no deep
+  # unrolling to rule out states that the two copies never reach.
+  # A register given with a bit range (found_tag[10:9]) may differ in those
+  # bits, and its other bits are held equal through a wire of their own.
+  if {$differ ne ""} {
+    set free ""
+    set kept {}
+    foreach register [split $differ ,] {
+      if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $register -> wire high low]} {
+        set width 1
+        regexp {width ([0-9]+)} [tee -q -s result.string dump w:$wire] -> width
+        if {$low > 0} {
+          lappend kept $wire [expr {$low - 1}] 0
+        }
+        if {$high < $width - 1} {
+          lappend kept $wire [expr {$width - 1}] [expr {$high + 1}]
+        }
+        set register $wire
+      }
+      append free " w:$register %d"
+    }
+    expose -dff w:* {*}$free
+    if {[llength [select_list "w:proof_*"]] > 0} {
+      expose w:proof_*
+    }
+    foreach {wire high low} $kept {
+      set part "[string map {. _} $wire]_${high}_${low}"
+      add -output $part [expr {$high - $low + 1}]
+      connect -set $part "$wire\[$high:$low\]"
+    }
+  }
   renames $module $name
   design -stash $name
 }
 
-elaborate $gold_dir $module gold $boxes $wrappers
-elaborate $gate_dir $module gate $boxes $wrappers
+elaborate $gold_dir $module gold $boxes $wrappers $differ
+elaborate $gate_dir $module gate $boxes $wrappers $differ
 design -reset
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
