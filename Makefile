@@ -164,13 +164,15 @@ check:
 # equivalence proofs of the mutants that the bench cannot catch, outside CI
 # each case with a mutation that changes an output must end in a counterexample
 PROVE := bash tests/cases/prove_mutant.sh
+PASS_BASE_PROOF := --observe tests/cases/corr_pass_base_observers.patch --depth 5 \
+  --differ 'pass_base,compare_tag,count_tag,sum_tag[10:9],search_tag[10:9],found_tag[10:9]'
 PROOF_STEPS := \
   "$(PROVE) tests/cases/deskew_stop_after_overflow.patch" \
   "$(PROVE) tests/cases/loop_bank_waiting.patch --top tests/cases/fsa_loop_bank_nco.sv" \
-  "$(PROVE) tests/cases/corr_pass_base.patch" \
+  "$(PROVE) tests/cases/corr_pass_base.patch $(PASS_BASE_PROOF)" \
   "$(PROVE) tests/cases/nonequivalent/deskew_stop_after_alignment.patch | tee /dev/stderr | grep -q counterexample" \
   "$(PROVE) tests/cases/nonequivalent/loop_bank_waiting_never.patch --top tests/cases/fsa_loop_bank_nco.sv | tee /dev/stderr | grep -q counterexample" \
-  "$(PROVE) tests/cases/nonequivalent/corr_capture_held.patch | tee /dev/stderr | grep -q counterexample"
+  "$(PROVE) tests/cases/nonequivalent/corr_capture_every_word.patch $(PASS_BASE_PROOF) | tee /dev/stderr | grep -q counterexample"
 
 proofs:
 	@bash scripts/run_steps.sh proofs $(PROOF_STEPS)

@@ -68,7 +68,8 @@ make check
 ```
 
 It runs `signoff run signoff/fsa.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check (`make check_xprop`), the flow through placement
+the four-state reset check (`make check_xprop`), the check of the history
+registers' clock gates (`make check_clock_gates`), the flow through placement
 (`make place`), `signoff run --early` on the placed database in both modes,
 the floorplan and scan target check (`make check_floorplan`), the Vt mix
 (`make report_vt_mix`), scan stitching (`make scan`) and the shift simulation
@@ -91,6 +92,8 @@ line of passed and failed steps. CI runs it through `.ci/run`. On a clean clone 
 | `make check_floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan ports |
 | `make report_vt_mix` | threshold-voltage mix against the SLVT limit |
 | `make check_xprop` | four-state Icarus run: no control output unknown after any reset |
+| `make check_clock_gates` | bench runs with a checker on the history registers' clock gates |
+| `make proofs` | equivalence proofs of the mutants that the bench cannot catch, outside CI |
 | `make check_scan` | Icarus shift of every chain of a database, cells from the kit's Liberty |
 | `make report_timing_own` | Gray-bus report and clock report, one session per mode and corner |
 
