@@ -718,19 +718,59 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
      - Lane 0 overflows while the other lanes pause: no word written into a
        full buffer is read, packets before the overflow commit, the
        overflow, gap and abort counts show it, and the lane rejoins at its
-       next frame marker.
+       next frame marker, within the bound given under Deskew.
 
 Of the 30 mutants that sign-off draws over all modules, one survives the
-bench: a stop flag stuck after an overflow of an aligned group. A k-induction
-proof of the deskew module against its mutant (SymbiYosys) shows every output
-equal from reset, since the only way back to alignment sets the flag again.
-Of the 20 drawn in control logic, three survive. A waiting flag raised in a
-cycle where the estimate cannot be accepted anyway was shown equivalent at the
-loop bank's outputs by the same kind of proof. A clock-gate enable that only
-saves power, and the next value of the pass base in the cycle that ends the
-replay, which nothing reads before the next replay reloads it, rest on
-reasoning and on shadow comparisons in all twelve runs, not on proofs. The
-proofs need a mutated copy of the RTL and are not kept in the repository.
+bench, and of the 20 drawn in control logic, three survive. Each is answered
+by a check of its own or by a proof case, as listed. The numbers are those of
+sign-off's current draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 2
+     - ``fsa_deskew``: the stop flag cleared in the cycle that an overflow
+       ends alignment.
+     - Proved equal at every output (``deskew_stop_after_overflow``). The
+       only way back to alignment sets the flag again.
+   * - 90
+     - ``u_corr1``: the clock-gate enable of history output register 1 held
+       open.
+     - ``make check_clock_gates`` counts the gated clock's pulses against
+       the cycles that replay SRAM 1 or reset, and fails on it. The outputs
+       do not change, since the register is loaded in every replay cycle
+       before it is read, but that is not proved.
+   * - 100
+     - ``u_corr1``: the pass base advanced in the cycle that ends the last
+       pass.
+     - Not decided. The pass base is read only while a pass runs, and the
+       next replay loads it before its first pass, so no output should
+       change. The proof case (``corr_pass_base``) holds the other registers
+       equal, assumes one word a slot and ``MARK_LEN`` of 8 or more, and
+       adds lemmas on the pipeline, but k-induction ran out of time, so
+       ``make proofs`` fails on it.
+   * - 105
+     - ``g_bank[1]``: the waiting flag raised after every estimate.
+     - Proved equal where the NCO adds the phase step
+       (``loop_bank_waiting``). At the bank's own outputs the phase step
+       differs while ``step_valid`` is low.
+
+``make proofs`` applies each mutation in ``tests/cases`` to a copy of the RTL
+and builds a miter of the module against its unchanged copy in Yosys. Every
+output and every SRAM pin must agree. The SRAM read data is shared by both
+copies, and a register behind an ICG becomes an enable flop on the core
+clock. Both copies start from zeros with every input free, reset included,
+unless a case assumes what ``fsa_top`` guarantees.
+Where a register is allowed to differ, every other register is held equal
+too, and observers patched into both copies state when the differing ones
+must agree. The proof is by PDR or, with such observers, by k-induction in
+SymbiYosys, on one thread within 30 minutes. A time-out or an undecided
+result fails. Each case is also run on a mutation of the same module that
+changes an output, and must end in a counterexample.
 
 After an overflow the group realigns on a frame marker that is already in
 the buffers, so it restarts with fills near 25 entries rather than 16, and

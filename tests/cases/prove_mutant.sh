@@ -89,7 +89,7 @@ prep -top miter
 $work/miter.il
 EOF
 
-(cd "$work" && sby -f proof.sby > sby.log 2>&1)
+(cd "$work" && sby -j 1 -f proof.sby > sby.log 2>&1)
 status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$work/sby.log" | tail -1)
 grep -E 'summary|DONE|Assert failed|timeout' "$work/sby.log" | sed 's/^/  /'
 case "$status" in
