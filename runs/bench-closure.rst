@@ -173,7 +173,8 @@ did not finish::
 That was depth 5 with a limit of 40 minutes, run under a copy of the patch
 named ``corr_pass_base_l``. A run at depth 2 was stopped by the same
 limit. The survivor therefore stays open, and ``make proofs`` fails on this
-case until the induction closes. The same settings on a mutation that writes
+case until the induction closes. The miss stands in ``signoff/pending`` as
+``proof_corr_pass_base``. The same settings on a mutation that writes
 every captured word ended in a counterexample at step 3, so the assumptions
 do not make the proof empty.
 
