@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan gplace place scan cts route eco final views check_views unit_cells pin_table check check_floorplan report_vt_mix check_xprop check_scan report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan gplace place scan cts route eco final views check_views unit_cells pin_table check check_floorplan report_vt_mix check_xprop check_scan check_clock_gates proofs report_timing_own run_table signoff clean FORCE
 
 all: final views
 
@@ -190,16 +190,36 @@ signoff: final views
 check_xprop:
 	bash scripts/check_xprop.sh
 
+check_clock_gates:
+	bash scripts/check_clock_gates.sh
+
 # the checks of every landing
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
   "$(MAKE) check_xprop" \
+  "$(MAKE) check_clock_gates" \
   "$(MAKE) gplace" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early" \
   "$(MAKE) check_floorplan STAGE=3_1_gplace"
 
 check:
 	@bash scripts/run_steps.sh check $(CHECK_STEPS)
+
+# equivalence proofs of the mutants that the bench cannot catch, outside CI
+# each case with a mutation that changes an output must end in a counterexample
+PROVE := bash tests/cases/prove_mutant.sh
+PASS_BASE_PROOF := --observe tests/cases/corr_pass_base_observers.patch --depth 5 \
+  --differ 'pass_base,compare_tag,count_tag,sum_tag[10:9],search_tag[10:9],found_tag[10:9]'
+PROOF_STEPS := \
+  "$(PROVE) tests/cases/deskew_stop_after_overflow.patch" \
+  "$(PROVE) tests/cases/loop_bank_waiting.patch --top tests/cases/fsa_loop_bank_nco.sv" \
+  "$(PROVE) tests/cases/corr_pass_base.patch $(PASS_BASE_PROOF)" \
+  "$(PROVE) tests/cases/nonequivalent/deskew_stop_after_alignment.patch | tee /dev/stderr | grep -q counterexample" \
+  "$(PROVE) tests/cases/nonequivalent/loop_bank_waiting_never.patch --top tests/cases/fsa_loop_bank_nco.sv | tee /dev/stderr | grep -q counterexample" \
+  "$(PROVE) tests/cases/nonequivalent/corr_capture_every_word.patch $(PASS_BASE_PROOF) | tee /dev/stderr | grep -q counterexample"
+
+proofs:
+	@bash scripts/run_steps.sh proofs $(PROOF_STEPS)
 
 clean:
 	rm -rf $(BUILD_DIR)
