@@ -413,8 +413,7 @@ items stand open in the sign-off configuration's list of pending items.
        25 ps. Sign-off's own bar for ``clk_scan`` is 250 ps.
 
 The views have so far been read back from databases before routing, as the
-record "Views read back" states, and not yet from a final database. On the
-shift-stage database of run flow-f104b8c the SPEF failed its read-back,
-because one scan delay net shared its buffer's name. The shift stage now
-names these nets apart, but the final views of that run are expected to
-show the same fault unless its shift stage is run again.
+record "Views read back" states. On the shift-stage database of run
+flow-f104b8c the SPEF failed its read-back, because one scan delay net
+shared its buffer's name. The ECO stage renames such nets before the final
+extraction.

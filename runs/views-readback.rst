@@ -147,10 +147,10 @@ sessions print the same 8 warnings for every read of the SPEF.
 
 A copy of the database with the one net renamed (to
 ``scan_delay_net_lane114973``), written out and read back in the same way,
-passed both SPEF steps with 0 warnings and the same slack. Commit 3b87e81
-gives the branch, delay and trim nets of the shift stage names of their own.
-Run flow-f104b8c predates it, so its final views are expected to show the
-same clash unless its shift stage is run again.
+passed both SPEF steps with 0 warnings and the same slack. The ECO stage
+now renames every net that bears an instance's name before it extracts, so
+the final SPEF of run flow-f104b8c has no such clash. The shift stage still
+names its nets this way, so that the flow stays the one that built that run.
 
 What was not read back
 ----------------------
