@@ -77,8 +77,8 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit d63ff04 with an empty HOME it took 12
-minutes and ended with 5 passed, 0 failed.
+threads. On a clean clone of commit 0c944db with an empty HOME it took 14
+minutes and ended with 6 passed, 0 failed.
 
 ## Building
 
