@@ -152,11 +152,32 @@ now renames every net that bears an instance's name before it extracts, so
 the final SPEF of run flow-f104b8c has no such clash. The shift stage still
 names its nets this way, so that the flow stays the one that built that run.
 
+Final views of run flow-f104b8c
+-------------------------------
+
+``make views`` and ``make check_views`` of commit 0c944db ran on the final
+database of run flow-f104b8c (``6_final.odb``, its GDS, netlist and SPEF,
+built at ac6ac55), on 4 threads. Every step passed::
+
+  PASS fsa_views.txt, 10 views
+  PASS lef_pins         339 signal pins, 0 off their edge or layer
+  PASS lef_supply       VDD and VSS, 90 shapes, 0 off M9
+  PASS model_arcs       294 ports timed in func, 0 without their arcs
+  PASS model_arcs       32 ports timed in shift, 0 without their arcs
+  PASS link             fsa.v as fsa_top, 286170 instances, 0 warnings, no timing for DECAPx10_ASAP7_75t_L, ...
+  PASS sdc_read         fsa_shift.sdc, 0 warnings
+  PASS spef             fsa.spef, 572 drivers without parasitics of which 0 loaded, 0 partly annotated
+  PASS cells            231 cells, 3 empty (fakeram7_128x64, fakeram_256x64, fakeregfile_32x46)
+  8 passed, 0 failed
+
+The four timing models each passed with the abstract LEF and the wrapper.
+The netlist links with no timing for the decap, filler and tap cells, which
+have no Liberty view. The three SRAM cells are empty in the GDS, because the
+kit ships them as abstracts only.
+
 What was not read back
 ----------------------
 
-- The views of a final database. The routed SPEF, the GDS with its wiring
-  and the final netlist with fill and decap cells have not been read back.
 - The timing models' figures against flat timing of the netlist with its
   SPEF. Only the arrivals above were compared, between the corners.
 - Yosys or any tool other than OpenROAD and KLayout on the models and the
