@@ -75,54 +75,44 @@ that mean at both SS and FF. The timing models carry the same latency in
 their arcs. The flow moves and pads the port registers of each clock towards
 its mean, aiming at 25 ps, and the second table below gives what it reached.
 
-The mean arrivals below were measured by the views step on the shift-stage
-database of run flow-f104b8c, with placement parasitics. They will be
-replaced by those of the routed database.
+The mean arrivals below were measured by ``make views`` on the final
+database of run flow-f104b8c, with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 17 17 34
+   :widths: 20 12 17 17
 
    * - Clock
      - Mode
      - Mean arrival at SS
      - Mean arrival at FF
-     - Run and stage
    * - ``clk_core``
      - ``func``
-     - 306.4 ps
-     - 207.7 ps
-     - flow-f104b8c, ``4_2_shift``
+     - 288.8 ps
+     - 197.8 ps
    * - ``rclk0``
      - ``func``
      - 96.5 ps
-     - 63.5 ps
-     - flow-f104b8c, ``4_2_shift``
+     - 63.8 ps
    * - ``rclk1``
      - ``func``
-     - 96.9 ps
-     - 64.0 ps
-     - flow-f104b8c, ``4_2_shift``
+     - 94.5 ps
+     - 62.8 ps
    * - ``rclk2``
      - ``func``
-     - 96.1 ps
-     - 63.5 ps
-     - flow-f104b8c, ``4_2_shift``
+     - 91.9 ps
+     - 60.8 ps
    * - ``rclk3``
      - ``func``
-     - 115.7 ps
-     - 82.6 ps
-     - flow-f104b8c, ``4_2_shift``
+     - 111.3 ps
+     - 80.7 ps
    * - ``clk_scan``
      - ``shift``
-     - 305.8 ps
-     - 209.3 ps
-     - flow-f104b8c, ``4_2_shift``
+     - 293.8 ps
+     - 202.6 ps
 
-The last routed run measured these figures of the trees at SS, as its record
-("Third full pass, run flow-0efa348", section Clock trees) and the sign-off's
-pending items give them. They will be replaced by those of the next routed
-run.
+The clock report of the same run (``make report_timing_own``) gives these
+figures of the trees.
 
 .. list-table::
    :header-rows: 1
@@ -130,24 +120,24 @@ run.
 
    * - Clock
      - Mode
-     - Latest register
-     - Skew
-     - Port registers from the mean
+     - Latest register at SS
+     - Skew at SS and FF
+     - Port registers from the mean at SS and FF
    * - ``clk_core``
      - ``func``
-     - 343.2 ps
-     - 73.1 ps
-     - 20.2 ps (15.4 ps at FF)
+     - 329.1 ps
+     - 69.9 and 64.9 ps
+     - 26.7 and 23.0 ps
    * - ``rclk0`` to ``rclk3``
      - ``func``
-     - not recorded
-     - up to 45.6 ps
-     - within 10.8 ps
+     - 92.6 to 115.9 ps
+     - up to 23.1 and 24.7 ps
+     - within 4.6 and 9.2 ps
    * - ``clk_scan``
      - ``shift``
-     - 350.1 ps
-     - 96.1 ps
-     - 44.6 ps (35.0 ps at FF)
+     - 335.8 ps
+     - 69.9 and 64.9 ps
+     - 27.1 and 22.9 ps
 
 Resets
 ------
