@@ -95,17 +95,34 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - 15,891
+   * - flow-f104b8c
+     - f104b8c, ac6ac55 from the ECO stage
+     - GDS, sign-off
+     - +11.8
+     - 0.0
+     - +4.6
+     - 0
+     - router 0, sign-off fails (ECO stage)
+     - 15,895
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
 (the floorplan check on a bad input), ``cts-trials.rst`` (tree settings, runs
 cts-C to cts-H), ``flow-ac6b5ad.rst``, ``flow-84d2e63.rst`` and
 ``flow-0efa348.rst`` (the three full passes and their sign-off runs),
-``flow-84d2e63-stages.rst`` and ``flow-0efa348-stages.rst`` (stage tables,
+``flow-f104b8c.rst`` (the fourth, with the ECO stage's fault),
+``tree-trials-f104b8c.rst`` (the tree and scan branch trials before it),
+``hold-buffers-flow-f104b8c.rst`` (hold buffers by class),
+``bench-closure.rst`` (overflow bound and mutant survivors),
+``gray-buses-flow-f104b8c.txt`` and ``clock-trees-flow-f104b8c.txt`` (the
+own Gray-bus and clock reports of that run),
+``flow-84d2e63-stages.rst``, ``flow-0efa348-stages.rst`` and
+``flow-f104b8c-stages.rst`` (stage tables,
 written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
 checks on bad inputs) and ``views-readback.rst`` (the hand-off views of run
-flow-f104b8c read back on its databases before routing). ``final.png`` is the routed layout of run
-flow-0efa348, and ``signoff.csv`` the figures that its sign-off run
+flow-f104b8c read back, before routing and on its final database).
+``final.png`` and ``final_units.png`` are the routed layout of run
+flow-f104b8c, and ``signoff.csv`` the figures that its sign-off run
 recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and

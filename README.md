@@ -7,52 +7,62 @@ banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
 (top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros.
 
-![Routed layout](runs/final.png)
+![Routed layout by unit](runs/final_units.png)
 
-The picture is the routed design of run `flow-0efa348`, signal wiring shown
-and supply straps hidden: history SRAMs along the north edge, coefficient and
-NCO-table SRAMs staggered along the south edge, four lane slices of which the
-eastern two mirror the western two.
+The picture is the routed design of run `flow-f104b8c` by unit: the four
+lane slices in green, yellow, cyan and pink (their history SRAMs along the
+north edge, coefficient and NCO-table SRAMs along the south edge, slices 2
+and 3 mirroring 0 and 1), the loop, configuration and sequencing logic in
+orange in the middle, and the upper levels of the clock trunk in blue.
+`runs/final.png` shows the same layout with its signal wiring.
 
 The design is **not signed off**. The RTL is frozen (specification, RTL
-freeze). The whole flow runs from a clean checkout to GDS and hand-off views,
-and the last whole `signoff run` in both modes ended `SIGNOFF FAIL`. Its one
-real miss is the clock-pin slew of three wide leaves of the core tree,
-93.3 ps against 60 ps at TT on 47 pins. Its other failing items were pending rows of the
-previous run whose checks now pass, and those rows are gone. The own clock
-report misses skew, insertion and port balance for `clk_scan` in `shift`.
-Every miss is listed in `signoff/pending`.
+freeze). The whole flow runs from a clean checkout to GDS and hand-off
+views. The last `make signoff` (run `flow-f104b8c`) ended `SIGNOFF FAIL`
+with 24 checks passing. Routing, DRC and LVS failed because the new ECO
+stage extracted parasitics on the routed database and then saved it, which
+dropped the router's patches. The router itself ended with no violation.
+The ECO stage has been corrected and run again on the routed database, but
+no sign-off run has followed it. The clock-pin slew at TT still misses on
+34 pins of one leaf (89.1 ps against 60 ps), and one port register lies
+1.7 ps outside the plan's 25 ps at SS. Every miss is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-| Target | Required | Measured | Status | Commit, run |
+Figures are from run `flow-f104b8c` (stages to detailed routing at commit
+f104b8c, ECO, final stage and sign-off at ac6ac55) unless a row says
+otherwise.
+
+| Target | Required | Measured | Status | Source |
 |---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; `clocks` fails on clock-pin slew, and `ir` and `clocks` on three pending rows that nothing failed under (since removed) | missed | 0efa348 flow, 4457010 checks, flow-0efa348 (`signoff run --record`) |
-| Bench on RTL, synthesized and final netlists | every run passes | 12 of 12 on RTL; 24 of 24 netlist items (12 runs on each netlist, four starts each) | met | same run (`bench`, `gatesim`) |
-| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | same run (`bench_settle_cycles`) |
-| Sustained throughput | 4.0 samples per cycle | 4.0 | met | same run (`bench_samples_per_cycle`) |
-| Line and branch coverage | 90% each | 97.75% and 96.24% | met | same run |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20) | met | same run |
-| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | met | same run |
-| Crossings | every crossing synchronized and listed | 5 of 5 | met | same run |
-| Setup, both modes, SS | no negative slack | +12.1 ps (func, SS) | met | same run (`slack`) |
-| Hold, both modes, SS, TT and FF | no negative slack | +0.1 ps | met | same run (`slack`) |
-| Slew and capacitance | Liberty and SDC | all within | met | same run (`electrical`) |
-| Clock-pin slew | 60 ps at TT | 93.3 ps, 47 pins on three leaves | missed | same run (`clocks`) |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | within the bar for every clock | met | same run (`clocks`) |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 73.1 ps (func, SS); `clk_scan` 96.1 ps (shift, SS) and 80.5 ps (FF); lane clocks up to 45.6 ps | missed | same run (`make report_timing_own`) |
-| Clock insertion | at most 350 ps | 343.2 ps (`clk_core`, SS), 350.1 ps (`clk_scan`, SS) | missed | same run |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | `clk_core` 20.2 ps at SS, 15.4 at FF; `clk_scan` 44.6 and 35.0; lane clocks within 10.8 ps | missed | same run |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 24.2 ps and 237.0 ps at SS, 10.3 ps and 114.5 ps at FF | met | same run (`make report_timing_own`) |
-| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | met | same run (`ir`) |
-| DRC, LVS, routing | clean | 0 DRC (63,044 stock markers not judged), LVS 7 of 7, 0 router violations | met | same run |
-| Size | about 50,000 placed cells | 97,452 synthesized, 117,572 at detailed routing | missed | same run (`signoff/pending`: size_cells) |
-| Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan, 57% after routing | met | same run, `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | passes | met | same run |
-| Scan chains | 16 chains shift | 16 of 16 on the routed netlist | met | same run (`make check_scan`) |
-| SLVT share | at most 35% of cells | 13.1% of the routed cells | met | same run (`make report_vt_mix STAGE=5_2_route`) |
-| Four-state reset check | no control output unknown | passes | met | same run (`make check_xprop`) |
-| Power | none set | 145.7 mW at TT | measured | same run (`power`) |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks pass; `routing`, `drc` and `lvs` fail on the ECO stage's fault, `clocks` open on clock-pin slew | missed | `signoff run --record` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | met | `bench`, `gatesim` |
+| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | `bench_settle_cycles` |
+| Sustained throughput | 4.0 samples per cycle | 4.0 | met | `bench_samples_per_cycle` |
+| Line and branch coverage | 90% each | 97.75% and 96.24% | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2 and 105 proved by `make proofs`, 100 undecided | met | `mutants`; record "Bench closure" |
+| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | met | sign-off |
+| Crossings | every crossing synchronized and listed | 5 of 5 | met | `crossings` |
+| Setup, both modes, SS | no negative slack | +11.8 ps (func, SS) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | +4.6 ps | met | `slack` |
+| Slew and capacitance | Liberty and SDC | all within | met | `electrical` |
+| Clock-pin slew | 60 ps at TT | 89.1 ps, 34 pins on one leaf | missed | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | within the bar for every clock (clk_core 26.7 ps against 44.4 ps) | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 69.9 ps (SS) and 64.9 ps (FF); `clk_scan` 69.9 and 64.9 ps; lane clocks up to 24.7 ps | met | `make report_timing_own` |
+| Clock insertion | at most 350 ps | 329.1 ps (`clk_core`, SS), 335.8 ps (`clk_scan`, SS) | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 26.7 ps (`clk_core`, SS) and 27.1 ps (`clk_scan`, SS) at one register; 23.0 and 22.9 ps at FF; lane clocks within 9.2 ps | missed | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 28.6 ps and 211.0 ps at SS, 12.5 ps and 102.3 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f104b8c.txt` |
+| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | met | `ir` |
+| DRC, LVS, routing | clean | router 0 violations; sign-off fails on the ECO stage's dropped patches (34,443 minimum-area markers on M2 and others) | missed | `drc`, `lvs`, `routing` |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 117,441 placed at global route | within the corrected plan | `synth_cells`; specification, unit table |
+| Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | met | `make check_floorplan` |
+| Floorplan and scan targets | `make check_floorplan` passes | passes | met | `make check_floorplan` |
+| Scan chains | 16 chains shift | 16 of 16 on the final netlist | met | `make check_scan` |
+| SLVT share | at most 35% of cells | 12.9% | met | `make report_vt_mix STAGE=5_3_eco` |
+| Four-state reset check | no control output unknown | passes | met | `make check_xprop` |
+| Hand-off views read back | every view reads | 8 of 8 steps on the final database | met | `make check_views` (commit 0c944db on the run's final database) |
+| Power | none set | 146.3 mW at TT | measured | `power` |
 
 ## What is needed
 
@@ -86,10 +96,12 @@ minutes and ended with 6 passed, 0 failed.
 |---|---|
 | `make synth` | `build/fsa/1_synth.v` and the cell count per unit |
 | `make floorplan` | outline, macros, pins, scan swap, taps and power grid |
+| `make gplace` | the database after global placement, which CI judges |
 | `make place` | placed database, worst paths and the layout picture |
 | `make scan` | 16 scan chains stitched by location, and their listing |
 | `make cts` | clock trees of both modes, with timing repair at SS and FF |
 | `make route` | global routing with repair, then detailed routing |
+| `make eco` | threshold-voltage retune of the scan clock's lane branches on the routed and extracted database |
 | `make final` | fill, extraction, the GDS and the layout picture |
 | `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both modes as the tool writes it, and their list |
 | `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
@@ -102,10 +114,14 @@ minutes and ended with 6 passed, 0 failed.
 | `make check_scan` | Icarus shift of every chain of a database, cells from the kit's Liberty |
 | `make report_timing_own` | Gray-bus report and clock report, one session per mode and corner |
 | `make pin_table` | the pin table of the integration notes, from a database |
+| `make report_hold_buffers` | every hold buffer by unit, path kind, stage and clock relation |
+| `make unit_cells` | the unit table of the specification, from the synthesized netlist |
+| `make check_clock_gates` | bench run that counts the history clock gates' pulses against their enables |
+| `make proofs` | equivalence proofs of the mutant survivors, outside CI |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes. A clean build to GDS takes about three and a half
-hours on 8 threads, two of them in detailed routing (run flow-0efa348).
+content of its inputs changes. A clean build to GDS takes about four and a half
+hours on 8 threads, 2.7 of them in detailed routing (run flow-f104b8c).
 
 ## Repository
 
