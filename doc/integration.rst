@@ -383,7 +383,7 @@ black box.
 Open items
 ----------
 
-The last sign-off run, on run flow-0efa348, ended ``SIGNOFF FAIL``. These
+The last sign-off run, on run flow-f104b8c, ended ``SIGNOFF FAIL``. These
 items stand open in the sign-off configuration's list of pending items.
 
 .. list-table::
@@ -391,16 +391,17 @@ items stand open in the sign-off configuration's list of pending items.
    :widths: 30 70
 
    * - Item
-     - Figure in run flow-0efa348
+     - Figure in run flow-f104b8c
+   * - Routing, DRC and LVS of the final database
+     - 34,443 minimum-area and 9,368 corner-spacing markers, and 24 database
+       wires missing from the GDS, because the ECO stage saved its database
+       after extracting on it. The router ended with no violation. The
+       corrected ECO stage has not yet been signed off.
    * - Clock-pin slew at TT, both modes
-     - 93.3 ps against 60 ps on 47 pins of three wide ``clk_core`` leaves.
-   * - ``clk_scan`` skew in ``shift``
-     - 96.1 ps at SS and 80.5 ps at FF, against 80 ps.
-   * - ``clk_scan`` insertion in ``shift``
-     - 350.1 ps at SS, against 350 ps.
-   * - ``clk_scan`` port registers
-     - 44.6 ps from the mean at SS and 35.0 ps at FF, against the plan's
-       25 ps. Sign-off's own bar for ``clk_scan`` is 250 ps.
+     - 89.1 ps against 60 ps on 34 pins of one ``clk_core`` leaf.
+   * - Port registers of ``clk_core`` and ``clk_scan``
+     - 26.7 and 27.1 ps from the mean at SS at one register, against the
+       plan's 25 ps. Sign-off's own bar is 44.4 ps.
 
 The views have so far been read back from databases before routing, as the
 record "Views read back" states. On the shift-stage database of run
