@@ -127,6 +127,29 @@ name, three quarters of them on scan hops and most from the 20 ps repair
 margin. The log lines that earlier runs were counted from under-count the
 tree stage, so no like-for-like count of flow-0efa348 exists.
 
+Corrected ECO stage
+-------------------
+
+The corrected stage (commit c08514b) ran again on the routed database of
+this run, on 8 threads in about 5 minutes. It made the same four swaps and
+the same net renaming::
+
+  net scan_delay_lane114973 renamed scan_delay_lane114973_net
+  cells swapped in the routed database: 4
+
+A DEF of the new ``5_3_eco.odb`` has the same 2,200,152 routed segments and
+181,881 patches as that of ``5_2_route.odb``, and ``diff`` finds 10 changed
+lines: the four cells' masters (``scan_delay_lane114974`` to
+``HB1xp67_ASAP7_75t_SL``, ``scan_delay_lane214970`` to ``BUFx3_ASAP7_75t_SL``,
+``scan_delay_lane214972`` to ``BUFx4_ASAP7_75t_SL``, ``scan_delay_lane314965``
+to ``BUFx2_ASAP7_75t_SL``) and the renamed net. The final stage and sign-off
+were not run on it in this session.
+
+The clock and Gray-bus figures of this run were measured on the final
+database whose wires had lost their patches. The patches are short stubs on
+nets that keep their connections, so those figures are expected to move by
+little, but this was not measured.
+
 Figures
 -------
 
@@ -190,7 +213,8 @@ What failed or went unchecked
 
 - Routing, DRC and LVS of the final database fail on the ECO stage's fault
   described above. The corrected ECO stage was run again on the routed
-  database (section below), but no final stage or sign-off run followed it.
+  database (section Corrected ECO stage), but no final stage or sign-off run
+  followed it.
 - Clock-pin slew at TT still fails on 34 pins, now at
   ``u_corr0/compare_tag[4]_reg`` on ``clknet_leaf_89_clk_regs``, the leaf
   that was 85 um wide in flow-0efa348. The split kept every leaf within
