@@ -130,7 +130,7 @@ tree stage, so no like-for-like count of flow-0efa348 exists.
 Corrected ECO stage
 -------------------
 
-The corrected stage (commit c08514b) ran again on the routed database of
+The corrected stage (commit 2f02c10) ran again on the routed database of
 this run, on 8 threads in about 5 minutes. It made the same four swaps and
 the same net renaming::
 
