@@ -156,6 +156,9 @@ are then tried in every size and threshold voltage of a short list, keeping
 the choice that brings the lane's mean nearest the core's at both SS and FF.
 The ECO stage repeats this choice on the routed and extracted database with
 threshold-voltage swaps only, so footprints and wires stay as routed. The
+swaps are written into a fresh copy of the routed database, because the
+extraction reorders the wires of the database that it runs on and drops the
+router's patches. The
 shift stage leaves ``scan_en`` free, because a clock gate whose test enable is
 held at 1 passes no rising edge in the timer and its registers would be left
 out of the balance and the hold repair.
