@@ -395,8 +395,9 @@ items stand open in the sign-off configuration's list of pending items.
    * - Routing, DRC and LVS of the final database
      - 34,443 minimum-area and 9,368 corner-spacing markers, and 24 database
        wires missing from the GDS, because the ECO stage saved its database
-       after extracting on it. The router ended with no violation. The
-       corrected ECO stage has not yet been signed off.
+       after extracting on it. The router ended with no violation. With the
+       corrected ECO stage the final database passes DRC and LVS, and the
+       routing check has not yet been run on it.
    * - Clock-pin slew at TT, both modes
      - 89.1 ps against 60 ps on 34 pins of one ``clk_core`` leaf.
    * - Port registers of ``clk_core`` and ``clk_scan``

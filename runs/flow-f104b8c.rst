@@ -142,13 +142,27 @@ A DEF of the new ``5_3_eco.odb`` has the same 2,200,152 routed segments and
 lines: the four cells' masters (``scan_delay_lane114974`` to
 ``HB1xp67_ASAP7_75t_SL``, ``scan_delay_lane214970`` to ``BUFx3_ASAP7_75t_SL``,
 ``scan_delay_lane214972`` to ``BUFx4_ASAP7_75t_SL``, ``scan_delay_lane314965``
-to ``BUFx2_ASAP7_75t_SL``) and the renamed net. The final stage and sign-off
-were not run on it in this session.
+to ``BUFx2_ASAP7_75t_SL``) and the renamed net.
 
-The clock and Gray-bus figures of this run were measured on the final
-database whose wires had lost their patches. The patches are short stubs on
-nets that keep their connections, so those figures are expected to move by
-little, but this was not measured.
+``make final`` then ran on it. Its GDS grew from 143,918,984 to 157,033,442
+bytes with the patches back, while its SPEF kept the same size
+(175,230,632 bytes) and the stage's own timing the same figures (+11.8 ps of
+setup at SS, +9.6 ps of hold at FF). The extraction does not see the
+patches, so the clock and Gray-bus figures above, measured on the damaged
+database, hold for the corrected one. A whole sign-off run of the corrected
+final database was not made in this session.
+
+``signoff run signoff/fsa.toml --only lvs`` on the corrected final
+database passed::
+
+  PASS  lvs          7 of 7 items passed, 247 s
+
+and ``--only drc`` passed too::
+
+  PASS  drc          3 of 3 items passed, 712 s
+
+The ``routing`` check (44 minutes in the whole run) and the rest of the
+sign-off were not run on it, so its rows stay in ``signoff/pending``.
 
 Figures
 -------
