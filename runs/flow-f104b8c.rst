@@ -230,10 +230,14 @@ What failed or went unchecked
   database (section Corrected ECO stage), but no final stage or sign-off run
   followed it.
 - Clock-pin slew at TT still fails on 34 pins, now at
-  ``u_corr0/compare_tag[4]_reg`` on ``clknet_leaf_89_clk_regs``, the leaf
-  that was 85 um wide in flow-0efa348. The split kept every leaf within
-  40 um, so this leaf's slew comes from its load and wire, which the split
-  does not judge. It was not traced further.
+  ``u_corr0/compare_tag[4]_reg`` on ``clknet_leaf_89_clk_regs``. A query of
+  the final database found that leaf's 16 registers within 11.7 x 2.2 um at
+  x 113 to 125 um, and its buffer at x 165.5 um. The leaf split leaves a
+  kept buffer where the tree builder put it and places only the added
+  copies at their groups' centres, so a kept group can hang 40 um or more
+  from its buffer. Whether this leaf was one of the 55 split was not
+  traced. Moving every kept buffer to its group's centre is the next change
+  to the tree stage.
 - The port-register spread misses the plan's 25 ps at SS on one register.
 - Hold buffers were not reduced (record "Hold buffers, run flow-f104b8c").
 - Every other check of the sign-off passed, among them bench 20 of 20,

@@ -26,7 +26,8 @@ The ECO stage has been corrected and run again on the routed database, and
 the final database built from it passes `drc` and `lvs`
 (`signoff run --only`), while `routing` and the rest of a whole sign-off
 run have not followed. The clock-pin slew at TT still misses on
-34 pins of one leaf (89.1 ps against 60 ps), and one port register lies
+34 pins of one leaf whose buffer stands 40 um from its registers (89.1 ps
+against 60 ps), and one port register lies
 1.7 ps outside the plan's 25 ps at SS. Every miss is listed in
 `signoff/pending` with its figure and cause.
 
@@ -56,7 +57,7 @@ otherwise.
 | Port registers, plan's balance | within 25 ps of the mean at SS and FF | 26.7 ps (`clk_core`, SS) and 27.1 ps (`clk_scan`, SS) at one register; 23.0 and 22.9 ps at FF; lane clocks within 9.2 ps | missed | `make report_timing_own` |
 | Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 28.6 ps and 211.0 ps at SS, 12.5 ps and 102.3 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f104b8c.txt` |
 | Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations; the whole run failed on the ECO stage's dropped patches (34,443 minimum-area markers on M2 and others); after the fix `drc` 3 of 3 and `lvs` 7 of 7 pass, `routing` not rerun | open | `drc`, `lvs`, `routing`; record of the run, section Corrected ECO stage |
+| DRC, LVS, routing | clean | router 0 violations; the whole run failed on the ECO stage's dropped patches (34,443 minimum-area markers on M2 and others); after the fix (commit 2f02c10, same run's routed database) `drc` 3 of 3 and `lvs` 7 of 7 pass, `routing` not rerun | open | `drc`, `lvs`, `routing`; record of the run, section Corrected ECO stage |
 | Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 117,441 placed at global route | within the corrected plan | `synth_cells`; specification, unit table |
 | Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | met | `make check_floorplan` |
 | Floorplan and scan targets | `make check_floorplan` passes | passes | met | `make check_floorplan` |
