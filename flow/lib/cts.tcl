@@ -120,6 +120,8 @@ proc leaf_groups {loads diameter macro_boxes} {
 # the builder's clusters can straddle a macro or outgrow the diameter (up to 85 um in run
 # flow-0efa348, with 93 ps of clock slew at TT), so each further group of a wide leaf gets a
 # copy of the leaf buffer at its centre, on the leaf buffer's own input net
+# the leaf buffer itself moves to the centre of the group that it keeps, since left in place
+# it stood 40 to 50 um from its registers in run flow-f104b8c (89 ps of clock slew at TT)
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -159,7 +161,10 @@ foreach net $leaves {
   set kept [lindex [lsort -integer -indices -index 2 $centres] 0]
   set input [[$driver findITerm A] getNet]
   foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
-    if {$index == $kept} continue
+    if {$index == $kept} {
+      $driver setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+      continue
+    }
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
     set split_net [odb::dbNet_create $block clknet_split_$split_index]
     $split_net setSigType CLOCK

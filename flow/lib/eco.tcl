@@ -7,7 +7,8 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 
 # a net that bears an instance's name is read from a SPEF as that instance's pin, which leaves
 # the net partly without parasitics, so such a net is renamed
-# insert_buffer numbers buffer and net names from one counter and gave the shift stage one pair
+# insert_buffer numbers buffer and net names from one counter, and in run flow-f104b8c the shift
+# stage gave a net its buffer's name; the shift stage now names its nets apart, and this stays as a guard
 proc rename_clashing_nets {block} {
   set instance_names {}
   foreach inst [$block getInsts] {

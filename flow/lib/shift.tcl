@@ -29,7 +29,7 @@ dict for {domain pins} $domain_pins {
 dict for {domain mux} $muxes {
   if {$domain eq "core"} continue
   insert_buffer -buffer_cell $scan_branch_buffer -load_pins [get_pins [$mux getName]/B1] \
-    -location [mux_location $mux] -buffer_name scan_branch_$domain -net_name scan_branch_$domain
+    -location [mux_location $mux] -buffer_name scan_branch_$domain -net_name scan_branch_net_$domain
 }
 # one buffer beside the core mux drives the four branches, so the core mux sees a short net
 set branch_inputs {}
@@ -39,7 +39,7 @@ dict for {domain mux} $muxes {
   lappend branch_inputs [get_pins [$branch getName]/A]
 }
 insert_buffer -buffer_cell $scan_branch_buffer -load_pins $branch_inputs \
-  -location [mux_location [dict get $muxes core]] -buffer_name scan_branch_root -net_name scan_branch_root
+  -location [mux_location [dict get $muxes core]] -buffer_name scan_branch_root -net_name scan_branch_net_root
 repair_clock_nets -max_wire_length $scan_branch_wire
 detailed_placement
 
@@ -54,7 +54,7 @@ for {set round 0} {$round < $scan_branch_rounds} {incr round} {
     puts [format "round %d %s: mean %.1f ps against core %.1f ps" $round $domain $lane_mean $core_mean]
     if {$lane_mean < $core_mean - $scan_branch_step / 2} {
       insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins [$mux getName]/B1] \
-        -location [mux_location $mux] -buffer_name scan_delay_$domain -net_name scan_delay_$domain
+        -location [mux_location $mux] -buffer_name scan_delay_$domain -net_name scan_delay_net_$domain
       incr added
     }
   }
@@ -74,7 +74,7 @@ dict for {domain mux} $muxes {
   if {$domain eq "core"} continue
   if {[mean_latency [dict get $domain_pins $domain] slow] < $core_mean - $scan_fine_step / 2} {
     insert_buffer -buffer_cell [lindex $scan_delay_masters 0] -load_pins [get_pins [$mux getName]/B1] \
-      -location [mux_location $mux] -buffer_name scan_trim_$domain -net_name scan_trim_$domain
+      -location [mux_location $mux] -buffer_name scan_trim_$domain -net_name scan_trim_net_$domain
   }
 }
 estimate_parasitics -placement
