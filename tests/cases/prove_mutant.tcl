@@ -53,7 +53,8 @@ proc elaborate {dir module name boxes wrappers differ} {
 
   # With a list of registers that may differ, every other register becomes an
   # output too, so the miter holds them equal and k-induction needs no deep
-  # unrolling to rule out states that the two copies never reach.
+  # unrolling to rule out states that the two copies never reach. Its readers
+  # are cut over to an input, which the miter drives from the gold copy.
   # A register given with a bit range (found_tag[10:9]) may differ in those
   # bits, and its other bits are held equal through a wire of their own.
   if {$differ ne ""} {
@@ -73,7 +74,7 @@ proc elaborate {dir module name boxes wrappers differ} {
       }
       append free " w:$register %d"
     }
-    expose -dff w:* {*}$free
+    expose -dff -cut w:* {*}$free
     if {[llength [select_list "w:proof_*"]] > 0} {
       expose w:proof_*
     }
@@ -92,8 +93,25 @@ elaborate $gate_dir $module gate $boxes $wrappers $differ
 design -reset
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
-miter -equiv -flatten -make_assert gold gate miter
+miter -equiv -flatten -make_outputs -make_assert gold gate miter
 hierarchy -top miter
+
+# Both copies read every register that is held equal from the gold copy. This
+# is sound because each copy's own register is still compared, and the first
+# cycle in which the two part fails that compare. Logic fed by such registers
+# alone then merges, so the data path is checked once rather than twice.
+if {$differ ne ""} {
+  foreach port [select_list "miter/i:in_*.i"] {
+    set port [lindex [split $port /] end]
+    delete -input miter/w:$port
+    connect -set $port gold_[string range $port 3 end-2]
+  }
+}
+delete -output miter/w:gold_* miter/w:gate_*
+opt_clean
+if {$differ ne ""} {
+  opt -keepdc
+}
 setundef -undriven -zero -init
 opt_clean
 stat
