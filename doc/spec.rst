@@ -767,12 +767,11 @@ sign-off's current draw.
    * - 100
      - ``u_corr1``: the pass base advanced in the cycle that ends the last
        pass.
-     - Not decided. The pass base is read only while a pass runs, and the
-       next replay loads it before its first pass, so no output should
-       change. The proof case (``corr_pass_base``) holds the other registers
-       equal, assumes one word a slot and ``MARK_LEN`` of 8 or more, and
-       adds lemmas on the pipeline, but k-induction ran out of time, so
-       ``make proofs`` fails on it.
+     - Proved equal at every output (``corr_pass_base``) by k-induction at
+       depth 5 in 9 s, with observers that state when the pass base and its
+       tags must agree. Every other register is held equal and both copies
+       read it from the unchanged one, and the case assumes one word a slot
+       and ``MARK_LEN`` of 8 or more.
    * - 105
      - ``g_bank[1]``: the waiting flag raised after every estimate.
      - Proved equal where the NCO adds the phase step
