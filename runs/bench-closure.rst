@@ -178,6 +178,26 @@ case until the induction closes. The miss stands in ``signoff/pending`` as
 every captured word ended in a counterexample at step 3, so the assumptions
 do not make the proof empty.
 
+The induction was slow because the miter held two full copies of the
+correlator's data path (popcounts, window sums, peak search and divider),
+and the solver had to show them equal bit by bit. From commit 341f3c2 on,
+a case with registers that may differ has both copies read every register
+that is held equal from the unchanged copy. Each copy's own register is
+still compared, so the first cycle in which they part fails the compare,
+and until then the substitution changes nothing. The data path then merges
+into one copy (3,270 cells fell to 1,625), and with the same observers and
+lemmas the induction closed at depth 5 in 9 s. ABC's PDR proved the same
+miter in 6 minutes 37 s. ``make proofs`` on main at 2b8a831::
+
+  PROOF PASS corr_pass_base: fsa_corr with the patched fsa_corr equals the RTL at every compared output
+  PROOF FAIL corr_capture_every_word: counterexample, the outputs differ (trace in build/proofs/corr_capture_every_word/proof/engine_0)
+  6 passed, 0 failed
+
+The whole target took 58 s on one core. The two other cases build the same
+miter as before. The proof rests on the two assumptions above, and nothing
+is proved for a ``MARK_LEN`` below 8, which the register map forbids but the
+hardware does not stop.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 46
@@ -193,7 +213,7 @@ do not make the proof empty.
      - ``make check_clock_gates`` fails on it, equivalence not proved
    * - 100
      - reasoning
-     - proof case in ``make proofs``, induction not closed
+     - proved, ``make proofs`` (from 2b8a831)
    * - 105
      - proof argued at the bank's outputs, not in the repository
      - proved where the NCO adds the phase step, ``make proofs``

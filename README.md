@@ -44,7 +44,7 @@ otherwise.
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | met | `bench_samples_per_cycle` |
 | Line and branch coverage | 90% each | 97.75% and 96.24% | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2 and 105 proved by `make proofs`, 100 undecided | met | `mutants`; record "Bench closure" |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | met | `mutants`; record "Bench closure" |
 | Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | met | sign-off |
 | Crossings | every crossing synchronized and listed | 5 of 5 | met | `crossings` |
 | Setup, both modes, SS | no negative slack | +11.8 ps (func, SS) | met | `slack` |
@@ -119,8 +119,6 @@ minutes and ended with 6 passed, 0 failed.
 | `make pin_table` | the pin table of the integration notes, from a database |
 | `make report_hold_buffers` | every hold buffer by unit, path kind, stage and clock relation |
 | `make unit_cells` | the unit table of the specification, from the synthesized netlist |
-| `make check_clock_gates` | bench run that counts the history clock gates' pulses against their enables |
-| `make proofs` | equivalence proofs of the mutant survivors, outside CI |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes. A clean build to GDS takes about four and a half
