@@ -87,9 +87,11 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_2_route.log $(LIB)/route.tcl
 
 # the last fixes on the routed database, then a new extraction in the final stage
-$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_shift.sdc
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/eco.tcl \
+  $(BLOCK)/eco_func.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
-	$(OPENROAD) -log $(LOGS)/5_3_eco.log $(LIB)/eco.tcl
+	ECO_MODE=func $(OPENROAD) -log $(LOGS)/5_3_eco_func.log $(LIB)/eco.tcl
+	ECO_MODE=shift $(OPENROAD) -log $(LOGS)/5_3_eco.log $(LIB)/eco.tcl
 
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb $(CORNERED) $(LIB)/finish.tcl constraints/$(DESIGN)_func.sdc
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(STAMPS)/final.sha

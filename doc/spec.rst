@@ -137,7 +137,7 @@ registers spread across a macro or over 40 um, because clusters are formed
 before the sinks' final legal places are known. Such a leaf is cut at the
 macro that it spans, or else at its widest gap, until every group fits the
 diameter, and each extra group gets a copy of the leaf buffer at its centre.
-A leaf whose registers arrive more than 60 ps before the latest, and a port
+The leaf buffer itself moves to the centre of the group that it keeps. A leaf whose registers arrive more than 60 ps before the latest, and a port
 register more than 10 ps before its clock's mean, gets a buffer ahead of it. A
 port register more than 10 ps after the mean is moved to the nearest leaf of
 the same ungated tree whose registers arrive within 5 ps of the mean, because
@@ -155,8 +155,16 @@ them at SS came out up to 29 ps early at FF. The two buffers nearest the mux
 are then tried in every size and threshold voltage of a short list, keeping
 the choice that brings the lane's mean nearest the core's at both SS and FF.
 The ECO stage repeats this choice on the routed and extracted database with
-threshold-voltage swaps only, so footprints and wires stay as routed. The
-swaps are written into a fresh copy of the routed database, because the
+threshold-voltage swaps only, so footprints and wires stay as routed. Before
+that, in a session of its own in ``func``, it takes every port register that
+arrives more than 20 ps before its clock's mean at SS or FF, and swaps the
+buffer that drives its leaf to a slower threshold voltage of the same width,
+where that brings the leaf's port registers nearer the mean and no register
+of the leaf later than the clock's latest. The swaps stand only if setup and
+hold slack stay at or above the lower of their value before and 5 ps. The
+modes need two sessions because the timer cannot replace one mode's port
+delays, which name a reference pin, by the other's. Each session writes its
+swaps into a fresh copy of the database that it read, because the
 extraction reorders the wires of the database that it runs on and drops the
 router's patches. The
 shift stage leaves ``scan_en`` free, because a clock gate whose test enable is

@@ -2,7 +2,13 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/clock_query.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
-read_db $build_dir/5_2_route.odb
+
+# one session a mode, since the two modes' port delays cannot share one
+# the functional session extracts the routed database, and the shift session reads its parasitics
+set mode $::env(ECO_MODE)
+set base [dict get [list func $build_dir/5_2_route.odb shift $build_dir/5_3_eco_func.odb] $mode]
+set result [dict get [list func $build_dir/5_3_eco_func.odb shift $build_dir/5_3_eco.odb] $mode]
+read_db $base
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 
 # a net that bears an instance's name is read from a SPEF as that instance's pin, which leaves
@@ -25,17 +31,22 @@ proc rename_clashing_nets {block} {
 set block [ord::get_db_block]
 rename_clashing_nets $block
 
-extract_corners $build_dir/5_2_route.spef
+if {$mode eq "func"} {
+  extract_corners $build_dir/5_2_route.spef
+} else {
+  read_spef -corner slow $build_dir/5_2_route.spef
+  read_spef -corner fast $build_dir/5_2_route.spef
+}
 
-source $::env(FLOW_DIR)/$::env(DESIGN)/eco.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/eco_$mode.tcl
 
 check_placement -verbose
 
 # the extraction reorders the wires of the database that it runs on and drops the router's
 # patches (run flow-f104b8c saved them so and failed routing, DRC and LVS), so the cell swaps
-# and net names are carried over to a fresh copy of the routed database, which is written
+# and net names are carried over to a fresh copy of the session's database, which is written
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build_dir/5_2_route.odb
+odb::read_db $routed $base
 set routed_block [[$routed getChip] getBlock]
 if {[llength [$routed_block getInsts]] != [llength [$block getInsts]]} {
   error "the ECO added or removed cells, which this stage does not carry over"
@@ -56,4 +67,4 @@ foreach inst [$block getInsts] {
 }
 rename_clashing_nets $routed_block
 puts "cells swapped in the routed database: $swaps"
-odb::write_db $routed $build_dir/5_3_eco.odb
+odb::write_db $routed $result

@@ -104,7 +104,7 @@ minutes and ended with 6 passed, 0 failed.
 | `make scan` | 16 scan chains stitched by location, and their listing |
 | `make cts` | clock trees of both modes, with timing repair at SS and FF |
 | `make route` | global routing with repair, then detailed routing |
-| `make eco` | threshold-voltage retune of the scan clock's lane branches on the routed and extracted database |
+| `make eco` | threshold-voltage swaps on the routed and extracted database: leaf buffers of early port registers, then the scan clock's lane branches |
 | `make final` | fill, extraction, the GDS and the layout picture |
 | `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both modes as the tool writes it, and their list |
 | `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
