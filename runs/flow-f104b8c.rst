@@ -161,8 +161,21 @@ and ``--only drc`` passed too::
 
   PASS  drc          3 of 3 items passed, 712 s
 
-The ``routing`` check (44 minutes in the whole run) and the rest of the
-sign-off were not run on it, so its rows stay in ``signoff/pending``.
+A whole sign-off run of the corrected final database followed in a later
+session (run flow-c08514b, commit c08514b, the fix cherry-picked onto
+ac6ac55, ``signoff run signoff/fsa.toml --record -j 6``, 49 minutes). It
+ended with only the clock-pin slew open::
+
+  PASS  routing      6 of 6 items passed, 2551 s
+  PASS  drc          3 of 3 items passed, 2899 s
+  PASS  lvs          7 of 7 items passed, 678 s
+  OPEN  clocks       20 of 22 items passed, 1558 s
+  SIGNOFF OPEN fsa (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that it recorded equals that of flow-f104b8c (setup +11.8 ps,
+hold +4.6 ps, 146.3 mW, 15,895.1 um2, 667,289 um, 0 DRC violations), since
+the extraction never saw the dropped patches. The ten routing rows left
+``signoff/pending``.
 
 Figures
 -------
@@ -226,18 +239,20 @@ What failed or went unchecked
 -----------------------------
 
 - Routing, DRC and LVS of the final database fail on the ECO stage's fault
-  described above. The corrected ECO stage was run again on the routed
-  database (section Corrected ECO stage), but no final stage or sign-off run
-  followed it.
+  described above. The corrected ECO stage, its final stage and a whole
+  sign-off run (flow-c08514b) pass all three (section Corrected ECO stage).
 - Clock-pin slew at TT still fails on 34 pins, now at
   ``u_corr0/compare_tag[4]_reg`` on ``clknet_leaf_89_clk_regs``. A query of
   the final database found that leaf's 16 registers within 11.7 x 2.2 um at
   x 113 to 125 um, and its buffer at x 165.5 um. The leaf split leaves a
   kept buffer where the tree builder put it and places only the added
   copies at their groups' centres, so a kept group can hang 40 um or more
-  from its buffer. Whether this leaf was one of the 55 split was not
-  traced. Moving every kept buffer to its group's centre is the next change
-  to the tree stage.
+  from its buffer. A later query of this run's tree-stage database traced
+  it: the leaf was split, two copies of its buffer (``clkbuf_split_10`` and
+  ``_11``) sit on its input net, and its own buffer stayed at the builder's
+  place, 51.7 um from its group's centre. Leaves 329, 224 and 246 were the
+  same, 38 to 50 um. Commit bec6ed7 moves every kept buffer to its group's
+  centre.
 - The port-register spread misses the plan's 25 ps at SS on one register.
 - Hold buffers were not reduced (record "Hold buffers, run flow-f104b8c").
 - Every other check of the sign-off passed, among them bench 20 of 20,

@@ -104,13 +104,24 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - router 0, sign-off fails (ECO stage)
      - 15,895
+   * - flow-c08514b
+     - stages of flow-f104b8c to routing, ECO, final and sign-off at c08514b
+     - sign-off
+     - +11.8
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 15,895
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
 (the floorplan check on a bad input), ``cts-trials.rst`` (tree settings, runs
 cts-C to cts-H), ``flow-ac6b5ad.rst``, ``flow-84d2e63.rst`` and
 ``flow-0efa348.rst`` (the three full passes and their sign-off runs),
-``flow-f104b8c.rst`` (the fourth, with the ECO stage's fault),
+``flow-f104b8c.rst`` (the fourth, with the ECO stage's fault, and run
+flow-c08514b, its corrected ECO stage signed off with only the clock-pin slew
+open),
 ``tree-trials-f104b8c.rst`` (the tree and scan branch trials before it),
 ``hold-buffers-flow-f104b8c.rst`` (hold buffers by class),
 ``bench-closure.rst`` (overflow bound and mutant survivors),
@@ -122,8 +133,8 @@ written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
 checks on bad inputs) and ``views-readback.rst`` (the hand-off views of run
 flow-f104b8c read back, before routing and on its final database).
 ``final.png`` and ``final_units.png`` are the routed layout of run
-flow-f104b8c, and ``signoff.csv`` the figures that its sign-off run
-recorded. Run place-e653e1a is ``make place`` from
+flow-f104b8c, and ``signoff.csv`` the figures that the sign-off run of
+flow-c08514b recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
 ``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its

@@ -18,28 +18,24 @@ orange in the middle, and the upper levels of the clock trunk in blue.
 
 The design is **not signed off**. The RTL is frozen (specification, RTL
 freeze). The whole flow runs from a clean checkout to GDS and hand-off
-views. The last `make signoff` (run `flow-f104b8c`) ended `SIGNOFF FAIL`
-with 24 checks passing. Routing, DRC and LVS failed because the new ECO
-stage extracted parasitics on the routed database and then saved it, which
-dropped the router's patches. The router itself ended with no violation.
-The ECO stage has been corrected and run again on the routed database, and
-the final database built from it passes `drc` and `lvs`
-(`signoff run --only`), while `routing` and the rest of a whole sign-off
-run have not followed. The clock-pin slew at TT still misses on
-34 pins of one leaf whose buffer stands 40 um from its registers (89.1 ps
-against 60 ps), and one port register lies
-1.7 ps outside the plan's 25 ps at SS. Every miss is listed in
-`signoff/pending` with its figure and cause.
+views. The last whole sign-off run (run `flow-c08514b`, the final database
+of `flow-f104b8c` rebuilt with the corrected ECO stage) ended `SIGNOFF OPEN`
+with 27 checks passing, routing, DRC and LVS among them. Only the clock-pin
+slew at TT is open, at 89.1 ps against 60 ps on 34 pins of one leaf whose
+buffer the tree stage left 51.7 um from its registers. One port register
+also lies 1.7 ps outside the plan's 25 ps at SS in the own clock report.
+Every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Figures are from run `flow-f104b8c` (stages to detailed routing at commit
-f104b8c, ECO, final stage and sign-off at ac6ac55) unless a row says
-otherwise.
+Figures are from run `flow-c08514b` (stages to detailed routing of run
+`flow-f104b8c` at commit f104b8c, the corrected ECO stage, final stage and
+sign-off at c08514b) unless a row says otherwise. The own reports are from
+`flow-f104b8c`, whose extraction equals that of `flow-c08514b`.
 
 | Target | Required | Measured | Status | Source |
 |---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks pass; `routing`, `drc` and `lvs` fail on the ECO stage's fault, `clocks` open on clock-pin slew | missed | `signoff run --record` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, `clocks` open on clock-pin slew | missed | `signoff run --record` |
 | Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | met | `bench`, `gatesim` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | met | `bench_samples_per_cycle` |
@@ -57,7 +53,7 @@ otherwise.
 | Port registers, plan's balance | within 25 ps of the mean at SS and FF | 26.7 ps (`clk_core`, SS) and 27.1 ps (`clk_scan`, SS) at one register; 23.0 and 22.9 ps at FF; lane clocks within 9.2 ps | missed | `make report_timing_own` |
 | Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 28.6 ps and 211.0 ps at SS, 12.5 ps and 102.3 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f104b8c.txt` |
 | Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations; the whole run failed on the ECO stage's dropped patches (34,443 minimum-area markers on M2 and others); after the fix (commit 2f02c10, same run's routed database) `drc` 3 of 3 and `lvs` 7 of 7 pass, `routing` not rerun | open | `drc`, `lvs`, `routing`; record of the run, section Corrected ECO stage |
+| DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | met | `drc`, `lvs`, `routing` |
 | Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 117,441 placed at global route | within the corrected plan | `synth_cells`; specification, unit table |
 | Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | met | `make check_floorplan` |
 | Floorplan and scan targets | `make check_floorplan` passes | passes | met | `make check_floorplan` |
