@@ -115,3 +115,37 @@ stage, where estimated parasitics are furthest from the extracted ones, and
 chains ordered by leaf are the next steps. Neither was tried in a full run,
 because the hold slack at sign-off (+0.1 ps in flow-0efa348 with this margin)
 leaves no measured room, so the margin needs a routed run of its own.
+
+The repair margin measured
+--------------------------
+
+The sign-off run of flow-c08514b (the same extraction as flow-f104b8c)
+shows how much of the 20 ps margin routing takes back. The hold slack of
+the 13,645 scan inputs (``SI``) in ``shift`` at FF, where hold is worst, is
+spread as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at sign-off
+     - Scan inputs
+   * - 5 to 10 ps
+     - 1
+   * - 10 to 15 ps
+     - 5
+   * - 15 to 20 ps
+     - 407
+   * - 20 to 25 ps
+     - 3,094
+   * - 25 to 35 ps
+     - 9,136
+   * - 35 ps and more
+     - 1,002
+
+Repair set every hop to at least 20 ps on placement parasitics, and the
+worst came out at 6.0 ps, so routing and extraction took up to 14 ps from
+a hop. With a margin of 10 ps the same shift would leave such hops below
+zero, which sign-off fails. The margin therefore stays, and the buffers on
+hops within one leaf stand for the distance between the estimate and the
+extraction. The worst hold slack of the design at sign-off is +4.6 ps (a
+lane input port in ``shift`` at FF). Chains ordered by leaf were not tried.
