@@ -18,6 +18,10 @@ write_sdc -no_timestamp -digits 4 $build_dir/views/${design_name}_$mode.sdc
 # mean arrival of each clock at its registers, which the port delays count from
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  if {![llength [all_registers -clock $clock -clock_pins]]} {
+    puts "mean arrival $mode $name: reaches no register in this mode"
+    continue
+  }
   puts [format "mean arrival %s %s: %.1f ps at SS, %.1f ps at FF" $mode $name \
     [mean_clock_arrival $name slow] [mean_clock_arrival $name fast]]
 }
