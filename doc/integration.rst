@@ -76,7 +76,7 @@ their arcs. The flow moves and pads the port registers of each clock towards
 its mean, aiming at 25 ps, and the second table below gives what it reached.
 
 The mean arrivals below were measured by ``make views`` on the final
-database of run flow-f104b8c, with its extracted parasitics.
+database of run flow-6f29234, with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -88,28 +88,28 @@ database of run flow-f104b8c, with its extracted parasitics.
      - Mean arrival at FF
    * - ``clk_core``
      - ``func``
-     - 288.8 ps
-     - 197.8 ps
+     - 288.4 ps
+     - 197.4 ps
    * - ``rclk0``
      - ``func``
-     - 96.5 ps
-     - 63.8 ps
+     - 97.8 ps
+     - 64.9 ps
    * - ``rclk1``
      - ``func``
-     - 94.5 ps
-     - 62.8 ps
+     - 91.9 ps
+     - 61.4 ps
    * - ``rclk2``
      - ``func``
-     - 91.9 ps
-     - 60.8 ps
+     - 94.4 ps
+     - 62.4 ps
    * - ``rclk3``
      - ``func``
-     - 111.3 ps
-     - 80.7 ps
+     - 110.1 ps
+     - 79.5 ps
    * - ``clk_scan``
      - ``shift``
-     - 293.8 ps
-     - 202.6 ps
+     - 292.9 ps
+     - 201.9 ps
 
 The clock report of the same run (``make report_timing_own``) gives these
 figures of the trees.
@@ -125,19 +125,19 @@ figures of the trees.
      - Port registers from the mean at SS and FF
    * - ``clk_core``
      - ``func``
-     - 329.1 ps
-     - 69.9 and 64.9 ps
-     - 26.7 and 23.0 ps
+     - 333.4 ps
+     - 72.4 and 61.3 ps
+     - 24.9 and 17.5 ps
    * - ``rclk0`` to ``rclk3``
      - ``func``
-     - 92.6 to 115.9 ps
-     - up to 23.1 and 24.7 ps
-     - within 4.6 and 9.2 ps
+     - 94.1 to 114.7 ps
+     - up to 19.2 and 20.5 ps
+     - within 4.6 and 5.1 ps
    * - ``clk_scan``
      - ``shift``
-     - 335.8 ps
-     - 69.9 and 64.9 ps
-     - 27.1 and 22.9 ps
+     - 339.9 ps
+     - 72.4 and 61.3 ps
+     - 24.6 and 17.4 ps
 
 Resets
 ------
@@ -312,8 +312,8 @@ straps, as the specification gives them in its section "Floorplan".
 
 Static IR drop is held within 3% on each rail, with 1.5 mW for each
 ``fakeram_256x64`` and ``fakeram7_128x64`` macro and 0.8 mW for each
-``fakeregfile_32x46``, 27.2 mW for the 20 macros. In run flow-0efa348,
-sign-off measured 145.7 mW for the block at TT on the workload, and a drop of
+``fakeregfile_32x46``, 27.2 mW for the 20 macros. In run flow-6f29234,
+sign-off measured 146.4 mW for the block at TT on the workload, and a drop of
 1.57% on ``VDD`` and 1.83% on ``VSS`` with every M9 strap as an ideal source.
 The chip's own drop up to the M9 pins adds to these figures, so the limit
 must be shared between the chip grid and the block.
@@ -383,29 +383,8 @@ black box.
 Open items
 ----------
 
-The last sign-off run, on run flow-f104b8c, ended ``SIGNOFF FAIL``. These
-items stand open in the sign-off configuration's list of pending items.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Figure in run flow-f104b8c
-   * - Routing, DRC and LVS of the final database
-     - 34,443 minimum-area and 9,368 corner-spacing markers, and 24 database
-       wires missing from the GDS, because the ECO stage saved its database
-       after extracting on it. The router ended with no violation. With the
-       corrected ECO stage the final database passes DRC and LVS, and the
-       routing check has not yet been run on it.
-   * - Clock-pin slew at TT, both modes
-     - 89.1 ps against 60 ps on 34 pins of one ``clk_core`` leaf.
-   * - Port registers of ``clk_core`` and ``clk_scan``
-     - 26.7 and 27.1 ps from the mean at SS at one register, against the
-       plan's 25 ps. Sign-off's own bar is 44.4 ps.
-
-The views have so far been read back from databases before routing, as the
-record "Views read back" states. On the shift-stage database of run
-flow-f104b8c the SPEF failed its read-back, because one scan delay net
-shared its buffer's name. The ECO stage renames such nets before the final
-extraction.
+The sign-off run of run flow-6f29234 ended ``SIGNOFF PASS`` in both modes,
+and nothing is pending. Setup at SS has 0.7 ps of margin, so a chip that
+adds load or noise to the block's internal paths has none to spend. The
+views of that run were read back by ``make check_views`` with every step
+passing (record "Views read back").

@@ -113,6 +113,15 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - 15,895
+   * - flow-6f29234
+     - bec6ed7 to the shift stage, 6f29234 for routing, e3f851e from the ECO stage
+     - GDS, sign-off (``SIGNOFF PASS``), release
+     - +0.7
+     - 0.0
+     - +11.8
+     - 0
+     - 0
+     - 15,928
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -122,19 +131,22 @@ cts-C to cts-H), ``flow-ac6b5ad.rst``, ``flow-84d2e63.rst`` and
 ``flow-f104b8c.rst`` (the fourth, with the ECO stage's fault, and run
 flow-c08514b, its corrected ECO stage signed off with only the clock-pin slew
 open),
+``flow-6f29234.rst`` (the fifth, signed off, with the release run),
 ``tree-trials-f104b8c.rst`` (the tree and scan branch trials before it),
 ``hold-buffers-flow-f104b8c.rst`` (hold buffers by class),
 ``bench-closure.rst`` (overflow bound and mutant survivors),
-``gray-buses-flow-f104b8c.txt`` and ``clock-trees-flow-f104b8c.txt`` (the
-own Gray-bus and clock reports of that run),
-``flow-84d2e63-stages.rst``, ``flow-0efa348-stages.rst`` and
-``flow-f104b8c-stages.rst`` (stage tables,
+``gray-buses-flow-f104b8c.txt``, ``clock-trees-flow-f104b8c.txt``,
+``gray-buses-flow-6f29234.txt`` and ``clock-trees-flow-6f29234.txt`` (the
+own Gray-bus and clock reports of those runs, written by
+``make report_timing_own``),
+``flow-84d2e63-stages.rst``, ``flow-0efa348-stages.rst``,
+``flow-f104b8c-stages.rst`` and ``flow-6f29234-stages.rst`` (stage tables,
 written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
 checks on bad inputs) and ``views-readback.rst`` (the hand-off views of run
 flow-f104b8c read back, before routing and on its final database).
 ``final.png`` and ``final_units.png`` are the routed layout of run
-flow-f104b8c, and ``signoff.csv`` the figures that the sign-off run of
-flow-c08514b recorded. Run place-e653e1a is ``make place`` from
+flow-6f29234, and ``signoff.csv`` the figures that its sign-off run
+recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
 ``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its

@@ -175,6 +175,35 @@ The netlist links with no timing for the decap, filler and tap cells, which
 have no Liberty view. The three SRAM cells are empty in the GDS, because the
 kit ships them as abstracts only.
 
+Final views of run flow-6f29234
+-------------------------------
+
+``make signoff`` of run flow-6f29234 built the views of its final database
+at commit e3f851e, and ``make check_views`` (2 threads, 4 minutes) read
+them back. Every step passed::
+
+  PASS fsa_views.txt, 10 views
+  PASS lef_macro        fsa_top class BLOCK, 483.840 x 96.660 um
+  PASS lef_pins         339 signal pins, 0 off their edge or layer
+  PASS lef_supply       VDD and VSS, 90 shapes, 0 off M9
+  PASS model_arcs       294 ports timed in func, 0 without their arcs
+  PASS model_arcs       32 ports timed in shift, 0 without their arcs
+  PASS link             fsa.v as fsa_top, 286646 instances, 0 warnings, no timing for DECAPx10_ASAP7_75t_L, ...
+  PASS sdc_read         fsa_func.sdc, 0 warnings
+  PASS sdc_read         fsa_shift.sdc, 0 warnings
+  PASS spef_read        fsa.spef, 0 warnings
+  PASS spef             fsa.spef, 572 drivers without parasitics of which 0 loaded, 0 partly annotated
+  PASS outline          483.840 x 96.660 um from (0.000, 0.000), abstract 483.840 x 96.660 um
+  PASS cells            231 cells, 3 empty (fakeram7_128x64, fakeram_256x64, fakeregfile_32x46)
+  8 passed, 0 failed
+
+The SDC step of this run names the clocks that reach no register in a mode,
+where the earlier one printed a mean arrival of 0.0 ps for them::
+
+  mean arrival func clk_core: 288.4 ps at SS, 197.4 ps at FF
+  mean arrival shift clk_scan: 292.9 ps at SS, 201.9 ps at FF
+  mean arrival shift clk_core: reaches no register in this mode
+
 What was not read back
 ----------------------
 

@@ -9,33 +9,30 @@ module's waveforms start on the same sample. It is one flat block, `fsa`
 
 ![Routed layout by unit](runs/final_units.png)
 
-The picture is the routed design of run `flow-f104b8c` by unit: the four
+The picture is the routed design of run `flow-6f29234` by unit: the four
 lane slices in green, yellow, cyan and pink (their history SRAMs along the
 north edge, coefficient and NCO-table SRAMs along the south edge, slices 2
 and 3 mirroring 0 and 1), the loop, configuration and sequencing logic in
 orange in the middle, and the upper levels of the clock trunk in blue.
 `runs/final.png` shows the same layout with its signal wiring.
 
-The design is **not signed off**. The RTL is frozen (specification, RTL
-freeze). The whole flow runs from a clean checkout to GDS and hand-off
-views. The last whole sign-off run (run `flow-c08514b`, the final database
-of `flow-f104b8c` rebuilt with the corrected ECO stage) ended `SIGNOFF OPEN`
-with 27 checks passing, routing, DRC and LVS among them. Only the clock-pin
-slew at TT is open, at 89.1 ps against 60 ps on 34 pins of one leaf whose
-buffer the tree stage left 51.7 um from its registers. One port register
-also lies 1.7 ps outside the plan's 25 ps at SS in the own clock report.
-Every miss is listed in `signoff/pending` with its figure and cause.
+The design is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a
+clean build (run `flow-6f29234`, figures from commit e3f851e) ended
+`SIGNOFF PASS` in both modes at SS, TT and FF, with every own check
+passing, and `signoff run signoff/fsa.toml --release` on the same final
+database also ended `SIGNOFF PASS`. Nothing is pending. The RTL is frozen
+(specification, RTL freeze). Setup at SS has 0.7 ps of margin, and the
+figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
-Figures are from run `flow-c08514b` (stages to detailed routing of run
-`flow-f104b8c` at commit f104b8c, the corrected ECO stage, final stage and
-sign-off at c08514b) unless a row says otherwise. The own reports are from
-`flow-f104b8c`, whose extraction equals that of `flow-c08514b`.
+Figures are from run `flow-6f29234` (synthesis to the shift stage at commit
+bec6ed7, routing at 6f29234, ECO, final stage, views and sign-off at
+e3f851e) unless a row says otherwise.
 
 | Target | Required | Measured | Status | Source |
 |---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, `clocks` open on clock-pin slew | missed | `signoff run --record` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass and 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
 | Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | met | `bench`, `gatesim` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | met | `bench_samples_per_cycle` |
@@ -43,25 +40,46 @@ sign-off at c08514b) unless a row says otherwise. The own reports are from
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | met | `mutants`; record "Bench closure" |
 | Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | met | sign-off |
 | Crossings | every crossing synchronized and listed | 5 of 5 | met | `crossings` |
-| Setup, both modes, SS | no negative slack | +11.8 ps (func, SS) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | +4.6 ps | met | `slack` |
+| Setup, both modes, SS | no negative slack | +0.7 ps (func, SS) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | +11.8 ps | met | `slack` |
 | Slew and capacitance | Liberty and SDC | all within | met | `electrical` |
-| Clock-pin slew | 60 ps at TT | 89.1 ps, 34 pins on one leaf | missed | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | within the bar for every clock (clk_core 26.7 ps against 44.4 ps) | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 69.9 ps (SS) and 64.9 ps (FF); `clk_scan` 69.9 and 64.9 ps; lane clocks up to 24.7 ps | met | `make report_timing_own` |
-| Clock insertion | at most 350 ps | 329.1 ps (`clk_core`, SS), 335.8 ps (`clk_scan`, SS) | met | `make report_timing_own` |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 26.7 ps (`clk_core`, SS) and 27.1 ps (`clk_scan`, SS) at one register; 23.0 and 22.9 ps at FF; lane clocks within 9.2 ps | missed | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 28.6 ps and 211.0 ps at SS, 12.5 ps and 102.3 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f104b8c.txt` |
+| Clock-pin slew | 60 ps at TT | 39.1 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | within the bar for every clock | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 72.4 ps (SS) and 61.3 ps (FF); `clk_scan` 72.4 and 61.3 ps; lane clocks up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-6f29234.txt` |
+| Clock insertion | at most 350 ps | 333.4 ps (`clk_core`, SS), 339.9 ps (`clk_scan`, SS) | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 24.9 ps (`clk_core`) and 24.6 ps (`clk_scan`) at SS, 17.5 and 17.4 ps at FF; lane clocks within 5.1 ps | met | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 26.6 ps and 233.4 ps at SS, 13.4 ps and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-6f29234.txt` |
 | Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | met | `ir` |
 | DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | met | `drc`, `lvs`, `routing` |
-| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 117,441 placed at global route | within the corrected plan | `synth_cells`; specification, unit table |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 117,839 placed | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
 | Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | met | `make check_floorplan` |
 | Floorplan and scan targets | `make check_floorplan` passes | passes | met | `make check_floorplan` |
 | Scan chains | 16 chains shift | 16 of 16 on the final netlist | met | `make check_scan` |
-| SLVT share | at most 35% of cells | 12.9% | met | `make report_vt_mix STAGE=5_3_eco` |
+| SLVT share | at most 35% of cells | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
 | Four-state reset check | no control output unknown | passes | met | `make check_xprop` |
-| Hand-off views read back | every view reads | 8 of 8 steps on the final database | met | `make check_views` (commit 0c944db on the run's final database) |
-| Power | none set | 146.3 mW at TT | measured | `power` |
+| Hand-off views read back | every view reads | 8 of 8 steps on the final database | met | `make check_views` |
+| Power | none set | 146.4 mW at TT | measured | `power` |
+
+## Release 1.0
+
+Release 1.0 is the final database of run `flow-6f29234`, built from a clean
+checkout by `make signoff` and released by
+`signoff run signoff/fsa.toml --release` (`SIGNOFF PASS`, record
+"Fifth full pass, run flow-6f29234"). Its figures come from commit e3f851e.
+`make views` hands off the GDS, the abstract LEF, the timing models of both
+modes at SS and FF, the netlist, the SPEF and the SDC of both modes as the
+tool writes them (integration notes, section Views). The known limits are
+these:
+
+- The SRAM macros have a typical timing view only and no layout, so timing
+  into and out of them, power and IR drop are estimates.
+- Setup at SS has 0.7 ps of margin, and insertion (333.4 and 339.9 ps) and
+  skew (72.4 ps) lie within the targets but over closure's aims of 330 and
+  70 ps.
+- The IR drop was signed off with every M9 strap as an ideal source, so the
+  chip's drop up to the pins adds to it.
+- 16,778 hold buffers stand in the design, most of them from the 20 ps
+  repair margin on scan hops (record "Hold buffers, run flow-f104b8c").
 
 ## What is needed
 
@@ -86,8 +104,8 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit 0c944db with an empty HOME it took 14
-minutes and ended with 6 passed, 0 failed.
+threads. On a clean clone of commit e3f851e with an empty HOME and 7 cores
+it took 16 minutes and ended with 6 passed, 0 failed.
 
 ## Building
 
@@ -117,8 +135,9 @@ minutes and ended with 6 passed, 0 failed.
 | `make unit_cells` | the unit table of the specification, from the synthesized netlist |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes. A clean build to GDS takes about four and a half
-hours on 8 threads, 2.7 of them in detailed routing (run flow-f104b8c).
+content of its inputs changes. A clean build to GDS takes about three and a
+half hours on 8 threads, 110 minutes of them in detailed routing, and the
+sign-off run with the own checks about 40 minutes more (run flow-6f29234).
 
 ## Repository
 
@@ -132,5 +151,5 @@ hours on 8 threads, 2.7 of them in detailed routing (run flow-f104b8c).
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | Tcl flow: stage scripts in `flow/lib`, the block's settings in `flow/fsa` |
 | `scripts/` | own checks and reports of what sign-off does not measure |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits (a list of pending items, `pending`, stands there while anything is open) |
 | `runs/` | run table, run records and layout pictures |
