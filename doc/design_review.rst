@@ -87,7 +87,7 @@ First review
      - No clock groups. Every crossing and reset input has a bounded maximum
        delay and a false hold path, each with its comment and crossing entry.
      - ``signoff run --early`` in CI, and the crossings check of the whole
-       sign-off run on the routed netlist (run flow-0efa348).
+       sign-off run on the routed netlist (run flow-6f29234).
    * - DR-10
      - The kit has no mux cell, and the don't-use list bars scan and gate
        cells.
@@ -102,7 +102,7 @@ First review
      - high
      - SLVT tree cells, M5 wire parasitics, gate stages counted.
      - ``make report_timing_own``, the clock report per clock, mode and
-       corner (run flow-0efa348; its misses stand in ``signoff/pending``).
+       corner (run flow-6f29234, every clock within its targets).
    * - DR-12
      - One loop controller took four window ends in turn, and the ledger left
        out two transports.
@@ -115,7 +115,7 @@ First review
      - high
      - Each clock's port registers are balanced as one group within 25 ps.
      - Sign-off clocks check and the clock report's port-register spread
-       (run flow-0efa348).
+       (run flow-6f29234).
 
 Second review
 -------------
@@ -164,7 +164,7 @@ Second review
      - Two ordinary flops follow each synchronizer and drive every synchronous
        reset.
      - By structure of ``fsa_rst_sync``, and the sign-off slack checks, which
-       time those paths as ordinary synchronous paths (run flow-0efa348).
+       time those paths as ordinary synchronous paths (run flow-6f29234).
 
 Specification findings
 ----------------------
