@@ -191,6 +191,7 @@ What failed or went unchecked
   No setup repair was made on the routed database.
 - Insertion and skew meet the targets but not the aims of closure (330 ps
   and 70 ps), for the reason above.
-- Hold buffers were not reduced.
+- Hold buffers were not reduced. They rose from 16,346 to 16,778 after the
+  change of the tree stage, which was not traced further.
 - Chains ordered by leaf, a smaller repair margin and a trunk on the upper
   layers were not tried.

@@ -142,8 +142,9 @@ own Gray-bus and clock reports of those runs, written by
 ``flow-84d2e63-stages.rst``, ``flow-0efa348-stages.rst``,
 ``flow-f104b8c-stages.rst`` and ``flow-6f29234-stages.rst`` (stage tables,
 written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
-checks on bad inputs) and ``views-readback.rst`` (the hand-off views of run
-flow-f104b8c read back, before routing and on its final database).
+checks on bad inputs) and ``views-readback.rst`` (the hand-off views read
+back, before routing, on the final database of run flow-f104b8c and on that
+of run flow-6f29234).
 ``final.png`` and ``final_units.png`` are the routed layout of run
 flow-6f29234, and ``signoff.csv`` the figures that its sign-off run
 recorded. Run place-e653e1a is ``make place`` from

@@ -104,8 +104,8 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit e3f851e with an empty HOME and 7 cores
-it took 16 minutes and ended with 6 passed, 0 failed.
+threads. On a clean clone of commit 1c8534a with an empty HOME it took 13.5
+minutes and ended with 6 passed, 0 failed.
 
 ## Building
 
