@@ -70,7 +70,7 @@ $(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sha
 # stages after the tree time setup at SS and hold at SS and FF
 CORNERED := $(OPEN) $(LIB)/report.tcl
 
-$(STAMPS)/cts.sha: $(BUILD_DIR)/3_scan.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/cts.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_func.sdc
+$(STAMPS)/cts.sha: $(BUILD_DIR)/3_scan.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/cts.tcl $(LIB)/chains.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_func.sdc
 $(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log $(LIB)/cts.tcl
 

@@ -124,8 +124,12 @@ set port_buffer BUFx2_ASAP7_75t_$primary_vt
 
 # clock tree and routing
 # margins of the repairs after the tree, in ps and percent
-# sign-off's extraction read hold up to 12 ps and slews up to 40% worse than the flow's (run flow-ac6b5ad)
-set hold_margin 20
+# sign-off's extraction read slews up to 40% worse than the flow's estimates (run flow-ac6b5ad)
+# hold is repaired last on the routed and extracted database, so the repairs before routing keep
+# a small margin; with chains ordered by leaf, scan hops had 15 to 20 ps of hold slack at FF on
+# placement estimates (tree stage of run flow-6f29234, its hold buffers taken out), which the
+# earlier 20 ps margin buffered
+set hold_margin 5
 set setup_margin 10
 set slew_margin 30
 set routing_adjustment 0.25

@@ -119,7 +119,7 @@ proc leaf_groups {loads diameter macro_boxes} {
 # wide leaves split
 # the builder's clusters can straddle a macro or outgrow the diameter (up to 85 um in run
 # flow-0efa348, with 93 ps of clock slew at TT), so each further group of a wide leaf gets a
-# copy of the leaf buffer at its centre, on the leaf buffer's own input net
+# copy of the leaf buffer at its centre
 # the leaf buffer itself moves to the centre of the group that it keeps, since left in place
 # it stood 40 to 50 um from its registers in run flow-f104b8c (89 ps of clock slew at TT)
 set macro_boxes {}
@@ -141,6 +141,51 @@ foreach net [$block getNets] {
     lappend leaves $net
   }
 }
+
+# tree depth of a clock net, in buffers from its root
+proc clock_depth {net} {
+  set depth 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+}
+
+# parent nodes of the leaves, where a moved group can hang
+# left on its old parent, the kept buffer of leaf 89 reached its moved group over a long
+# net and a repair buffer and gave the latest register of run flow-6f29234 (333.4 ps at SS)
+set parents {}
+foreach net $leaves {
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  set parent_driver [$parent getFirstOutput]
+  if {$parent_driver eq "NULL" || [dict exists $parents $parent]} continue
+  lassign [[$parent_driver getInst] getLocation] x y
+  dict set parents $parent [list [tree_root $parent] [clock_depth $parent] $x $y]
+}
+
+# the nearest parent of the same tree and depth
+proc nearest_parent {parent x y} {
+  global parents
+  lassign [dict get $parents $parent] root depth
+  set best $parent
+  set best_distance Inf
+  dict for {net entry} $parents {
+    lassign $entry net_root net_depth net_x net_y
+    if {$net_root ne $root || $net_depth != $depth} continue
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set rehung 0
 foreach net $leaves {
   set driver [[$net getFirstOutput] getInst]
   set loads {}
@@ -161,14 +206,21 @@ foreach net $leaves {
   set kept [lindex [lsort -integer -indices -index 2 $centres] 0]
   set input [[$driver findITerm A] getNet]
   foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
+    lassign $centre x y
+    set parent [nearest_parent $input $x $y]
+    if {$parent ne $input} {
+      incr rehung
+    }
     if {$index == $kept} {
-      $driver setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+      $driver setLocation [expr {round($x)}] [expr {round($y)}]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $parent
       continue
     }
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
     set split_net [odb::dbNet_create $block clknet_split_$split_index]
     $split_net setSigType CLOCK
-    [$buffer findITerm A] connect $input
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $split_net
     foreach load $group {
       set iterm [lindex $load 0]
@@ -181,7 +233,7 @@ foreach net $leaves {
   }
   incr split_leaves
 }
-puts "wide leaves split: $split_leaves, buffers added: $split_index"
+puts "wide leaves split: $split_leaves, buffers added: $split_index, groups on another parent: $rehung"
 
 # sram clock pins onto the nearest leaf of their own tree
 # each sram gets a copy of that leaf's buffer beside its pin, so the leaf's own load stays as built
@@ -344,6 +396,12 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 # late port registers onto an earlier leaf
 move_late_port_registers [register_latencies slow placement] $port_names $port_balance_goal
 detailed_placement
+
+# scan chains ordered by clock leaf
+# the scan stage stitches by location, so hops crossed the trunk with up to 30 ps of skew and
+# took hold buffers; each chain keeps its flops, ends and length, and its inner flops are
+# grouped by leaf, leaves in tree order, nearest neighbour within a leaf
+source $::env(FLOW_DIR)/lib/chains.tcl
 
 # port budgets against the built tree
 estimate_parasitics -placement
