@@ -106,12 +106,13 @@ foreach clock [all_clocks] {
   }
 }
 
-# the swaps stand only if setup and hold stay at or above the lower of their slack before and 5 ps
+# the swaps stand only if setup stays at or above the lower of its slack before and the setup
+# target, and hold at or above the lower of its slack before and 5 ps, so that a clock swap
+# spends none of the margin that the setup swaps restored
 sta::worst_slack -max
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
-set floor 5.0
-if {$setup_after < min($setup_before, $floor) || $hold_after < min($hold_before, $floor)} {
+if {$setup_after < min($setup_before, $eco_setup_target) || $hold_after < min($hold_before, 5.0)} {
   foreach entry $swapped {
     lassign $entry driver master
     replace_cell [$driver getName] $master

@@ -33,3 +33,14 @@ dict for {domain mux} $muxes {
   }
 }
 close $report
+
+# shift timing after the functional swaps
+# the functional session times the scan hops with the functional clocks, and here they hang on
+# the scan clock behind the retuned branches, so hold is read again and must not be negative
+report_stage_timing eco_shift "mode shift, scan_en free, extracted parasitics, propagated clocks"
+foreach corner {slow fast} {
+  set hold [sta::worst_slack -min -scene $corner]
+  if {$hold < 0} {
+    error [format "shift hold at %s is %.1f ps after the ECO swaps" $corner $hold]
+  }
+}
