@@ -1,13 +1,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] hold_queries.tcl]
 
 set stage [setting STAGE 5_2_route]
 set database [setting ODB $build_dir/$stage.odb]
@@ -18,11 +12,6 @@ read_db $database
 set label [file rootname [file tail $database]]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# repair_timing -hold names every buffer it inserts hold<n>, behind the module path of its net
-proc is_hold_buffer {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
-}
 
 set hold_buffers {}
 foreach inst [$block getInsts] {
@@ -79,85 +68,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 sta::worst_slack -min
 
-# cell roles: macro, gate (clock gate), register, buffer, inverter or logic
-set master_role {}
-proc role {inst} {
-  global master_role
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {![dict exists $master_role $name]} {
-    set cell [lindex [get_lib_cells -quiet */$name] 0]
-    if {[$master isBlock]} {
-      set kind macro
-    } elseif {[$master findMTerm CLK] ne "NULL"} {
-      set kind [expr {[string match ICG* $name] ? "gate" : "register"}]
-    } elseif {![llength $cell]} {
-      error "no Liberty cell for $name ([$inst getName])"
-    } elseif {[get_property $cell is_buffer]} {
-      set kind buffer
-    } elseif {[get_property $cell is_inverter]} {
-      set kind inverter
-    } else {
-      set kind logic
-    }
-    dict set master_role $name $kind
-  }
-  return [dict get $master_role $name]
-}
-
 foreach inst $hold_buffers {
   if {[role $inst] ne "buffer"} {
     error "[$inst getName] is named like a hold buffer but is a [[$inst getMaster] getName]"
-  }
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
-    }
-  }
-  if {[llength $inputs] != 1} {
-    error "[$inst getName] has [llength $inputs] connected inputs"
-  }
-  return [lindex $inputs 0]
-}
-
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-# upstream through buffers and inverters: {register iterm}, {macro iterm}, {port name} or {logic iterm}
-proc trace_back {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set ports [$net getBTerms]
-      if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT"} {
-        error "net [$net getName] has no driver"
-      }
-      return [list port [[lindex $ports 0] getName]]
-    }
-    set kind [role [$driver getInst]]
-    if {$kind in {buffer inverter}} {
-      set net [[single_input [$driver getInst]] getNet]
-      continue
-    }
-    if {$kind eq "gate"} {
-      error "[pin_name $driver] is a clock gate output on a data path"
-    }
-    return [list $kind $driver]
   }
 }
 
@@ -212,13 +125,6 @@ proc walk {inst above} {
     error "[$inst getName] drives nothing"
   }
   return $found
-}
-
-proc sta_object {name} {
-  if {[string first / $name] < 0} {
-    return [get_ports $name]
-  }
-  return [get_pins $name]
 }
 
 proc register_clock {inst} {
@@ -422,65 +328,6 @@ dict for {end records} $endpoints {
   }
 }
 
-# clock nets from a register's leaf up to its clock mux
-set tree_cache {}
-proc clock_nets {inst} {
-  global tree_cache
-  set leaf [[$inst findITerm CLK] getNet]
-  if {[dict exists $tree_cache $leaf]} {
-    return [dict get $tree_cache $leaf]
-  }
-  set nets {}
-  set net $leaf
-  while {$net ne "NULL"} {
-    lappend nets $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    switch [role $cell] {
-      buffer - inverter { set net [[$cell findITerm A] getNet] }
-      gate { set net [[$cell findITerm CLK] getNet] }
-      default { break }
-    }
-  }
-  dict set tree_cache $leaf $nets
-  return $nets
-}
-
-# levels from the leaves up to the nearest common clock net, 0 on one leaf, -1 in another tree
-proc tree_level {start end} {
-  set start_nets [clock_nets $start]
-  set end_nets [clock_nets $end]
-  set best -1
-  for {set i 0} {$i < [llength $start_nets]} {incr i} {
-    set j [lsearch -exact $end_nets [lindex $start_nets $i]]
-    if {$j >= 0 && ($best < 0 || max($i, $j) < $best)} {
-      set best [expr {max($i, $j)}]
-    }
-  }
-  return $best
-}
-
-# earliest and latest clock arrival of a pin at FF, in ps
-proc clock_range {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ fast \S+ \S+ \^ \(clock prop\)} [$path tag]]} {
-        lappend times [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    error "no clock arrival at FF at [get_full_name $pin]"
-  }
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
 # clock difference that a hold check sees at FF: late capture less early launch, less the
 # pessimism of the clock path that they share
 proc hold_clock {start end} {
@@ -507,12 +354,6 @@ proc is_gated {inst} {
     }
   }
   return 0
-}
-
-proc centre {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 # tree relation of the scan hops and direct paths between registers, and a line for every endpoint
@@ -553,10 +394,6 @@ close $listing
 # report lines go to stdout and the report file
 set report_file $report_dir/hold_buffers.txt
 set report [open $report_file w]
-proc line {text} {
-  puts $text
-  puts $::report $text
-}
 
 proc table {title rows columns counts} {
   line $title
@@ -661,14 +498,7 @@ line $group_header
 foreach kind {scan direct units} {
   set levels [lmap key [dict keys $relations] {if {[lindex $key 0] ne $kind} continue; lindex $key 1}]
   foreach level [lsort -dictionary $levels] {
-    switch -- $level {
-      port { set relation "from a port" }
-      -1 { set relation "other tree" }
-      0 { set relation "same leaf" }
-      1 { set relation "sibling leaves" }
-      default { set relation "$level levels up" }
-    }
-    group_line $kind $relation [dict get $relations [list $kind $level]]
+    group_line $kind [relation_name $level] [dict get $relations [list $kind $level]]
   }
 }
 line ""
