@@ -129,6 +129,8 @@ set hold_margin 20
 set setup_margin 10
 set slew_margin 30
 set routing_adjustment 0.25
+# hold margin of the last repair, on the routed database and its extracted parasitics
+set eco_hold_margin 27
 # every threshold voltage needs its own fill, since the implant layers differ
 set fill_cells {}
 foreach vt $vt_list {

@@ -41,3 +41,20 @@ proc extract_corners {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
+
+# a net that bears an instance's name is read from a SPEF as that instance's pin, which leaves
+# the net partly without parasitics, so such a net is renamed
+# the extraction and every session that reads its SPEF rename alike, since they start from the same database
+proc rename_clashing_nets {block} {
+  set instance_names {}
+  foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $instance_names $name]} {
+      $net rename ${name}_net
+      puts "net $name renamed ${name}_net"
+    }
+  }
+}

@@ -1,0 +1,180 @@
+set corners {slow fast}
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+
+# seconds of each phase, for the report
+set phase_start [clock seconds]
+set phase_times {}
+proc end_phase {name} {
+  global phase_start phase_times
+  set now [clock seconds]
+  lappend phase_times $name [expr {$now - $phase_start}]
+  set phase_start $now
+}
+
+# one session a mode, functional first, each on the parasitics extracted from its own base
+# OpenSTA 26Q2 with both modes in one session (define_scene -mode) crashed in the arrival search
+# on the reference pins of the port delays (ArrivalVisitor::enqueueRefPinInputDelays), so the
+# shift session repairs the routed result of the functional one
+set mode $::env(ECO_MODE)
+set base [dict get {func 5_2_route shift 5_3_eco_hold_func} $mode]
+set result [dict get {func 5_3_eco_hold_func shift 5_3_eco_hold} $mode]
+read_db $build_dir/$base.odb
+set block [ord::get_db_block]
+rename_clashing_nets $block
+
+# parasitics from the extraction session of the base database
+# this session never extracts, since the extraction reorders the wires that it writes back
+read_spef -corner slow $build_dir/$base.spef
+read_spef -corner fast $build_dir/$base.spef
+
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  # a clock gate whose test enable is held at 1 passes no rising edge in the timer, so scan_en
+  # is left free as in the shift stage, to give the gated registers' shift paths their repair
+  unset_case_analysis [get_ports scan_en]
+}
+set scenes {slow fast}
+end_phase load
+
+# worst setup and hold at each corner
+proc scene_slacks {scenes} {
+  set slacks {}
+  foreach scene $scenes {
+    dict set slacks $scene [list [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  return $slacks
+}
+set slacks_before [scene_slacks $scenes]
+
+set short_endpoints [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+  -group_path_count 1000000 -endpoint_path_count 1]]
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_dont_use $dont_use
+global_route -start_incremental
+
+# cells and pin counts as routed
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  dict set routed_pins [$net getName] [llength [$net getITerms]]
+}
+
+# hold repair at SS and FF
+# the repair keeps every setup slack at or above zero, and the guard below holds the worst of each scene
+repair_timing -hold -hold_margin $eco_hold_margin
+end_phase repair
+
+# new and resized cells legalized, every other cell held where it was routed
+set new_cells {}
+set resized_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} {
+    lappend new_cells $inst
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $routed_cells $name] 0]} {
+    lappend resized_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+end_phase legalize
+
+set slacks_after [scene_slacks $scenes]
+puts "worst setup and hold after the repair: $slacks_after"
+dict for {scene slacks} $slacks_after {
+  set setup_before [lindex [dict get $slacks_before $scene] 0]
+  if {[lindex $slacks 0] < min($setup_before, 0.0)} {
+    error [format "hold repair took setup of %s from %.1f to %.1f ps" $scene $setup_before [lindex $slacks 0]]
+  }
+}
+
+# nets whose pins changed or moved lose their wires, and only they are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_hold_$mode.rpt
+end_phase global_route
+
+detailed_route -output_drc $report_dir/eco_hold_${mode}_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+end_phase detailed_route
+
+# every net with two or more pins must carry a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+check_antennas -report_file $report_dir/eco_hold_${mode}_antennas.txt
+
+set report [open $report_dir/eco_hold_$mode.txt w]
+puts $report "Hold repair of mode $mode on $base at a margin of $eco_hold_margin ps\n"
+puts $report [format "%-6s %13s %12s %12s %11s" Corner "Setup before" "Setup after" "Hold before" "Hold after"]
+foreach scene $scenes {
+  lassign [dict get $slacks_before $scene] setup_before hold_before
+  lassign [dict get $slacks_after $scene] setup_after hold_after
+  puts $report [format "%-6s %13.1f %12.1f %12.1f %11.1f" [dict get {slow SS fast FF} $scene] \
+    $setup_before $setup_after $hold_before $hold_after]
+}
+puts $report "\nThe slack after is the repair's own, on the SPEF of $base with estimates for the changed nets."
+puts $report "\nBuffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"
+puts $report "Endpoints under the margin before the repair: $short_endpoints"
+puts $report "Nets rerouted: [dict size $touched]"
+puts $report "Router violations: $violations"
+puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
+puts $report "\n[format "%-16s %9s" Phase Seconds]"
+foreach {name seconds} $phase_times {
+  puts $report [format "%-16s %9d" $name $seconds]
+}
+close $report
+
+if {$violations != 0 || [llength $unrouted]} {
+  error "the incremental route left $violations violations and [llength $unrouted] nets without wires"
+}
+
+rename_clashing_nets $block
+write_db $build_dir/$result.odb
