@@ -72,8 +72,13 @@ foreach net [$block getNets] {
 }
 
 # hold repair at SS and FF
-# the repair keeps every setup slack at or above zero, and the guard below holds the worst of each scene
-repair_timing -hold -hold_margin $eco_hold_margin
+# repair_timing takes its parasitics from the router on a routed database, and with the router's
+# incremental mode open it then routed the whole grid again after every buffer (FastRouteCore::run
+# under updateParasitics), so a tenth of 8,668 endpoints took over 12 minutes; the repair is called
+# with placement estimates for the nets that it changes, and the SPEF stays on every other net
+# it keeps every setup slack at or above zero, and the guard below holds the worst of each corner
+est::set_parasitics_src placement
+rsz::repair_hold 0.0 [sta::time_ui_sta $eco_hold_margin] 0 0.2 10000 -1 0 0
 end_phase repair
 
 # new and resized cells legalized, every other cell held where it was routed
