@@ -18,7 +18,7 @@ LOGS := $(BUILD_DIR)/logs
 RTL := $(wildcard design.json) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 OPEN := $(LIB)/open.tcl $(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan gplace place scan cts route eco final views check_views unit_cells pin_table check check_floorplan report_vt_mix check_xprop check_scan check_clock_gates proofs report_timing_own run_table signoff clean FORCE
+.PHONY: all synth floorplan gplace place scan cts route eco_hold eco final views check_views unit_cells pin_table check check_floorplan report_vt_mix check_xprop check_scan check_clock_gates proofs report_timing_own run_table signoff clean FORCE
 
 all: final views
 
@@ -29,6 +29,7 @@ gplace: $(BUILD_DIR)/3_1_gplace.odb
 scan: $(BUILD_DIR)/3_scan.odb
 cts: $(BUILD_DIR)/4_2_shift.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco_hold: $(BUILD_DIR)/5_3_eco_hold.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/final.png
 views: $(BUILD_DIR)/views/$(DESIGN)_views.txt
@@ -86,12 +87,26 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/5_1_grt.odb $(OPEN) $(LIB)/route.tcl
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_2_route.log $(LIB)/route.tcl
 
-# the last fixes on the routed database, then a new extraction in the final stage
-$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/eco.tcl \
-  $(BLOCK)/eco_func.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/clock.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+# the last fixes on the routed database
+# hold buffers first, one session a mode, each timed on a separate extraction of its base
+# database and routed incrementally, then a new extraction that every later step reads
+$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl \
+  constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+$(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef &: $(STAMPS)/eco_hold.sha
+	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(LOGS)/5_2_route_extract.log $(LIB)/extract.tcl
+	ECO_MODE=func $(OPENROAD) -log $(LOGS)/5_3_eco_hold_func.log $(LIB)/eco_hold.tcl
+	EXTRACT_STAGE=5_3_eco_hold_func $(OPENROAD) -log $(LOGS)/5_3_eco_hold_func_extract.log $(LIB)/extract.tcl
+	ECO_MODE=shift $(OPENROAD) -log $(LOGS)/5_3_eco_hold.log $(LIB)/eco_hold.tcl
+	EXTRACT_STAGE=5_3_eco_hold $(OPENROAD) -log $(LOGS)/5_3_eco_hold_extract.log $(LIB)/extract.tcl
+
+# threshold-voltage swaps, clock swaps first and setup swaps last
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef $(CORNERED) $(LIB)/clock_query.tcl \
+  $(LIB)/eco.tcl $(BLOCK)/eco_func.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_setup.tcl $(BLOCK)/clock.tcl \
+  constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
-	ECO_MODE=func $(OPENROAD) -log $(LOGS)/5_3_eco_func.log $(LIB)/eco.tcl
-	ECO_MODE=shift $(OPENROAD) -log $(LOGS)/5_3_eco.log $(LIB)/eco.tcl
+	ECO_STEP=func $(OPENROAD) -log $(LOGS)/5_3_eco_func.log $(LIB)/eco.tcl
+	ECO_STEP=shift $(OPENROAD) -log $(LOGS)/5_3_eco_shift.log $(LIB)/eco.tcl
+	ECO_STEP=setup $(OPENROAD) -log $(LOGS)/5_3_eco.log $(LIB)/eco.tcl
 
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb $(CORNERED) $(LIB)/finish.tcl constraints/$(DESIGN)_func.sdc
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(STAMPS)/final.sha
@@ -154,10 +169,15 @@ report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
 
 # hold buffers of a routed database (STAGE or ODB) by unit, path kind and stage
 # it reads what is built, the stage databases beside it included, and builds nothing
-.PHONY: report_hold_buffers
+.PHONY: report_hold_buffers report_scan_hops
 report_hold_buffers:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/report_hold_buffers.log scripts/report_hold_buffers.tcl
+
+# scan hops of a database by clock relation, with their hold slack (STAGE or ODB, SPEF, MODE, SCAN_EN)
+report_scan_hops:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/report_scan_hops.log scripts/report_scan_hops.tcl
 
 # pins are placed with the floorplan, so any later database gives the same table
 pin_table: $(BUILD_DIR)/$(STAGE).odb

@@ -137,7 +137,11 @@ registers spread across a macro or over 40 um, because clusters are formed
 before the sinks' final legal places are known. Such a leaf is cut at the
 macro that it spans, or else at its widest gap, until every group fits the
 diameter, and each extra group gets a copy of the leaf buffer at its centre.
-The leaf buffer itself moves to the centre of the group that it keeps. A leaf whose registers arrive more than 60 ps before the latest, and a port
+The leaf buffer itself moves to the centre of the group that it keeps. Each
+group's buffer is then driven by the nearest node of the same tree at the
+depth of the leaf buffer's own parent. Left on its old parent, a moved group
+reached it over a long net and a repair buffer, and gave the latest register
+of run flow-6f29234. A leaf whose registers arrive more than 60 ps before the latest, and a port
 register more than 10 ps before its clock's mean, gets a buffer ahead of it. A
 port register more than 10 ps after the mean is moved to the nearest leaf of
 the same ungated tree whose registers arrive within 5 ps of the mean, because
@@ -160,13 +164,12 @@ that, in a session of its own in ``func``, it takes every port register that
 arrives more than 20 ps before its clock's mean at SS or FF, and swaps the
 buffer that drives its leaf to a slower threshold voltage of the same width,
 where that brings the leaf's port registers nearer the mean and no register
-of the leaf later than the clock's latest. The swaps stand only if setup and
-hold slack stay at or above the lower of their value before and 5 ps. The
-modes need two sessions because the timer cannot replace one mode's port
-delays, which name a reference pin, by the other's. Each session writes its
-swaps into a fresh copy of the database that it read, because the
-extraction reorders the wires of the database that it runs on and drops the
-router's patches. The
+of the leaf later than the clock's latest. These swaps stand only if setup
+stays at or above the lower of its value before and the setup target of
+10 ps, and hold at or above the lower of its value before and 5 ps. The
+modes need sessions of their own, because the timer cannot replace one
+mode's port delays, which name a reference pin, by the other's. The order of
+the ECO steps is given under Timing closure. The
 shift stage leaves ``scan_en`` free, because a clock gate whose test enable is
 held at 1 passes no rising edge in the timer and its registers would be left
 out of the balance and the hold repair.
@@ -599,6 +602,78 @@ multicycle or false path is used inside one clock.
 The design is flat, so the one level ``fsa`` is every level, and flat timing
 across a hierarchy is the block's own timing.
 
+Timing closure
+--------------
+
+Setup is repaired at SS after placement, after the tree and after global
+routing, the last with a 10 ps margin on the global route estimate. Hold is
+repaired at SS and FF in ``func`` after the tree and after global routing,
+and in ``shift`` with ``scan_en`` free in the shift stage, each with a 5 ps
+margin on estimated parasitics. The last hold repair runs on the routed
+database with extracted parasitics, and the last setup repair after it by
+threshold-voltage swaps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Margin
+     - Value
+     - Basis (run flow-6f29234)
+   * - Hold, before routing
+     - 5 ps
+     - With the chains ordered by leaf and the hold buffers taken out of
+       the tree stage's database, 8,158 of the 13,645 scan inputs had 15 to
+       20 ps of hold slack at FF on placement estimates, which a 20 ps
+       margin buffered. From the global route estimate to the extraction,
+       scan hops lost 0.8 ps of hold slack at FF on average and up to
+       19.6 ps, the largest losses in the clock tree (record "Scan hops, run
+       flow-6f29234"). The margin covers the mean, and the routed repair the
+       tail.
+   * - Hold, routed
+     - 3 ps
+     - The flow's extraction gave the same worst setup and hold slack as
+       sign-off's (0.7 ps and 11.8 ps). The margin covers the nets of the
+       new buffers, which are timed on placement estimates until the next
+       extraction.
+   * - Setup, global routing
+     - 10 ps
+     - Global route slack moved by 3 to 12 ps to the extraction in the
+       last two runs.
+   * - Setup, routed
+     - 10 ps, aimed at 11 ps
+     - The target of the release.
+   * - Hold floor of the setup swaps
+     - 2 ps
+     - A new extraction and the shift session read hold within 0.1 ps of
+       the functional session on the ECO database.
+
+The ECO stage runs these steps in order, each in a session of its own:
+
+#. The routed database is extracted in a session that writes only the SPEF.
+   Extraction reorders the wires of the database that it runs on and drops
+   the router's patches, and run flow-f104b8c, which saved a database after
+   it, failed routing, DRC and LVS.
+#. Hold is repaired in ``func`` at SS and FF on that SPEF, with the changed
+   nets on placement estimates. Only new and resized cells are legalized,
+   with every other cell locked, and the nets whose pins changed or moved
+   lose their wires and are routed again incrementally. The step fails on a
+   router violation or an unrouted net. The same follows in ``shift``, with
+   ``scan_en`` free, on a new extraction of the functional result, since the
+   timer crashed on the port delays' reference pins with both modes loaded
+   in one session.
+#. The result is extracted again, and every later step reads that SPEF.
+#. The clock swaps follow: the port step in ``func``, then the lane scan
+   branches in ``shift``.
+#. The setup swaps come last, so that they spend nothing that the clock
+   swaps need. Each cell of the worst path at SS is tried in the faster
+   threshold voltages of its own width, and the swap with the largest gain
+   is kept while no other endpoint falls below the path and hold stays at or
+   above its floor at SS and FF, until setup reaches 11 ps.
+
+Each swap step fails if it added a cell or changed a master's width, since
+a wider cell would overlap its neighbour and leave its wires broken.
+
 Scan
 ----
 
@@ -614,6 +689,17 @@ split between the west and east edges by position, cut into one horizontal
 band per chain in the order of that edge's pins, and ordered in a serpentine
 inside each band, so every chain starts and ends at its own pins. At freeze
 the twelve core chains hold 1,110 or 1,111 flops and the lane chains 80 each.
+
+The tree stage orders each chain again once the leaves exist, after its
+clock edits and before its hold repair. A chain keeps its flops, its length
+and its first and last flop, which are port registers that nothing
+rebalances later. Its inner flops are grouped by clock leaf, the leaf of the
+first flop first and that of the last flop last, the others in the order of
+a depth-first walk of the tree from the clock mux. Within a leaf the flops
+follow the nearest neighbour, and of the two walk directions the one with
+the shorter wire is kept. In location order a hop often joined two leaves
+far apart in the tree, whose skew the hold repair had to cover with buffers.
+The tree stage writes the chain listing that ``make check_scan`` reads.
 ``make check_scan`` shifts a pattern through every chain of a database in
 Icarus, with cell models from the kit's Liberty, and fails on a chain whose
 output is not its input delayed by its length (inverted for an odd length,

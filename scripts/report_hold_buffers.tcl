@@ -26,7 +26,7 @@ if {![llength $hold_buffers]} {
 # stage of each buffer, the first stage database that holds it
 # stages up to the database's own are read from its folder, and later buffers belong to the database itself
 set stage_names {}
-foreach earlier [setting STAGES {4_1_cts 4_2_shift 5_1_grt}] {
+foreach earlier [setting STAGES {4_1_cts 4_2_shift 5_1_grt 5_3_eco_hold_func 5_3_eco_hold}] {
   if {$earlier eq $label} break
   lappend stage_names $earlier
 }

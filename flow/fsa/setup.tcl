@@ -134,7 +134,9 @@ set setup_margin 10
 set slew_margin 30
 set routing_adjustment 0.25
 # hold margin of the last repair, on the routed database and its extracted parasitics
-set eco_hold_margin 27
+# the flow's extraction gave sign-off's worst setup and hold (run flow-6f29234), and the margin
+# covers the new buffers' nets, which are timed on placement estimates until the next extraction
+set eco_hold_margin 3
 # every threshold voltage needs its own fill, since the implant layers differ
 set fill_cells {}
 foreach vt $vt_list {

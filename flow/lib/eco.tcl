@@ -3,68 +3,45 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/clock_query.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 
-# one session a mode, since the two modes' port delays cannot share one
-# the functional session extracts the routed database, and the shift session reads its parasitics
-set mode $::env(ECO_MODE)
-set base [dict get [list func $build_dir/5_2_route.odb shift $build_dir/5_3_eco_func.odb] $mode]
-set result [dict get [list func $build_dir/5_3_eco_func.odb shift $build_dir/5_3_eco.odb] $mode]
-read_db $base
+# the swap steps after the hold step, one session each, each on the database of the one before
+# clock swaps come ahead of the setup swaps, so that the setup step spends nothing that they need
+# every step times the parasitics extracted after the hold step, since a threshold-voltage swap
+# changes no wire; none extracts, because extraction reorders the database's wires and drops the
+# router's patches (run flow-f104b8c saved them so and failed routing, DRC and LVS)
+set step $::env(ECO_STEP)
+set steps {func 5_3_eco_hold shift 5_3_eco_func setup 5_3_eco_shift}
+set results {func 5_3_eco_func shift 5_3_eco_shift setup 5_3_eco}
+read_db $build_dir/[dict get $steps $step].odb
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+read_spef -corner slow $build_dir/5_3_eco_hold.spef
+read_spef -corner fast $build_dir/5_3_eco_hold.spef
 
-# a net that bears an instance's name is read from a SPEF as that instance's pin, which leaves
-# the net partly without parasitics, so such a net is renamed
-# insert_buffer numbers buffer and net names from one counter, and in run flow-f104b8c the shift
-# stage gave a net its buffer's name; the shift stage now names its nets apart, and this stays as a guard
-proc rename_clashing_nets {block} {
-  set instance_names {}
-  foreach inst [$block getInsts] {
-    dict set instance_names [$inst getName] 1
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $instance_names $name]} {
-      $net rename ${name}_net
-      puts "net $name renamed ${name}_net"
-    }
-  }
-}
 set block [ord::get_db_block]
-rename_clashing_nets $block
-
-if {$mode eq "func"} {
-  extract_corners $build_dir/5_2_route.spef
-} else {
-  read_spef -corner slow $build_dir/5_2_route.spef
-  read_spef -corner fast $build_dir/5_2_route.spef
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
 }
 
-source $::env(FLOW_DIR)/$::env(DESIGN)/eco_$mode.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/eco_$step.tcl
 
-check_placement -verbose
-
-# the extraction reorders the wires of the database that it runs on and drops the router's
-# patches (run flow-f104b8c saved them so and failed routing, DRC and LVS), so the cell swaps
-# and net names are carried over to a fresh copy of the session's database, which is written
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $base
-set routed_block [[$routed getChip] getBlock]
-if {[llength [$routed_block getInsts]] != [llength [$block getInsts]]} {
-  error "the ECO added or removed cells, which this stage does not carry over"
-}
+# only same-width swaps, so that the routed wires stay valid
 set swaps 0
 foreach inst [$block getInsts] {
-  set copy [$routed_block findInst [$inst getName]]
-  if {$copy eq "NULL"} {
-    error "[$inst getName] is not in the routed database"
+  if {![dict exists $masters [$inst getName]]} {
+    error "the $step step added [$inst getName], which only the hold step may do"
   }
-  set master [[$inst getMaster] getName]
-  if {[[$copy getMaster] getName] ne $master} {
-    if {![$copy swapMaster [$routed findMaster $master]]} {
-      error "[$inst getName] could not be swapped to $master"
+  set before [dict get $masters [$inst getName]]
+  if {$before ne [$inst getMaster]} {
+    if {[$before getWidth] != [[$inst getMaster] getWidth]} {
+      error "the $step step swapped [$inst getName] from [$before getName] to [[$inst getMaster] getName], another width"
     }
     incr swaps
   }
 }
-rename_clashing_nets $routed_block
-puts "cells swapped in the routed database: $swaps"
-odb::write_db $routed $result
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "the $step step removed cells"
+}
+check_placement -verbose
+puts "cells swapped by the $step step: $swaps"
+
+write_db $build_dir/[dict get $results $step].odb

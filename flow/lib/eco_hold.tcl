@@ -139,6 +139,14 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_hold_$mode.rpt
+
+# the router routes every net that has guides, and the routed database keeps the guides of all
+# of them, so only the touched nets keep theirs and every other net stays as routed
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
 end_phase global_route
 
 detailed_route -output_drc $report_dir/eco_hold_${mode}_drc.rpt -verbose 1
