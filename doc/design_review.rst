@@ -166,6 +166,69 @@ Second review
      - By structure of ``fsa_rst_sync``, and the sign-off slack checks, which
        time those paths as ordinary synchronous paths (run flow-6f29234).
 
+Review of the release 1.1 plan
+------------------------------
+
+The plan of release 1.1, which removes hold buffers at their causes and
+restores the setup margin, was reviewed by one reviewer with the
+requirements, the plan and the records of release 1.0, looking for cases in
+which the plan as written would fail or undo a met target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A post-route hold step that adds cells while the ECO stage carries
+       only swaps, or that extracts in place, loses the router's patches
+       (run flow-f104b8c) or stops.
+     - high
+     - The hold step reads the routed database with the SPEF of a separate
+       extraction, legalizes its buffers, reroutes only the touched nets and
+       writes that database; a new extraction runs before every later step.
+     - Open: DRC, LVS and routing of the release run, and hold in ``shift``
+       at FF on the new extraction. Not yet run.
+   * - R3-2
+     - A setup resize swapped in place on the routed database overlaps its
+       neighbour and leaves its wires.
+     - high
+     - The setup step makes same-width threshold-voltage swaps only, and
+       every swap session fails if a master changed width or a cell was
+       added.
+     - Open: placement, routing, DRC and LVS of the release run. On the ECO
+       database of run flow-6f29234 the step made 7 same-width swaps.
+   * - R3-3
+     - Ordering chains by leaf moves chain-end flops, which are port
+       registers, onto leaves 27 ps early to 45 ps late of the mean.
+     - high
+     - The tree stage reorders only the inner flops of each chain, after its
+       clock edits and before its hold repair, and keeps every chain's first
+       and last flop.
+     - Open: the sign-off clocks check and the clock report's port spread at
+       SS and FF of the release run.
+   * - R3-4
+     - Global-route slack moved by 3 to 12 ps to the extraction in the last
+       two runs, so margins and a setup step judged there are guesses.
+     - medium
+     - Chain order is judged at global routing, and the margins and the
+       setup step on a detailed-routed, extracted trial with a histogram of
+       the scan hops' hold slack per stage.
+     - Open: the trial run's record.
+   * - R3-5
+     - The ECO port step keeps a swap while setup stays above the lower of
+       its slack and 5 ps, so it can spend a restored margin, and clock
+       swaps tuned before a hold step use stale parasitics.
+     - medium
+     - ECO order: hold repair and reroute, new extraction, clock swaps, setup
+       swaps last. The port step's setup floor is the setup target.
+     - Open: the release run, setup at SS of at least 10 ps after every ECO
+       step.
+
 Specification findings
 ----------------------
 
