@@ -8,4 +8,4 @@ source $::env(FLOW_DIR)/lib/report.tcl
 set stage $::env(EXTRACT_STAGE)
 read_db $build_dir/$stage.odb
 rename_clashing_nets [ord::get_db_block]
-extract_corners $build_dir/$stage.spef
+extract_corners $build_dir/$stage.spef 0

@@ -31,15 +31,18 @@ proc report_stage_timing {stage title} {
 
 # timing on extracted parasitics, one rule set for both corners
 # the kit gives M8 and M9 no resistance
-proc extract_corners {spef} {
+# an extraction session that only writes the SPEF skips reading it back
+proc extract_corners {spef {read_back 1}} {
   global platform_dir
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  if {$read_back} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
 }
 
 # a net that bears an instance's name is read from a SPEF as that instance's pin, which leaves

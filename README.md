@@ -115,10 +115,11 @@ minutes and ended with 6 passed, 0 failed.
 | `make floorplan` | outline, macros, pins, scan swap, taps and power grid |
 | `make gplace` | the database after global placement, which CI judges |
 | `make place` | placed database, worst paths and the layout picture |
-| `make scan` | 16 scan chains stitched by location, and their listing |
-| `make cts` | clock trees of both modes, with timing repair at SS and FF |
+| `make scan` | 16 scan chains stitched by location |
+| `make cts` | clock trees of both modes, the chains ordered by clock leaf and their listing, and timing repair at SS and FF |
 | `make route` | global routing with repair, then detailed routing |
-| `make eco` | threshold-voltage swaps on the routed and extracted database: leaf buffers of early port registers, then the scan clock's lane branches |
+| `make eco_hold` | hold repair on the routed database in each mode, on a separate extraction, with the touched nets routed again, and a new extraction |
+| `make eco` | threshold-voltage swaps on that extraction: leaf buffers of early port registers, the scan clock's lane branches, then the setup swaps |
 | `make final` | fill, extraction, the GDS and the layout picture |
 | `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both modes as the tool writes it, and their list |
 | `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
@@ -132,6 +133,7 @@ minutes and ended with 6 passed, 0 failed.
 | `make report_timing_own` | Gray-bus report and clock report, one session per mode and corner |
 | `make pin_table` | the pin table of the integration notes, from a database |
 | `make report_hold_buffers` | every hold buffer by unit, path kind, stage and clock relation |
+| `make report_scan_hops` | every scan hop by clock relation, with its hold buffers and a histogram of its hold slack |
 | `make unit_cells` | the unit table of the specification, from the synthesized netlist |
 
 `build/` holds every result and is never committed. A stage reruns when the
