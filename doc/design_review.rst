@@ -218,7 +218,10 @@ which the plan as written would fail or undo a met target.
      - Chain order is judged at global routing, and the margins and the
        setup step on a detailed-routed, extracted trial with a histogram of
        the scan hops' hold slack per stage.
-     - Open: the trial run's record.
+     - Partly: the record of run trial-3f88af3 judges the chain order at
+       global routing and gives the scan hops' hold slack per stage through
+       the routed extraction. The setup step has not yet run on a routed
+       trial.
    * - R3-5
      - The ECO port step keeps a swap while setup stays above the lower of
        its slack and 5 ps, so it can spend a restored margin, and clock

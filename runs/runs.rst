@@ -122,6 +122,15 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - 15,928
+   * - trial-3f88af3
+     - flow-6f29234's scan database, 3f88af3 to detailed routing, 65973fb for the ECO stage
+     - detailed routing; the ECO stage's routed hold step unfinished
+     - +6.0 (flow's extraction)
+     - 0.0
+     - not measured
+     - 0
+     - 0
+     - not measured
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -132,6 +141,10 @@ cts-C to cts-H), ``flow-ac6b5ad.rst``, ``flow-84d2e63.rst`` and
 flow-c08514b, its corrected ECO stage signed off with only the clock-pin slew
 open),
 ``flow-6f29234.rst`` (the fifth, signed off, with the release run),
+``scan-hops-flow-6f29234.rst`` (the scan hops of that run and where their
+hold slack goes from global routing to the extraction),
+``trial-3f88af3.rst`` (the trial of the release 1.1 flow: chains ordered by
+leaf, hold margins, routed hold step),
 ``tree-trials-f104b8c.rst`` (the tree and scan branch trials before it),
 ``hold-buffers-flow-f104b8c.rst`` (hold buffers by class),
 ``bench-closure.rst`` (overflow bound and mutant survivors),

@@ -65,7 +65,9 @@ e3f851e) unless a row says otherwise.
 Release 1.0 is the final database of run `flow-6f29234`, built from a clean
 checkout by `make signoff` and released by
 `signoff run signoff/fsa.toml --release` (`SIGNOFF PASS`, record
-"Fifth full pass, run flow-6f29234"). Its figures come from commit e3f851e.
+"Fifth full pass, run flow-6f29234"). Its figures come from commit e3f851e,
+whose flow scripts are those of the run, and `git checkout e3f851e` followed
+by `make signoff` rebuilds it.
 `make views` hands off the GDS, the abstract LEF, the timing models of both
 modes at SS and FF, the netlist, the SPEF and the SDC of both modes as the
 tool writes them (integration notes, section Views). The known limits are
@@ -80,6 +82,38 @@ these:
   chip's drop up to the pins adds to it.
 - 16,778 hold buffers stand in the design, most of them from the 20 ps
   repair margin on scan hops (record "Hold buffers, run flow-f104b8c").
+
+## Release 1.1, in progress
+
+The flow on `main` differs from release 1.0's and has not yet been signed
+off, so the table above still describes release 1.0. Release 1.1 removes
+hold buffers at their causes and restores the setup margin (specification,
+Scan and Timing closure):
+
+- The tree stage orders each scan chain by clock leaf, keeping its flops,
+  length and end flops, hangs a moved leaf group on the nearest node of its
+  tree, and repairs hold before routing at a 5 ps margin instead of 20 ps.
+- The ECO stage repairs hold on the routed database in each mode with the
+  parasitics of a separate extraction and routes the touched nets again,
+  extracts the result once more, makes the clock swaps, and raises setup at
+  SS to 10 ps by same-width threshold-voltage swaps last.
+
+The trial run `trial-3f88af3` (record "Trial of the release 1.1 flow")
+took the tree stage to detailed routing from release 1.0's scan database.
+On the global route database it has 1,508 hold buffers against 16,778, 84
+of them on scan hops against 12,735, and detailed routing ended with no
+violation and +6.0 ps of setup at SS on the flow's extraction. These are
+not release figures. The open points are these:
+
+- The routed hold step's detailed routing sweeps the whole die in each
+  iteration even though only the touched nets keep their guides (30
+  minutes and 38 GB for its first iteration in the trial), so the ECO stage
+  takes over an hour a mode.
+- The setup step has run only on release 1.0's ECO database (7 swaps,
+  +0.7 to +11.1 ps), not yet on a new routed database.
+- No full `make signoff` of the new flow has run, so the targets of
+  release 1.1 (at most 5,000 hold buffers, setup of at least 10 ps at SS,
+  cells, area, wire and power below release 1.0's) are not yet measured.
 
 ## What is needed
 
