@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/lib/clock_query.tcl
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -140,24 +141,13 @@ proc tree_level {start end} {
   return $best
 }
 
-# earliest and latest clock arrival of a pin at one corner, in ps
-proc clock_range {pin {corner fast}} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
-        lappend times [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
+# earliest and latest clock arrival of a pin, at FF unless a corner is given
+proc clock_bounds {pin {corner fast}} {
+  set range [clock_range $pin $corner]
+  if {$range eq ""} {
     error "no clock arrival at $corner at [get_full_name $pin]"
   }
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return $range
 }
 
 proc relation_name {level} {

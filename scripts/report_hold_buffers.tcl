@@ -331,13 +331,13 @@ dict for {end records} $endpoints {
 # clock difference that a hold check sees at FF: late capture less early launch, less the
 # pessimism of the clock path that they share
 proc hold_clock {start end} {
-  lassign [clock_range [get_pins [$start getName]/CLK]] launch_early launch_late
-  lassign [clock_range [get_pins [$end getName]/CLK]] capture_early capture_late
+  lassign [clock_bounds [get_pins [$start getName]/CLK]] launch_early launch_late
+  lassign [clock_bounds [get_pins [$end getName]/CLK]] capture_early capture_late
   set start_nets [clock_nets $start]
   set shared 0.0
   foreach net [clock_nets $end] {
     if {[lsearch -exact $start_nets $net] >= 0} {
-      lassign [clock_range [get_pins [pin_name [$net getFirstOutput]]]] common_early common_late
+      lassign [clock_bounds [get_pins [pin_name [$net getFirstOutput]]]] common_early common_late
       set shared [expr {$common_late - $common_early}]
       break
     }

@@ -201,7 +201,7 @@ proc hop_terms {end hop corner} {
     set launch [lindex $arrivals 0]
     set first 1
   } else {
-    set launch [lindex [clock_range [get_pins [$start_inst getName]/CLK] $corner] 0]
+    set launch [lindex [clock_bounds [get_pins [$start_inst getName]/CLK] $corner] 0]
     set first 0
   }
   set cell 0.0

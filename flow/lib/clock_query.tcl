@@ -1,5 +1,5 @@
-# clock arrival of a pin at one corner, midway between early and late, in ps
-proc clock_arrival {pin corner} {
+# earliest and latest clock arrival of a pin at one corner, in ps, or nothing when no clock reaches it
+proc clock_range {pin corner} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
@@ -15,7 +15,16 @@ proc clock_arrival {pin corner} {
   if {![llength $times]} {
     return ""
   }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# clock arrival of a pin at one corner, midway between early and late, in ps
+proc clock_arrival {pin corner} {
+  set range [clock_range $pin $corner]
+  if {$range eq ""} {
+    return ""
+  }
+  return [expr {([lindex $range 0] + [lindex $range 1]) / 2.0}]
 }
 
 # clock pins of the registers of one clock, clock gates left out
