@@ -638,8 +638,9 @@ threshold-voltage swaps.
        extraction.
    * - Setup, global routing
      - 10 ps
-     - Global route slack moved by 3 to 12 ps to the extraction in the
-       last two runs.
+     - Global route slack moved by 3 to 20 ps, either way, to the
+       extraction in the last three runs (-14.0 to +6.0 ps in run
+       trial-3f88af3), so the routed setup step closes the margin.
    * - Setup, routed
      - 10 ps, aimed at 11 ps
      - The target of the release.
