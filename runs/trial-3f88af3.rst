@@ -244,10 +244,12 @@ With the guides of every untouched net cleared, the router's track
 assignment handled only the touched nets (162 vertical and 117 horizontal
 wires), and its memory stood at 5 GB. Its first detailed routing iteration
 then swept every worker of the die, as in a full route: 30 minutes, 38 GB,
-and 641 violations at its end, whose cause was not traced. The session was
-still routing when this record was written, so its violation count, the
-shift hold session, the swap steps, the final stage and sign-off of the
-trial are not known.
+and 641 violations at its end, whose cause was not traced. Its second
+iteration still stood at 632 violations at 60%, so the router does not
+converge with the untouched nets' guides cleared, likely because it cannot
+route those nets again where they take part in a violation. The session was
+stopped unfinished, so the shift hold session, the swap steps, the final
+stage and sign-off of the trial did not run.
 
 Not run or open
 ---------------

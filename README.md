@@ -107,8 +107,9 @@ not release figures. The open points are these:
 
 - The routed hold step's detailed routing sweeps the whole die in each
   iteration even though only the touched nets keep their guides (30
-  minutes and 38 GB for its first iteration in the trial), so the ECO stage
-  takes over an hour a mode.
+  minutes and 38 GB an iteration in the trial), and it did not converge:
+  641 violations after the first iteration and 632 at 60% of the second.
+  The step does not yet work.
 - The setup step has run only on release 1.0's ECO database (7 swaps,
   +0.7 to +11.1 ps), not yet on a new routed database.
 - No full `make signoff` of the new flow has run, so the targets of
@@ -138,7 +139,7 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit 1c8534a with an empty HOME it took 13.5
+threads. On a clean clone of commit 79bc52d with an empty HOME it took 13.9
 minutes and ended with 6 passed, 0 failed.
 
 ## Building
