@@ -662,7 +662,8 @@ The ECO stage runs these steps in order, each in a session of its own:
    router violation or an unrouted net. The same follows in ``shift``, with
    ``scan_en`` free, on a new extraction of the functional result, since the
    timer crashed on the port delays' reference pins with both modes loaded
-   in one session.
+   in one session. In its first trial the incremental detailed routing did
+   not converge (record "Trial of the release 1.1 flow").
 #. The result is extracted again, and every later step reads that SPEF.
 #. The clock swaps follow: the port step in ``func``, then the lane scan
    branches in ``shift``.
