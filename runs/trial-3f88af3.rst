@@ -200,10 +200,11 @@ Detailed routing
 ----------------
 
 Detailed routing took 142 minutes on 8 threads and ended with no violation
-(110 minutes in flow-6f29234), with a peak of 37.1 GB. The flow's
-extraction of the routed database (``flow/lib/extract.tcl``) gave +6.0 ps of
-setup at SS, 20 ps better than the global route estimate, so the estimate
-after the global route stage's legalization was pessimistic here, where in
+(110 minutes in flow-6f29234), with a peak of 37.1 GB. On the flow's
+extraction of the routed database (``flow/lib/extract.tcl``) the functional
+hold session read +6.0 ps of setup at SS with its 25 buffers in (below),
+20 ps better than the global route estimate, so the estimate after the
+global route stage's legalization was pessimistic here, where in
 flow-6f29234 it was 3.3 ps optimistic.
 
 The scan hops on that extraction (``make report_scan_hops STAGE=5_2_route

@@ -101,9 +101,9 @@ Scan and Timing closure):
 The trial run `trial-3f88af3` (record "Trial of the release 1.1 flow")
 took the tree stage to detailed routing from release 1.0's scan database.
 On the global route database it has 1,508 hold buffers against 16,778, 84
-of them on scan hops against 12,735, and detailed routing ended with no
-violation and +6.0 ps of setup at SS on the flow's extraction. These are
-not release figures. The open points are these:
+of them on scan paths against 12,735, and detailed routing ended with no
+violation and +6.0 ps of setup at SS on the flow's extraction (with the
+routed hold step's 25 buffers in). These are not release figures. The open points are these:
 
 - The routed hold step's detailed routing sweeps the whole die in each
   iteration even though only the touched nets keep their guides (30
