@@ -21,16 +21,6 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $total}]
 }
 
-proc corner_slacks {} {
-  set slacks {}
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      dict set slacks $corner $side [sta::worst_slack -$side -scene $corner]
-    }
-  }
-  return $slacks
-}
-
 proc endpoint_slack {pin} {
   set ends [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
   return [sta::time_sta_ui [[lindex $ends 0] slack]]

@@ -39,18 +39,9 @@ if {$mode eq "func"} {
   # is left free as in the shift stage, to give the gated registers' shift paths their repair
   unset_case_analysis [get_ports scan_en]
 }
-set scenes {slow fast}
 end_phase load
 
-# worst setup and hold at each corner
-proc scene_slacks {scenes} {
-  set slacks {}
-  foreach scene $scenes {
-    dict set slacks $scene [list [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-  }
-  return $slacks
-}
-set slacks_before [scene_slacks $scenes]
+set slacks_before [corner_slacks]
 
 set short_endpoints [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
   -group_path_count 1000000 -endpoint_path_count 1]]
@@ -104,12 +95,13 @@ check_placement -verbose
 global_connect
 end_phase legalize
 
-set slacks_after [scene_slacks $scenes]
+set slacks_after [corner_slacks]
 puts "worst setup and hold after the repair: $slacks_after"
-dict for {scene slacks} $slacks_after {
-  set setup_before [lindex [dict get $slacks_before $scene] 0]
-  if {[lindex $slacks 0] < min($setup_before, 0.0)} {
-    error [format "hold repair took setup of %s from %.1f to %.1f ps" $scene $setup_before [lindex $slacks 0]]
+foreach corner $corners {
+  set setup_before [dict get $slacks_before $corner max]
+  set setup_after [dict get $slacks_after $corner max]
+  if {$setup_after < min($setup_before, 0.0)} {
+    error [format "hold repair took setup of %s from %.1f to %.1f ps" $corner $setup_before $setup_after]
   }
 }
 
@@ -167,11 +159,10 @@ check_antennas -report_file $report_dir/eco_hold_${mode}_antennas.txt
 set report [open $report_dir/eco_hold_$mode.txt w]
 puts $report "Hold repair of mode $mode on $base at a margin of $eco_hold_margin ps\n"
 puts $report [format "%-6s %13s %12s %12s %11s" Corner "Setup before" "Setup after" "Hold before" "Hold after"]
-foreach scene $scenes {
-  lassign [dict get $slacks_before $scene] setup_before hold_before
-  lassign [dict get $slacks_after $scene] setup_after hold_after
-  puts $report [format "%-6s %13.1f %12.1f %12.1f %11.1f" [dict get {slow SS fast FF} $scene] \
-    $setup_before $setup_after $hold_before $hold_after]
+foreach corner $corners {
+  puts $report [format "%-6s %13.1f %12.1f %12.1f %11.1f" [dict get {slow SS fast FF} $corner] \
+    [dict get $slacks_before $corner max] [dict get $slacks_after $corner max] \
+    [dict get $slacks_before $corner min] [dict get $slacks_after $corner min]]
 }
 puts $report "\nThe slack after is the repair's own, on the SPEF of $base with estimates for the changed nets."
 puts $report "\nBuffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"

@@ -4,6 +4,17 @@ proc violations {side corner} {
   return [regexp -all {VIOLATED} [sta::redirect_string_end]]
 }
 
+# worst setup (max) and hold (min) slack at each corner
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      dict set slacks $corner $side [sta::worst_slack -$side -scene $corner]
+    }
+  }
+  return $slacks
+}
+
 # slack summary at both corners, then the worst paths and electrical misses
 proc report_stage_timing {stage title} {
   global report_dir
