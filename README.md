@@ -20,7 +20,9 @@ The design is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a
 clean build (run `flow-6f29234`, figures from commit e3f851e) ended
 `SIGNOFF PASS` in both modes at SS, TT and FF, with every own check
 passing, and `signoff run signoff/fsa.toml --release` on the same final
-database also ended `SIGNOFF PASS`. Nothing is pending. The RTL is frozen
+database also ended `SIGNOFF PASS`, with nothing pending. The flow on `main`
+has changed since and is not signed off; its misses stand in
+`signoff/pending` (section Release 1.1, in progress). The RTL is frozen
 (specification, RTL freeze). Setup at SS has 0.7 ps of margin, and the
 figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -103,7 +105,8 @@ took the tree stage to detailed routing from release 1.0's scan database.
 On the global route database it has 1,508 hold buffers against 16,778, 84
 of them on scan paths against 12,735, and detailed routing ended with no
 violation and +6.0 ps of setup at SS on the flow's extraction (with the
-routed hold step's 25 buffers in). These are not release figures. The open points are these:
+routed hold step's 25 buffers in). These are not release figures. The open points are these, the first three also in
+`signoff/pending`:
 
 - The routed hold step's detailed routing sweeps the whole die in each
   iteration even though only the touched nets keep their guides (30
@@ -111,7 +114,12 @@ routed hold step's 25 buffers in). These are not release figures. The open point
   641 violations after the first iteration and 632 at 60% of the second.
   The step does not yet work.
 - The setup step has run only on release 1.0's ECO database (7 swaps,
-  +0.7 to +11.1 ps), not yet on a new routed database.
+  +0.7 to +11.1 ps), not yet on a new routed database, whose setup at SS
+  read +6.0 ps in the trial.
+- The own clock report on the trial's tree-stage database (placement
+  estimate) reads the `clk_core` port registers within 30.2 ps of the mean,
+  against the plan's 25 ps and 15.6 ps for release 1.0 on the same
+  estimate; the routed figure was not measured.
 - No full `make signoff` of the new flow has run, so the targets of
   release 1.1 (at most 5,000 hold buffers, setup of at least 10 ps at SS,
   cells, area, wire and power below release 1.0's) are not yet measured.
