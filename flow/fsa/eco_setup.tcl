@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-sta::worst_slack -max
 
 # setup at SS raised by threshold-voltage swaps on the worst paths
 set setup_goal [expr {$eco_setup_target + $eco_setup_aim}]
