@@ -246,7 +246,7 @@ assignment handled only the touched nets (162 vertical and 117 horizontal
 wires), and its memory stood at 5 GB. Its first detailed routing iteration
 then swept every worker of the die, as in a full route: 30 minutes, 38 GB,
 and 641 violations at its end, whose cause was not traced. Its second
-iteration still stood at 632 violations at 60%, so the router does not
+iteration ended with 622 violations, so the router does not
 converge with the untouched nets' guides cleared, likely because it cannot
 route those nets again where they take part in a violation. The session was
 stopped unfinished, so the shift hold session, the swap steps, the final

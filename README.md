@@ -111,7 +111,7 @@ routed hold step's 25 buffers in). These are not release figures. The open point
 - The routed hold step's detailed routing sweeps the whole die in each
   iteration even though only the touched nets keep their guides (30
   minutes and 38 GB an iteration in the trial), and it did not converge:
-  641 violations after the first iteration and 632 at 60% of the second.
+  641 violations after the first iteration and 622 after the second.
   The step does not yet work.
 - The setup step has run only on release 1.0's ECO database (7 swaps,
   +0.7 to +11.1 ps), not yet on a new routed database, whose setup at SS
