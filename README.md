@@ -147,7 +147,7 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit 79bc52d with an empty HOME it took 13.9
+threads. On a clean clone of commit 466bdb1 with an empty HOME it took 13.3
 minutes and ended with 6 passed, 0 failed.
 
 ## Building
