@@ -2,6 +2,11 @@
 set clock_buffers {BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_pad_buffer BUFx2_ASAP7_75t_SL
+# sizes that a pad buffer of the port registers may take
+set clock_pad_masters {}
+foreach size {2 3 4 5 6f 8 10} {
+  lappend clock_pad_masters BUFx${size}_ASAP7_75t_SL
+}
 
 # the kit's clock wire estimate is 51 ohm/um, while M5 has 19, so the tree is built for M5
 set clock_wire_layer M5

@@ -122,10 +122,17 @@ proc tree_root {net} {
   }
 }
 
-# padding only delays a leaf, so a port register whose own leaf comes late is moved to the
-# nearest leaf of the same ungated tree whose registers arrive within half the goal of the mean
+# padding only delays a leaf, so port registers whose own leaf comes late get a leaf of their own:
+# a copy of the driver of a leaf of the same ungated tree whose registers arrive within half the
+# goal of the mean, on that leaf's parent net, placed among the moved registers
+# the parent nearest the registers is taken, and leaves driven by a pad buffer are passed over:
+# hung on such a leaf itself in the trial of commit 3f88af3, 23 port registers loaded its BUFx2
+# to 63 ps of slew and came 30 ps late
 proc move_late_port_registers {latencies port_names goal} {
+  global clock_pad_buffer
+  set block [ord::get_db_block]
   set moved 0
+  set index 0
   dict for {clock entries} $latencies {
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
     set leaf_total {}
@@ -140,6 +147,8 @@ proc move_late_port_registers {latencies port_names goal} {
       dict incr leaf_count $net
       dict set leaf_total $net [expr {[dict get $leaf_total $net] + $latency}]
     }
+    # registers to move, by the leaf that they go beside
+    set groups {}
     foreach entry $entries {
       lassign $entry pin latency
       if {$latency <= $mean + $goal} continue
@@ -154,8 +163,13 @@ proc move_late_port_registers {latencies port_names goal} {
         set arrival [expr {[dict get $leaf_total $net] / $count}]
         if {abs($arrival - $mean) > $goal / 2} continue
         if {[tree_root $net] ne $root} continue
-        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] eq $clock_pad_buffer} continue
+        set parent [[$driver findITerm A] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver eq "NULL"} continue
+        lassign [[$parent_driver getInst] getLocation] parent_x parent_y
+        set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
           set best $net
           set best_distance $distance
@@ -165,13 +179,34 @@ proc move_late_port_registers {latencies port_names goal} {
         puts [format "late port register %s at %.1f ps, mean %.1f ps: no leaf near the mean" $name $latency $mean]
         continue
       }
-      $iterm disconnect
-      $iterm connect $best
-      puts [format "late port register %s at %.1f ps, mean %.1f ps: moved to %s" $name $latency $mean [$best getName]]
-      incr moved
+      dict lappend groups $best [list $iterm $name $latency]
+    }
+    dict for {leaf members} $groups {
+      set driver [[$leaf getFirstOutput] getInst]
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_port_$index]
+      set net [odb::dbNet_create $block clknet_port_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        lassign $member iterm name latency
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $net
+        puts [format "late port register %s at %.1f ps, mean %.1f ps: moved to %s, a copy of the driver of %s" \
+          $name $latency $mean [$net getName] [$leaf getName]]
+        incr moved
+      }
+      $buffer setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+      $buffer setPlacementStatus PLACED
+      incr index
     }
   }
-  puts "late port registers moved: $moved"
+  puts "late port registers moved: $moved, onto $index new leaves"
 }
 
 # registers behind a clock net, through buffers, inverters and gates

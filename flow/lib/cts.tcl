@@ -372,9 +372,16 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   if {![dict size $groups]} break
 }
 
+set port_names [port_registers]
+
+# late port registers onto leaves of their own, before the early ones are padded, so that a new
+# leaf that comes out early is padded too
+move_late_port_registers [register_latencies slow placement] $port_names $port_balance_goal
+
+set pads_before [lmap inst [$block getInsts] { if {![string match clkpad* [$inst getName]]} continue; $inst getName }]
+
 # port registers balanced as one group per clock
 # port budgets count from each clock's mean arrival, so early port registers are padded towards it
-set port_names [port_registers]
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set groups {}
   dict for {clock entries} [register_latencies slow placement] {
@@ -393,8 +400,78 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   if {![dict size $groups]} break
 }
 
-# late port registers onto an earlier leaf
-move_late_port_registers [register_latencies slow placement] $port_names $port_balance_goal
+# pad buffers of the port registers sized to their load
+# a BUFx2 ahead of 23 early port registers took them from about 26 ps early to 18 ps late of the
+# mean (trial of commit 3f88af3), so each pad buffer of this step takes the size among
+# clock_pad_masters that brings its registers nearest their clock's mean
+set port_pads {}
+foreach inst [$block getInsts] {
+  if {[string match clkpad* [$inst getName]] && [$inst getName] ni $pads_before} {
+    lappend port_pads $inst
+  }
+}
+if {[llength $port_pads]} {
+  set offsets {}
+  foreach master $clock_pad_masters {
+    foreach pad $port_pads {
+      replace_cell [$pad getName] $master
+    }
+    set arrival {}
+    set means {}
+    dict for {clock entries} [register_latencies slow placement] {
+      dict set means $clock [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+      foreach entry $entries {
+        lassign $entry pin latency
+        dict set arrival [sta::sta_to_db_pin $pin] [list $clock $latency]
+      }
+    }
+    foreach pad $port_pads {
+      set total 0.0
+      set count 0
+      foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![dict exists $arrival $iterm]} continue
+        lassign [dict get $arrival $iterm] clock latency
+        set total [expr {$total + $latency - [dict get $means $clock]}]
+        incr count
+      }
+      if {$count} {
+        dict set offsets [$pad getName] $master [expr {$total / $count}]
+      }
+    }
+  }
+  foreach pad $port_pads {
+    set name [$pad getName]
+    if {![dict exists $offsets $name]} {
+      error "port pad $name drives no register of a clock"
+    }
+    set best ""
+    dict for {master offset} [dict get $offsets $name] {
+      if {$best eq "" || abs($offset) < abs($best_offset)} {
+        set best $master
+        set best_offset $offset
+      }
+    }
+    replace_cell $name $best
+    puts [format "port pad %s: %s, its registers %.1f ps from the mean" $name $best $best_offset]
+  }
+}
+
+# port registers left outside the goal, for the log
+dict for {clock entries} [register_latencies slow placement] {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  set outside 0
+  set worst 0.0
+  foreach entry $entries {
+    lassign $entry pin latency
+    if {[get_full_name [get_cells -of_objects $pin]] ni $port_names} continue
+    set worst [expr {max($worst, abs($latency - $mean))}]
+    if {abs($latency - $mean) > $port_balance_goal} {
+      incr outside
+    }
+  }
+  puts [format "port registers of %s: %d outside %.0f ps of the mean %.1f ps, farthest %.1f ps" $clock $outside $port_balance_goal $mean $worst]
+}
 detailed_placement
 
 # scan chains ordered by clock leaf
