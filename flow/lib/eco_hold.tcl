@@ -1,6 +1,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/eco_settings.tcl
 
 # seconds of each phase, for the report
 set phase_start [clock seconds]
@@ -15,7 +16,11 @@ proc end_phase {name} {
 # one session a mode, functional first, each on the parasitics extracted from its own base
 # OpenSTA 26Q2 with both modes in one session (define_scene -mode) crashed in the arrival search
 # on the reference pins of the port delays (ArrivalVisitor::enqueueRefPinInputDelays), so the
-# shift session repairs the routed result of the functional one
+# shift session repairs the result of the functional one
+# the detailed router sweeps the whole die in every iteration, however few nets it routes
+# (30 minutes an iteration in run trial-3f88af3), so it runs once, in the shift session: the
+# functional session leaves its touched nets with new guides and no wires, and the extraction
+# between the sessions gives those nets no wire parasitics, which for hold is the pessimistic side
 set mode $::env(ECO_MODE)
 set base [dict get {func 5_2_route shift 5_3_eco_hold_func} $mode]
 set result [dict get {func 5_3_eco_hold_func shift 5_3_eco_hold} $mode]
@@ -131,30 +136,37 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_hold_$mode.rpt
-
-# the router routes every net that has guides, and the routed database keeps the guides of all
-# of them, so only the touched nets keep theirs and every other net stays as routed
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  }
-}
 end_phase global_route
 
-detailed_route -output_drc $report_dir/eco_hold_${mode}_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-end_phase detailed_route
-
-# every net with two or more pins must carry a wire
+set violations "not routed in this session"
 set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+if {$mode eq "shift"} {
+  # the router routes every net that has guides, and the routed database keeps the guides of all
+  # of them, so only the nets without wires, touched in either session, keep theirs
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } else {
+      incr routed
+    }
   }
+  puts "nets to route: $routed"
+
+  detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  end_phase detailed_route
+
+  # every net with two or more pins must carry a wire
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  check_antennas -report_file $report_dir/eco_hold_antennas.txt
 }
-check_antennas -report_file $report_dir/eco_hold_${mode}_antennas.txt
 
 set report [open $report_dir/eco_hold_$mode.txt w]
 puts $report "Hold repair of mode $mode on $base at a margin of $eco_hold_margin ps\n"
@@ -167,7 +179,7 @@ foreach corner $corners {
 puts $report "\nThe slack after is the repair's own, on the SPEF of $base with estimates for the changed nets."
 puts $report "\nBuffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"
 puts $report "Endpoints under the margin before the repair: $short_endpoints"
-puts $report "Nets rerouted: [dict size $touched]"
+puts $report "Nets whose wires were removed in this session: [dict size $touched]"
 puts $report "Router violations: $violations"
 puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
 puts $report "\n[format "%-16s %9s" Phase Seconds]"
@@ -176,7 +188,7 @@ foreach {name seconds} $phase_times {
 }
 close $report
 
-if {$violations != 0 || [llength $unrouted]} {
+if {$mode eq "shift" && ($violations != 0 || [llength $unrouted])} {
   error "the incremental route left $violations violations and [llength $unrouted] nets without wires"
 }
 
