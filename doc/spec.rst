@@ -141,11 +141,17 @@ The leaf buffer itself moves to the centre of the group that it keeps. Each
 group's buffer is then driven by the nearest node of the same tree at the
 depth of the leaf buffer's own parent. Left on its old parent, a moved group
 reached it over a long net and a repair buffer, and gave the latest register
-of run flow-6f29234. A leaf whose registers arrive more than 60 ps before the latest, and a port
-register more than 10 ps before its clock's mean, gets a buffer ahead of it. A
-port register more than 10 ps after the mean is moved to the nearest leaf of
-the same ungated tree whose registers arrive within 5 ps of the mean, because
-padding cannot make a register earlier. A balancing delay buffer that the tree
+of run flow-6f29234. A leaf whose registers arrive more than 60 ps before the latest gets a buffer
+ahead of it. Port registers more than 10 ps after their clock's mean then get a
+leaf of their own, because padding cannot make a register earlier: a copy of
+the driver of a leaf of the same ungated tree whose registers arrive within
+5 ps of the mean, hung on that leaf's parent and placed among the moved
+registers. The parent nearest the registers is taken, and leaves that a pad
+buffer drives are passed over. After that, port registers more than 10 ps
+before the mean get a pad buffer ahead of them, and each such pad takes the
+size among BUFx2 to BUFx10 (SLVT) that brings its registers nearest the mean.
+A BUFx2 ahead of 23 port registers had taken them from early to 18 ps late,
+and the late ones had then been hung on that pad's net, 30 ps after the mean. A balancing delay buffer that the tree
 builder put ahead of a clock gate is removed again when every register behind
 it still arrives at or after its clock's mean without it, since it only adds
 insertion.

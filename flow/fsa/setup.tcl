@@ -130,6 +130,13 @@ set port_buffer BUFx2_ASAP7_75t_$primary_vt
 # placement estimates (tree stage of run flow-6f29234, its hold buffers taken out), which the
 # earlier 20 ps margin buffered
 set hold_margin 5
+# from global route to extraction, register paths lost up to 6 ps of hold at FF and paths from
+# input ports about 16 ps, since their input delays count from the clock's mean arrival (run
+# trial-3f88af3: 22 register endpoints fell under 3 ps from a 5 ps margin, two below zero, and
+# scan_in hops fell to -7.6 ps in func and -12.1 ps in shift), so the last repairs before routing
+# keep these margins, and the routed hold step finds little or nothing to buffer
+set grt_hold_margin 10
+set port_hold_margin 25
 set setup_margin 10
 set slew_margin 30
 set routing_adjustment 0.25

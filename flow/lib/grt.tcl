@@ -19,8 +19,12 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 global_route -start_incremental
+detailed_placement
+# the paths from input ports to their own margin, in func; the placement above sets up the
+# legalizer that the port repair places its buffers with
+puts "port hold endpoints repaired: [repair_port_hold $port_hold_margin]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 check_placement -verbose

@@ -72,3 +72,21 @@ proc rename_clashing_nets {block} {
     }
   }
 }
+
+# hold repair of the paths that an input port launches, to a margin of their own, in ps
+# their input delays count from the clock's mean arrival, and from global route to extraction
+# they lost about 16 ps of hold at FF in both modes, against at most 6 ps for register paths
+# (run trial-3f88af3: scan_in hops from 4.1 to -12.1 ps in shift, from 8 or more to -7.6 in func)
+# returns the number of endpoints repaired
+proc repair_port_hold {margin} {
+  set inputs [lmap port [all_inputs] { if {[sta::is_clock_src [sta::get_port_pin $port]]} continue; set port }]
+  set ends {}
+  foreach end [find_timing_paths -from $inputs -path_delay min -slack_max $margin \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend ends [$end pin]
+  }
+  foreach pin $ends {
+    rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10
+  }
+  return [llength $ends]
+}

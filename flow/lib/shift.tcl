@@ -93,6 +93,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+# the paths from input ports to their own margin, in shift
+puts "port hold endpoints repaired: [repair_port_hold $port_hold_margin]"
 detailed_placement
 check_placement -verbose
 global_connect
