@@ -2,9 +2,12 @@
 # the ECO stage and what follows it
 
 # hold margin of the last repair, on the routed database and its extracted parasitics
-# the flow's extraction gave sign-off's worst setup and hold (run flow-6f29234), and the margin
-# covers the new buffers' nets, which are timed on placement estimates until the next extraction
-set eco_hold_margin 3
+# the flow's extraction gave sign-off's worst setup and hold (run flow-6f29234)
+# the repair buffers only endpoints below zero, because each buffer means a detailed route of
+# the whole die: with a 3 ps margin in run trial-3f88af3, 25 buffers took 30 minutes for each
+# routing iteration and 622 violations were left after the second, and the margins before
+# routing are set so that the routed database has little or nothing below zero
+set eco_hold_margin 0
 # setup at SS is raised to the target by threshold-voltage swaps, in ps
 # the swaps aim 1 ps above the target, which the port step's clock swaps may then spend
 set eco_setup_target 10.0

@@ -153,8 +153,13 @@ if {$mode eq "shift"} {
   }
   puts "nets to route: $routed"
 
-  detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
+  # the router checks the whole die even with nothing to route, so it runs only for new wires
+  if {$routed} {
+    detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+  } else {
+    set violations 0
+  }
   end_phase detailed_route
 
   # every net with two or more pins must carry a wire
