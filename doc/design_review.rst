@@ -191,6 +191,10 @@ which the plan as written would fail or undo a met target.
      - The hold step reads the routed database with the SPEF of a separate
        extraction, legalizes its buffers, reroutes only the touched nets and
        writes that database; a new extraction runs before every later step.
+       It buffers only endpoints below zero, and the margins before routing
+       (10 ps at global routing, 25 ps on paths from input ports) carry the
+       routing loss measured on run trial-3f88af3, because the incremental
+       detailed route did not converge there in three attempts.
      - Open: DRC, LVS and routing of the release run, and hold in ``shift``
        at FF on the new extraction. Not yet run.
    * - R3-2
@@ -219,9 +223,10 @@ which the plan as written would fail or undo a met target.
        setup step on a detailed-routed, extracted trial with a histogram of
        the scan hops' hold slack per stage.
      - Partly: the record of run trial-3f88af3 judges the chain order at
-       global routing and gives the scan hops' hold slack per stage through
-       the routed extraction. The setup step has not yet run on a routed
-       trial.
+       global routing, gives the scan hops' hold slack per stage through
+       the routed extraction, and sets the hold margins before routing from
+       the endpoints' loss between global route and extraction. The setup
+       step has not yet run on a routed trial.
    * - R3-5
      - The ECO port step keeps a swap while setup stays above the lower of
        its slack and 5 ps, so it can spend a restored margin, and clock

@@ -613,11 +613,14 @@ Timing closure
 
 Setup is repaired at SS after placement, after the tree and after global
 routing, the last with a 10 ps margin on the global route estimate. Hold is
-repaired at SS and FF in ``func`` after the tree and after global routing,
-and in ``shift`` with ``scan_en`` free in the shift stage, each with a 5 ps
-margin on estimated parasitics. The last hold repair runs on the routed
-database with extracted parasitics, and the last setup repair after it by
-threshold-voltage swaps.
+repaired at SS and FF in ``func`` after the tree (5 ps margin, placement
+estimate) and after global routing (10 ps, global route estimate), and in
+``shift`` with ``scan_en`` free in the shift stage (5 ps, placement
+estimate). The paths that an input port launches are then repaired endpoint
+by endpoint to 25 ps, in ``shift`` in the shift stage and in ``func`` at
+global routing. The last hold repair runs on the routed database with
+extracted parasitics and buffers only endpoints below zero, and the last
+setup repair follows it by threshold-voltage swaps.
 
 .. list-table::
    :header-rows: 1
@@ -625,23 +628,32 @@ threshold-voltage swaps.
 
    * - Margin
      - Value
-     - Basis (run flow-6f29234)
-   * - Hold, before routing
+     - Basis
+   * - Hold, tree and shift stages
      - 5 ps
      - With the chains ordered by leaf and the hold buffers taken out of
-       the tree stage's database, 8,158 of the 13,645 scan inputs had 15 to
-       20 ps of hold slack at FF on placement estimates, which a 20 ps
-       margin buffered. From the global route estimate to the extraction,
-       scan hops lost 0.8 ps of hold slack at FF on average and up to
-       19.6 ps, the largest losses in the clock tree (record "Scan hops, run
-       flow-6f29234"). The margin covers the mean, and the routed repair the
-       tail.
+       the tree stage's database of run flow-6f29234, 8,158 of the 13,645
+       scan inputs had 15 to 20 ps of hold slack at FF on placement
+       estimates, which the earlier 20 ps margin buffered.
+   * - Hold, global routing
+     - 10 ps
+     - In run trial-3f88af3 (5 ps here), register endpoints lost up to
+       6 ps of hold at FF from the global route estimate to the extraction:
+       22 fell below 3 ps and two below zero. Scan hops lost less: same-leaf
+       hops kept 11.0 ps or more at FF.
+   * - Hold, paths from input ports
+     - 25 ps
+     - Their input delays count from the clock's mean arrival, and in run
+       trial-3f88af3 they lost about 16 ps from global route to extraction:
+       scan_in hops from 8 ps or more to -7.6 ps in ``func``, and from
+       4.1 ps to -12.1 ps in ``shift``.
    * - Hold, routed
-     - 3 ps
-     - The flow's extraction gave the same worst setup and hold slack as
-       sign-off's (0.7 ps and 11.8 ps). The margin covers the nets of the
-       new buffers, which are timed on placement estimates until the next
-       extraction.
+     - 0 ps
+     - Each buffer inserted here costs a detailed route of the whole die
+       (30 minutes an iteration in run trial-3f88af3), so the margins before
+       routing carry the routing loss and this step buffers only what is
+       still below zero. The flow's extraction gave the same worst setup and
+       hold slack as sign-off's in run flow-6f29234 (0.7 ps and 11.8 ps).
    * - Setup, global routing
      - 10 ps
      - Global route slack moved by 3 to 20 ps, either way, to the
@@ -653,7 +665,10 @@ threshold-voltage swaps.
    * - Hold floor of the setup swaps
      - 2 ps
      - A new extraction and the shift session read hold within 0.1 ps of
-       the functional session on the ECO database.
+       the functional session on the ECO database of run flow-6f29234.
+
+The ECO margins are kept apart from the stage settings, so that changing
+them reruns only the ECO stage and what follows it.
 
 The ECO stage runs these steps in order, each in a session of its own:
 
@@ -664,12 +679,18 @@ The ECO stage runs these steps in order, each in a session of its own:
 #. Hold is repaired in ``func`` at SS and FF on that SPEF, with the changed
    nets on placement estimates. Only new and resized cells are legalized,
    with every other cell locked, and the nets whose pins changed or moved
-   lose their wires and are routed again incrementally. The step fails on a
-   router violation or an unrouted net. The same follows in ``shift``, with
-   ``scan_en`` free, on a new extraction of the functional result, since the
-   timer crashed on the port delays' reference pins with both modes loaded
-   in one session. In its first trial the incremental detailed routing did
-   not converge (record "Trial of the release 1.1 flow").
+   lose their wires and get new global routes. That database is extracted,
+   the nets without wires getting no wire parasitics, which is the
+   pessimistic side for hold, and the same repair follows in ``shift`` with
+   ``scan_en`` free, since the timer crashed on the port delays' reference
+   pins with both modes loaded in one session. The shift session then
+   routes every net without wires, touched in either session, in one
+   detailed route, and only if there is one: the router sweeps the whole
+   die in each iteration however few nets it routes. The step fails on a
+   router violation or an unrouted net. The incremental detailed route has
+   not yet been seen to converge at this size (record "Trial of the release
+   1.1 flow"), which is why the margins before routing are set to leave it
+   nothing to do.
 #. The result is extracted again, and every later step reads that SPEF.
 #. The clock swaps follow: the port step in ``func``, then the lane scan
    branches in ``shift``.

@@ -252,11 +252,157 @@ route those nets again where they take part in a violation. The session was
 stopped unfinished, so the shift hold session, the swap steps, the final
 stage and sign-off of the trial did not run.
 
+Routed hold step, later attempts
+--------------------------------
+
+Three more attempts at the incremental route ran on the trial's routed
+database, each a session of the routed hold step in ``func`` (25 buffers,
+as above), with 7 or 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Attempt
+     - Commit of the step
+     - Result
+   * - Every net's guides kept, as the kit notes describe an ECO round
+     - f07c2b3, guide clearing taken out
+     - The router's guide set-up ("Init guide query") had not ended after
+       over 30 minutes at 37 GB, against 3 seconds and 1.6 GB in the full
+       route. Stopped.
+   * - Untouched guides cleared, the first routing iteration only, for its
+       violation report
+     - f07c2b3, ``-droute_end_iter 1``
+     - Twice, with other runs sharing the machine, the first iteration
+       stood at 10% for about 20 minutes at 36 GB with every thread busy,
+       where the first attempt alone had reached 20% in 6 minutes and
+       17.7 GB. Stopped both times, so the violation report was not
+       written and the 641 violations' cause is still not traced.
+
+The step as restructured at commit 2136d17 (the functional session leaves
+its touched nets without wires, the shift session routes the nets of both
+once, and only endpoints below zero are buffered) then ran on the trial's
+routed database with 4 threads. The functional session buffered 4
+endpoints (hold at FF from -10.4 to +0.7 ps on its own estimate) in 5.6
+minutes, and the extraction of its database, with 8 nets unrouted, ran
+clean. The shift session, on that extraction with ``scan_en`` free, found
+75 endpoints below zero at a worst -23.1 ps (``u_lane2/buffer_wdata[27]_reg/D``,
+lane data inputs), inserted 76 buffers (+0.1 ps after), and gave the
+router 479 nets without wires. Its first routing iteration took 6 to 7
+minutes for each tenth of the die at 4 threads, reached 36 GB at 30%, and
+stood at 242 violations at 40%, the same course as the first attempt's
+206 at 30%. It was stopped at 40% to free the machine for the release run.
+
+The flow therefore moves the routing loss into the margins before routing
+(commit 4302c09) and lets the routed hold step buffer only endpoints below
+zero (commit 2136d17); the shift session starts the router only when a net
+lacks its wires.
+
+Hold lost from global route to extraction
+-----------------------------------------
+
+The endpoints under 8 ps of hold at FF in ``func`` on the trial's
+extraction, against their slack on its global route estimate (own
+``find_timing_paths`` queries on 5_1_grt.odb and 5_2_route.odb with its
+SPEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Endpoint
+     - Global route ps
+     - Extracted ps
+     - Kind
+   * - ``u_interp0/rounded_q[11]_reg/SI``
+     - 8 or more
+     - -7.6
+     - scan_in hop, chain 5
+   * - ``u_corr0/best_base[5]_reg/D``
+     - 5.7
+     - -0.4
+     - register path
+   * - ``u_corr0/best_high[12]_reg/D``
+     - 5.1
+     - -0.2
+     - register path
+   * - ``u_interp0/history[0][740]_reg/D``
+     - 6.4
+     - 0.7
+     - register path
+   * - ``u_corr0/best_high[11]_reg/D``
+     - 7.0
+     - 0.7
+     - register path
+
+204 endpoints were under 8 ps on the extraction and 151 on the estimate; 22
+were under 3 ps, 20 of them D inputs (mostly ``u_corr0/best_*``) and 2 SI.
+In ``shift`` with ``scan_en`` free (``make report_scan_hops``), the hops
+from a port went from a worst 4.1 ps at FF on the estimate to -12.1 ps
+extracted (-10.4 ps at SS), while hops inside a leaf kept 11.0 ps or more.
+All endpoints of ``shift`` at FF, from the shift stage's placement estimate
+to the extraction: 113 were under 3 ps extracted, 87 of them lane data
+inputs (``u_lane3/buffer_wdata[14]_reg/D`` at -16.3 ps, from -5.1 ps at the
+shift stage and 4.6 ps on the global route estimate). The largest loss
+was the scan_in hop ``u_interp0/rounded_q[11]_reg/SI``, 20.5 ps (8.4 to
+-12.1 ps), and register paths lost up to 19.7 ps
+(``u_corr3/u_peak.group_sum[55]_reg/D``, 26.5 to 6.8 ps).
+
+A repair of the paths from input ports alone, endpoint by endpoint with
+``rsz::repair_hold_pin`` to 25 ps, on the trial's global route database
+took the 158 port endpoints that were under 25 ps to 25.1 ps or more at
+FF (the worst of each clock: ``clk_core`` 25.3, ``rclk0`` 25.1, ``rclk1``
+25.3, ``rclk2`` 26.1, ``rclk3`` 27.0 ps), with setup at SS at -14.0 ps, as
+before the repair. The resizer's legalizer must have been
+set up in the session first: called before any detailed placement, the
+repair crashed in ``dpl::Opendp::pointOffMacro``. That sets the 10 ps and
+25 ps margins of the specification's Timing closure.
+
+Tree stage with leaves of their own for late port registers
+-----------------------------------------------------------
+
+The tree stage at commit b24a992, again from flow-6f29234's scan database
+and with 6 threads, gives late port registers a leaf of their own and sizes
+the pads of early ones. No port register came out more than 10 ps late
+before padding; the three pads took BUFx3, BUFx10 and BUFx6f, which left
+their registers -0.8, -0.3 and +1.6 ps from the mean. The own clock report
+on its database, placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - Min ps
+     - Mean ps
+     - Max ps
+     - Skew ps
+     - Port spread ps
+   * - SS
+     - 280.4
+     - 304.9
+     - 343.0
+     - 62.6
+     - 15.0
+   * - FF
+     - 189.8
+     - 208.5
+     - 236.2
+     - 46.4
+     - 12.6
+
+At 3f88af3 the spread had been 30.2 ps at SS: a BUFx2 pad ahead of 23
+early ``u_interp2/smp_*`` registers took them 18 ps late (63 ps of slew on
+its net), and the move of late registers then hung them on that pad's net.
+The latest register is still ``u_cfg/seed[20]_reg`` at 343.0 ps, behind the
+configuration clock gate.
+
 Not run or open
 ---------------
 
 - The routed hold step has not finished on the trial, so R3-1 (DRC, LVS and
-  routing after the step) is not covered.
+  routing after the step) is not covered. The incremental detailed route
+  has not converged in any of its three attempts.
 - The setup step has not run on the trial's database. The trial's routed
   setup of +6.0 ps at SS still misses the 10 ps target before it.
 - The clock report (insertion and skew aims of 330 and 70 ps, port spread)
@@ -264,7 +410,7 @@ Not run or open
   the nearest tree node is measured only at the tree stage, where the
   latest register of ``clk_core`` stays at 343.0 ps on placement estimates
   (``u_cfg/seed[20]_reg``, behind the configuration clock gate, as in
-  flow-6f29234) and the port spread is 30.2 ps against 15.6 ps in
-  flow-6f29234 on the same estimate.
+  flow-6f29234). The port spread of 30.2 ps at 3f88af3 is 15.0 ps at
+  b24a992 (above).
 - Cells, area, wire and power of the trial were not measured at the final
   stage.
