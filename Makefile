@@ -91,7 +91,7 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 # hold buffers first, one session a mode, each timed on a separate extraction of its base
 # database; the shift session routes the touched nets of both, then a new extraction that
 # every later step reads
-$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl $(BLOCK)/eco_settings.tcl \
+$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl $(LIB)/eco_paths.tcl $(BLOCK)/eco_settings.tcl \
   constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef &: $(STAMPS)/eco_hold.sha
 	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(LOGS)/5_2_route_extract.log $(LIB)/extract.tcl
@@ -101,7 +101,7 @@ $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef &: $(STAMPS)/eco_ho
 	EXTRACT_STAGE=5_3_eco_hold $(OPENROAD) -log $(LOGS)/5_3_eco_hold_extract.log $(LIB)/extract.tcl
 
 # threshold-voltage swaps, clock swaps first and setup swaps last
-$(STAMPS)/eco.sha: $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef $(CORNERED) $(LIB)/clock_query.tcl $(BLOCK)/eco_settings.tcl \
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef $(CORNERED) $(LIB)/clock_query.tcl $(LIB)/eco_paths.tcl $(BLOCK)/eco_settings.tcl \
   $(LIB)/eco.tcl $(BLOCK)/eco_func.tcl $(BLOCK)/eco_shift.tcl $(BLOCK)/eco_setup.tcl $(BLOCK)/clock.tcl \
   constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha

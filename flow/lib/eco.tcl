@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/clock_query.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/eco_settings.tcl
+source $::env(FLOW_DIR)/lib/eco_paths.tcl
 
 # the swap steps after the hold step, one session each, each on the database of the one before
 # clock swaps come ahead of the setup swaps, so that the setup step spends nothing that they need

@@ -2,6 +2,7 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/eco_settings.tcl
+source $::env(FLOW_DIR)/lib/eco_paths.tcl
 
 # seconds of each phase, for the report
 set phase_start [clock seconds]
@@ -50,6 +51,64 @@ set slacks_before [corner_slacks]
 
 set short_endpoints [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
   -group_path_count 1000000 -endpoint_path_count 1]]
+
+# hold below the margin mended first by same-width swaps of the data path's cells, the launching
+# register included, to slower threshold voltages, which keep every wire, so that buffers, and
+# with them a detailed route of the whole die, are left only for what the swaps cannot mend
+# a swap stands if it raises the endpoint's hold and keeps the worst setup at SS at or above the
+# lower of its value before and the setup target
+set slower_vts {SL {L R} L {R} R {}}
+set setup_floor [expr {min([dict get $slacks_before slow max], $eco_setup_target)}]
+set db [ord::get_db]
+set hold_swaps {}
+set swap_count 0
+set swap_stuck {}
+while {$swap_count < $eco_setup_swap_limit} {
+  set found 0
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack -slack_max $eco_hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [[$path_end path] pin]
+    if {[dict exists $swap_stuck [get_full_name $endpoint]]} continue
+    set found 1
+    break
+  }
+  if {!$found} break
+  set worst [sta::time_sta_ui [$path_end slack]]
+  set best ""
+  # the launching register counts too, since a path between two registers may hold no other
+  # cell; clock gates stay, since they are in the clock's path
+  foreach inst [path_cells $path_end] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [$inst isDoNotTouch]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt]} continue
+    foreach slower [dict get $slower_vts $vt] {
+      set candidate [$db findMaster $stem$slower]
+      if {$candidate eq "NULL" || [$candidate getWidth] != [$master getWidth]} continue
+      replace_cell [$inst getName] $stem$slower
+      set ends [find_timing_paths -to $endpoint -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      set gain [expr {[sta::time_sta_ui [[lindex $ends 0] slack]] - $worst}]
+      if {$gain > 0.05 && [sta::worst_slack -max -scene slow] >= $setup_floor - 0.01 &&
+          ($best eq "" || $gain > [lindex $best 3])} {
+        set best [list $inst [$master getName] $stem$slower $gain]
+      }
+      replace_cell [$inst getName] [$master getName]
+    }
+  }
+  if {$best eq ""} {
+    dict set swap_stuck [get_full_name $endpoint] 1
+    continue
+  }
+  lassign $best inst from to gain
+  replace_cell [$inst getName] $to
+  if {[dict exists $hold_swaps [$inst getName]]} {
+    set from [lindex [dict get $hold_swaps [$inst getName]] 0]
+  }
+  dict set hold_swaps [$inst getName] [list $from $to]
+  incr swap_count
+}
+puts "hold swaps: $swap_count on [dict size $hold_swaps] cells, endpoints that no swap mends: [dict size $swap_stuck]"
+set slacks_swapped [corner_slacks]
+end_phase swaps
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -182,7 +241,13 @@ foreach corner $corners {
     [dict get $slacks_before $corner min] [dict get $slacks_after $corner min]]
 }
 puts $report "\nThe slack after is the repair's own, on the SPEF of $base with estimates for the changed nets."
-puts $report "\nBuffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"
+puts $report "\nThreshold-voltage swaps: $swap_count on [dict size $hold_swaps] cells, endpoints that no swap mends: [dict size $swap_stuck]"
+puts $report [format "Worst hold after the swaps: SS %.1f ps, FF %.1f ps" [dict get $slacks_swapped slow min] \
+  [dict get $slacks_swapped fast min]]
+dict for {name swap} $hold_swaps {
+  puts $report "  [format %-44s $name] [format %-24s [lindex $swap 0]] [lindex $swap 1]"
+}
+puts $report "Buffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"
 puts $report "Endpoints under the margin before the repair: $short_endpoints"
 puts $report "Nets whose wires were removed in this session: [dict size $touched]"
 puts $report "Router violations: $violations"
