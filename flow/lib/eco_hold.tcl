@@ -202,11 +202,13 @@ set unrouted {}
 if {$mode eq "shift"} {
   # the router routes every net that has guides, and the routed database keeps the guides of all
   # of them, so only the nets without wires, touched in either session, keep theirs
+  # nets of one pin carry no wire either, so only signal nets of two pins or more count
   set routed 0
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
-    } else {
+    } elseif {[$net getSigType] ni {POWER GROUND} &&
+              [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
       incr routed
     }
   }
