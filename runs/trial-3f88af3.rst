@@ -294,6 +294,17 @@ minutes for each tenth of the die at 4 threads, reached 36 GB at 30%, and
 stood at 242 violations at 40%, the same course as the first attempt's
 206 at 30%. It was stopped at 40% to free the machine for the release run.
 
+The step at commit 2b6b836 first tries same-width swaps to slower threshold
+voltages on the cells of each path below zero, the launching register
+included, and buffers only what they cannot mend. On the trial's routed
+database in ``func`` it made four swaps (the input buffers of ``scan_in[5]``
+and ``scan_in[8]`` and the registers ``u_corr0/found_tag[5]_reg`` and
+``u_corr0/peak_high[12]_reg``, L to R), which mended three of the four
+endpoints below zero, and left one buffer, for the scan_in hop of chain 5
+(-7.0 ps at FF after the swaps). In ``shift``, on the extraction of that
+result, it made 74 swaps and left 54 endpoints below zero, mostly lane data
+inputs, for 55 buffers; the session was stopped before its detailed route.
+
 The flow therefore moves the routing loss into the margins before routing
 (commit 4302c09) and lets the routed hold step buffer only endpoints below
 zero (commit 2136d17); the shift session starts the router only when a net

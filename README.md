@@ -94,35 +94,40 @@ Scan and Timing closure):
 
 - The tree stage orders each scan chain by clock leaf, keeping its flops,
   length and end flops, hangs a moved leaf group on the nearest node of its
-  tree, and repairs hold before routing at a 5 ps margin instead of 20 ps.
+  tree, gives late port registers a leaf of their own and sizes the pads of
+  early ones.
+- Hold is repaired before routing at 5 ps after the tree, 10 ps at global
+  routing, and 25 ps on paths from input ports, margins taken from the
+  hold that the routed trial lost between global route and extraction.
 - The ECO stage repairs hold on the routed database in each mode with the
-  parasitics of a separate extraction and routes the touched nets again,
-  extracts the result once more, makes the clock swaps, and raises setup at
-  SS to 10 ps by same-width threshold-voltage swaps last.
+  parasitics of a separate extraction: same-width threshold-voltage swaps
+  first, then buffers, whose nets are routed again in one detailed route.
+  It extracts the result once more, makes the clock swaps, and raises setup
+  at SS to 10 ps by same-width threshold-voltage swaps last.
 
 The trial run `trial-3f88af3` (record "Trial of the release 1.1 flow")
 took the tree stage to detailed routing from release 1.0's scan database.
 On the global route database it has 1,508 hold buffers against 16,778, 84
 of them on scan paths against 12,735, and detailed routing ended with no
-violation and +6.0 ps of setup at SS on the flow's extraction (with the
-routed hold step's 25 buffers in). These are not release figures. The open points are these, the first three also in
-`signoff/pending`:
+violation and +6.0 ps of setup at SS on the flow's extraction. These are
+not release figures. The open points are these, also in `signoff/pending`:
 
-- The routed hold step's detailed routing sweeps the whole die in each
-  iteration even though only the touched nets keep their guides (30
-  minutes and 38 GB an iteration in the trial), and it did not converge:
-  641 violations after the first iteration and 622 after the second.
-  The step does not yet work.
+- The routed hold step's incremental detailed route sweeps the whole die in
+  each iteration (30 minutes and 38 GB at 8 threads in the trial) and has
+  not converged at this size: 641 violations after its first iteration and
+  622 after its second, and later attempts were stopped unfinished. The
+  margins before routing and the swaps are meant to leave it nothing to
+  route.
 - The setup step has run only on release 1.0's ECO database (7 swaps,
   +0.7 to +11.1 ps), not yet on a new routed database, whose setup at SS
   read +6.0 ps in the trial.
-- The own clock report on the trial's tree-stage database (placement
-  estimate) reads the `clk_core` port registers within 30.2 ps of the mean,
-  against the plan's 25 ps and 15.6 ps for release 1.0 on the same
-  estimate; the routed figure was not measured.
-- No full `make signoff` of the new flow has run, so the targets of
-  release 1.1 (at most 5,000 hold buffers, setup of at least 10 ps at SS,
-  cells, area, wire and power below release 1.0's) are not yet measured.
+- The port registers' spread is measured only at the tree stage (15.0 ps
+  at SS and 12.6 ps at FF at commit b24a992, placement estimate), not yet
+  routed.
+- The release run of `make signoff` was started from an empty build and
+  had reached detailed routing at this landing; the targets of release 1.1
+  (at most 5,000 hold buffers, setup of at least 10 ps at SS, cells, area,
+  wire and power below release 1.0's) are not yet measured.
 
 ## What is needed
 
@@ -147,8 +152,9 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit 466bdb1 with an empty HOME it took 13.3
-minutes and ended with 6 passed, 0 failed.
+threads. On a clean clone of commit 0fcd1b8 with an empty HOME it took 14.8
+minutes, beside a detailed route of 8 threads, and ended with 6 passed,
+0 failed.
 
 ## Building
 
