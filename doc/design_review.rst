@@ -195,8 +195,10 @@ which the plan as written would fail or undo a met target.
        (10 ps at global routing, 25 ps on paths from input ports) carry the
        routing loss measured on run trial-3f88af3, because the incremental
        detailed route did not converge there in three attempts.
-     - Open: DRC, LVS and routing of the release run, and hold in ``shift``
-       at FF on the new extraction. Not yet run.
+     - Open: DRC, LVS and routing of the release run. On the release run's
+       routed extraction the step found no endpoint below zero in either
+       mode (hold at FF 2.3 ps) and added no cell, so the incremental route
+       has not run there.
    * - R3-2
      - A setup resize swapped in place on the routed database overlaps its
        neighbour and leaves its wires.

@@ -124,10 +124,17 @@ not release figures. The open points are these, also in `signoff/pending`:
 - The port registers' spread is measured only at the tree stage (15.0 ps
   at SS and 12.6 ps at FF at commit b24a992, placement estimate), not yet
   routed.
-- The release run of `make signoff` was started from an empty build and
-  had reached detailed routing at this landing; the targets of release 1.1
-  (at most 5,000 hold buffers, setup of at least 10 ps at SS, cells, area,
-  wire and power below release 1.0's) are not yet measured.
+- The release run of `make signoff` was started from an empty build
+  (synthesis to detailed routing at commit 4302c09, the ECO stage on at
+  f15a179, whose stage inputs before the ECO stage are the same) and was in
+  the ECO stage's swap steps at this landing. Its global route database
+  holds 2,120 hold buffers (tree 1,153, shift 513, global route 454), and
+  detailed routing ended with no violation. On its extraction the routed
+  hold step found no endpoint below zero in either mode (worst hold at FF
+  2.3 ps, at SS 12.0 ps in `func` and 4.1 ps in `shift`), so it swapped,
+  buffered and routed nothing; setup at SS was +2.9 ps before the setup
+  step. The targets of release 1.1 are not yet measured on its final
+  database.
 
 ## What is needed
 
