@@ -127,13 +127,15 @@ not release figures. The open points are these, also in `signoff/pending`:
 - The release run of `make signoff` was started from an empty build
   (synthesis to detailed routing at commit 4302c09, the ECO stage on at
   f15a179, whose stage inputs before the ECO stage are the same) and was in
-  the ECO stage's swap steps at this landing. Its global route database
+  the final stage at this landing. Its global route database
   holds 2,120 hold buffers (tree 1,153, shift 513, global route 454), and
   detailed routing ended with no violation. On its extraction the routed
   hold step found no endpoint below zero in either mode (worst hold at FF
   2.3 ps, at SS 12.0 ps in `func` and 4.1 ps in `shift`), so it swapped,
-  buffered and routed nothing; setup at SS was +2.9 ps before the setup
-  step. The targets of release 1.1 are not yet measured on its final
+  buffered and routed nothing. The port step swapped 1 cell and the lane
+  step 4; the setup step then took setup at SS from +2.9 to +11.8 ps (func,
+  flow's extraction) with 8 same-width swaps, hold unchanged, SLVT 14.6%.
+  The final stage was running at this landing. The targets of release 1.1 are not yet measured on its final
   database.
 
 ## What is needed
