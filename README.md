@@ -110,21 +110,24 @@ took the tree stage to detailed routing from release 1.0's scan database.
 On the global route database it has 1,508 hold buffers against 16,778, 84
 of them on scan paths against 12,735, and detailed routing ended with no
 violation and +6.0 ps of setup at SS on the flow's extraction. These are
-not release figures. The open points are these, also in `signoff/pending`:
+not release figures. The open points are these; only the first stands in
+`signoff/pending` (`eco_hold_route`), since the other two have no failing
+figure now, only figures that sign-off has not yet confirmed:
 
 - The routed hold step's incremental detailed route sweeps the whole die in
   each iteration (30 minutes and 38 GB at 8 threads in the trial) and has
   not converged at this size: 641 violations after its first iteration and
   622 after its second, and later attempts were stopped unfinished. The
   margins before routing and the swaps are meant to leave it nothing to
-  route.
-- The setup step has run only on release 1.0's ECO database (7 swaps,
-  +0.7 to +11.1 ps), not yet on a new routed database, whose setup at SS
-  read +6.0 ps in the trial.
+  route, as on the release run below.
+- Setup at SS reads +11.8 ps on the release run's flow extraction after the
+  setup step (below), not yet judged by sign-off.
 - The port registers' spread is measured only at the tree stage (15.0 ps
-  at SS and 12.6 ps at FF at commit b24a992, placement estimate), not yet
-  routed.
-- The release run of `make signoff` was started from an empty build
+  at SS and 12.6 ps at FF, commit b24a992, run cts-b24a992 from release
+  1.0's scan database, and the same in the release run's tree stage), not
+  yet routed.
+- The release run of `make signoff` (run flow-f15a179, in progress) was
+  started from an empty build
   (synthesis to detailed routing at commit 4302c09, the ECO stage on at
   f15a179, whose stage inputs before the ECO stage are the same) and was in
   the final stage at this landing. Its global route database
