@@ -170,7 +170,7 @@ report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
 
 # hold buffers of a routed database (STAGE or ODB) by unit, path kind and stage
 # it reads what is built, the stage databases beside it included, and builds nothing
-.PHONY: report_hold_buffers report_scan_hops
+.PHONY: report_hold_buffers report_scan_hops report_worst_paths
 report_hold_buffers:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/report_hold_buffers.log scripts/report_hold_buffers.tcl
@@ -189,6 +189,18 @@ check_scan:
 
 report_timing_own: $(BUILD_DIR)/6_final.odb
 	SPEF=$(BUILD_DIR)/6_final.spef bash scripts/report_timing_own.sh 6_final
+
+# the ten worst setup paths at SS and hold paths at FF of each mode, on sign-off's layout and extraction
+WORST_PATHS := $(BUILD_DIR)/reports/worst_paths.txt
+report_worst_paths:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@: > $(WORST_PATHS)
+	@for run in func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold; do \
+	  mode=$${run%%:*}; check=$${run##*:}; corner=$${run#*:}; corner=$${corner%%:*}; \
+	  MODE=$$mode CORNER=$$corner CHECK=$$check SIGNOFF_DIR=build/signoff/$(DESIGN) REPORT=$(WORST_PATHS) \
+	    $(OPENROAD) -log $(LOGS)/worst_paths_$${mode}_$${check}.log scripts/report_worst_paths.tcl > /dev/null && \
+	    tail -n 1 $(WORST_PATHS) | grep -q '^PASS' || { echo "FAIL worst $$check paths, mode $$mode, see $(LOGS)"; exit 1; }; \
+	done; grep '^PASS' $(WORST_PATHS)
 
 RUN ?= $(shell git rev-parse --short HEAD)
 run_table:

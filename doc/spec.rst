@@ -677,7 +677,12 @@ The ECO stage runs these steps in order, each in a session of its own:
    the router's patches, and run flow-f104b8c, which saved a database after
    it, failed routing, DRC and LVS.
 #. Hold is repaired in ``func`` at SS and FF on that SPEF, with the changed
-   nets on placement estimates. Only new and resized cells are legalized,
+   nets on placement estimates. Each endpoint below the margin first has
+   the cells of its worst path, launching register included and clock gates
+   excluded, tried in slower threshold voltages of the same width; a swap
+   stands if hold improves and setup at SS stays at or above the lower of
+   its value before and the setup target. Buffers then mend what the swaps
+   left. Only new and resized cells are legalized,
    with every other cell locked, and the nets whose pins changed or moved
    lose their wires and get new global routes. That database is extracted,
    the nets without wires getting no wire parasitics, which is the
