@@ -195,10 +195,13 @@ which the plan as written would fail or undo a met target.
        (10 ps at global routing, 25 ps on paths from input ports) carry the
        routing loss measured on run trial-3f88af3, because the incremental
        detailed route did not converge there in three attempts.
-     - Open: DRC, LVS and routing of the release run. On the release run's
-       routed extraction the step found no endpoint below zero in either
-       mode (hold at FF 2.3 ps) and added no cell, so the incremental route
-       has not run there.
+     - Partly. Run flow-f15a179: the step read the routed database with the
+       SPEF of a separate extraction, found no endpoint below zero in either
+       mode (hold at FF 2.3 ps) and added no cell, the later steps read a new
+       extraction, and sign-off passed routing (6 of 6), DRC (3 of 3) and
+       LVS (7 of 7). Insertion and legalization ran on run trial-3f88af3
+       (25 buffers in ``func``), but its incremental detailed route has not
+       converged (``eco_hold_route`` in ``signoff/pending``).
    * - R3-2
      - A setup resize swapped in place on the routed database overlaps its
        neighbour and leaves its wires.
@@ -206,8 +209,9 @@ which the plan as written would fail or undo a met target.
      - The setup step makes same-width threshold-voltage swaps only, and
        every swap session fails if a master changed width or a cell was
        added.
-     - Open: placement, routing, DRC and LVS of the release run. On the ECO
-       database of run flow-6f29234 the step made 7 same-width swaps.
+     - Run flow-f15a179: 8 same-width swaps from RVT to SLVT, and sign-off
+       passed placement (4 of 4), routing (6 of 6), DRC (3 of 3) and LVS
+       (7 of 7) after them.
    * - R3-3
      - Ordering chains by leaf moves chain-end flops, which are port
        registers, onto leaves 27 ps early to 45 ps late of the mean.
@@ -215,8 +219,10 @@ which the plan as written would fail or undo a met target.
      - The tree stage reorders only the inner flops of each chain, after its
        clock edits and before its hold repair, and keeps every chain's first
        and last flop.
-     - Open: the sign-off clocks check and the clock report's port spread at
-       SS and FF of the release run.
+     - Run flow-f15a179: sign-off's ``clocks`` passed (22 of 22), and the
+       own clock report on the final extraction puts the port registers of
+       ``clk_core`` within 18.3 ps at SS and 21.3 ps at FF of the mean, and
+       those of ``clk_scan`` within 18.0 and 21.5 ps (plan 25 ps).
    * - R3-4
      - Global-route slack moved by 3 to 12 ps to the extraction in the last
        two runs, so margins and a setup step judged there are guesses.
@@ -224,11 +230,13 @@ which the plan as written would fail or undo a met target.
      - Chain order is judged at global routing, and the margins and the
        setup step on a detailed-routed, extracted trial with a histogram of
        the scan hops' hold slack per stage.
-     - Partly: the record of run trial-3f88af3 judges the chain order at
-       global routing, gives the scan hops' hold slack per stage through
-       the routed extraction, and sets the hold margins before routing from
-       the endpoints' loss between global route and extraction. The setup
-       step has not yet run on a routed trial.
+     - The record of run trial-3f88af3 judges the chain order at global
+       routing, gives the scan hops' hold slack per stage through the routed
+       extraction, and sets the hold margins before routing from the
+       endpoints' loss between global route and extraction. The record of
+       run flow-f15a179 gives the same histogram per stage for the release
+       flow, and its setup step ran on the detailed-routed extraction
+       (+2.9 to +11.8 ps at SS, sign-off +11.8 ps).
    * - R3-5
      - The ECO port step keeps a swap while setup stays above the lower of
        its slack and 5 ps, so it can spend a restored margin, and clock
@@ -236,8 +244,10 @@ which the plan as written would fail or undo a met target.
      - medium
      - ECO order: hold repair and reroute, new extraction, clock swaps, setup
        swaps last. The port step's setup floor is the setup target.
-     - Open: the release run, setup at SS of at least 10 ps after every ECO
-       step.
+     - Run flow-f15a179: setup at SS 2.9 ps before and after the port step
+       (one swap) and the lane step (four swaps), 11.8 ps after the setup
+       step, and +11.8 ps at sign-off; the port step kept its swap only at
+       or above the lower of the slack before it and 10 ps.
 
 Specification findings
 ----------------------

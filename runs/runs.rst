@@ -131,6 +131,15 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - not measured
+   * - flow-f15a179
+     - 4302c09 to detailed routing, f15a179 from the ECO stage (same stage inputs)
+     - GDS, sign-off (``SIGNOFF PASS``); release not run
+     - +11.8
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 14,865
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -145,21 +154,27 @@ open),
 hold slack goes from global routing to the extraction),
 ``trial-3f88af3.rst`` (the trial of the release 1.1 flow: chains ordered by
 leaf, hold margins, routed hold step),
+``flow-f15a179.rst`` (the release 1.1 flow signed off: hold buffers, margins,
+ECO steps, clock and Gray-bus reports, worst paths, against release 1.0),
+``worst-paths-flow-f15a179.txt`` (its ten worst setup and hold paths of each
+mode, written by ``make report_worst_paths``),
 ``tree-trials-f104b8c.rst`` (the tree and scan branch trials before it),
 ``hold-buffers-flow-f104b8c.rst`` (hold buffers by class),
 ``bench-closure.rst`` (overflow bound and mutant survivors),
 ``gray-buses-flow-f104b8c.txt``, ``clock-trees-flow-f104b8c.txt``,
-``gray-buses-flow-6f29234.txt`` and ``clock-trees-flow-6f29234.txt`` (the
+``gray-buses-flow-6f29234.txt``, ``clock-trees-flow-6f29234.txt``,
+``gray-buses-flow-f15a179.txt`` and ``clock-trees-flow-f15a179.txt`` (the
 own Gray-bus and clock reports of those runs, written by
 ``make report_timing_own``),
 ``flow-84d2e63-stages.rst``, ``flow-0efa348-stages.rst``,
-``flow-f104b8c-stages.rst`` and ``flow-6f29234-stages.rst`` (stage tables,
+``flow-f104b8c-stages.rst``, ``flow-6f29234-stages.rst`` and
+``flow-f15a179-stages.rst`` (stage tables,
 written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
 checks on bad inputs) and ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
 ``final.png`` and ``final_units.png`` are the routed layout of run
-flow-6f29234, and ``signoff.csv`` the figures that its sign-off run
+flow-f15a179, and ``signoff.csv`` the figures that its sign-off run
 recorded. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and

@@ -9,58 +9,68 @@ module's waveforms start on the same sample. It is one flat block, `fsa`
 
 ![Routed layout by unit](runs/final_units.png)
 
-The picture is the routed design of run `flow-6f29234` by unit: the four
-lane slices in green, yellow, cyan and pink (their history SRAMs along the
-north edge, coefficient and NCO-table SRAMs along the south edge, slices 2
-and 3 mirroring 0 and 1), the loop, configuration and sequencing logic in
-orange in the middle, and the upper levels of the clock trunk in blue.
-`runs/final.png` shows the same layout with its signal wiring.
+The picture is the routed design of run `flow-f15a179` (the flow of release
+1.1) by unit: the four lane slices in green, yellow, cyan and pink (their
+history SRAMs along the north edge, coefficient and NCO-table SRAMs along
+the south edge, slices 2 and 3 mirroring 0 and 1), the loop, configuration
+and sequencing logic in orange in the middle, and the upper levels of the
+clock trunk in blue. `runs/final.png` shows the same layout with its signal
+wiring.
 
-The design is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a
-clean build (run `flow-6f29234`, figures from commit e3f851e) ended
-`SIGNOFF PASS` in both modes at SS, TT and FF, with every own check
-passing, and `signoff run signoff/fsa.toml --release` on the same final
-database also ended `SIGNOFF PASS`, with nothing pending. The flow on `main`
-has changed since and is not signed off; its misses stand in
-`signoff/pending` (section Release 1.1, in progress). The RTL is frozen
-(specification, RTL freeze). Setup at SS has 0.7 ps of margin, and the
-figures that rest on the SRAMs' typical-only timing views are estimates.
+Release 1.0 (run `flow-6f29234`, commit e3f851e) is **signed off and
+released**: `make signoff` and `signoff run signoff/fsa.toml --release` on
+its final database both ended `SIGNOFF PASS`. The flow of release 1.1, which
+removes hold buffers at their causes and restores the setup margin, has
+**signed off** in run `flow-f15a179`: one `make signoff SIGNOFF_ARGS=--record`
+from an empty build ended `SIGNOFF PASS` in both modes at SS, TT and FF,
+with every own check passing. That run's stages ran at two commits with the
+same stage inputs, and `--release` has not yet run on a release 1.1
+database, so release 1.1 is not yet released (section Release 1.1). The RTL
+is frozen (specification, RTL freeze), and the figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
-Figures are from run `flow-6f29234` (synthesis to the shift stage at commit
-bec6ed7, routing at 6f29234, ECO, final stage, views and sign-off at
-e3f851e) unless a row says otherwise.
+The release 1.1 column is run `flow-f15a179` (synthesis to detailed routing
+at commit 4302c09, the ECO stage, final stage, views and sign-off at
+f15a179, whose stage inputs before the ECO stage equal 4302c09's), record
+"Release 1.1 flow, run flow-f15a179". The release 1.0 column is run
+`flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
+6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
-| Target | Required | Measured | Status | Source |
-|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass and 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
-| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | met | `bench`, `gatesim` |
-| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | met | `bench_settle_cycles` |
-| Sustained throughput | 4.0 samples per cycle | 4.0 | met | `bench_samples_per_cycle` |
-| Line and branch coverage | 90% each | 97.75% and 96.24% | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | met | `mutants`; record "Bench closure" |
-| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | met | sign-off |
-| Crossings | every crossing synchronized and listed | 5 of 5 | met | `crossings` |
-| Setup, both modes, SS | no negative slack | +0.7 ps (func, SS) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | +11.8 ps | met | `slack` |
-| Slew and capacitance | Liberty and SDC | all within | met | `electrical` |
-| Clock-pin slew | 60 ps at TT | 39.1 ps | met | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | within the bar for every clock | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 72.4 ps (SS) and 61.3 ps (FF); `clk_scan` 72.4 and 61.3 ps; lane clocks up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-6f29234.txt` |
-| Clock insertion | at most 350 ps | 333.4 ps (`clk_core`, SS), 339.9 ps (`clk_scan`, SS) | met | `make report_timing_own` |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 24.9 ps (`clk_core`) and 24.6 ps (`clk_scan`) at SS, 17.5 and 17.4 ps at FF; lane clocks within 5.1 ps | met | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 26.6 ps and 233.4 ps at SS, 13.4 ps and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-6f29234.txt` |
-| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | met | `drc`, `lvs`, `routing` |
-| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 117,839 placed | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
-| Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | met | `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | passes | met | `make check_floorplan` |
-| Scan chains | 16 chains shift | 16 of 16 on the final netlist | met | `make check_scan` |
-| SLVT share | at most 35% of cells | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
-| Four-state reset check | no control output unknown | passes | met | `make check_xprop` |
-| Hand-off views read back | every view reads | 8 of 8 steps on the final database | met | `make check_views` |
-| Power | none set | 146.4 mW at TT | measured | `power` |
+| Target | Required | Release 1.1, flow-f15a179 | Release 1.0, flow-6f29234 | Status (1.1) | Source |
+|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass, 7 do not apply (`lock` among them, as the run's worktree had no lock beside it); `--release` not yet run | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met; release open | `signoff run --record`, `--release` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
+| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
+| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
+| Line and branch coverage | 90% each | 97.75% and 96.24% | the same | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
+| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | met | `crossings` |
+| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
+| Hold buffers by name | release 1.1 at most 5,000 | 2,120 | 16,778 | met | `make report_hold_buffers` |
+| Placed cells | release 1.1 below release 1.0 | 103,229 | 117,839 | met | `placed_cells` |
+| Cell area | release 1.1 below release 1.0 | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
+| Wire length | release 1.1 below release 1.0 | 664,438 um | 669,103 um | met | `wire_length_um` |
+| Power at TT | release 1.1 below release 1.0 | 144.3 mW | 146.4 mW | met | `power` |
+| Slew and capacitance | Liberty and SDC | all within | all within | met | `electrical` |
+| Clock-pin slew | 60 ps at TT | 38.8 ps | 39.1 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 21.5 ps | 24.9 ps | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` |
+| Clock insertion | at most 350 ps | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` |
+| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
+| DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
+| Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
+| Floorplan and scan targets | `make check_floorplan` passes | passes | passes | met | `make check_floorplan` |
+| Scan chains | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
+| SLVT share | at most 35% of cells | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
+| Four-state reset check | no control output unknown | passes | passes | met | `make check_xprop` |
+| Hand-off views read back | every view reads | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
 
 ## Release 1.0
 
@@ -85,12 +95,10 @@ these:
 - 16,778 hold buffers stand in the design, most of them from the 20 ps
   repair margin on scan hops (record "Hold buffers, run flow-f104b8c").
 
-## Release 1.1, in progress
+## Release 1.1
 
-The flow on `main` differs from release 1.0's and has not yet been signed
-off, so the table above still describes release 1.0. Release 1.1 removes
-hold buffers at their causes and restores the setup margin (specification,
-Scan and Timing closure):
+The flow on `main` removes hold buffers at their causes and restores the
+setup margin (specification, Scan and Timing closure):
 
 - The tree stage orders each scan chain by clock leaf, keeping its flops,
   length and end flops, hangs a moved leaf group on the nearest node of its
@@ -98,48 +106,36 @@ Scan and Timing closure):
   early ones.
 - Hold is repaired before routing at 5 ps after the tree, 10 ps at global
   routing, and 25 ps on paths from input ports, margins taken from the
-  hold that the routed trial lost between global route and extraction.
+  hold that the routed trial (run `trial-3f88af3`) lost between global
+  route and extraction.
 - The ECO stage repairs hold on the routed database in each mode with the
   parasitics of a separate extraction: same-width threshold-voltage swaps
   first, then buffers, whose nets are routed again in one detailed route.
   It extracts the result once more, makes the clock swaps, and raises setup
   at SS to 10 ps by same-width threshold-voltage swaps last.
 
-The trial run `trial-3f88af3` (record "Trial of the release 1.1 flow")
-took the tree stage to detailed routing from release 1.0's scan database.
-On the global route database it has 1,508 hold buffers against 16,778, 84
-of them on scan paths against 12,735, and detailed routing ended with no
-violation and +6.0 ps of setup at SS on the flow's extraction. These are
-not release figures. The open points are these; only the first stands in
-`signoff/pending` (`eco_hold_route`), since the other two have no failing
-figure now, only figures that sign-off has not yet confirmed:
+Run `flow-f15a179` signed off with this flow (table above): 2,120 hold
+buffers against 16,778, 12.4% fewer placed cells, 6.7% less cell area, 0.7%
+less wire, 1.5% less power at TT, and setup at SS +11.8 ps against +0.7 ps.
+The routed hold step found no endpoint below zero there and added nothing.
+Its known limits:
 
-- The routed hold step's incremental detailed route sweeps the whole die in
-  each iteration (30 minutes and 38 GB at 8 threads in the trial) and has
-  not converged at this size: 641 violations after its first iteration and
-  622 after its second, and later attempts were stopped unfinished. The
-  margins before routing and the swaps are meant to leave it nothing to
-  route, as on the release run below.
-- Setup at SS reads +11.8 ps on the release run's flow extraction after the
-  setup step (below), not yet judged by sign-off.
-- The port registers' spread is measured only at the tree stage (15.0 ps
-  at SS and 12.6 ps at FF, commit b24a992, run cts-b24a992 from release
-  1.0's scan database, and the same in the release run's tree stage), not
-  yet routed.
-- The release run of `make signoff` (run flow-f15a179, in progress) was
-  started from an empty build
-  (synthesis to detailed routing at commit 4302c09, the ECO stage on at
-  f15a179, whose stage inputs before the ECO stage are the same) and was in
-  the final stage at this landing. Its global route database
-  holds 2,120 hold buffers (tree 1,153, shift 513, global route 454), and
-  detailed routing ended with no violation. On its extraction the routed
-  hold step found no endpoint below zero in either mode (worst hold at FF
-  2.3 ps, at SS 12.0 ps in `func` and 4.1 ps in `shift`), so it swapped,
-  buffered and routed nothing. The port step swapped 1 cell and the lane
-  step 4; the setup step then took setup at SS from +2.9 to +11.8 ps (func,
-  flow's extraction) with 8 same-width swaps, hold unchanged, SLVT 14.6%.
-  The final stage was running at this landing. The targets of release 1.1 are not yet measured on its final
-  database.
+- Hold at FF is 2.3 ps in both modes (release 1.0: 11.8 ps): the margins
+  before routing carried this run's routing loss with little to spare.
+- The routed hold step's incremental detailed route has not converged in
+  any attempt (run `trial-3f88af3`: 641 and then 622 violations, 30 minutes
+  and 38 GB an iteration), so a database that still needs hold buffers
+  after the swaps would stop the ECO stage (`eco_hold_route` in
+  `signoff/pending`).
+- Insertion of `clk_scan` (336.1 ps) and skew (71.1 ps) meet the targets but
+  not closure's aims of 330 and 70 ps.
+- The SRAM and IR drop limits of release 1.0 stand.
+
+Run `flow-583ba27` repeats the same `make signoff` from an empty build with
+every stage at one commit (583ba27, whose flow equals f15a179's); its
+databases through the shift stage are those of `flow-f15a179`. It was in
+global routing at the time of writing, and `--release` is to run on its
+final database.
 
 ## What is needed
 
@@ -194,13 +190,14 @@ minutes, beside a detailed route of 8 threads, and ended with 6 passed,
 | `make report_timing_own` | Gray-bus report and clock report, one session per mode and corner |
 | `make pin_table` | the pin table of the integration notes, from a database |
 | `make report_hold_buffers` | every hold buffer by unit, path kind, stage and clock relation |
+| `make report_worst_paths` | the ten worst setup paths at SS and hold paths at FF of each mode, on sign-off's layout and extraction, after a sign-off run |
 | `make report_scan_hops` | every scan hop by clock relation, with its hold buffers and a histogram of its hold slack |
 | `make unit_cells` | the unit table of the specification, from the synthesized netlist |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes. A clean build to GDS takes about three and a
-half hours on 8 threads, 110 minutes of them in detailed routing, and the
-sign-off run with the own checks about 40 minutes more (run flow-6f29234).
+content of its inputs changes. A clean build to GDS takes about four hours
+on 8 threads, 133 minutes of them in detailed routing, and the sign-off run
+with the own checks about 35 minutes more (run flow-f15a179).
 
 ## Repository
 
