@@ -653,7 +653,8 @@ setup repair follows it by threshold-voltage swaps.
        (30 minutes an iteration in run trial-3f88af3), so the margins before
        routing carry the routing loss and this step buffers only what is
        still below zero. The flow's extraction gave the same worst setup and
-       hold slack as sign-off's in run flow-6f29234 (0.7 ps and 11.8 ps).
+       hold slack as sign-off's in run flow-6f29234 (0.7 ps and 11.8 ps)
+       and in run flow-f15a179 (11.8 ps and 2.3 ps).
    * - Setup, global routing
      - 10 ps
      - Global route slack moved by 3 to 20 ps, either way, to the

@@ -208,9 +208,14 @@ is the hold slack at FF in ``func`` on the flow's final extraction:
      - 55
      - 32
      - 57
-     - 15.9
+     - 13.3
 
-175 hold buffers sit on hops in release 1.1 against 13,924. The scan hops'
+175 hold buffers sit on hops in release 1.1 against 13,924. The report now
+reads a SPEF before the constraints as well as after them, as sign-off
+does, since the port delays count from the register nearest the clock's
+mean arrival on the parasitics present when the constraints are read; read
+after them only, the port hops of this run's final database read 15.9 ps
+at FF instead of 13.3 ps, and the other hops the same. The scan hops'
 hold slack at FF in ``func`` by stage (placement estimate before global
 routing, global route estimate, then the final extraction; the histograms
 are in the build's ``reports/scan_hops_*_func.txt``):
@@ -242,7 +247,7 @@ are in the build's ``reports/scan_hops_*_func.txt``):
      - 2.7
      - 29
      - 3,581
-     - 9,045
+     - 9,047
 
 Margins and their measurements
 ------------------------------

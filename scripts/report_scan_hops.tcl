@@ -143,6 +143,12 @@ if {$spef ne ""} {
   set parasitics "placement estimate of parasitics"
 }
 
+# with a SPEF, it is read before the constraints too, as sign-off reads it, since the port delays
+# count from the register nearest the clock's mean arrival on the parasitics present then
+if {$spef ne ""} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
 set ::clock_tree_built 1
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set_propagated_clock [all_clocks]

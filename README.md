@@ -160,8 +160,8 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit 0fcd1b8 with an empty HOME it took 14.8
-minutes, beside a detailed route of 8 threads, and ended with 6 passed,
+threads. On a clean clone of commit e3b697e with an empty HOME it took 12.0
+minutes, beside the global routing of a full run, and ended with 6 passed,
 0 failed.
 
 ## Building
