@@ -1,10 +1,5 @@
 source $::env(FLOW_DIR)/lib/clock_query.tcl
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] report_util.tcl]
 
 # repair_timing -hold names every buffer it inserts hold<n>, behind the module path of its net
 proc is_hold_buffer {inst} {

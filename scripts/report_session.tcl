@@ -1,9 +1,4 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] report_util.tcl]
 
 # one corner per session, because the latencies of several corners mix in one
 set corner [setting CORNER slow]
@@ -74,14 +69,6 @@ sta::worst_slack -min
 
 # report lines go to the log and, when named, to the collected report
 set report_file [setting REPORT ""]
-proc line {text} {
-  puts $text
-  if {$::report_file ne ""} {
-    set channel [open $::report_file a]
-    puts $channel $text
-    close $channel
-  }
-}
 
 # early and late arrival of one clock at a pin, in ps
 proc clock_latency {pin clock} {

@@ -3,12 +3,7 @@
 # one corner a session, as sign-off times them; the mode's constraints as written, the tree built
 #   MODE func|shift, CORNER SS|FF, CHECK setup|hold, COUNT paths (10), SIGNOFF_DIR sign-off's output folder
 #   REPORT the file to append to; its last line is PASS or the session fails
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] report_util.tcl]
 
 set mode [setting MODE func]
 set corner_label [setting CORNER SS]
@@ -79,14 +74,6 @@ set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint
 set ends [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $ends] 0 [expr {$count - 1}]]
 if {[llength $ends] == 0} { error "no timed $check path in mode $mode at $corner_label" }
 
-proc line {text} {
-  puts $text
-  if {$::report_file ne ""} {
-    set channel [open $::report_file a]
-    puts $channel $text
-    close $channel
-  }
-}
 
 line "Worst $check paths, mode $mode, corner $corner_label, [file tail $database] with [file tail $spef] from sign-off ($unannotated drivers without parasitics), $copies libraries in sign-off's copies"
 line "Cells count the data path from the launching register or port to the endpoint."
