@@ -76,7 +76,8 @@ their arcs. The flow moves and pads the port registers of each clock towards
 its mean, aiming at 25 ps, and the second table below gives what it reached.
 
 The mean arrivals below were measured by ``make views`` on the final
-database of run flow-6f29234, with its extracted parasitics.
+database of run flow-f15a179 (the flow of release 1.1), with its extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -88,28 +89,28 @@ database of run flow-6f29234, with its extracted parasitics.
      - Mean arrival at FF
    * - ``clk_core``
      - ``func``
-     - 288.4 ps
-     - 197.4 ps
+     - 286.3 ps
+     - 195.7 ps
    * - ``rclk0``
      - ``func``
-     - 97.8 ps
-     - 64.9 ps
+     - 97.1 ps
+     - 64.4 ps
    * - ``rclk1``
      - ``func``
-     - 91.9 ps
-     - 61.4 ps
+     - 90.6 ps
+     - 60.8 ps
    * - ``rclk2``
      - ``func``
-     - 94.4 ps
-     - 62.4 ps
+     - 91.7 ps
+     - 61.2 ps
    * - ``rclk3``
      - ``func``
-     - 110.1 ps
-     - 79.5 ps
+     - 111.2 ps
+     - 80.8 ps
    * - ``clk_scan``
      - ``shift``
-     - 292.9 ps
-     - 201.9 ps
+     - 290.1 ps
+     - 199.5 ps
 
 The clock report of the same run (``make report_timing_own``) gives these
 figures of the trees.
@@ -125,19 +126,19 @@ figures of the trees.
      - Port registers from the mean at SS and FF
    * - ``clk_core``
      - ``func``
-     - 333.4 ps
-     - 72.4 and 61.3 ps
-     - 24.9 and 17.5 ps
+     - 329.5 ps
+     - 71.1 and 50.0 ps
+     - 18.3 and 21.3 ps
    * - ``rclk0`` to ``rclk3``
      - ``func``
-     - 94.1 to 114.7 ps
-     - up to 19.2 and 20.5 ps
-     - within 4.6 and 5.1 ps
+     - 92.4 to 115.4 ps
+     - up to 17.5 and 18.7 ps
+     - within 4.2 and 4.7 ps
    * - ``clk_scan``
      - ``shift``
-     - 339.9 ps
-     - 72.4 and 61.3 ps
-     - 24.6 and 17.4 ps
+     - 336.1 ps
+     - 71.1 and 50.0 ps
+     - 18.0 and 21.5 ps
 
 Resets
 ------
@@ -312,9 +313,10 @@ straps, as the specification gives them in its section "Floorplan".
 
 Static IR drop is held within 3% on each rail, with 1.5 mW for each
 ``fakeram_256x64`` and ``fakeram7_128x64`` macro and 0.8 mW for each
-``fakeregfile_32x46``, 27.2 mW for the 20 macros. In run flow-6f29234,
-sign-off measured 146.4 mW for the block at TT on the workload, and a drop of
-1.57% on ``VDD`` and 1.83% on ``VSS`` with every M9 strap as an ideal source.
+``fakeregfile_32x46``, 27.2 mW for the 20 macros. In run flow-f15a179,
+sign-off measured 144.3 mW for the block at TT on the workload (146.4 mW in
+release 1.0), and a drop of 1.57% on ``VDD`` and 1.83% on ``VSS`` with every
+M9 strap as an ideal source.
 The chip's own drop up to the M9 pins adds to these figures, so the limit
 must be shared between the chip grid and the block.
 
@@ -383,8 +385,14 @@ black box.
 Open items
 ----------
 
-The sign-off run of run flow-6f29234 ended ``SIGNOFF PASS`` in both modes,
-and nothing is pending. Setup at SS has 0.7 ps of margin, so a chip that
-adds load or noise to the block's internal paths has none to spend. The
-views of that run were read back by ``make check_views`` with every step
-passing (record "Views read back").
+Release 1.0 (run flow-6f29234) ended ``SIGNOFF PASS`` in both modes and
+was released with nothing pending; its setup at SS had 0.7 ps of margin.
+The flow of release 1.1 signed off in run flow-f15a179 with +11.8 ps of
+setup at SS and +2.3 ps of hold at FF in both modes, so a chip that adds
+load or noise to the block's internal paths has about 12 ps of setup and
+2 ps of hold to spend on them. The views of run flow-6f29234 were read back
+by ``make check_views`` with every step passing (record "Views read back"),
+and those of run flow-f15a179 as well (8 of 8 steps). ``signoff/pending``
+keeps one row of the flow's own, ``eco_hold_route``: the routed hold step's
+incremental detailed route has not converged at this size, and release
+1.1's database did not need it.
