@@ -18,7 +18,7 @@ not applicable, ``lock`` because the worktree had no lock beside it), and
 every own check of ``make signoff`` passed: the floorplan and scan targets,
 SLVT 14.6% of cells, the scan shift of all 16 chains, the four-state reset
 check (``XPROP PASS``), the Gray-bus and clock reports, and the read-back of
-the views (8 of 8 and 7 of 7 steps). ``signoff run --release`` has not been
+the views (8 of 8 steps), so all 7 steps of ``make signoff`` passed. ``signoff run --release`` has not been
 run on this database.
 
 Stage times: synthesis 3 minutes, floorplan and grid 1, placement 9, scan
@@ -209,6 +209,41 @@ is the hold slack at FF in ``func`` on the flow's final extraction:
      - 32
      - 57
      - 13.3
+
+The hold-buffer report gives the repaired scan endpoints level by level
+(Endpoints counts the scan inputs with a hold buffer on their path, and
+Buffers each buffer once, for the endpoint with the least hold slack; no
+same-leaf hop has one in release 1.1):
+
+Release 1.0 (flow-6f29234, 5_1_grt, which the ECO stage left unchanged)::
+
+  Kind     Group            Endpoints  Buffers  Per path  Mean um  Max um  Clock ps Max clock
+  scan     same leaf             4810     4432      1.05      1.4     8.6       0.4       2.3
+  scan     sibling leaves        2494     2620      1.12      2.1    29.7       5.5      21.0
+  scan     2 levels up           1110     1439      1.35      2.3    42.0       8.9      36.1
+  scan     3 levels up            494      576      1.45      2.4    29.7       9.3      31.9
+  scan     4 levels up            228      448      2.01      2.5    45.0      17.6      67.9
+  scan     5 levels up            103      270      2.80      3.1    33.4      21.5      42.1
+  scan     6 levels up             31       46      1.71     14.0    43.7      17.9      33.1
+  scan     7 levels up             23       64      2.78      7.3    42.5      21.2      39.6
+  scan     8 levels up            265      620      2.48      3.0    42.8      26.1      50.7
+  scan     9 levels up            832     1976      2.52      3.0    56.0      26.1      70.8
+  scan     10 levels up            67      190      2.84      3.5    43.8      29.9      55.1
+  scan     from a port             13       54      2.31        -       -         -         -
+
+Release 1.1 flow (flow-f15a179, 6_final)::
+
+  Kind     Group            Endpoints  Buffers  Per path  Mean um  Max um  Clock ps Max clock
+  scan     sibling leaves          43       41      1.00      3.8    13.9       8.4      17.0
+  scan     2 levels up             14       17      1.21      6.9    21.3      16.7      35.1
+  scan     3 levels up             13       12      1.08      7.5    21.9      15.1      24.4
+  scan     4 levels up              7        8      1.29     11.7    37.4      19.1      38.2
+  scan     5 levels up             12       14      1.17      7.5    15.4      19.2      29.7
+  scan     6 levels up              3        5      1.67     22.0    38.3      26.8      28.3
+  scan     7 levels up              2        2      1.00     14.1    16.8      24.1      24.5
+  scan     8 levels up              6        8      1.33     28.4    75.5      32.9      53.6
+  scan     9 levels up              2        6      3.00     12.2    13.5      44.5      49.6
+  scan     from a port             13       55      3.54        -       -         -         -
 
 175 hold buffers sit on hops in release 1.1 against 13,924. The report now
 reads a SPEF before the constraints as well as after them, as sign-off
