@@ -434,6 +434,15 @@ capture leaf's buffer alone takes 48.6 ps. The worst hold paths of release 1.0, 
 report, were +11.8 ps (``func``) and +11.9 ps (``shift``), and its worst
 setup path +0.7 ps.
 
+The worst hold path read +10.7 ps on the global route estimate of
+``5_1_grt.odb`` (a session with the FF corner alone, as sign-off times it),
+so it lost 8.4 ps from global routing to sign-off's extraction. Its launch
+clock arrived 25.6 ps earlier and its capture clock 21.4 ps earlier, which
+widened the skew by 4.2 ps; the clock reconvergence credit fell by 1.2 ps,
+and the data path (clock to QN and one inverter) became 2.9 ps faster. The
+10 ps margin at global routing carried it with 2.3 ps left, which is why
+the routed hold step had nothing to mend.
+
 Worst setup paths, ``func`` at SS::
 
   #      Slack  Start                                            End                                              Clocks            Cells   Arrival
