@@ -18,8 +18,16 @@ not applicable, ``lock`` because the worktree had no lock beside it), and
 every own check of ``make signoff`` passed: the floorplan and scan targets,
 SLVT 14.6% of cells, the scan shift of all 16 chains, the four-state reset
 check (``XPROP PASS``), the Gray-bus and clock reports, and the read-back of
-the views (8 of 8 steps), so all 7 steps of ``make signoff`` passed. ``signoff run --release`` has not been
-run on this database.
+the views (8 of 8 steps), so all 7 steps of ``make signoff`` passed.
+
+``signoff run signoff/fsa.toml --release`` on the same final database, run
+once detailed routing of the repeat below had ended (35 minutes), also
+ended ``SIGNOFF PASS``: 29 checks passed, ``lock`` 3 of 3 (a link to the
+lock was put beside the worktree by hand) and ``record`` 18 of 18 against
+the figures that the recorded run wrote, with ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` not applicable. The one row of
+``signoff/pending``, ``eco_hold_route``, is the project's own and did not
+stop it.
 
 Stage times: synthesis 3 minutes, floorplan and grid 1, placement 9, scan
 1, clock tree 22, shift stage 11, global routing 22, detailed routing 133
@@ -520,16 +528,38 @@ Repeat at one commit
 --------------------
 
 Run flow-583ba27 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from
-an empty build at commit 583ba27 alone, whose flow files equal f15a179's.
-Its databases from synthesis through the shift stage are byte for byte
-those of this run, apart from ``3_place.odb`` and ``3_scan.odb``, which
-differ in bytes while the tree stage's database made from them is the
-same. At this record's writing it was in global routing.
+an empty build with every stage at commit 583ba27, in a worktree of its
+own (/var/cache/fsa-rel2), whose flow files equal f15a179's. It started at
+04:47 and reached sign-off at 09:04: synthesis 2 minutes, placement 7, clock
+tree 28, shift stage 11, global routing 19, detailed routing 142 (133 in the router, peak
+36.3 GB, 0 violations), ECO stage 27, final stage 8 and views 12, part of
+it beside the other run's release check.
+
+Every stage database from the global routing one to the final one
+(``5_1_grt``, ``5_2_route``, ``5_3_eco_hold``, ``5_3_eco_func``,
+``5_3_eco_shift``, ``5_3_eco``, ``6_final``), the final DEF and netlist are
+byte for byte those of run flow-f15a179, as are ``4_1_cts`` and
+``4_2_shift``. The SPEF files differ only in their date line and the GDS
+only in the cells' time stamps (1,374 bytes of 150.7 MB, same size).
+``3_place.odb`` and ``3_scan.odb`` differ in bytes while the tree stage's
+database made from them is the same. Every figure of this record is
+therefore that of run flow-583ba27 too.
+
+Its ``make signoff SIGNOFF_ARGS=--record`` ended ``SIGNOFF PASS`` at 09:38
+with 28 checks passed (``lock`` 3 of 3) and ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable, and every
+own step passing; the ``runs/signoff.csv`` it wrote equals the one of run
+flow-f15a179. Its sign-off figures equal this run's apart from the
+simulation time. Its first ``--release`` check, started beside that
+sign-off, was stopped by the kernel for want of memory at 09:13; the second
+started at 09:38 and had not ended when the machine was shut down, so its
+verdict is unknown and the run's build was lost with the machine. Run
+flow-7bdfe99 (record "Release 1.1, run flow-7bdfe99") repeats it at one
+commit with ``--release`` on its own database.
 
 What failed or went unchecked
 -----------------------------
 
-- ``signoff run --release`` has not been run on this database.
 - The routed hold step's incremental detailed route did not run, since the
   step had nothing to buffer. It has not converged in any attempt on run
   trial-3f88af3 (``eco_hold_route`` in ``signoff/pending``).
