@@ -554,11 +554,21 @@ simulation time. Its first ``--release`` check, started beside that
 sign-off, was stopped by the kernel for want of memory at 09:13; the second
 started at 09:38 and had not ended when the machine was shut down, so its
 verdict is unknown and the run's build was lost with the machine. Run
-flow-7bdfe99 (record "Release 1.1, run flow-7bdfe99") repeats it at one
-commit with ``--release`` on its own database.
+flow-7bdfe99, started at 14:12 of the next session in /var/cache/fsa-rel3
+with every stage at commit 7bdfe99 (flow files equal to 583ba27's), is to
+run ``make signoff SIGNOFF_ARGS=--record`` and then ``--release`` on its own
+database. Its global routing ended at 14:50 with no overflow and with the
+timing of this run (setup at SS -13.9 ps, total -148.2 ps, hold at FF
++9.7 ps on global-route parasitics, ``reports/grt_timing.txt``); the end of
+that session stopped it in detailed routing.
 
 What failed or went unchecked
 -----------------------------
+
+- ``--release`` passed on this run's final database, whose stages ran at
+  two commits, and not yet on a build made at one commit: that of run
+  flow-583ba27 was lost before its check ended, and run flow-7bdfe99 was
+  stopped in detailed routing.
 
 - The routed hold step's incremental detailed route did not run, since the
   step had nothing to buffer. It has not converged in any attempt on run

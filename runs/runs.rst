@@ -133,13 +133,31 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - not measured
    * - flow-f15a179
      - 4302c09 to detailed routing, f15a179 from the ECO stage (same stage inputs)
-     - GDS, sign-off (``SIGNOFF PASS``); release not run
+     - GDS, sign-off (``SIGNOFF PASS``); ``--release`` ``SIGNOFF PASS``
      - +11.8
      - 0.0
      - +2.3
      - 0
      - 0
      - 14,865
+   * - flow-583ba27
+     - 583ba27, every stage
+     - GDS, sign-off (``SIGNOFF PASS``); ``--release`` lost with the machine
+     - +11.8
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 14,865
+   * - flow-7bdfe99
+     - 7bdfe99, every stage
+     - detailed routing, stopped by the session's end
+     - -13.9 (global route)
+     - -148.2 (global route)
+     - +9.7 (global route, FF)
+     - 0
+     - not run
+     - not run
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``

@@ -20,27 +20,34 @@ wiring.
 Release 1.0 (run `flow-6f29234`, commit e3f851e) is **signed off and
 released**: `make signoff` and `signoff run signoff/fsa.toml --release` on
 its final database both ended `SIGNOFF PASS`. The flow of release 1.1, which
-removes hold buffers at their causes and restores the setup margin, has
-**signed off** in run `flow-f15a179`: one `make signoff SIGNOFF_ARGS=--record`
-from an empty build ended `SIGNOFF PASS` in both modes at SS, TT and FF,
-with every own check passing. That run's stages ran at two commits with the
-same stage inputs, and `--release` has not yet run on a release 1.1
-database, so release 1.1 is not yet released (section Release 1.1). The RTL
-is frozen (specification, RTL freeze), and the figures that rest on the
-SRAMs' typical-only timing views are estimates.
+removes hold buffers at their causes and restores the setup margin, is
+**signed off**: run `flow-583ba27`, one `make signoff SIGNOFF_ARGS=--record`
+from an empty build with every stage at commit 583ba27, ended
+`SIGNOFF PASS` in both modes at SS, TT and FF with every own check passing,
+and `signoff run signoff/fsa.toml --release` ended `SIGNOFF PASS` on the
+final database of run `flow-f15a179`, which is byte for byte that of
+`flow-583ba27`. The `--release` check on `flow-583ba27`'s own build did not
+end before that build was lost with its machine, so release 1.1 is not yet
+released: the one step left is a build and `--release` in one run at one
+commit (section Release 1.1). The RTL is frozen (specification, RTL
+freeze), and the figures that rest on the SRAMs' typical-only timing views
+are estimates.
 
 ## Targets and measured results
 
 The release 1.1 column is run `flow-f15a179` (synthesis to detailed routing
 at commit 4302c09, the ECO stage, final stage, views and sign-off at
 f15a179, whose stage inputs before the ECO stage equal 4302c09's), record
-"Release 1.1 flow, run flow-f15a179". The release 1.0 column is run
+"Release 1.1 flow, run flow-f15a179". Run `flow-583ba27`, every stage at
+commit 583ba27, gave the same databases from the tree stage to the final
+one and the same sign-off figures apart from the simulation time (same
+record, section "Repeat at one commit"). The release 1.0 column is run
 `flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
 6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
 | Target | Required | Release 1.1, flow-f15a179 | Release 1.0, flow-6f29234 | Status (1.1) | Source |
 |---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass, 7 do not apply (`lock` among them, as the run's worktree had no lock beside it); `--release` not yet run | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met; release open | `signoff run --record`, `--release` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`: flow-583ba27 (one commit) 28 checks pass, 6 do not apply; flow-f15a179 27 and 7; `--release` on flow-f15a179's final database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met; `--release` in a one-commit build open | `signoff run --record`, `--release` |
 | Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
@@ -131,11 +138,22 @@ Its known limits:
   not closure's aims of 330 and 70 ps.
 - The SRAM and IR drop limits of release 1.0 stand.
 
-Run `flow-583ba27` repeats the same `make signoff` from an empty build with
-every stage at one commit (583ba27, whose flow equals f15a179's); its
-databases through the shift stage are those of `flow-f15a179`. It was in
-global routing at the time of writing, and `--release` is to run on its
-final database.
+Run `flow-583ba27` repeated the same `make signoff SIGNOFF_ARGS=--record`
+from an empty build with every stage at one commit (583ba27, whose flow
+equals f15a179's) and ended `SIGNOFF PASS` (28 checks passed, every own
+check passing). Its databases from the tree stage to the final one, its
+DEF and netlist are byte for byte those of `flow-f15a179`, its SPEF differ
+only in their date line and its GDS only in time stamps. `--release` passed
+on `flow-f15a179`'s final database; on `flow-583ba27`'s own build its first
+attempt was stopped for want of memory beside the sign-off run and the
+second had not ended when the machine was replaced, taking the build with
+it. Run `flow-7bdfe99` (every stage at commit 7bdfe99, whose flow files
+equal 583ba27's) started the build and `--release` in one run again; the
+session ended with it in detailed routing, its database of global routing
+complete and its timing there that of `flow-f15a179` (setup -13.9 ps and
+hold +9.7 ps on global-route parasitics). Release 1.1 is released once one run at one commit ends
+`make signoff` and `--release` with `SIGNOFF PASS`; it is then that commit,
+rebuilt by `git checkout` of it and `make signoff`.
 
 ## What is needed
 
@@ -160,8 +178,8 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit e3b697e with an empty HOME it took 12.0
-minutes, beside the global routing of a full run, and ended with 6 passed,
+threads. On a clean clone of commit f387a26 with an empty HOME it took 9
+minutes, beside the clock tree stage of a full run, and ended with 6 passed,
 0 failed.
 
 ## Building
