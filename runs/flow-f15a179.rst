@@ -554,21 +554,32 @@ simulation time. Its first ``--release`` check, started beside that
 sign-off, was stopped by the kernel for want of memory at 09:13; the second
 started at 09:38 and had not ended when the machine was shut down, so its
 verdict is unknown and the run's build was lost with the machine. Run
-flow-7bdfe99, started at 14:12 of the next session in /var/cache/fsa-rel3
-with every stage at commit 7bdfe99 (flow files equal to 583ba27's), is to
-run ``make signoff SIGNOFF_ARGS=--record`` and then ``--release`` on its own
-database. Its global routing ended at 14:50 with no overflow and with the
-timing of this run (setup at SS -13.9 ps, total -148.2 ps, hold at FF
-+9.7 ps on global-route parasitics, ``reports/grt_timing.txt``); the end of
-that session stopped it in detailed routing.
+flow-7bdfe99 repeated both in one build, in /var/cache/fsa-rel3 with every
+stage at commit 7bdfe99 (flow files equal to 583ba27's) and 8 threads, with
+nothing beside it. ``make signoff SIGNOFF_ARGS=--record`` ran from 14:12 to
+16:31: synthesis 1 minute, floorplan and grid 1, placement 6, clock tree
+15, shift stage 6, global routing 10, detailed routing 58 (54 in the
+router, peak 36.2 GB, 0 violations), ECO stage 12, final stage 2, views 8,
+sign-off 20. It ended ``SIGNOFF PASS`` with 28 checks passed (``lock`` 3 of
+3) and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable, every own step passing (7 of 7, views 8 of 8),
+and left ``runs/signoff.csv`` unchanged. ``signoff run signoff/fsa.toml
+--release`` on the same database, 16:32 to 16:52, ended ``SIGNOFF PASS``:
+29 checks passed, ``record`` 18 of 18, with ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` not applicable. Its stage table
+(``runs/flow-7bdfe99-stages.rst``), clock and Gray-bus reports and layout
+pictures equal this run's byte for byte, and ``make report_hold_buffers
+STAGE=6_final`` counts the same 2,120 hold buffers. Its chain listing,
+written by the tree stage (``flow/lib/chains.tcl``) and read by ``make
+check_scan``, is ``runs/scan-chains-flow-7bdfe99.txt``; it carries no
+header, since ``make check_scan`` fails on any line that is not a chain or
+a flop. Run flow-7bdfe99 is release 1.1.
 
 What failed or went unchecked
 -----------------------------
 
-- ``--release`` passed on this run's final database, whose stages ran at
-  two commits, and not yet on a build made at one commit: that of run
-  flow-583ba27 was lost before its check ended, and run flow-7bdfe99 was
-  stopped in detailed routing.
+- The ``--release`` check of run flow-583ba27 was lost with its machine;
+  run flow-7bdfe99 made the build and the check at one commit.
 
 - The routed hold step's incremental detailed route did not run, since the
   step had nothing to buffer. It has not converged in any attempt on run

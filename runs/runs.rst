@@ -151,13 +151,13 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 14,865
    * - flow-7bdfe99
      - 7bdfe99, every stage
-     - detailed routing, stopped by the session's end
-     - -13.9 (global route)
-     - -148.2 (global route)
-     - +9.7 (global route, FF)
+     - GDS, sign-off (``SIGNOFF PASS``); ``--release`` ``SIGNOFF PASS``; release 1.1
+     - +11.8
+     - 0.0
+     - +2.3
      - 0
-     - not run
-     - not run
+     - 0
+     - 14,865
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -185,9 +185,12 @@ mode, written by ``make report_worst_paths``),
 own Gray-bus and clock reports of those runs, written by
 ``make report_timing_own``),
 ``flow-84d2e63-stages.rst``, ``flow-0efa348-stages.rst``,
-``flow-f104b8c-stages.rst``, ``flow-6f29234-stages.rst`` and
-``flow-f15a179-stages.rst`` (stage tables,
-written by ``scripts/run_table.tcl``), ``own-checks-fail.rst`` (the own
+``flow-f104b8c-stages.rst``, ``flow-6f29234-stages.rst``,
+``flow-f15a179-stages.rst`` and ``flow-7bdfe99-stages.rst`` (stage tables,
+written by ``scripts/run_table.tcl``), ``scan-chains-flow-7bdfe99.txt`` (the
+chain listing of release 1.1, written by the tree stage,
+``flow/lib/chains.tcl``, without a header since ``make check_scan`` reads
+every line), ``own-checks-fail.rst`` (the own
 checks on bad inputs) and ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).

@@ -17,37 +17,34 @@ and sequencing logic in orange in the middle, and the upper levels of the
 clock trunk in blue. `runs/final.png` shows the same layout with its signal
 wiring.
 
-Release 1.0 (run `flow-6f29234`, commit e3f851e) is **signed off and
-released**: `make signoff` and `signoff run signoff/fsa.toml --release` on
-its final database both ended `SIGNOFF PASS`. The flow of release 1.1, which
-removes hold buffers at their causes and restores the setup margin, is
-**signed off**: run `flow-583ba27`, one `make signoff SIGNOFF_ARGS=--record`
-from an empty build with every stage at commit 583ba27, ended
-`SIGNOFF PASS` in both modes at SS, TT and FF with every own check passing,
-and `signoff run signoff/fsa.toml --release` ended `SIGNOFF PASS` on the
-final database of run `flow-f15a179`, which is byte for byte that of
-`flow-583ba27`. The `--release` check on `flow-583ba27`'s own build did not
-end before that build was lost with its machine, so release 1.1 is not yet
-released: the one step left is a build and `--release` in one run at one
-commit (section Release 1.1). The RTL is frozen (specification, RTL
-freeze), and the figures that rest on the SRAMs' typical-only timing views
-are estimates.
+Release 1.1 (run `flow-7bdfe99`, commit 7bdfe99) is **signed off and
+released**: one `make signoff SIGNOFF_ARGS=--record` from an empty build
+with every stage at commit 7bdfe99 ended `SIGNOFF PASS` in both modes at
+SS, TT and FF with every own check passing, and
+`signoff run signoff/fsa.toml --release` on the same database ended
+`SIGNOFF PASS` (29 checks passed, `lock` 3 of 3, `record` 18 of 18). It
+removes hold buffers at their causes (2,120 against 16,778) and restores
+the setup margin (+11.8 ps at SS against +0.7 ps). Release 1.0 (run
+`flow-6f29234`, commit e3f851e) stays buildable (section Release 1.0). The
+RTL is frozen (specification, RTL freeze), and the figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
-The release 1.1 column is run `flow-f15a179` (synthesis to detailed routing
-at commit 4302c09, the ECO stage, final stage, views and sign-off at
-f15a179, whose stage inputs before the ECO stage equal 4302c09's), record
-"Release 1.1 flow, run flow-f15a179". Run `flow-583ba27`, every stage at
-commit 583ba27, gave the same databases from the tree stage to the final
-one and the same sign-off figures apart from the simulation time (same
-record, section "Repeat at one commit"). The release 1.0 column is run
+The release 1.1 column is run `flow-7bdfe99`, the release run, every stage
+at commit 7bdfe99. Its sign-off figures, `runs/signoff.csv`, clock and
+Gray-bus reports, stage table and layout pictures are those of run
+`flow-f15a179` (synthesis to detailed routing at 4302c09, the rest at
+f15a179, with the same stage inputs) and of run `flow-583ba27` (every stage
+at 583ba27), whose record "Release 1.1 flow, run flow-f15a179" gives the
+hold-buffer tables, margins and worst paths (section "Repeat at one
+commit" for the two repeats). The release 1.0 column is run
 `flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
 6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
-| Target | Required | Release 1.1, flow-f15a179 | Release 1.0, flow-6f29234 | Status (1.1) | Source |
+| Target | Required | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.1) | Source |
 |---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`: flow-583ba27 (one commit) 28 checks pass, 6 do not apply; flow-f15a179 27 and 7; `--release` on flow-f15a179's final database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met; `--release` in a one-commit build open | `signoff run --record`, `--release` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
 | Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
@@ -65,10 +62,10 @@ record, section "Repeat at one commit"). The release 1.0 column is run
 | Slew and capacitance | Liberty and SDC | all within | all within | met | `electrical` |
 | Clock-pin slew | 60 ps at TT | 38.8 ps | 39.1 ps | met | `clocks` |
 | Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 21.5 ps | 24.9 ps | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
 | Clock insertion | at most 350 ps | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
 | Port registers, plan's balance | within 25 ps of the mean at SS and FF | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
 | Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
 | DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
 | Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
@@ -104,8 +101,13 @@ these:
 
 ## Release 1.1
 
-The flow on `main` removes hold buffers at their causes and restores the
-setup margin (specification, Scan and Timing closure):
+Release 1.1 is the final database of run `flow-7bdfe99`: `make signoff
+SIGNOFF_ARGS=--record` from an empty build at commit 7bdfe99 and
+`signoff run signoff/fsa.toml --release` on its database, both
+`SIGNOFF PASS`. `git checkout 7bdfe99` followed by `make signoff` rebuilds
+it; `make views` hands off the same kinds of view as release 1.0. Its flow
+removes hold buffers at their causes and restores the setup margin
+(specification, Scan and Timing closure):
 
 - The tree stage orders each scan chain by clock leaf, keeping its flops,
   length and end flops, hangs a moved leaf group on the nearest node of its
@@ -121,7 +123,7 @@ setup margin (specification, Scan and Timing closure):
   It extracts the result once more, makes the clock swaps, and raises setup
   at SS to 10 ps by same-width threshold-voltage swaps last.
 
-Run `flow-f15a179` signed off with this flow (table above): 2,120 hold
+Run `flow-7bdfe99` (table above), like runs `flow-f15a179` and `flow-583ba27` before it, gave 2,120 hold
 buffers against 16,778, 12.4% fewer placed cells, 6.7% less cell area, 0.7%
 less wire, 1.5% less power at TT, and setup at SS +11.8 ps against +0.7 ps.
 The routed hold step found no endpoint below zero there and added nothing.
@@ -138,22 +140,15 @@ Its known limits:
   not closure's aims of 330 and 70 ps.
 - The SRAM and IR drop limits of release 1.0 stand.
 
-Run `flow-583ba27` repeated the same `make signoff SIGNOFF_ARGS=--record`
-from an empty build with every stage at one commit (583ba27, whose flow
-equals f15a179's) and ended `SIGNOFF PASS` (28 checks passed, every own
-check passing). Its databases from the tree stage to the final one, its
-DEF and netlist are byte for byte those of `flow-f15a179`, its SPEF differ
-only in their date line and its GDS only in time stamps. `--release` passed
-on `flow-f15a179`'s final database; on `flow-583ba27`'s own build its first
-attempt was stopped for want of memory beside the sign-off run and the
-second had not ended when the machine was replaced, taking the build with
-it. Run `flow-7bdfe99` (every stage at commit 7bdfe99, whose flow files
-equal 583ba27's) started the build and `--release` in one run again; the
-session ended with it in detailed routing, its database of global routing
-complete and its timing there that of `flow-f15a179` (setup -13.9 ps and
-hold +9.7 ps on global-route parasitics). Release 1.1 is released once one run at one commit ends
-`make signoff` and `--release` with `SIGNOFF PASS`; it is then that commit,
-rebuilt by `git checkout` of it and `make signoff`.
+Run `flow-583ba27` (every stage at 583ba27, whose flow equals 7bdfe99's)
+ended `make signoff` with `SIGNOFF PASS` too, but its `--release` check was
+lost with its machine; run `flow-f15a179`'s final database, byte for byte
+that of `flow-583ba27`, passed `--release`. Run `flow-7bdfe99` repeated
+both in one build: from 14:12 to 16:52 on 8 threads with nothing beside
+it (detailed routing 58 minutes, sign-off 20, `--release` 21), with the
+same stage table, sign-off figures, clock and Gray-bus reports and layout
+pictures as `flow-f15a179`; `runs/signoff.csv` came out unchanged. Its
+chain listing is `runs/scan-chains-flow-7bdfe99.txt`.
 
 ## What is needed
 
@@ -213,9 +208,11 @@ minutes, beside the clock tree stage of a full run, and ended with 6 passed,
 | `make unit_cells` | the unit table of the specification, from the synthesized netlist |
 
 `build/` holds every result and is never committed. A stage reruns when the
-content of its inputs changes. A clean build to GDS takes about four hours
-on 8 threads, 133 minutes of them in detailed routing, and the sign-off run
-with the own checks about 35 minutes more (run flow-f15a179).
+content of its inputs changes. A clean build to the views takes two hours
+on 8 threads with nothing beside it, 58 minutes of them in detailed
+routing, and the sign-off run with the own checks 20 minutes more (run
+flow-7bdfe99); beside another full run, detailed routing took 133 to 142
+minutes (runs flow-f15a179 and flow-583ba27).
 
 ## Repository
 
