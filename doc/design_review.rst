@@ -195,7 +195,7 @@ which the plan as written would fail or undo a met target.
        (10 ps at global routing, 25 ps on paths from input ports) carry the
        routing loss measured on run trial-3f88af3, because the incremental
        detailed route did not converge there in three attempts.
-     - Partly. Run flow-f15a179: the step read the routed database with the
+     - Partly. Runs flow-f15a179 and flow-7bdfe99 (release 1.1, same databases): the step read the routed database with the
        SPEF of a separate extraction, found no endpoint below zero in either
        mode (hold at FF 2.3 ps) and added no cell, the later steps read a new
        extraction, and sign-off passed routing (6 of 6), DRC (3 of 3) and
@@ -209,7 +209,7 @@ which the plan as written would fail or undo a met target.
      - The setup step makes same-width threshold-voltage swaps only, and
        every swap session fails if a master changed width or a cell was
        added.
-     - Run flow-f15a179: 8 same-width swaps from RVT to SLVT, and sign-off
+     - Runs flow-f15a179 and flow-7bdfe99 (release 1.1, same databases): 8 same-width swaps from RVT to SLVT, and sign-off
        passed placement (4 of 4), routing (6 of 6), DRC (3 of 3) and LVS
        (7 of 7) after them.
    * - R3-3
@@ -219,7 +219,7 @@ which the plan as written would fail or undo a met target.
      - The tree stage reorders only the inner flops of each chain, after its
        clock edits and before its hold repair, and keeps every chain's first
        and last flop.
-     - Run flow-f15a179: sign-off's ``clocks`` passed (22 of 22), and the
+     - Runs flow-f15a179 and flow-7bdfe99 (release 1.1, same databases): sign-off's ``clocks`` passed (22 of 22), and the
        own clock report on the final extraction puts the port registers of
        ``clk_core`` within 18.3 ps at SS and 21.3 ps at FF of the mean, and
        those of ``clk_scan`` within 18.0 and 21.5 ps (plan 25 ps).
@@ -244,7 +244,7 @@ which the plan as written would fail or undo a met target.
      - medium
      - ECO order: hold repair and reroute, new extraction, clock swaps, setup
        swaps last. The port step's setup floor is the setup target.
-     - Run flow-f15a179: setup at SS 2.9 ps before and after the port step
+     - Runs flow-f15a179 and flow-7bdfe99 (release 1.1, same databases): setup at SS 2.9 ps before and after the port step
        (one swap) and the lane step (four swaps), 11.8 ps after the setup
        step, and +11.8 ps at sign-off; the port step kept its swap only at
        or above the lower of the slack before it and 10 ps.

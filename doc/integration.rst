@@ -387,12 +387,13 @@ Open items
 
 Release 1.0 (run flow-6f29234) ended ``SIGNOFF PASS`` in both modes and
 was released with nothing pending; its setup at SS had 0.7 ps of margin.
-The flow of release 1.1 signed off in run flow-f15a179 with +11.8 ps of
+Release 1.1 (run flow-7bdfe99, commit 7bdfe99, whose figures equal those
+of run flow-f15a179) ended ``SIGNOFF PASS`` under ``--release`` with +11.8 ps of
 setup at SS and +2.3 ps of hold at FF in both modes, so a chip that adds
 load or noise to the block's internal paths has about 12 ps of setup and
 2 ps of hold to spend on them. The views of run flow-6f29234 were read back
 by ``make check_views`` with every step passing (record "Views read back"),
-and those of run flow-f15a179 as well (8 of 8 steps). ``signoff/pending``
+and those of runs flow-f15a179 and flow-7bdfe99 as well (8 of 8 steps). ``signoff/pending``
 keeps one row of the flow's own, ``eco_hold_route``: the routed hold step's
 incremental detailed route has not converged at this size, and release
 1.1's database did not need it.
