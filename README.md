@@ -173,9 +173,8 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit f387a26 with an empty HOME it took 9
-minutes, beside the clock tree stage of a full run, and ended with 6 passed,
-0 failed.
+threads. On a clean clone of commit 0c7a7e3 with an empty HOME it took 9
+minutes and ended with 6 passed, 0 failed.
 
 ## Building
 
