@@ -137,7 +137,7 @@ Its known limits:
   after the swaps would stop the ECO stage (`eco_hold_route` in
   `signoff/pending`).
 - Insertion of `clk_scan` (336.1 ps) and skew (71.1 ps) meet the targets but
-  not closure's aims of 330 and 70 ps.
+  not closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
 - The SRAM and IR drop limits of release 1.0 stand.
 
 Run `flow-583ba27` (every stage at 583ba27, whose flow equals 7bdfe99's)
