@@ -207,6 +207,64 @@ run_table:
 	tclsh scripts/run_table.tcl $(BUILD_DIR) flow-$(RUN) > $(BUILD_DIR)/reports/run_table.rst
 	cat $(BUILD_DIR)/reports/run_table.rst
 
+# release 1.2, a functional change made as an ECO on release 1.1's routed database
+# the frozen sources stay as released; the patches in eco/ change copies of them, and the
+# flow's stages from the hold step on run again on the ECO's own build folder
+ECO_SRC := build/eco
+ECO_DIR := build/$(DESIGN)_eco
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MODULES := $(shell sed -n 's@^+++ b/rtl/\(.*\)\.sv.*@\1@p' $(ECO_PATCHES))
+ECO_ENV := ECO_MODULES="$(ECO_MODULES)" DESIGN=$(DESIGN) FLOW_DIR=$(CURDIR)/$(FLOW_DIR) ECO_BASE_DIR=$(CURDIR)/$(BUILD_DIR) BUILD_DIR=$(CURDIR)/$(ECO_DIR)
+
+.PHONY: eco_sources eco_synth eco_plan eco_route eco_final
+
+eco_sources: $(ECO_SRC)/$(DESIGN)_eco.json
+eco_synth: $(ECO_DIR)/1_synth.v
+eco_plan: $(ECO_DIR)/eco_plan.txt
+eco_route: $(ECO_DIR)/5_2_route.odb
+
+$(ECO_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D) $(ECO_LOGS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+# patched copies, and a design list that names them from the project's root
+$(ECO_STAMPS)/patch_sources.sha: design.json $(RTL) $(sort $(wildcard tb/*.sv model/*.sv)) $(ECO_PATCHES)
+$(ECO_SRC)/$(DESIGN)_eco.json: $(ECO_STAMPS)/patch_sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
+
+# the release's synthesis on the patched copies
+$(ECO_STAMPS)/patch_synth.sha: $(ECO_STAMPS)/patch_sources.sha $(BLOCK)/setup.tcl $(BLOCK)/abc_delay.script $(LIB)/synth.tcl
+$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/patch_synth.sha $(ECO_SRC)/$(DESIGN)_eco.json
+	cd $(ECO_SRC) && $(ECO_ENV) $(YOSYS) -l $(CURDIR)/$(ECO_LOGS)/1_synth.log -c $(CURDIR)/$(LIB)/synth.tcl
+
+# registers whose next state differs, and the cells that give them their new cones
+$(ECO_STAMPS)/patch_plan.sha: $(ECO_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(BLOCK)/setup.tcl eco/netlist.tcl eco/changed_registers.tcl eco/plan.tcl
+$(ECO_DIR)/eco_plan.txt: $(ECO_STAMPS)/patch_plan.sha
+	$(ECO_ENV) $(YOSYS) -l $(ECO_LOGS)/eco_registers.log -c eco/changed_registers.tcl
+	$(ECO_ENV) $(YOSYS) -l $(ECO_LOGS)/eco_plan.log -c eco/plan.tcl
+
+# the cones copied into the routed database before fill and decap, then routed
+$(ECO_STAMPS)/patch_cone.sha: $(ECO_DIR)/eco_plan.txt $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/1_synth.v $(OPEN) $(LIB)/report.tcl eco/netlist.tcl eco/cone.tcl
+$(ECO_DIR)/5_1_cone.odb: $(ECO_STAMPS)/patch_cone.sha
+	mkdir -p $(ECO_DIR)/reports
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/5_1_cone.log eco/cone.tcl
+
+$(ECO_STAMPS)/patch_route.sha: $(ECO_DIR)/5_1_cone.odb $(OPEN) eco/route.tcl
+$(ECO_DIR)/5_2_route.odb: $(ECO_STAMPS)/patch_route.sha
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/5_2_route.log eco/route.tcl
+
+# hold and setup steps, finishing and views of the release, on the ECO's folder
+eco_final: $(ECO_DIR)/5_2_route.odb
+	$(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_2_route.odb final views
+
 # every result from a clean checkout to GDS and the views, the sign-off and the own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_STEPS := \
@@ -218,9 +276,23 @@ SIGNOFF_STEPS := \
   "$(MAKE) report_timing_own" \
   "$(MAKE) check_views"
 
-# the steps run side by side, and the run table reads their reports after them
+# the same for the ECO, whose recursive make never goes back behind its routed database
+ECO_MAKE := $(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_2_route.odb
+ECO_SIGNOFF_STEPS := \
+  "signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS)" \
+  "bash scripts/check_xprop.sh $(ECO_SRC)/rtl" \
+  "$(ECO_MAKE) check_floorplan STAGE=5_3_eco" \
+  "$(ECO_MAKE) report_vt_mix STAGE=5_3_eco" \
+  "SCAN_DIR=build/scan_eco $(ECO_MAKE) check_scan" \
+  "$(ECO_MAKE) report_timing_own" \
+  "$(ECO_MAKE) check_views"
+
+# release 1.1 first, then the ECO on its database; the steps of each run side by side, and
+# the run tables read their reports after them
 signoff: final views
-	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table; exit $$status
+	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table; \
+	  $(MAKE) eco_final && bash scripts/run_steps.sh --parallel signoff_eco $(ECO_SIGNOFF_STEPS) || status=1; \
+	  $(ECO_MAKE) run_table RUN=$(RUN)-eco; exit $$status
 
 check_xprop:
 	bash scripts/check_xprop.sh
@@ -231,6 +303,8 @@ check_clock_gates:
 # the checks of every landing
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
+  "$(MAKE) eco_sources" \
+  "signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_clock_gates" \
   "$(MAKE) gplace" \

@@ -173,13 +173,25 @@ The core reads the lanes that are enabled (``CTRL.LANE_EN``) and out of reset
 as one group. After reset, after a lane joins or leaves the group, and after
 any misalignment, the group aligns. In alignment each lane's words are read
 and discarded until a ``FRAME`` word is at its head, and then the lane waits.
-When every lane of the group has a ``FRAME`` at its head, the group is
-aligned, and from then on one word of every lane is read in the same slot.
-The group reads a slot only when every lane has a word, and when the lane
-with the least fill holds at least 14 entries, resuming after a stop only at
-16. Up to 8 words of lane-to-lane skew are absorbed. At every frame marker
-the alignment is checked again: if the lanes do not all show ``FRAME`` in the
-same slot, the realignment counter increments and the group aligns again.
+When every lane of the group has a ``FRAME`` at its head and the lane with
+the least fill holds at most 16 entries, the group is aligned, and from then
+on one word of every lane is read in the same slot. The group reads a slot
+only when every lane has a word, and when the lane with the least fill holds
+at least 14 entries, resuming after a stop only at 16. Up to 8 words of
+lane-to-lane skew are absorbed, with 4 words of wander at ±200 ppm, after any
+realignment as after reset. At every frame marker the alignment is checked
+again: if the lanes do not all show ``FRAME`` in the same slot, the
+realignment counter increments and the group aligns again.
+
+When every lane shows ``FRAME`` but the least fill is above 16 entries, as
+after an overflow when the markers are already in the buffers, those markers
+are read and discarded, and the group aligns on the next one. A lane that
+holds a ``FRAME`` at its head while its fill reaches 30 entries discards that
+marker too and waits for the next. A lane that leaves the group through an
+overflow or a misplaced marker is shown in the group again in ``LANE_STS_K``
+within ``2 * (2 * FRAME_LEN + 8 + n) + 16`` core cycles of the cycle in which
+it left, where n is the number of skips received in that time (292 cycles at
+``FRAME_LEN`` 64 with two skips).
 
 Lane 0's words reach the configuration parser in order whether or not the
 group is aligned, including words discarded during alignment.

@@ -278,8 +278,9 @@ Deskew
 fill, and decides once per slot. In alignment every lane of the group drops
 the words at its head until a ``FRAME`` is there. The lane drops them itself,
 one per core cycle, because a lane that is popped once per slot only keeps
-pace with its input, so a full lane would never drain. When every lane of the group shows ``FRAME``, all
-are taken in the same slot and the group is aligned. Aligned, the group takes
+pace with its input, so a full lane would never drain. When every lane of the group shows ``FRAME``
+and the smallest fill is at most 16, all are taken in the same slot and the
+group is aligned, stopped until the smallest fill reaches 16. Aligned, the group takes
 one word from every lane in a slot when every lane has one and the smallest
 fill is at least 14, resuming after a stop at 16. The lane that arrives last
 thus runs near 16 entries and an earlier lane holds its skew on top, up to 8
@@ -287,27 +288,46 @@ words, with 4 words of ppm wander on either side within 32 entries. A frame
 marker that is not seen on every lane in the same slot, an overflow, or a
 change of the group's members starts alignment again.
 
+When every lane shows ``FRAME`` but the smallest fill is above 16, the
+markers are popped in that slot without being taken. The group stays
+unaligned and every lane hunts for the next marker. This happens after an
+overflow or a misplaced marker, when the group meets a marker that is already
+in the buffers. Taken there, the latest lane would restart near 25 entries,
+and an earlier lane with 8 words of skew near 33, past the early level of 30.
+There is no dead band above 16, since two entries over it still let the
+earliest lane reach 30 with 8 words of skew and 4 of wander. A lane holds
+at most 35 words when its marker is dropped, and the next marker follows
+``FRAME_LEN`` words later. Hunting drops the words ahead of it at one per
+cycle while new words arrive at one per slot, so the marker reaches the head
+with at most 35 minus ``FRAME_LEN`` / 2 words behind it, 11 at the shortest
+frame of 48 words, and the group is then taken at 16 or below. The rule
+cannot fire twice in a row. It adds no register.
+
 A lane that holds a ``FRAME`` at its head while its fill reaches 30 drops
 that marker as well and waits for the next one. Such a marker is older than
 any that the other lanes still hold, and waiting on it would overflow the
 buffer.
 
-Realignment ends at the next frame marker that reaches every lane, so a lane
-that leaves the group through an overflow or a misplaced marker rejoins within
-one frame. When alignment starts, a lane holds at most 35 words (32 entries
+Realignment ends at the first frame marker that reaches every lane with the
+smallest fill at most 16, so a lane that leaves the group through an overflow
+or a misplaced marker rejoins within two frames. When alignment starts, a lane holds at most 35 words (32 entries
 and three in the read pipeline). It drops them at one per cycle while new
 words arrive at one per slot, so it meets every later marker at its head
 within 35 cycles plus half the time since the start, which lies inside the
 bound below. A marker is sent every ``FRAME_LEN`` words, the lanes are at most
-8 words apart, and the skips received in that time add n words. The buffer
-write, the pointer synchronizer, the read pipeline and the slot decision take
-about 12 cycles, and a status read that shows the membership at most 4 more.
-``LANE_STS_K`` therefore shows the lane in the group again within
+8 words apart, and the skips received in that time add n words. One set of
+markers can be dropped above the resume level, which adds one frame. The
+buffer write, the pointer synchronizer, the read pipeline and the slot
+decision take about 12 cycles, and a status read that shows the membership at
+most 4 more. ``LANE_STS_K`` therefore shows the lane in the group again within
 
-    ``2 * (FRAME_LEN + 8 + n) + 16`` core cycles
+    ``2 * (2 * FRAME_LEN + 8 + n) + 16`` core cycles
 
-of the cycle in which it left. This is 164 cycles at ``FRAME_LEN`` 64 with
-two skips, the figure that ``test=overflow`` checks.
+of the cycle in which it left. This is 292 cycles at ``FRAME_LEN`` 64 with
+two skips, the figure that ``test=overflow``, ``test=overflow_skew`` and
+``test=rejoin_worst`` check. It covers a marker that only the overflowed lane
+holds and that it drops at fill 30, after which the group realigns on the
+next marker.
 
 Correlator
 ----------
@@ -751,6 +771,31 @@ and 13,856.5 um2 once the floorplan has swapped the 13,645 scan flops in. The
 20 macros take 10,280.1 um2. At 52% utilization and 5:1 these give a core of
 482.976 x 96.120 um and, with one placement step and one row of margin on
 each side, a die of 483.840 x 96.660 um (46,768 um2).
+
+Release 1.2
+-----------
+
+Release 1.2 changes only the deskew rule for markers met above the resume
+level (section Deskew). Release 1.1, commit 7bdfe99, stays the frozen design:
+its RTL, constraints and flow scripts are unchanged, and the change is a patch
+in ``eco/`` that the build applies to copies of the RTL and the testbench.
+The reference model does not model alignment and needs no patch.
+
+In RTL the change is one more condition on ``take`` and ``aligned`` in the
+unaligned branch, with the smallest fill already formed for the stop and
+resume rule, and no register. The release's synthesis of the patched RTL
+gives 330 cells for ``fsa_deskew`` against 331, and the next-state logic of
+five registers differs (``aligned`` and ``take[3:0]``), proved register by
+register against the released netlist. ``fsa_interp`` instance 1 maps to a
+different but equal netlist, since the mapping of one unit depends on the
+others, and is not copied.
+
+The change is made on release 1.1's routed database before fill and decap.
+The new cones are built from nets of the released netlist where a net of the
+same or the inverse function exists, found by simulation over random patterns
+and proved for the whole patched unit, which leaves 52 new cells, and the
+gates of the old cones that then drive nothing are removed. The goals of the
+ECO's sign-off bound these change figures (section Verification).
 
 Departures from the plan
 ------------------------

@@ -1,0 +1,80 @@
+source $::env(FLOW_DIR)/lib/open.tcl
+read_db $build_dir/5_1_cone.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# incremental: only the nets that the cone copy left without wires are routed, by the guides
+# that its incremental global route gave them
+# full: every wire is removed and the whole block is routed again around the copied cells,
+# with every cell where it stands
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+set start [clock seconds]
+if {$route_mode eq "incremental"} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[$net getSigType] ni {POWER GROUND} &&
+              [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr routed
+    }
+  }
+} elseif {$route_mode eq "full"} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    incr routed
+  }
+  source $platform_dir/setRC.tcl
+  set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+  global_route -congestion_report_file $report_dir/grt_congestion_eco_full.rpt -verbose
+} else {
+  error "ECO_ROUTE must be incremental or full, not $route_mode"
+}
+puts "nets to route: $routed"
+
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set minutes [expr {([clock seconds] - $start) / 60}]
+
+# every net with two or more pins must carry a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+check_antennas -report_file $report_dir/eco_route_antennas.txt
+
+if {$route_mode eq "full"} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+set report [open $report_dir/eco_route.txt w]
+puts $report "Route of the cone copy, mode $route_mode"
+puts $report "Nets routed: $routed"
+puts $report "Router violations: $violations"
+puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
+puts $report "Minutes: $minutes"
+close $report
+
+if {$violations != 0 || [llength $unrouted]} {
+  error "the $route_mode route left $violations violations and [llength $unrouted] nets without wires"
+}
+write_db $build_dir/5_2_route.odb

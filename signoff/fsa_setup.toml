@@ -1,0 +1,52 @@
+# about 100,000 cells flat, so every tool gets four times its usual time
+patience = 4
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fsa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsa_shift.sdc"]
+
+# macros with our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+modes = ["func"]
+reason = "reset inputs are asserted asynchronously and released through fsa_rst_sync in every domain they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_write.write_gray[*]_reg", "u_lane*.read_gray[*]_reg"]
+reason = "elastic buffer pointers cross in Gray code, one bit changing per word"
+
+# the flag registers go by their output nets, which synthesis names after the synchronizer's input
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_write_flag_sync.d_reg", "u_lane*.read_flag_reg"]
+reason = "restart handshake flags are levels held for at least eight cycles of their own clock"
+
+# buffer entries cross inside fakeregfile_32x46, which the crossing search does not see into;
+# they are read only behind the synchronized write pointer, which the bench checks
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement and compared in the functional mode"
