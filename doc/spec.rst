@@ -292,8 +292,9 @@ When every lane shows ``FRAME`` but the smallest fill is above 16, the
 markers are popped in that slot without being taken. The group stays
 unaligned and every lane hunts for the next marker. This happens after an
 overflow or a misplaced marker, when the group meets a marker that is already
-in the buffers. Taken there, the latest lane would restart near 25 entries,
-and an earlier lane with 8 words of skew near 33, past the early level of 30.
+in the buffers. Taken there, the latest lane restarts well above 16 (22
+entries in ``test=overflow``, with the earliest lane at 30, the early level),
+and an earlier lane with full skew and wander then overflows.
 There is no dead band above 16, since two entries over it still let the
 earliest lane reach 30 with 8 words of skew and 4 of wander. A lane holds
 at most 35 words when its marker is dropped, and the next marker follows
@@ -324,8 +325,8 @@ most 4 more. ``LANE_STS_K`` therefore shows the lane in the group again within
     ``2 * (2 * FRAME_LEN + 8 + n) + 16`` core cycles
 
 of the cycle in which it left. This is 292 cycles at ``FRAME_LEN`` 64 with
-two skips, the figure that ``test=overflow``, ``test=overflow_skew`` and
-``test=rejoin_worst`` check. It covers a marker that only the overflowed lane
+two skips, the figure that ``test=overflow`` checks in each of its three
+cases. It covers a marker that only the overflowed lane
 holds and that it drops at fill 30, after which the group realigns on the
 next marker.
 
