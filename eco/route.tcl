@@ -43,8 +43,49 @@ if {$route_mode eq "incremental"} {
 }
 puts "nets to route: $routed"
 
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+# a second pass routes again the nets that the first pass left in violations, with their
+# wires removed and new guides, since a net without guides is a fixed obstacle to the router
+# (run trial-3f88af3 stopped at 641 and 622 violations with the touched nets alone routable)
+set end_iteration 6
+set pass_results {}
+foreach pass {1 2} {
+  detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt -droute_end_iter $end_iteration -verbose 1
+  set violations [detailed_route_num_drvs]
+  lappend pass_results $pass $violations
+  if {$violations == 0 || $pass == 2} break
+
+  set channel [open $report_dir/eco_route_drc_$pass.rpt]
+  set offenders {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    dict set offenders $name 1
+  }
+  close $channel
+  puts "pass $pass: $violations violations on [dict size $offenders] nets, routed again"
+  source $platform_dir/setRC.tcl
+  set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+  global_route -start_incremental
+  dict for {name present} $offenders {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # a pin taken off and put back marks the net for the incremental global route
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_pass$pass.rpt
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+
 set minutes [expr {([clock seconds] - $start) / 60}]
 
 # every net with two or more pins must carry a wire
@@ -69,7 +110,7 @@ if {$route_mode eq "full"} {
 set report [open $report_dir/eco_route.txt w]
 puts $report "Route of the cone copy, mode $route_mode"
 puts $report "Nets routed: $routed"
-puts $report "Router violations: $violations"
+puts $report "Router violations by pass: $pass_results"
 puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
 puts $report "Minutes: $minutes"
 close $report

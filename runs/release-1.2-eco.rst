@@ -1,0 +1,96 @@
+Release 1.2 ECO, the deskew rule
+================================
+
+Release 1.2 changes the deskew rule for markers that every lane shows while
+the smallest fill is above the resume level of 16 (specification, Deskew):
+the group drops them and aligns on the next marker instead of taking them.
+The change is made as an ECO on release 1.1's routed database before fill and
+decap. This record gives the bench runs that call for it, the synthesized
+difference, the cone plan, and the layout steps as far as they have run.
+
+Bench on the released RTL
+-------------------------
+
+The patched bench (``eco/fsa_tb.patch``) adds two cases to ``test=overflow``,
+each after a core reset, since the bench already holds the twelve runs that
+sign-off allows. In the first, lane 1 is the earliest lane at +200 ppm and
+lane 3 the latest, 8 words behind at -200 ppm, and lane 3 pauses until lane 1
+overflows. The case counts overflows and realignments over about ten frames
+and reads the latest lane's fill from the latency of its frame markers at the
+ports. In the second, lane 1 overflows and the other lanes lose the next
+marker, so that only lane 1 holds it. The existing case takes the new rejoin
+bound, 292 cycles at ``FRAME_LEN`` 64.
+
+On the released RTL (Verilator, the patched bench, ``rtl/`` as committed)
+eleven runs pass and ``test=overflow`` fails in its first case::
+
+  [4837] aligned, lane 3 holds 16 entries and lane 1 23 at their frame markers
+  [6367] overflow with skew: overflows 0 1 0 0, after rejoin 0 0 0 0; gaps 1, realignments 1; rejoin 16 cycles, limit 292; lane 3 holds 22 entries at the realigning marker and -1, -1 cycles after the rejoin
+  BENCH FAIL lane 3 holds 22 entries at its marker two frames after the rejoin, outside 14 to 18 (test overflow, cycle 6367)
+
+The group retook the markers that were already in the buffers, with the
+latest lane at 22 entries and the earliest at 30, the early level. No lane
+overflowed again within the ten frames of this set-up, so the band check is
+the one that fails. The second case passes on the released RTL (142 cycles
+against 292), so it does not separate the two designs: its marker is dropped
+at fill 30 and the group then meets the next marker in drained buffers,
+where the new rule does not fire.
+
+On the patched RTL all twelve runs pass, in 7.0 seconds together::
+
+  [2691] lane 0 rejoins within 168 cycles, limit 292
+  [6239] overflow with skew: overflows 0 1 0 0, after rejoin 0 0 0 0; gaps 1, realignments 1; rejoin 170 cycles, limit 292; lane 3 holds 2 entries at the realigning marker and 16, 130 cycles after the rejoin
+  [8839] rejoin worst case: 188 polls, lane 1 leaves after cycle 8273, is seen out at 8275 and back at 8417; rejoin 144 cycles, limit 292; gaps 2, realignments 1
+
+The existing case now takes 168 cycles, over the old limit of 164. Each new
+check was seen to fail on a bad input: the band check on the released RTL,
+the fill conversion with its 7-cycle constant moved to 13, the bound at a
+limit of 100 cycles, and a pause of 20 words, which overflows a second lane.
+
+Weaknesses of these runs: the fill is read from marker latency with a
+pipeline constant and slot phase taken from the RTL's structure, not from
+the specification, so a reading may be one entry off, and a 2-entry error in
+the constant goes unseen; the first case's rejoin figure (170 cycles) is
+overstated, because no poll returns while the group is stopped; the second
+case does not reach the bound's worst case.
+
+``signoff run signoff/fsa_eco.toml --only lock,design,bench,coverage,mutants``
+on the patched copies: lock 2 of 2, design 14 of 14, bench 20 of 20,
+coverage 97.98% of lines and 96.55% of branches (both arms of the new
+condition reached), mutants 29 of 30 and 17 of 20, with the same four
+survivors as release 1.1 (2, 90, 100 and 105, answered by ``make proofs``
+and ``make check_clock_gates``).
+
+Synthesized difference
+----------------------
+
+The release's synthesis of the patched copies (``make eco_synth``) gives
+97,407 cells against 97,432. ``fsa_deskew`` has 330 cells against 331, and
+``fsa_interp`` instance 1 maps to a different netlist from unchanged RTL,
+24 cells fewer, since ABC's result for one unit depends on the rest of the
+run. ``eco/changed_registers.tcl`` compares each unit whose RTL a patch
+changes, flops cut into inputs and outputs, with yosys' equivalence passes:
+of 33 points of ``u_deskew``, 28 are proved equal and 5 differ, the data
+pins of ``aligned`` and ``take[3:0]``. ``u_interp1`` is not compared, and the
+sign-off's ``equiv`` check proves the whole layout against the new netlist.
+
+Cone plan
+---------
+
+``eco/plan.tcl`` builds the new data cones of the five registers from the
+new netlist. A new net is taken from a net of the released netlist with the
+same function, or through a new inverter from one with the inverse
+function, where both agree over 1,024 random patterns (some biased towards
+0 or 1), and otherwise its cell is copied. The plan is then proved, the
+released unit with the plan applied against the new unit. Two plans failed
+the proof, since the random patterns never reached the dropped-marker
+condition and matched its nets to the released ones; each failure's SAT
+model became a new pattern, and the third plan was proved::
+
+  plan 1 for u_deskew with 50 cells fails, new pattern of 74 inputs
+  plan 2 for u_deskew with 50 cells fails, new pattern of 74 inputs
+  u_deskew: plan of round 3
+  u_deskew: 52 cells to add, 5 registers to rewire
+
+Of the 52 cells, 20 are inverters onto released nets of the inverse
+function. Copying the cones whole would add 258 cells.

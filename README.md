@@ -150,6 +150,31 @@ same stage table, sign-off figures, clock and Gray-bus reports and layout
 pictures as `flow-f15a179`; `runs/signoff.csv` came out unchanged. Its
 chain listing is `runs/scan-chains-flow-7bdfe99.txt`.
 
+## Release 1.2 (in progress)
+
+Release 1.2 changes the deskew rule so that after any realignment the latest
+lane resumes at 16 entries and the skew margin holds again (specification,
+Deskew and Release 1.2). It is made as an ECO on release 1.1's routed
+database before fill and decap, and release 1.1 stays the frozen design:
+`rtl/`, `constraints/`, `flow/` and `design.json` are those of commit
+7bdfe99, and `make signoff` still builds and signs off release 1.1 first.
+The change lives in `eco/`: the RTL and testbench patches, which `make
+eco_sources` applies to copies under `build/eco`, and the scripts that find
+the changed registers, plan and prove the new cones, copy them into the
+database and route them (`make eco_route`). `make eco_final` then runs
+release 1.1's hold, setup, finishing and view stages on the ECO's own
+folder, `build/fsa_eco`, and `make signoff` signs it off with
+`signoff/fsa_eco.toml`, which includes the locked limits unchanged and adds
+a `[frozen]` table against the start database.
+
+Status: the patched bench fails on the released RTL and passes on the
+patched RTL, and the ECO configuration passes lock, design, bench,
+coverage and mutants (record "Release 1.2 ECO, the deskew rule"). The
+cone plan adds 52 cells and is proved against the new synthesis. The
+layout steps of the ECO have not yet given a signed-off database, so
+release 1.2 is **not signed off**, and the table above holds release 1.1
+and 1.0 only.
+
 ## What is needed
 
 - `signoff`, the machine's sign-off command, which judges everything the
@@ -166,6 +191,8 @@ make check
 ```
 
 It runs `signoff run signoff/fsa.toml --only lock,design,bench,coverage,mutants`,
+the same on the ECO's patched copies (`make eco_sources`, then
+`signoff run signoff/fsa_eco.toml --only lock,design,bench,coverage,mutants`),
 the four-state reset check (`make check_xprop`), the check of the history
 registers' clock gates (`make check_clock_gates`), the flow through global
 placement (`make gplace`), `signoff run --early` on the globally placed
@@ -192,7 +219,11 @@ minutes and ended with 6 passed, 0 failed.
 | `make final` | fill, extraction, the GDS and the layout picture |
 | `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both modes as the tool writes it, and their list |
 | `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` and every own check, and the stage table of the build |
+| `make eco_sources` | the patched copies of release 1.2 under `build/eco` and their design list |
+| `make eco_synth`, `make eco_plan` | the release's synthesis of the patched copies, the registers whose next state differs, and the proved cone plan |
+| `make eco_route` | the cones copied into release 1.1's routed database before fill and decap, and their nets routed again |
+| `make eco_final` | release 1.1's hold, setup, finishing and view stages on the ECO's folder `build/fsa_eco` |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` and every own check, and the stage table of the build, for release 1.1 and then for the ECO |
 | `make check_floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan ports |
 | `make report_vt_mix` | threshold-voltage mix against the SLVT limit |
 | `make check_xprop` | four-state Icarus run: no control output unknown after any reset |
