@@ -399,3 +399,12 @@ hold step's incremental detailed route has not converged at this size and
 release 1.1's database did not need it, and ``clock_aims``, since
 ``clk_scan`` insertion (336.1 ps) and the skew of both core clocks
 (71.1 ps) miss closure's aims of 330 and 70 ps while meeting the targets.
+
+Release 1.2, which changes the deskew rule after a realignment
+(specification, Release 1.2), is made as an ECO on release 1.1's routed
+database and is not yet signed off. Until it is, the views to integrate
+are release 1.1's. Its ports, pins, outline, clock trees and every placed
+cell of release 1.1 stay as they are (the ``[frozen]`` table of
+``signoff/fsa_eco.toml``), so its views will differ from release 1.1's in
+the function of the deskew rule, in timing and in the wiring of the
+rerouted nets.

@@ -191,7 +191,8 @@ written by ``scripts/run_table.tcl``), ``scan-chains-flow-7bdfe99.txt`` (the
 chain listing of release 1.1, written by the tree stage,
 ``flow/lib/chains.tcl``, without a header since ``make check_scan`` reads
 every line), ``own-checks-fail.rst`` (the own
-checks on bad inputs) and ``views-readback.rst`` (the hand-off views read
+checks on bad inputs), ``release-1.2-eco.rst`` (the bench runs that call
+for release 1.2, its synthesized difference, cone plan and layout steps) and ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
 ``final.png`` and ``final_units.png`` are the routed layout of run

@@ -200,8 +200,10 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit 0c7a7e3 with an empty HOME it took 9
-minutes and ended with 6 passed, 0 failed.
+threads. On a clean clone of commit bec86cd with an empty HOME it took 17
+minutes, beside a detailed route on 8 threads, and ended with 8 passed,
+0 failed (the ECO configuration's five checks took about 5 of them; commit
+0c7a7e3, without them and alone on the machine, took 9).
 
 ## Building
 
