@@ -264,6 +264,7 @@ $(ECO_DIR)/5_2_route.odb: $(ECO_STAMPS)/patch_route.sha
 # hold and setup steps, finishing and views of the release, on the ECO's folder
 eco_final: $(ECO_DIR)/5_2_route.odb
 	$(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_2_route.odb final views
+	QT_QPA_PLATFORM=offscreen STAGE=6_final BUILD_DIR=$(ECO_DIR) $(OPENROAD) -gui -log $(ECO_LOGS)/eco_image.log eco/image.tcl
 
 # every result from a clean checkout to GDS and the views, the sign-off and the own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
