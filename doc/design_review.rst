@@ -249,6 +249,80 @@ which the plan as written would fail or undo a met target.
        step, and +11.8 ps at sign-off; the port step kept its swap only at
        or above the lower of the slack before it and 10 ps.
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2, a functional change to the deskew rule made as an
+ECO on release 1.1's routed database, was reviewed in the same way, with the
+requirements, the plan and the records of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Any copied cone changes the pins of some nets, so the ECO must route,
+       and the incremental route that the plan names has never converged on
+       this block (run trial-3f88af3: 641 and then 622 violations at 30
+       minutes and 38 GB an iteration).
+     - high
+     - The incremental route is tried first and judged on its first
+       iteration, with the cause read from the router's log before a second
+       attempt. The fallback is a new global and detailed route with every
+       cell where it stands, which ``[frozen]`` allows since it keeps no
+       wire layers.
+     - Record "Release 1.2 ECO, the deskew rule": the first attempt ended
+       its first iteration with 682 violations after 36 minutes at 36 GB
+       and did not fall in its second, so the route step now stops after
+       one iteration and routes the violations' nets again with new guides.
+       Open: that step has not ended, and the full route has not been
+       tried.
+   * - R4-2
+     - With a dead band of two entries the group still aligns at 17 or 18
+       entries, and the earliest lane then reaches 30 with 8 words of skew
+       and 4 of wander.
+     - medium
+     - Markers are dropped whenever the smallest fill is above 16, with no
+       dead band. At the shortest frame the next marker reaches the head
+       with at most 11 words behind it, so the rule cannot fire twice.
+     - ``test=overflow``, case with full skew: the latest lane at 2 entries
+       at the realigning marker and at 16 after it, no second overflow, on
+       the patched RTL (``bench`` of the ECO configuration, record "Release
+       1.2 ECO, the deskew rule"). The netlist runs (``gatesim``) come with
+       the ECO's sign-off, which has not run yet.
+   * - R4-3
+     - The final database has fill or decap in every free site, so with
+       every unchanged cell locked the new cells have nowhere to go.
+     - medium
+     - The ECO starts from the routed database before fill and decap
+       (``5_3_eco.odb``), which is also the ``[frozen]`` start.
+     - The cone step's own check, which stops on any moved start cell (0
+       moved, 52 new cells legalized, record "Release 1.2 ECO, the deskew
+       rule"); ``frozen`` placement and ``placement`` come with the ECO's
+       sign-off, which has not run yet.
+   * - R4-4
+     - A new register kept out of the chains is a plain flop, which the
+       floorplan and scan check fails.
+     - medium
+     - The change adds no register. The cone copy rewires the data pins of
+       five existing registers and adds only gates.
+     - The cone report (no flop added). ``make check_floorplan``,
+       ``make check_scan`` and ``frozen`` clock tree on the ECO database
+       come with the ECO's sign-off, which has not run yet.
+   * - R4-5
+     - CI without coverage of the patched copy lets an unreached branch
+       land.
+     - medium
+     - ``make check`` runs lock, design, bench, coverage and mutants on the
+       ECO configuration too.
+     - CI dry run on a clean clone of bec86cd: both configurations' checks
+       pass, 17 minutes in all.
+
 Specification findings
 ----------------------
 

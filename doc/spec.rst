@@ -794,8 +794,11 @@ others, and is not copied.
 The change is made on release 1.1's routed database before fill and decap.
 The new cones are built from nets of the released netlist where a net of the
 same or the inverse function exists, found by simulation over random patterns
-and proved for the whole patched unit, which leaves 52 new cells, and the
-gates of the old cones that then drive nothing are removed. The goals of the
+and proved for the whole patched unit, which leaves 52 new cells. The data pins
+of the five registers move to the new cones, and the 8 gates of the old
+cones that then drive nothing are removed. No cell of the start moves, and
+100 nets, those of the new cells and those whose pins changed, lose their
+wires and are routed again. The goals of the
 ECO's sign-off bound these change figures (section Verification).
 
 Departures from the plan

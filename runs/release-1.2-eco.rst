@@ -94,3 +94,57 @@ model became a new pattern, and the third plan was proved::
 
 Of the 52 cells, 20 are inverters onto released nets of the inverse
 function. Copying the cones whole would add 258 cells.
+
+Cone copy
+---------
+
+``make eco_final`` at commit 8134727 (the ECO stages) ran on release 1.1's
+``5_3_eco.odb``, rebuilt in this build with every stage's inputs equal to
+commit 7bdfe99's (setup at SS 11.8 ps after the setup swaps, hold at FF
+2.3 ps in both modes, no routed hold buffer, as in run flow-7bdfe99). The
+detailed route of that rebuild took 2 hours 10 minutes on 8 threads, with
+other jobs beside it for the first hour, against 58 minutes alone in run
+flow-7bdfe99. The cone step (``eco/cone.tcl``) wrote::
+
+  cone copy: 52 cells added, 8 removed, 100 nets to route
+
+The data pins of ``aligned_reg`` and ``take[3:0]_reg`` moved to the new
+cones, and the eight gates of the old cones left without a load were
+removed (``_596_`` to ``_600_``, ``_620_`` to ``_622_``). Legalization with
+every start cell locked moved no start cell. The 100 nets are those of the
+new cells and those whose pins changed, among them long ones such as
+``slot``, ``aligned`` and the lanes' fill and head bits, which run to all
+four lane slices.
+
+Incremental route, first attempt
+--------------------------------
+
+The nets that kept their wires lost their guides, and the 100 nets without
+wires kept the guides of the incremental global route (``eco/route.tcl`` as
+of commit 8134727, up to six iterations a pass). The router's pin access took
+8 minutes, and its first iteration swept every worker of the die as in a
+full route::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 30% with 232 violations.
+      Completing 80% with 573 violations.
+      Completing 100% with 682 violations.
+  [INFO DRT-0195] Start 1st optimization iteration.
+  [INFO DRT-0267] cpu time = 04:31:57, elapsed time = 00:35:58, memory = 34193.20 (MB), peak = 35709.40 (MB)
+      Completing 20% with 682 violations.
+
+This is the course of run trial-3f88af3 (641 violations after the first
+iteration, 622 after the second), on a larger change. The second iteration
+again took the whole die's time, 6 minutes a tenth, so the pass's six
+iterations would have taken over three hours. It was stopped in its second
+iteration, since the router writes its violation report only at the end of
+a pass and the cause had still to be read.
+
+The route step now stops its first pass after one iteration and writes that
+iteration's report, and a second pass takes the nets named in the
+violations, removes their wires, gives them guides by an incremental global
+route and routes them with the rest (commit of this record). The first pass
+of that step was started at 00:24 and had not ended when this record was
+written, so the cause of the violations is still unread, the second pass
+has not run, and the ECO has not yet reached its hold and setup steps,
+finishing, views or sign-off.

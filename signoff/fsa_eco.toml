@@ -10,3 +10,5 @@ gds = "build/fsa_eco/6_final.gds"
 [frozen]
 start = "build/fsa/5_3_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_deskew/_596_", "u_deskew/_597_", "u_deskew/_598_", "u_deskew/_599_", "u_deskew/_600_", "u_deskew/_620_", "u_deskew/_621_", "u_deskew/_622_"]
+reason = "the gates of the old data cones of u_deskew aligned_reg and take[3:0]_reg that drive nothing once those pins move to their new cones, removed by eco/cone.tcl"

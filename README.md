@@ -170,10 +170,13 @@ a `[frozen]` table against the start database.
 Status: the patched bench fails on the released RTL and passes on the
 patched RTL, and the ECO configuration passes lock, design, bench,
 coverage and mutants (record "Release 1.2 ECO, the deskew rule"). The
-cone plan adds 52 cells and is proved against the new synthesis. The
-layout steps of the ECO have not yet given a signed-off database, so
-release 1.2 is **not signed off**, and the table above holds release 1.1
-and 1.0 only.
+cone plan adds 52 cells and is proved against the new synthesis. The cone
+copy on release 1.1's routed database added the 52 cells, removed 8 dead
+gates and moved no start cell, but the incremental route of its 100 nets
+did not converge in its first attempt (682 violations after the first
+iteration, as in run `trial-3f88af3`), and the second attempt had not ended
+when this was written. The ECO has no routed database yet, so release 1.2
+is **not signed off**, and the table above holds release 1.1 and 1.0 only.
 
 ## What is needed
 
