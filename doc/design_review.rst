@@ -320,8 +320,9 @@ requirements, the plan and the records of release 1.1.
      - medium
      - ``make check`` runs lock, design, bench, coverage and mutants on the
        ECO configuration too.
-     - CI dry run on a clean clone of bec86cd: both configurations' checks
-       pass, 17 minutes in all.
+     - CI dry runs on clean clones of bec86cd and 8ed4449: both
+       configurations' checks pass, in 17 and 24 minutes beside a detailed
+       route. Open: the 20-minute aim is not shown with both.
 
 Specification findings
 ----------------------

@@ -203,10 +203,13 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone of commit bec86cd with an empty HOME it took 17
-minutes, beside a detailed route on 8 threads, and ended with 8 passed,
-0 failed (the ECO configuration's five checks took about 5 of them; commit
-0c7a7e3, without them and alone on the machine, took 9).
+threads. On a clean clone with an empty HOME, commit bec86cd took 17
+minutes and commit 8ed4449 24 minutes, each beside a detailed route on 8
+threads, and both ended with 8 passed, 0 failed; the ECO configuration's
+five checks took about 5 and 8 minutes of them. That is over the aim of 20
+minutes with the machine shared; commit 0c7a7e3, without the ECO checks and
+alone on the machine, took 9. CI has not been timed alone with both
+configurations.
 
 ## Building
 
