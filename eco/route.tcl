@@ -46,10 +46,11 @@ puts "nets to route: $routed"
 # a second pass routes again the nets that the first pass left in violations, with their
 # wires removed and new guides, since a net without guides is a fixed obstacle to the router
 # (run trial-3f88af3 stopped at 641 and 622 violations with the touched nets alone routable)
-# the first pass stops after one iteration, which sweeps the whole die (36 minutes and 36 GB
-# on 8 threads), so that its violations and the nets in them are read before any more work
+# the first pass stops after its first iteration, which sweeps the whole die (36 minutes and
+# 36 GB on 8 threads), so that its violations and the nets in them are read before any more
+# work; the router counts iterations from 0, and an end of 1 ran two
 set pass_results {}
-foreach {pass end_iteration} {1 1 2 6} {
+foreach {pass end_iteration} {1 0 2 6} {
   detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt -droute_end_iter $end_iteration -verbose 1
   set violations [detailed_route_num_drvs]
   lappend pass_results $pass $violations

@@ -143,8 +143,11 @@ a pass and the cause had still to be read.
 The route step now stops its first pass after one iteration and writes that
 iteration's report, and a second pass takes the nets named in the
 violations, removes their wires, gives them guides by an incremental global
-route and routes them with the rest (commit of this record). The first pass
-of that step was started at 00:24 and had not ended when this record was
-written, so the cause of the violations is still unread, the second pass
-has not run, and the ECO has not yet reached its hold and setup steps,
+route and routes them with the rest (commit 8ed4449). Its first pass
+ended the first iteration exactly as before, 682 violations after 41
+minutes, and then began a second iteration, since the router counts its
+iterations from 0 and ``-droute_end_iter 1`` runs two. It was stopped
+there, so the violation report was not written, the cause is still unread
+and the second pass has not run. The first pass now ends at iteration 0
+(untried). The ECO has not yet reached its hold and setup steps,
 finishing, views or sign-off.
