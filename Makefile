@@ -251,7 +251,7 @@ $(ECO_DIR)/eco_plan.txt: $(ECO_STAMPS)/patch_plan.sha
 	$(ECO_ENV) $(YOSYS) -l $(ECO_LOGS)/eco_plan.log -c eco/plan.tcl
 
 # the cones copied into the routed database before fill and decap, then routed
-$(ECO_STAMPS)/patch_cone.sha: $(ECO_DIR)/eco_plan.txt $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/1_synth.v $(OPEN) $(LIB)/report.tcl eco/netlist.tcl eco/cone.tcl
+$(ECO_STAMPS)/patch_cone.sha: $(ECO_DIR)/eco_plan.txt $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/1_synth.v $(OPEN) eco/netlist.tcl eco/cone.tcl
 $(ECO_DIR)/5_1_cone.odb: $(ECO_STAMPS)/patch_cone.sha
 	mkdir -p $(ECO_DIR)/reports
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt

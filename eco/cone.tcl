@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/lib/open.tcl
-source $::env(FLOW_DIR)/lib/report.tcl
 source [file dirname [info script]]/netlist.tcl
 
 set base_dir $::env(ECO_BASE_DIR)

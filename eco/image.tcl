@@ -8,8 +8,13 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 select -type Inst -name "*/eco_cell_*" -highlight 1
-select -type Inst -name "u_deskew/take*_reg" -highlight 3
-select -type Inst -name "u_deskew/aligned_reg" -highlight 3
+set channel [open $build_dir/eco_plan.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[lindex $line 0] eq "rewire"} {
+    select -type Inst -name [string map {[ \\[ ] \\]} [lindex $line 1]/[lindex $line 2]] -highlight 3
+  }
+}
+close $channel
 set die [$block getDieArea]
 save_image -width 1600 \
   -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}] \

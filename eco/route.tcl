@@ -2,6 +2,17 @@ source $::env(FLOW_DIR)/lib/open.tcl
 read_db $build_dir/5_1_cone.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source $platform_dir/setRC.tcl
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# the router routes every net that has guides, so a net that keeps its wires loses them
+proc clear_routed_guides {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
 
 # incremental: only the nets that the cone copy left without wires are routed, by the guides
 # that its incremental global route gave them
@@ -10,12 +21,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 set start [clock seconds]
 if {$route_mode eq "incremental"} {
+  clear_routed_guides $block
   set routed 0
   foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } elseif {[$net getSigType] ni {POWER GROUND} &&
-              [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
       incr routed
     }
   }
@@ -35,8 +45,6 @@ if {$route_mode eq "incremental"} {
     $net clearGuides
     incr routed
   }
-  source $platform_dir/setRC.tcl
-  set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
   global_route -congestion_report_file $report_dir/grt_congestion_eco_full.rpt -verbose
 } else {
   error "ECO_ROUTE must be incremental or full, not $route_mode"
@@ -63,8 +71,6 @@ foreach {pass end_iteration} {1 0 2 6} {
   }
   close $channel
   puts "pass $pass: $violations violations on [dict size $offenders] nets, routed again"
-  source $platform_dir/setRC.tcl
-  set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
   global_route -start_incremental
   dict for {name present} $offenders {
     set net [$block findNet $name]
@@ -81,11 +87,7 @@ foreach {pass end_iteration} {1 0 2 6} {
     }
   }
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_pass$pass.rpt
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
+  clear_routed_guides $block
 }
 
 set minutes [expr {([clock seconds] - $start) / 60}]
