@@ -798,8 +798,8 @@ and proved for the whole patched unit, which leaves 52 new cells. The data pins
 of the five registers move to the new cones, and the 8 gates of the old
 cones that then drive nothing are removed. No cell of the start moves, and
 100 nets, those of the new cells and those whose pins changed, lose their
-wires and are routed again. The goals of the
-ECO's sign-off bound these change figures (section Verification).
+wires and are routed again. Goals of the ECO's sign-off on these change
+figures are set once the route is chosen, and none is set yet.
 
 Departures from the plan
 ------------------------

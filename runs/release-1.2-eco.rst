@@ -55,7 +55,8 @@ overstated, because no poll returns while the group is stopped; the second
 case does not reach the bound's worst case.
 
 ``signoff run signoff/fsa_eco.toml --only lock,design,bench,coverage,mutants``
-on the patched copies: lock 2 of 2, design 14 of 14, bench 20 of 20,
+on the patched copies, in the CI dry run on a clean clone of commit 8ed4449
+and with the same figures in that of bec86cd: lock 2 of 2, design 14 of 14, bench 20 of 20,
 coverage 97.98% of lines and 96.55% of branches (both arms of the new
 condition reached), mutants 29 of 30 and 17 of 20, with the same four
 survivors as release 1.1 (2, 90, 100 and 105, answered by ``make proofs``

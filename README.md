@@ -134,8 +134,8 @@ Its known limits:
 - The routed hold step's incremental detailed route has not converged in
   any attempt (run `trial-3f88af3`: 641 and then 622 violations, 30 minutes
   and 38 GB an iteration), so a database that still needs hold buffers
-  after the swaps would stop the ECO stage (`eco_hold_route` in
-  `signoff/pending`).
+  after the swaps would stop the ECO stage. The same route did not converge
+  on release 1.2's ECO either (`eco_route` in `signoff/pending`).
 - Insertion of `clk_scan` (336.1 ps) and skew (71.1 ps) meet the targets but
   not closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
 - The SRAM and IR drop limits of release 1.0 stand.
@@ -167,16 +167,27 @@ folder, `build/fsa_eco`, and `make signoff` signs it off with
 `signoff/fsa_eco.toml`, which includes the locked limits unchanged and adds
 a `[frozen]` table against the start database.
 
-Status: the patched bench fails on the released RTL and passes on the
-patched RTL, and the ECO configuration passes lock, design, bench,
-coverage and mutants (record "Release 1.2 ECO, the deskew rule"). The
-cone plan adds 52 cells and is proved against the new synthesis. The cone
-copy on release 1.1's routed database added the 52 cells, removed 8 dead
-gates and moved no start cell, but the incremental route of its 100 nets
-did not converge in its first attempt (682 violations after the first
-iteration, as in run `trial-3f88af3`), and the second attempt had not ended
-when this was written. The ECO has no routed database yet, so release 1.2
-is **not signed off**, and the table above holds release 1.1 and 1.0 only.
+Status, from the record "Release 1.2 ECO, the deskew rule":
+
+- Closed: the patched bench fails on the released RTL and passes on the
+  patched RTL (Verilator runs with the bench patch of commit d09130a), and
+  in the CI dry runs at commits bec86cd and 8ed4449
+  `signoff run signoff/fsa_eco.toml --only lock,design,bench,coverage,mutants`
+  passed all five checks.
+  The cone plan (`make eco_plan`, commit 8134727) adds 52 cells and is
+  proved against the new synthesis, and the cone copy of the same run on
+  release 1.1's routed database added them, removed 8 dead gates and moved
+  no start cell.
+- Open: the incremental route of the copy's 100 nets did not converge.
+  Its first iteration ended with 682 violations at commits 8134727 and
+  8ed4449, as in run `trial-3f88af3`, and neither attempt reached the
+  router's violation report (`eco_route` in `signoff/pending`). The ECO has
+  no routed database, so its hold and setup steps, finishing, views and
+  sign-off have not run, `make signoff` has not run end to end with the
+  ECO, and the goals on the change figures are not set.
+
+Release 1.2 is **not signed off**, and the table above holds release 1.1
+and 1.0 only.
 
 ## What is needed
 
