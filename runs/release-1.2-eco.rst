@@ -94,7 +94,10 @@ model became a new pattern, and the third plan was proved::
   u_deskew: 52 cells to add, 5 registers to rewire
 
 Of the 52 cells, 20 are inverters onto released nets of the inverse
-function. Copying the cones whole would add 258 cells.
+function. Copying the cones whole would add 258 cells, the figure of a
+trial of the plan script on the same netlists before it had the
+counterexample patterns, when its shared plan failed the proof and it fell
+back to whole cones.
 
 Cone copy
 ---------

@@ -214,13 +214,12 @@ database in both modes, and the floorplan and scan target check
 (`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
-threads. On a clean clone with an empty HOME, commit bec86cd took 17
-minutes and commit 8ed4449 24 minutes, each beside a detailed route on 8
-threads, and both ended with 8 passed, 0 failed; the ECO configuration's
-five checks took about 5 and 8 minutes of them. That is over the aim of 20
-minutes with the machine shared; commit 0c7a7e3, without the ECO checks and
-alone on the machine, took 9. CI has not been timed alone with both
-configurations.
+threads. On a clean clone with an empty HOME and alone on the machine,
+commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
+configurations and ended with 8 passed, 0 failed, within the aim of 20
+minutes; commit 0c7a7e3, without the ECO checks, took 9. Beside a detailed
+route on 8 threads, commits bec86cd and 8ed4449 took 17 and 24 minutes,
+each with 8 passed.
 
 ## Building
 
