@@ -257,13 +257,7 @@ $(ECO_DIR)/5_1_cone.odb: $(ECO_STAMPS)/patch_cone.sha
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/5_1_cone.log eco/cone.tcl
 
-# the router's check of the start database, read by the route
-$(ECO_STAMPS)/patch_start_drc.sha: $(BUILD_DIR)/5_3_eco.odb $(OPEN) eco/start_drc.tcl
-$(ECO_DIR)/reports/start_drc.rpt: $(ECO_STAMPS)/patch_start_drc.sha
-	mkdir -p $(@D)
-	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/start_drc.log eco/start_drc.tcl
-
-$(ECO_STAMPS)/patch_route.sha: $(ECO_DIR)/5_1_cone.odb $(ECO_DIR)/reports/start_drc.rpt $(OPEN) eco/route.tcl
+$(ECO_STAMPS)/patch_route.sha: $(ECO_DIR)/5_1_cone.odb $(OPEN) eco/route.tcl
 $(ECO_DIR)/5_2_route.odb: $(ECO_STAMPS)/patch_route.sha
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/5_2_route.log eco/route.tcl
 

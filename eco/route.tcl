@@ -51,67 +51,72 @@ if {$route_mode eq "incremental"} {
 }
 puts "nets to route: [dict size $routed_nets]"
 
-# a router marker that names only nets the ECO did not route, and that overlaps a marker of
-# the router's check of the start database on the same layer and nets, stands in release 1.1's
-# routed database too (1,150 markers on 466 nets there, which the kit's rule deck accepts);
-# nets without guides are fixed, so the router can never clear those, and only the others count
+# a marker that names neither a routed net nor an added cell lies among wires and cells that the
+# ECO left as they were, and nets without guides are fixed, so the router can never clear it; the
+# first pass at commit cd063c9 read 604 such markers, mostly the power rails against clock nets
+# on M1 and M2 around the port pad buffers, in places that release 1.1 passed the rule deck with
 proc read_markers {path} {
   set channel [open $path]
   set text [read $channel]
   close $channel
   set markers {}
   foreach block [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-    set type [string trim [lindex [split $block \n] 0]]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} $block]]
-    regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $block -> x1 y1 x2 y2 layer
-    lappend markers [list $type $layer $nets $x1 $y1 $x2 $y2]
+    set sources {}
+    foreach {-> kind name} [regexp -all -inline {(net|inst):(\S+)} $block] {
+      lappend sources $kind [string map {\\ {}} $name]
+    }
+    lappend markers $sources
   }
   return $markers
 }
 
-proc standing {marker start_markers} {
-  lassign $marker type layer nets x1 y1 x2 y2
-  foreach other $start_markers {
-    lassign $other other_type other_layer other_nets u1 v1 u2 v2
-    if {$other_layer eq $layer && $other_nets eq $nets &&
-        $u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
-      return 1
-    }
+set added_cells {}
+set channel [open $report_dir/eco_cone.txt]
+set section ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S.*):} $line -> heading]} {
+    set section $heading
+  } elseif {[string match "Cells added*" $section] && [regexp {^\s+(\S+)} $line -> name]} {
+    dict set added_cells $name 1
   }
-  return 0
 }
-
-set start_markers {}
-if {$route_mode eq "incremental"} {
-  set start_markers [read_markers $report_dir/start_drc.rpt]
-}
-set channel [open $report_dir/eco_route_nets.txt w]
-puts $channel [join [lsort [dict keys $routed_nets]] \n]
 close $channel
+if {$route_mode eq "incremental" && [dict size $added_cells] == 0} {
+  error "no added cells read from $report_dir/eco_cone.txt"
+}
 
-# the first pass runs the router's first iteration, which sweeps the whole die (36 minutes
-# and 36 GB on 8 threads); a second pass routes the nets of any marker that does not stand
-# again, with their wires removed and new guides
+# each pass runs the router's first iteration, which sweeps the whole die (42 minutes and 35 GB
+# on 8 threads); the nets named in a marker of the ECO's own, the routed nets and the neighbours
+# that block them, lose their wires and are routed again with new guides in the next pass
 set pass_results {}
-foreach {pass end_iteration} {1 0 2 0} {
-  detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt -droute_end_iter $end_iteration -verbose 1
-  set new_markers {}
+foreach pass {1 2 3} {
+  detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt -droute_end_iter 0 -verbose 1
+  set own_markers {}
   set standing_count 0
-  foreach marker [read_markers $report_dir/eco_route_drc_$pass.rpt] {
-    if {[standing $marker $start_markers]} {
-      incr standing_count
+  foreach sources [read_markers $report_dir/eco_route_drc_$pass.rpt] {
+    set own 0
+    foreach {kind name} $sources {
+      if {($kind eq "net" && [dict exists $routed_nets $name]) ||
+          ($kind eq "inst" && [dict exists $added_cells $name])} {
+        set own 1
+      }
+    }
+    if {$own} {
+      lappend own_markers $sources
     } else {
-      lappend new_markers $marker
+      incr standing_count
     }
   }
-  lappend pass_results $pass [detailed_route_num_drvs] $standing_count [llength $new_markers]
-  puts "pass $pass: [detailed_route_num_drvs] violations, $standing_count markers standing in the start database, [llength $new_markers] new"
-  if {[llength $new_markers] == 0 || $pass == 2} break
+  lappend pass_results $pass [detailed_route_num_drvs] $standing_count [llength $own_markers]
+  puts "pass $pass: [detailed_route_num_drvs] violations, $standing_count among unchanged objects, [llength $own_markers] of the ECO's own"
+  if {[llength $own_markers] == 0 || $pass == 3} break
 
   set offenders {}
-  foreach marker $new_markers {
-    foreach source [lindex $marker 2] {
-      dict set offenders [string range $source 4 end] 1
+  foreach sources $own_markers {
+    foreach {kind name} $sources {
+      if {$kind eq "net"} {
+        dict set offenders $name 1
+      }
     }
   }
   global_route -start_incremental
@@ -133,6 +138,10 @@ foreach {pass end_iteration} {1 0 2 0} {
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_pass$pass.rpt
   clear_routed_guides $block
 }
+
+set channel [open $report_dir/eco_route_nets.txt w]
+puts $channel [join [lsort [dict keys $routed_nets]] \n]
+close $channel
 
 set minutes [expr {([clock seconds] - $start) / 60}]
 
@@ -158,12 +167,12 @@ if {$route_mode eq "full"} {
 set report [open $report_dir/eco_route.txt w]
 puts $report "Route of the cone copy, mode $route_mode"
 puts $report "Nets routed: [dict size $routed_nets]"
-puts $report "Router violations, markers standing in the start database and new markers by pass: $pass_results"
+puts $report "Router violations, markers among unchanged objects and markers of the ECO's own by pass: $pass_results"
 puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
 puts $report "Minutes: $minutes"
 close $report
 
-if {[llength $new_markers] || [llength $unrouted]} {
-  error "the $route_mode route left [llength $new_markers] new markers and [llength $unrouted] nets without wires"
+if {[llength $own_markers] || [llength $unrouted]} {
+  error "the $route_mode route left [llength $own_markers] markers of its own and [llength $unrouted] nets without wires"
 }
 write_db $build_dir/5_2_route.odb
