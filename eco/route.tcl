@@ -14,11 +14,12 @@ proc clear_routed_guides {block} {
   }
 }
 
-# incremental: only the nets that the cone copy left without wires are routed, by the guides
-# that its incremental global route gave them
 # full: every wire is removed and the whole block is routed again around the copied cells,
 # with every cell where it stands
-set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+# incremental: only the nets that the cone copy left without wires are routed, by the guides
+# that its incremental global route gave them; it has not converged on this block, since the
+# router holds markers among the wires it keeps that it can never clear (run record)
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 set start [clock seconds]
 if {$route_mode eq "incremental"} {
   clear_routed_guides $block
@@ -55,17 +56,24 @@ puts "nets to route: [dict size $routed_nets]"
 # ECO left as they were, and nets without guides are fixed, so the router can never clear it; the
 # first pass at commit cd063c9 read 604 such markers, mostly the power rails against clock nets
 # on M1 and M2 around the port pad buffers, in places that release 1.1 passed the rule deck with
-proc read_markers {path} {
+# the router keeps the markers of earlier passes in its report, so each pass reads only the
+# markers that the report before it did not hold
+proc read_markers {path earlier} {
   set channel [open $path]
   set text [read $channel]
   close $channel
   set markers {}
   foreach block [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set block [string trim $block]
+    if {[dict exists $earlier $block] && [dict get $earlier $block] > 0} {
+      dict incr earlier $block -1
+      continue
+    }
     set sources {}
     foreach {-> kind name} [regexp -all -inline {(net|inst):(\S+)} $block] {
       lappend sources $kind [string map {\\ {}} $name]
     }
-    lappend markers $sources
+    lappend markers $block $sources
   }
   return $markers
 }
@@ -85,15 +93,23 @@ if {$route_mode eq "incremental" && [dict size $added_cells] == 0} {
   error "no added cells read from $report_dir/eco_cone.txt"
 }
 
-# each pass runs the router's first iteration, which sweeps the whole die (42 minutes and 35 GB
-# on 8 threads); the nets named in a marker of the ECO's own, the routed nets and the neighbours
-# that block them, lose their wires and are routed again with new guides in the next pass
+# an incremental pass runs the router's first iteration, which sweeps the whole die (42 minutes
+# and 35 GB on 8 threads); the nets named in a marker of the ECO's own, the routed nets and the
+# neighbours that block them, lose their wires and are routed again with new guides in the next
+# pass; the full route is one pass of the router's own iterations
+set passes [expr {$route_mode eq "full" ? {1} : {1 2 3}}]
+set iteration_limit [expr {$route_mode eq "full" ? {} : {-droute_end_iter 0}}]
 set pass_results {}
-foreach pass {1 2 3} {
-  detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt -droute_end_iter 0 -verbose 1
+set earlier {}
+foreach pass $passes {
+  detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt {*}$iteration_limit -verbose 1
   set own_markers {}
   set standing_count 0
-  foreach sources [read_markers $report_dir/eco_route_drc_$pass.rpt] {
+  set markers [read_markers $report_dir/eco_route_drc_$pass.rpt $earlier]
+  foreach {block sources} $markers {
+    dict incr earlier $block
+  }
+  foreach {block sources} $markers {
     set own 0
     foreach {kind name} $sources {
       if {($kind eq "net" && [dict exists $routed_nets $name]) ||
@@ -109,7 +125,7 @@ foreach pass {1 2 3} {
   }
   lappend pass_results $pass [detailed_route_num_drvs] $standing_count [llength $own_markers]
   puts "pass $pass: [detailed_route_num_drvs] violations, $standing_count among unchanged objects, [llength $own_markers] of the ECO's own"
-  if {[llength $own_markers] == 0 || $pass == 3} break
+  if {[llength $own_markers] == 0 || $pass == [lindex $passes end]} break
 
   set offenders {}
   foreach sources $own_markers {
