@@ -276,12 +276,13 @@ requirements, the plan and the records of release 1.1.
        attempt. The fallback is a new global and detailed route with every
        cell where it stands, which ``[frozen]`` allows since it keeps no
        wire layers.
-     - Record "Release 1.2 ECO, the deskew rule": the first attempt ended
-       its first iteration with 682 violations after 36 minutes at 36 GB
-       and did not fall in its second, so the route step now stops after
-       one iteration and routes the violations' nets again with new guides.
-       Open: that step has not ended, and the full route has not been
-       tried.
+     - Record "Release 1.2 ECO, the deskew rule": four incremental
+       attempts stopped. Of the first iteration's 682 violations, 604 lie
+       among untouched wires and cells, which the router can never clear,
+       and a second pass on the nets of the other 78 left 28. The
+       whole-block route with every cell locked then ended with 0
+       violations after 8 iterations (``make eco_route`` at 5a4f843).
+       Open: the ECO's sign-off.
    * - R4-2
      - With a dead band of two entries the group still aligns at 17 or 18
        entries, and the earliest lane then reaches 30 with 8 words of skew

@@ -798,8 +798,20 @@ and proved for the whole patched unit, which leaves 52 new cells. The data pins
 of the five registers move to the new cones, and the 8 gates of the old
 cones that then drive nothing are removed. No cell of the start moves, and
 100 nets, those of the new cells and those whose pins changed, lose their
-wires and are routed again. Goals of the ECO's sign-off on these change
-figures are set once the route is chosen, and none is set yet.
+wires.
+
+The block is then routed again as a whole, every wire removed and every
+cell locked where it stands (``eco/route.tcl``, mode ``full``). The
+incremental route of the 100 nets alone does not converge on this
+database. With the other nets' wires kept and without guides, the router
+treats them as fixed and reports about 600 markers among them that it
+can never clear, mostly the power rails against clock nets on M1 and M2,
+where release 1.1 passes the rule deck. Each further iteration then sweeps
+the whole die, and the copy's own nets are hemmed in by neighbours that
+cannot move. The route step fails on any marker that names a routed net or
+an added cell, and on any net without a wire. Goals of the ECO's sign-off
+on the change figures are set once the routed database has been measured,
+and none is set yet.
 
 Departures from the plan
 ------------------------

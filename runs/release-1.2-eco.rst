@@ -155,3 +155,109 @@ there, so the violation report was not written, the cause is still unread
 and the second pass has not run. The first pass now ends at iteration 0
 (untried). The ECO has not yet reached its hold and setup steps,
 finishing, views or sign-off.
+
+The cause
+---------
+
+The third attempt (commit cd063c9) ran the first pass to the end of
+iteration 0, with 682 violations after 42 minutes at 35 GB as before, and
+its report (``eco_route_drc_1.rpt``) shows what stops the route. Of the 682
+markers, 604 name no routed net and no added cell::
+
+  violation type: Metal Spacing
+        srcs: net:VSS net:clknet_pad1793
+        bbox = (49.0500, 65.5830) - (49.0860, 65.6010) on Layer M1
+
+They are mostly the power rails against clock nets on M1 and M2 (609 of
+the report's markers are Metal Spacing, and VDD or VSS is named 408
+times), around the port pad buffers (``clkpad*``) and the clock roots. Those nets
+keep their wires and have no guides, so the router treats them as fixed and
+can never clear these markers, and each further iteration sweeps every
+region that holds one, which is why the second iteration of the first
+attempt took as long as the first and did not fall. Release 1.1 passed the
+rule deck with the same wires and cells. The router's own check
+(``drt::check_drc``) of release 1.1's ``5_3_eco.odb`` reports none of
+them: it gives 1,150 other markers on 466 untouched nets (end-of-line
+keep-out and spacing within single nets on M2 and M3), none of which the
+router reports. So the two checks disagree, and a count of all markers
+cannot judge an ECO route on this database.
+
+The other 78 markers are the ECO's own. They name routed nets against
+untouched neighbours in ``u_deskew`` and near it (``_214_`` in 11,
+``head_valid[2]``, ``fill[16]``, a clock leaf net and a scan branch net
+among them): 39 end-of-line keep-out, 25 shorts and 7 end-of-line spacing
+markers on M2 to M4. A neighbour that keeps its wire is fixed, so the
+router could only go round it, and failed where the new cells' pins
+needed the same tracks.
+
+The route step now judges only the ECO's own markers (a marker that names a
+routed net or an added cell), and routes the nets of those markers again,
+the neighbours included, with new guides in a second pass of one iteration,
+and a third if needed (commit 75a4ef7).
+
+Second pass and the choice of route
+-----------------------------------
+
+The fourth attempt (commit 75a4ef7) ran the first pass again, with the same
+682 violations, 604 among unchanged objects and 78 of the ECO's own, and
+then the second pass. It removed the wires of the 58 signal nets named in
+the own markers, 27 of them neighbours that had kept their wires, gave
+them guides by an incremental global route and ran iteration 0 again in 45
+minutes. The router's second report holds the first one's 682 markers
+unchanged, and 632 new ones (so 1,314 in all): 604 among unchanged objects
+as before, and 28 of the ECO's own, all within about 10 x 7 um at the north
+edge of ``u_deskew`` (x 239 to 249 um, y 84 to 91 um), 15 of them
+end-of-line keep-out on M2 and 8 shorts on M2 to M4. The own markers fell
+from 78 to 28, but each pass costs a whole-die iteration of 45 minutes, and
+the third pass would have read the first pass's stale markers as new. It
+was stopped.
+
+Four incremental attempts have now stopped, the last two for causes read
+from the router's reports, so the ECO takes the fallback of the plan: every
+wire is removed and the whole block is routed again with every cell locked
+where it stands (``ECO_ROUTE=full``, the default from commit 5a4f843).
+``[frozen]`` keeps no wire layers, so this is within the ECO's rules; its
+cost is that every net is rerouted and timing after the route is new. The
+route step now also reads only the markers that are new in each pass.
+
+Whole-block route
+-----------------
+
+``make eco_route`` at commit 5a4f843 (run eco-5a4f843, 8 threads, nothing
+beside it) removed every signal wire of the cone database, locked every
+cell, and routed the block again. The global route had no overflow on any
+layer (840,537 um estimated, against 836,970 um in release 1.1's global
+route), and the detailed route converged as release 1.1's did::
+
+  [INFO DRT-0199]   Number of violations = 28462.
+  [INFO DRT-0199]   Number of violations = 3631.
+  [INFO DRT-0199]   Number of violations = 2380.
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 15:50:44, elapsed time = 02:06:55, memory = 34055.63 (MB), peak = 36913.43 (MB)
+  pass 1: 0 violations, 0 among unchanged objects, 0 of the ECO's own
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 route (this build)
+     - ECO, whole-block route
+   * - Violations by iteration
+     - 28,150, 3,751, 2,264, 37, 4, 4, 0
+     - 28,462, 3,631, 2,380, 94, 6, 5, 5, 0
+   * - Detailed route time, 8 threads
+     - 2 h 6 min, other jobs beside it for the first hour
+     - 2 h 7 min, alone
+   * - Wire length
+     - 664,438 um
+     - 665,478 um
+   * - Antenna violations
+     - 0
+     - 0
+
+Every net of two or more pins has a wire. The ECO's hold and setup steps,
+finishing, views and sign-off have not run on this database yet.

@@ -134,8 +134,10 @@ Its known limits:
 - The routed hold step's incremental detailed route has not converged in
   any attempt (run `trial-3f88af3`: 641 and then 622 violations, 30 minutes
   and 38 GB an iteration), so a database that still needs hold buffers
-  after the swaps would stop the ECO stage. The same route did not converge
-  on release 1.2's ECO either (`eco_route` in `signoff/pending`).
+  after the swaps would stop the ECO stage. Release 1.2's ECO found the
+  cause: with the other nets' wires kept, the router reports about 600
+  markers among them that it can never clear (`eco_route` in
+  `signoff/pending`).
 - Insertion of `clk_scan` (336.1 ps) and skew (71.1 ps) meet the targets but
   not closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
 - The SRAM and IR drop limits of release 1.0 stand.
@@ -178,13 +180,20 @@ Status, from the record "Release 1.2 ECO, the deskew rule":
   proved against the new synthesis, and the cone copy of the same run on
   release 1.1's routed database added them, removed 8 dead gates and moved
   no start cell.
-- Open: the incremental route of the copy's 100 nets did not converge.
-  Its first iteration ended with 682 violations at commits 8134727 and
-  8ed4449, as in run `trial-3f88af3`, and neither attempt reached the
-  router's violation report (`eco_route` in `signoff/pending`). The ECO has
-  no routed database, so its hold and setup steps, finishing, views and
-  sign-off have not run, `make signoff` has not run end to end with the
-  ECO, and the goals on the change figures are not set.
+- Routed: the incremental route of the copy's 100 nets did not converge
+  in four attempts. Its first iteration ends with 682 violations, of which
+  604 lie among wires and cells that the ECO did not touch and that the
+  router can never clear, and a second pass on the nets of the other 78
+  left 28 (commits cd063c9 and 75a4ef7, `eco_route` in `signoff/pending`).
+  The whole-block route with every cell locked (the default from commit
+  5a4f843) converged: no global-route overflow, 0 router violations after
+  8 iterations and 2 hours 7 minutes on 8 threads, no antenna violation,
+  665,478 um of wire against 664,438 um in release 1.1's route
+  (`make eco_route` at 5a4f843, run `eco-5a4f843`).
+- Open: the ECO's hold and setup steps, finishing, views and sign-off
+  (`make eco_final`, `signoff run signoff/fsa_eco.toml`) have not run,
+  `make signoff` has not run end to end with the ECO, and the goals on the
+  change figures are not set.
 
 Release 1.2 is **not signed off**, and the table above holds release 1.1
 and 1.0 only.
@@ -239,7 +248,7 @@ each with 8 passed.
 | `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
 | `make eco_sources` | the patched copies of release 1.2 under `build/eco` and their design list |
 | `make eco_synth`, `make eco_plan` | the release's synthesis of the patched copies, the registers whose next state differs, and the proved cone plan |
-| `make eco_route` | the cones copied into release 1.1's routed database before fill and decap, and their nets routed again |
+| `make eco_route` | the cones copied into release 1.1's routed database before fill and decap, and the block routed again with every cell in place (`ECO_ROUTE=incremental` routes the changed nets alone) |
 | `make eco_final` | release 1.1's hold, setup, finishing and view stages on the ECO's folder `build/fsa_eco` |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` and every own check, and the stage table of the build, for release 1.1 and then for the ECO |
 | `make check_floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan ports |
