@@ -158,6 +158,24 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - 14,865
+   * - eco-8134727 to eco-75a4ef7
+     - release 1.1's ``5_3_eco.odb`` rebuilt at 7bdfe99's inputs, ECO at 8134727, 8ed4449, cd063c9 and 75a4ef7
+     - release 1.2 cone copy; incremental detailed routing, stopped at 682 router violations (604 among unchanged objects), 28 of the ECO's own after a second pass
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 682
+     - not measured
+   * - eco-5a4f843
+     - the same start, ECO at 5a4f843
+     - release 1.2 whole-block detailed routing with every cell locked; hold and setup steps, GDS and sign-off not run
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0
+     - not measured
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
