@@ -259,5 +259,14 @@ route), and the detailed route converged as release 1.1's did::
      - 0
      - 0
 
-Every net of two or more pins has a wire. The ECO's hold and setup steps,
-finishing, views and sign-off have not run on this database yet.
+Every net of two or more pins has a wire. Sign-off's ``frozen`` check on
+this database, run with ``--only frozen`` from a copy of
+``signoff/fsa_eco.toml`` whose ``files.odb`` names ``5_2_route.odb``
+(the copy is not kept), passed 7 of 7 items, ports, pins, pin order,
+outline, placement and clock tree unchanged::
+
+  figures: cells_added=52 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=72207
+
+The same check on the cone database before routing gave nets_rerouted=56.
+The ECO's hold and setup steps, finishing, views and sign-off have not run
+on this database yet, and the goals on these figures are not set.

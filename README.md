@@ -189,7 +189,9 @@ Status, from the record "Release 1.2 ECO, the deskew rule":
   5a4f843) converged: no global-route overflow, 0 router violations after
   8 iterations and 2 hours 7 minutes on 8 threads, no antenna violation,
   665,478 um of wire against 664,438 um in release 1.1's route
-  (`make eco_route` at 5a4f843, run `eco-5a4f843`).
+  (`make eco_route` at 5a4f843, run `eco-5a4f843`). Sign-off's `frozen`
+  check on that routed database passes 7 of 7 items, with 52 cells added,
+  8 removed, none moved or resized, and 72,207 nets rerouted.
 - Open: the ECO's hold and setup steps, finishing, views and sign-off
   (`make eco_final`, `signoff run signoff/fsa_eco.toml`) have not run,
   `make signoff` has not run end to end with the ECO, and the goals on the
