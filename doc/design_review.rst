@@ -201,7 +201,8 @@ which the plan as written would fail or undo a met target.
        extraction, and sign-off passed routing (6 of 6), DRC (3 of 3) and
        LVS (7 of 7). Insertion and legalization ran on run trial-3f88af3
        (25 buffers in ``func``), but its incremental detailed route has not
-       converged (``eco_route`` in ``signoff/pending``).
+       converged, for the cause given in record "Release 1.2 ECO, the
+       deskew rule".
    * - R3-2
      - A setup resize swapped in place on the routed database overlaps its
        neighbour and leaves its wires.

@@ -394,12 +394,13 @@ load or noise to the block's internal paths has about 12 ps of setup and
 2 ps of hold to spend on them. The views of run flow-6f29234 were read back
 by ``make check_views`` with every step passing (record "Views read back"),
 and those of runs flow-f15a179 and flow-7bdfe99 as well (8 of 8 steps). ``signoff/pending``
-keeps two rows of the project's own: ``eco_route``, since the incremental
-detailed route after a change to the routed database does not converge at
-this size (release 1.1's database did not need it, and release 1.2's ECO
-routes the whole block again instead), and ``clock_aims``, since
+keeps one row of the project's own, ``clock_aims``, since
 ``clk_scan`` insertion (336.1 ps) and the skew of both core clocks
 (71.1 ps) miss closure's aims of 330 and 70 ps while meeting the targets.
+The incremental detailed route after a change to the routed database does
+not converge at this size, so a routed hold step that had to add buffers
+would stop (release 1.1's database did not need it, and release 1.2's ECO
+routes the whole block again instead).
 
 Release 1.2, which changes the deskew rule after a realignment
 (specification, Release 1.2), is made as an ECO on release 1.1's routed

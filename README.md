@@ -136,8 +136,8 @@ Its known limits:
   and 38 GB an iteration), so a database that still needs hold buffers
   after the swaps would stop the ECO stage. Release 1.2's ECO found the
   cause: with the other nets' wires kept, the router reports about 600
-  markers among them that it can never clear (`eco_route` in
-  `signoff/pending`).
+  markers among them that it can never clear (record "Release 1.2 ECO,
+  the deskew rule").
 - Insertion of `clk_scan` (336.1 ps) and skew (71.1 ps) meet the targets but
   not closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
 - The SRAM and IR drop limits of release 1.0 stand.
@@ -184,7 +184,7 @@ Status, from the record "Release 1.2 ECO, the deskew rule":
   in four attempts. Its first iteration ends with 682 violations, of which
   604 lie among wires and cells that the ECO did not touch and that the
   router can never clear, and a second pass on the nets of the other 78
-  left 28 (commits cd063c9 and 75a4ef7, `eco_route` in `signoff/pending`).
+  left 28 (commits cd063c9 and 75a4ef7).
   The whole-block route with every cell locked (the default from commit
   5a4f843) converged: no global-route overflow, 0 router violations after
   8 iterations and 2 hours 7 minutes on 8 threads, no antenna violation,
