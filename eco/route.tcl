@@ -105,8 +105,11 @@ foreach pass $passes {
   detailed_route -output_drc $report_dir/eco_route_drc_$pass.rpt {*}$iteration_limit -verbose 1
   set own_markers {}
   set standing_count 0
-  foreach {block sources} [read_markers $report_dir/eco_route_drc_$pass.rpt $earlier] {
+  set markers [read_markers $report_dir/eco_route_drc_$pass.rpt $earlier]
+  foreach {block sources} $markers {
     dict incr earlier $block
+  }
+  foreach {block sources} $markers {
     set own 0
     foreach {kind name} $sources {
       if {($kind eq "net" && [dict exists $routed_nets $name]) ||
