@@ -282,7 +282,7 @@ ECO_MAKE := $(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_2_route.odb
 ECO_SIGNOFF_STEPS := \
   "signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS)" \
   "bash scripts/check_xprop.sh $(ECO_SRC)/rtl" \
-  "$(ECO_MAKE) check_floorplan STAGE=5_3_eco" \
+  "FLOORPLAN_DB=$(BUILD_DIR)/2_1_floorplan.odb $(ECO_MAKE) check_floorplan STAGE=5_3_eco" \
   "$(ECO_MAKE) report_vt_mix STAGE=5_3_eco" \
   "SCAN_DIR=build/scan_eco $(ECO_MAKE) check_scan" \
   "$(ECO_MAKE) report_timing_own" \

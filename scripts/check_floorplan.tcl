@@ -4,7 +4,11 @@ if {[info exists ::env(SETUP)]} {
   source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 }
 set placed_db $build_dir/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}].odb
-set floorplan_db $build_dir/2_1_floorplan.odb
+# an ECO's folder has no floorplan stage of its own: FLOORPLAN_DB names its start's
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_1_floorplan.odb"}]
+if {![file exists $floorplan_db]} {
+  error "no floorplan database $floorplan_db, which the starting utilization is read from"
+}
 read_db $placed_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
