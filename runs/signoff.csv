@@ -15,3 +15,19 @@ fsa,setup_slack_ns,0.01181
 fsa,synth_cells,97452
 fsa,timed_endpoints,57910
 fsa,wire_length_um,664438
+fsa_eco,bench_cycles,14317
+fsa_eco,bench_samples_per_cycle,4
+fsa_eco,bench_settle_cycles,6335
+fsa_eco,cell_area_um2,14868
+fsa_eco,core_area_um2,46423.7
+fsa_eco,die_area_um2,46768
+fsa_eco,excepted_endpoints,216
+fsa_eco,exceptions,12
+fsa_eco,hold_slack_ns,0.000247
+fsa_eco,max_delays_ns,0.8
+fsa_eco,period_ns,0.888
+fsa_eco,power_mw,144.263
+fsa_eco,setup_slack_ns,0.011173
+fsa_eco,synth_cells,97427
+fsa_eco,timed_endpoints,57910
+fsa_eco,wire_length_um,665479
