@@ -291,9 +291,9 @@ ECO_SIGNOFF_STEPS := \
 # release 1.1 first, then the ECO on its database; the steps of each run side by side, and
 # the run tables read their reports after them
 signoff: final views
-	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table; \
+	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table RUN=$(RUN) || status=1; \
 	  $(MAKE) eco_final && bash scripts/run_steps.sh --parallel signoff_eco $(ECO_SIGNOFF_STEPS) || status=1; \
-	  $(ECO_MAKE) run_table RUN=$(RUN)-eco; exit $$status
+	  $(ECO_MAKE) run_table RUN=$(RUN)-eco || status=1; exit $$status
 
 check_xprop:
 	bash scripts/check_xprop.sh
