@@ -282,8 +282,9 @@ requirements, the plan and the records of release 1.1.
        among untouched wires and cells, which the router can never clear,
        and a second pass on the nets of the other 78 left 28. The
        whole-block route with every cell locked then ended with 0
-       violations after 8 iterations (``make eco_route`` at 5a4f843).
-       Open: the ECO's sign-off.
+       violations after 8 iterations (``make eco_route`` at 5a4f843, run
+       eco-5a4f843), and sign-off of that database passed ``routing`` 6 of
+       6, ``drc`` 3 of 3 and ``lvs`` 7 of 7 (run eco-1dc6560).
    * - R4-2
      - With a dead band of two entries the group still aligns at 17 or 18
        entries, and the earliest lane then reaches 30 with 8 words of skew
@@ -295,8 +296,8 @@ requirements, the plan and the records of release 1.1.
      - ``test=overflow``, case with full skew: the latest lane at 2 entries
        at the realigning marker and at 16 after it, no second overflow, on
        the patched RTL (``bench`` of the ECO configuration, record "Release
-       1.2 ECO, the deskew rule"). The netlist runs (``gatesim``) come with
-       the ECO's sign-off, which has not run yet.
+       1.2 ECO, the deskew rule"), and ``gatesim`` 24 of 24 on the ECO's
+       synthesized and final netlists (run eco-1dc6560).
    * - R4-3
      - The final database has fill or decap in every free site, so with
        every unchanged cell locked the new cells have nowhere to go.
@@ -305,17 +306,21 @@ requirements, the plan and the records of release 1.1.
        (``5_3_eco.odb``), which is also the ``[frozen]`` start.
      - The cone step's own check, which stops on any moved start cell (0
        moved, 52 new cells legalized, record "Release 1.2 ECO, the deskew
-       rule"); ``frozen`` placement and ``placement`` come with the ECO's
-       sign-off, which has not run yet.
+       rule"); ``frozen`` placement (0 changes besides the 8 removed gates)
+       and ``placement`` 4 of 4 on the ECO's final database (run
+       eco-1dc6560).
    * - R4-4
      - A new register kept out of the chains is a plain flop, which the
        floorplan and scan check fails.
      - medium
      - The change adds no register. The cone copy rewires the data pins of
        five existing registers and adds only gates.
-     - The cone report (no flop added). ``make check_floorplan``,
-       ``make check_scan`` and ``frozen`` clock tree on the ECO database
-       come with the ECO's sign-off, which has not run yet.
+     - The cone report (no flop added); ``frozen`` clock tree (no sink
+       added; four lane-clock buffers' threshold voltage under ``except``)
+       in run eco-1dc6560; ``make check_floorplan`` (13,645 scan flops, 0
+       plain flops) and ``make check_scan`` (16 of 16 chains shift) on the
+       ECO's database (record "Release 1.2 ECO, the deskew rule", section
+       Sign-off).
    * - R4-5
      - CI without coverage of the patched copy lets an unreached branch
        land.
@@ -323,7 +328,10 @@ requirements, the plan and the records of release 1.1.
      - ``make check`` runs lock, design, bench, coverage and mutants on the
        ECO configuration too.
      - CI dry run on a clean clone of ed148cc, alone on the machine: both
-       configurations' checks pass, 8 steps in 18 minutes.
+       configurations' checks pass, 8 steps in 18 minutes; the landing CI of
+       f27f434 passed with both in 1,206 seconds. ``coverage`` 3 of 3 on the
+       patched copy in run eco-1dc6560 (97.98% of lines, 96.55% of
+       branches).
 
 Specification findings
 ----------------------

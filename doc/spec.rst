@@ -809,9 +809,25 @@ can never clear, mostly the power rails against clock nets on M1 and M2,
 where release 1.1 passes the rule deck. Each further iteration then sweeps
 the whole die, and the copy's own nets are hemmed in by neighbours that
 cannot move. The route step fails on any marker that names a routed net or
-an added cell, and on any net without a wire. Goals of the ECO's sign-off
-on the change figures are set once the routed database has been measured,
-and none is set yet.
+an added cell, and on any net without a wire.
+
+Release 1.1's hold, clock and setup steps then run on the new extraction,
+followed by fill and decap, extraction, the GDS and the views. The new route
+changes timing, and these steps mend it with same-width threshold-voltage
+swaps only: no hold buffer is added and no net is routed again. Four of
+the swaps fall on buffers of the lane clocks' scan branches, which the clock
+step chooses again to balance those branches against the core clock; they
+keep their places and nets.
+
+The ECO's sign-off bounds the change by goals on the figures of its
+``frozen`` check, each from the plan or the route: at most 52 cells added
+(the cone plan, with no hold buffer), 8 removed (the old cones' dead
+gates), none moved (every start cell is locked), 42 resized (the
+threshold-voltage swaps of the hold, clock and setup steps on start cells,
+as measured on the ECO's database), and 72,207 nets rerouted (every net that
+the whole-block route wires anew, as measured). A rebuild at the same
+thread count repeats these figures; any further cell or swap fails the
+goal.
 
 Departures from the plan
 ------------------------

@@ -176,6 +176,33 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - not measured
+   * - eco-af3459c
+     - the routed database of eco-5a4f843, ECO stages at af3459c
+     - release 1.2 hold, clock and setup steps, GDS and views; a scratch sign-off failed ``frozen`` on four unlisted clock-buffer swaps and ``record``
+     - +11.2
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 14,868
+   * - eco-1dc6560
+     - the database of eco-af3459c, sign-off at 1dc6560
+     - release 1.2 sign-off with ``--record`` (``SIGNOFF PASS``, 29 checks); ``--release`` on the same database ``SIGNOFF PASS`` (30 checks); release 1.2
+     - +11.2
+     - 0.0
+     - +0.2
+     - 0
+     - 0
+     - 14,868
+   * - flow-1dc6560
+     - this build: release 1.1's stages at 7bdfe99's inputs, the ECO's at 1dc6560's
+     - ``make signoff SIGNOFF_ARGS=--record`` at 1dc6560, both releases: ``fsa`` and ``fsa_eco`` ``SIGNOFF PASS``, every own check of both passing, ``runs/signoff.csv`` unchanged; its ECO part is flow-1dc6560-eco
+     - +11.8 and +11.2
+     - 0.0
+     - +2.3 and +0.2
+     - 0
+     - 0
+     - 14,865 and 14,868
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -210,7 +237,11 @@ chain listing of release 1.1, written by the tree stage,
 ``flow/lib/chains.tcl``, without a header since ``make check_scan`` reads
 every line), ``own-checks-fail.rst`` (the own
 checks on bad inputs), ``release-1.2-eco.rst`` (the bench runs that call
-for release 1.2, its synthesized difference, cone plan and layout steps) and ``views-readback.rst`` (the hand-off views read
+for release 1.2, its synthesized difference, cone plan, layout steps,
+sign-off and before-and-after table; ``release-1.2-eco-cells.png`` and
+``release-1.2-eco-cells-zoom.png`` are its layout pictures with the changed
+cells marked, and ``clock-trees-flow-1dc6560-eco.txt`` and
+``gray-buses-flow-1dc6560-eco.txt`` its own clock and Gray-bus reports) and ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
 ``final.png`` and ``final_units.png`` are the routed layout of run

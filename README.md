@@ -17,6 +17,11 @@ and sequencing logic in orange in the middle, and the upper levels of the
 clock trunk in blue. `runs/final.png` shows the same layout with its signal
 wiring.
 
+Release 1.2 (run `eco-1dc6560`, commit 1dc6560), the deskew rule's change
+made as an ECO on release 1.1's routed database, is **signed off and
+released**: `signoff run signoff/fsa_eco.toml --record` and `--release` on
+its final database both ended `SIGNOFF PASS`, with `frozen`, `equiv` and
+`rtl` passing and no start cell moved (section Release 1.2).
 Release 1.1 (run `flow-7bdfe99`, commit 7bdfe99) is **signed off and
 released**: one `make signoff SIGNOFF_ARGS=--record` from an empty build
 with every stage at commit 7bdfe99 ended `SIGNOFF PASS` in both modes at
@@ -31,6 +36,18 @@ SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
+The release 1.2 column is run `eco-1dc6560`:
+`signoff run signoff/fsa_eco.toml --record` at commit 1dc6560 on the ECO's
+final database, which `make eco_final` built at commit af3459c (run
+`eco-af3459c`, the same stage inputs as 1dc6560) on the routed database of
+run `eco-5a4f843`, itself on release 1.1's `5_3_eco.odb` rebuilt with
+every input equal to commit 7bdfe99's. Its own checks are those of run
+`flow-1dc6560-eco`, the ECO part of `make signoff SIGNOFF_ARGS=--record`
+at 1dc6560 in the same build, which signed off both releases again with
+the same figures (record "Release 1.2 ECO, the deskew rule", section
+Sign-off; clock and Gray-bus reports `runs/clock-trees-flow-1dc6560-eco.txt`
+and `runs/gray-buses-flow-1dc6560-eco.txt`). The change in the 1% rows is
+against release 1.1's column.
 The release 1.1 column is run `flow-7bdfe99`, the release run, every stage
 at commit 7bdfe99. Its sign-off figures, `runs/signoff.csv`, clock and
 Gray-bus reports, stage table and layout pictures are those of run
@@ -42,39 +59,41 @@ commit" for the two repeats). The release 1.0 column is run
 `flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
 6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
-| Target | Required | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.1) | Source |
-|---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
-| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
-| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
-| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
-| Line and branch coverage | 90% each | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
-| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
-| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | met | `crossings` |
-| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
-| Hold buffers by name | release 1.1 at most 5,000 | 2,120 | 16,778 | met | `make report_hold_buffers` |
-| Placed cells | release 1.1 below release 1.0 | 103,229 | 117,839 | met | `placed_cells` |
-| Cell area | release 1.1 below release 1.0 | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
-| Wire length | release 1.1 below release 1.0 | 664,438 um | 669,103 um | met | `wire_length_um` |
-| Power at TT | release 1.1 below release 1.0 | 144.3 mW | 146.4 mW | met | `power` |
-| Slew and capacitance | Liberty and SDC | all within | all within | met | `electrical` |
-| Clock-pin slew | 60 ps at TT | 38.8 ps | 39.1 ps | met | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 21.5 ps | 24.9 ps | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Clock insertion | at most 350 ps | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
-| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
-| Outline | 5:1 at 52% starting utilization | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | passes | passes | met | `make check_floorplan` |
-| Scan chains | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
-| SLVT share | at most 35% of cells | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
-| Four-state reset check | no control output unknown | passes | passes | met | `make check_xprop` |
-| Hand-off views read back | every view reads | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
+| Target | Required | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
+|---|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
+| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
+| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
+| Line and branch coverage | 90% each | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
+| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
+| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
+| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
+| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
+| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
+| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
+| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
+| Slew and capacitance | Liberty and SDC | all within | all within | all within | met | `electrical` |
+| Clock-pin slew | 60 ps at TT | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Clock insertion | at most 350 ps | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
+| DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
+| Outline | 5:1 at 52% starting utilization | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
+| Floorplan and scan targets | `make check_floorplan` passes | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
+| Scan chains | 16 chains shift | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
+| SLVT share | at most 35% of cells | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
+| Four-state reset check | no control output unknown | passes on the patched RTL | passes | passes | met | `make check_xprop` |
+| Hand-off views read back | every view reads | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
+| ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
+| New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
 
 ## Release 1.0
 
@@ -152,7 +171,7 @@ same stage table, sign-off figures, clock and Gray-bus reports and layout
 pictures as `flow-f15a179`; `runs/signoff.csv` came out unchanged. Its
 chain listing is `runs/scan-chains-flow-7bdfe99.txt`.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 changes the deskew rule so that after any realignment the latest
 lane resumes at 16 entries and the skew margin holds again (specification,
@@ -163,42 +182,72 @@ database before fill and decap, and release 1.1 stays the frozen design:
 The change lives in `eco/`: the RTL and testbench patches, which `make
 eco_sources` applies to copies under `build/eco`, and the scripts that find
 the changed registers, plan and prove the new cones, copy them into the
-database and route them (`make eco_route`). `make eco_final` then runs
-release 1.1's hold, setup, finishing and view stages on the ECO's own
-folder, `build/fsa_eco`, and `make signoff` signs it off with
-`signoff/fsa_eco.toml`, which includes the locked limits unchanged and adds
-a `[frozen]` table against the start database.
+database and route the block again (`make eco_route`). `make eco_final`
+then runs release 1.1's hold, clock, setup, finishing and view stages on
+the ECO's own folder, `build/fsa_eco`, and `make signoff` signs it off
+with `signoff/fsa_eco.toml`, which includes the locked limits unchanged,
+adds a `[frozen]` table against the start database and bounds the change
+figures by goals.
 
-Status, from the record "Release 1.2 ECO, the deskew rule":
+How each release is rebuilt: `git checkout 7bdfe99` and `make signoff`
+rebuild release 1.1 alone; at any later commit, `make signoff` rebuilds
+release 1.1 from the frozen sources and then release 1.2 on its database.
+Release 1.2's figures come from commit 1dc6560, whose stage inputs equal
+those of af3459c (the ECO's stages) and 5a4f843 (the route).
 
-- Closed: the patched bench fails on the released RTL and passes on the
-  patched RTL (Verilator runs with the bench patch of commit d09130a), and
-  in the CI dry runs at commits bec86cd and 8ed4449
-  `signoff run signoff/fsa_eco.toml --only lock,design,bench,coverage,mutants`
-  passed all five checks.
-  The cone plan (`make eco_plan`, commit 8134727) adds 52 cells and is
-  proved against the new synthesis, and the cone copy of the same run on
-  release 1.1's routed database added them, removed 8 dead gates and moved
-  no start cell.
-- Routed: the incremental route of the copy's 100 nets did not converge
-  in four attempts. Its first iteration ends with 682 violations, of which
-  604 lie among wires and cells that the ECO did not touch and that the
-  router can never clear, and a second pass on the nets of the other 78
-  left 28 (commits cd063c9 and 75a4ef7).
-  The whole-block route with every cell locked (the default from commit
-  5a4f843) converged: no global-route overflow, 0 router violations after
-  8 iterations and 2 hours 7 minutes on 8 threads, no antenna violation,
-  665,478 um of wire against 664,438 um in release 1.1's route
-  (`make eco_route` at 5a4f843, run `eco-5a4f843`). Sign-off's `frozen`
-  check on that routed database passes 7 of 7 items, with 52 cells added,
-  8 removed, none moved or resized, and 72,207 nets rerouted.
-- Open: the ECO's hold and setup steps, finishing, views and sign-off
-  (`make eco_final`, `signoff run signoff/fsa_eco.toml`) have not run,
-  `make signoff` has not run end to end with the ECO, and the goals on the
-  change figures are not set.
+Release 1.2 is **signed off and released**. Status, from the record
+"Release 1.2 ECO, the deskew rule" (its pictures are
+`runs/release-1.2-eco-cells.png` and `runs/release-1.2-eco-cells-zoom.png`,
+the changed cells marked):
 
-Release 1.2 is **not signed off**, and the table above holds release 1.1
-and 1.0 only.
+- Signed off: `signoff run signoff/fsa_eco.toml --record` at commit 1dc6560
+  (run `eco-1dc6560`) on the ECO's final database ended `SIGNOFF PASS`,
+  29 checks passed and 5 not applicable, with `frozen` 7 of 7, `equiv`
+  6 of 6 against the new synthesis and `rtl` 7 of 7 against the patched
+  RTL. The ECO's own checks passed on the same database: the floorplan and
+  scan targets, the SLVT share (14.7%), 16 of 16 chains shifting, the
+  Gray-bus and clock reports, the four-state reset check on the patched
+  RTL and the views read back (8 of 8).
+- Released: `signoff run signoff/fsa_eco.toml --release` on the same
+  database at commit 348ea0d ended `SIGNOFF PASS` (30 checks passed,
+  `lock` 2 of 2, `record` 18 of 18, `goals` 9 of 9).
+- Both releases from one `make signoff`: `make signoff
+  SIGNOFF_ARGS=--record` at 1dc6560 (run `flow-1dc6560`) ended
+  `SIGNOFF PASS` for `fsa` and for `fsa_eco`, with every own check of
+  both passing and `runs/signoff.csv` unchanged.
+- The change: 52 cells added and 8 removed in `u_deskew`, no start cell
+  moved, 42 cells swapped to another threshold voltage at the same width
+  by release 1.1's hold, clock and setup steps, and every net routed again
+  (72,207 with new wiring).
+- The route: the incremental route of the copy's 100 nets did not
+  converge in four attempts. Its first iteration ends with 682 violations,
+  604 of them among wires and cells that the ECO did not touch and that
+  the router can never clear, and a second pass on the nets of the other
+  78 left 28 (commits cd063c9 and 75a4ef7). The whole-block route with
+  every cell locked (the default from commit 5a4f843) converged: no
+  global-route overflow, 0 router violations after 8 iterations and
+  2 hours 7 minutes on 8 threads, no antenna violation (run `eco-5a4f843`).
+
+Its known limits, beside those of release 1.1:
+
+- Hold at FF is +0.2 ps in both modes (release 1.1: +2.3 ps). The new
+  route left two scan hops in `u_interp1` at -0.7 ps, which the hold step
+  mended by two flop swaps, and nothing adds margin above zero.
+- Setup at SS fell to -14.5 ps after the new route and was brought to
+  +11.2 ps by 37 threshold-voltage swaps (SLVT 14.6% to 14.7%).
+- The clock-pin slew at TT rose from 38.8 to 43.5 ps (limit 60), and
+  insertion and skew of `clk_core` (331.3 and 70.8 ps) now also miss
+  closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
+- Four buffers of the lane clocks' scan branches changed threshold voltage
+  in the release's clock step and stand under `frozen.except`; whether the
+  release's masters would also pass was not tried.
+- The ECO routes the whole block, so its cost is a full detailed route
+  (2 hours 15 minutes on 8 threads) and every wire is new. A cheaper route
+  that holds the untouched nets as special nets is untried.
+- `make signoff` has not run end to end from an empty build at one commit
+  with both releases (about six and a half hours on this machine); the
+  figures come from one build whose stages have the inputs of the commits
+  named above.
 
 ## What is needed
 
@@ -230,7 +279,8 @@ commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
 configurations and ended with 8 passed, 0 failed, within the aim of 20
 minutes; commit 0c7a7e3, without the ECO checks, took 9. Beside a detailed
 route on 8 threads, commits bec86cd and 8ed4449 took 17 and 24 minutes,
-each with 8 passed.
+each with 8 passed. The landing CI of commit f27f434, with both
+configurations, took 1,206 seconds, 6 seconds over the aim of 20 minutes.
 
 ## Building
 
