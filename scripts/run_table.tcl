@@ -56,15 +56,14 @@ proc route_violations {path} {
 set eco [file exists $report_dir/eco_route.txt]
 set rows {}
 set scope ""
+set route_log $build_dir/logs/5_2_route.log
 if {$eco} {
-  set route_log $build_dir/logs/5_2_route.log
   set grt_log $route_log
   if {![file exists $report_dir/final_timing.txt]} {
     error "$report_dir/final_timing.txt is missing: the ECO's folder has no final stage yet"
   }
   set scope " The folder is an ECO's, which starts from a routed database, so only its routed stage is timed."
 } else {
-  set route_log $build_dir/logs/5_2_route.log
   set grt_log $build_dir/logs/5_1_grt.log
   set place [read_file $report_dir/place_timing.txt]
   if {![regexp {worst setup slack (\S+) ps} $place -> worst] || ![regexp {total negative setup slack (\S+) ps} $place -> total]} {
