@@ -207,9 +207,9 @@ run_table:
 	tclsh scripts/run_table.tcl $(BUILD_DIR) flow-$(RUN) > $(BUILD_DIR)/reports/run_table.rst
 	cat $(BUILD_DIR)/reports/run_table.rst
 
-# release 1.2, a functional change made as an ECO on release 1.1's routed database
-# the frozen sources stay as released; the patches in eco/ change copies of them, and the
-# flow's stages from the hold step on run again on the ECO's own build folder
+# a functional change made as an ECO on the routed database, as release 1.2 was on release 1.1's
+# the sources stay as released; the patches in eco/ change copies of them, and the flow's
+# stages from the hold step on run again on the ECO's own build folder
 ECO_SRC := build/eco
 ECO_DIR := build/$(DESIGN)_eco
 ECO_STAMPS := $(ECO_DIR)/stamps
@@ -233,6 +233,7 @@ $(ECO_STAMPS)/%.sha: FORCE
 # patched copies, and a design list that names them from the project's root
 $(ECO_STAMPS)/patch_sources.sha: design.json $(RTL) $(sort $(wildcard tb/*.sv model/*.sv)) $(ECO_PATCHES)
 $(ECO_SRC)/$(DESIGN)_eco.json: $(ECO_STAMPS)/patch_sources.sha
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/ to apply"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/
@@ -266,9 +267,10 @@ eco_final: $(ECO_DIR)/5_2_route.odb
 	$(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_2_route.odb final views
 	QT_QPA_PLATFORM=offscreen STAGE=6_final BUILD_DIR=$(ECO_DIR) $(OPENROAD) -gui -log $(ECO_LOGS)/eco_image.log eco/image.tcl
 
-# every result from a clean checkout to GDS and the views, the sign-off and the own checks
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# every result from a clean checkout to GDS and the views, the sign-off at both grades and the
+# own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_STEPS := \
+  "signoff run signoff/$(DESIGN)_1200.toml --out build/signoff/$(DESIGN)_1200 $(SIGNOFF_ARGS)" \
   "signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_floorplan" \
@@ -277,23 +279,9 @@ SIGNOFF_STEPS := \
   "$(MAKE) report_timing_own" \
   "$(MAKE) check_views"
 
-# the same for the ECO, whose recursive make never goes back behind its routed database
-ECO_MAKE := $(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/5_2_route.odb
-ECO_SIGNOFF_STEPS := \
-  "signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS)" \
-  "bash scripts/check_xprop.sh $(ECO_SRC)/rtl" \
-  "FLOORPLAN_DB=$(BUILD_DIR)/2_1_floorplan.odb $(ECO_MAKE) check_floorplan STAGE=5_3_eco" \
-  "$(ECO_MAKE) report_vt_mix STAGE=5_3_eco" \
-  "SCAN_DIR=build/scan_eco $(ECO_MAKE) check_scan" \
-  "$(ECO_MAKE) report_timing_own" \
-  "$(ECO_MAKE) check_views"
-
-# release 1.1 first, then the ECO on its database; the steps of each run side by side, and
-# the run tables read their reports after them
+# the steps run side by side, and the run table reads their reports after them
 signoff: final views
-	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table RUN=$(RUN) || status=1; \
-	  $(MAKE) eco_final && bash scripts/run_steps.sh --parallel signoff_eco $(ECO_SIGNOFF_STEPS) || status=1; \
-	  $(ECO_MAKE) run_table RUN=$(RUN)-eco || status=1; exit $$status
+	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table RUN=$(RUN) || status=1; exit $$status
 
 check_xprop:
 	bash scripts/check_xprop.sh
@@ -304,11 +292,11 @@ check_clock_gates:
 # the checks of every landing
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
-  "$(MAKE) eco_sources" \
-  "signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco" \
+  "signoff run signoff/$(DESIGN)_1200.toml --only lock,design,bench --out build/signoff/function_1200" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_clock_gates" \
   "$(MAKE) gplace" \
+  "signoff run signoff/$(DESIGN)_1200.toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early_1200" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early" \
   "$(MAKE) check_floorplan STAGE=3_1_gplace"
 

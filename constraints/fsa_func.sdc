@@ -1,13 +1,14 @@
 # times in ps and loads in fF, the units of the cell libraries
+# the grade sets the periods in CORE_PERIOD and LANE_PERIOD
 
 # core clock
-create_clock -name clk_core -period 888 [get_ports clk_core]
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # lane clocks
 for {set k 0} {$k < 4} {incr k} {
-  create_clock -name rclk$k -period 1777 [get_ports rclk$k]
+  create_clock -name rclk$k -period $::env(LANE_PERIOD) [get_ports rclk$k]
 }
 set_clock_uncertainty -setup 50 [get_clocks rclk*]
 set_clock_uncertainty -hold 8 [get_clocks rclk*]

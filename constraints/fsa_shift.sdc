@@ -1,4 +1,5 @@
 # times in ps and loads in fF, the units of the cell libraries
+# the grade sets the periods in CORE_PERIOD and LANE_PERIOD
 
 # scan clock
 create_clock -name clk_scan -period 5000 [get_ports clk_scan]
@@ -6,11 +7,11 @@ set_clock_uncertainty -setup 25 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
 # functional clocks, stopped at the clock muxes
-create_clock -name clk_core -period 888 [get_ports clk_core]
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 for {set k 0} {$k < 4} {incr k} {
-  create_clock -name rclk$k -period 1777 [get_ports rclk$k]
+  create_clock -name rclk$k -period $::env(LANE_PERIOD) [get_ports rclk$k]
 }
 set_clock_uncertainty -setup 50 [get_clocks rclk*]
 set_clock_uncertainty -hold 8 [get_clocks rclk*]

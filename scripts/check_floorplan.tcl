@@ -47,6 +47,11 @@ set die_height [expr {$die_y2 - $die_y1}]
 set aspect [expr {$die_width / $die_height}]
 report outline [expr {abs($aspect - $aspect_ratio) <= 0.02 * $aspect_ratio && $die_width > $die_height}] \
   [format "die %.3f x %.3f um, aspect %.3f, target %.1f" $die_width $die_height $aspect $aspect_ratio]
+lassign $core_size goal_width goal_height
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+report core [expr {abs($core_width - $goal_width) < 0.001 && abs($core_height - $goal_height) < 0.001}] \
+  [format "core %.3f x %.3f um, fixed at %.3f x %.3f" $core_width $core_height $goal_width $goal_height]
 
 # starting utilization, from the floorplan stage without taps
 set floorplan [odb::dbDatabase_create]

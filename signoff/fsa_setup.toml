@@ -1,14 +1,12 @@
+design = "design.json"
 # about 100,000 cells flat, so every tool gets four times its usual time
 patience = 4
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/fsa_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fsa_shift.sdc"]
+# one database, built at the 1.2 GHz grade, signs off at both grades
+[files]
+synth = "build/fsa/1_synth.v"
+odb = "build/fsa/6_final.odb"
+gds = "build/fsa/6_final.gds"
 
 # macros with our own simulation models
 [[macro]]

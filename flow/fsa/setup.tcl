@@ -56,8 +56,17 @@ set tie_high [list TIEHIx1_ASAP7_75t_$primary_vt H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary_vt L]
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 
+# grades, clk_core and lane periods in ps
+# the flow builds the 1.2 GHz grade, and a report may ask for the customer's 1.125 GHz one by GRADE
+set grades {1200 {833 1666} 1125 {888 1777}}
+set grade 1200
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+lassign [dict get $grades $grade] ::env(CORE_PERIOD) ::env(LANE_PERIOD)
+
 # synthesis
-set clock_period 888
+set clock_period $::env(CORE_PERIOD)
 set top_parameters {}
 set keep_modules {fsa_lane fsa_deskew fsa_seq fsa_corr fsa_loop fsa_nco fsa_interp fsa_cfg}
 set abc_driver BUFx2_ASAP7_75t_$primary_vt
@@ -67,10 +76,11 @@ set abc_load 3.898
 set abc_script $::env(FLOW_DIR)/$design_name/abc_delay.script
 
 # floorplan
+# the core is release 1.2's, so that each grade fits the same slot of the chip; the starting
+# utilization must stay within a point of its 52%
+set core_size {482.976 96.120}
 set core_utilization 0.52
 set aspect_ratio 5.0
-# two rows, so the core starts and ends on the same rail
-set height_step 0.540
 set width_step 0.432
 set core_margin {0.432 0.270}
 set macro_step_y 0.048

@@ -18,7 +18,7 @@ proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core size from the netlist, with scan flops and macros
+# area of the netlist with scan flops, and of the macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,10 +33,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # no power ring, since the chip's M9 straps above feed the block
 # one row of margin keeps the outer rails and their vias inside the die
