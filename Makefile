@@ -128,8 +128,9 @@ $(STAMPS)/views.sha: $(addprefix $(BUILD_DIR)/$(VIEW_STAGE),.odb .gds .v .spef) 
 $(VIEWS)/$(DESIGN)_views.txt: $(STAMPS)/views.sha
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	VIEW_MODE=func $(OPENROAD) -log $(LOGS)/views_func.log $(LIB)/views_sdc.tcl
-	VIEW_MODE=shift $(OPENROAD) -log $(LOGS)/views_shift.log $(LIB)/views_sdc.tcl
+	for grade in 1200 1125; do for mode in func shift; do \
+	  GRADE=$$grade VIEW_MODE=$$mode $(OPENROAD) -log $(LOGS)/views_$${mode}_$$grade.log $(LIB)/views_sdc.tcl || exit 1; \
+	done; done
 	VIEW_MODE=func VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_func_SS.log $(LIB)/views.tcl
 	VIEW_MODE=func VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_func_FF.log $(LIB)/views.tcl
 	VIEW_MODE=shift VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_shift_SS.log $(LIB)/views.tcl
@@ -147,8 +148,10 @@ VIEW_CHECKS := \
   "VIEW_MODE=func VIEW_CORNER=FF $(OPENROAD) -log $(LOGS)/check_views_func_FF.log scripts/check_views_model.tcl" \
   "VIEW_MODE=shift VIEW_CORNER=SS $(OPENROAD) -log $(LOGS)/check_views_shift_SS.log scripts/check_views_model.tcl" \
   "VIEW_MODE=shift VIEW_CORNER=FF $(OPENROAD) -log $(LOGS)/check_views_shift_FF.log scripts/check_views_model.tcl" \
-  "VIEW_MODE=func $(OPENROAD) -log $(LOGS)/check_views_func.log scripts/check_views_sdc.tcl" \
-  "VIEW_MODE=shift $(OPENROAD) -log $(LOGS)/check_views_shift.log scripts/check_views_sdc.tcl" \
+  "VIEW_MODE=func VIEW_CONSTRAINTS=$(DESIGN)_1200 $(OPENROAD) -log $(LOGS)/check_views_func_1200.log scripts/check_views_sdc.tcl" \
+  "VIEW_MODE=shift VIEW_CONSTRAINTS=$(DESIGN)_1200 $(OPENROAD) -log $(LOGS)/check_views_shift_1200.log scripts/check_views_sdc.tcl" \
+  "VIEW_MODE=func VIEW_CONSTRAINTS=$(DESIGN) $(OPENROAD) -log $(LOGS)/check_views_func.log scripts/check_views_sdc.tcl" \
+  "VIEW_MODE=shift VIEW_CONSTRAINTS=$(DESIGN) $(OPENROAD) -log $(LOGS)/check_views_shift.log scripts/check_views_sdc.tcl" \
   "\$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/check_views_gds.py $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef fsa_top"
 
 check_views:
@@ -289,19 +292,21 @@ check_xprop:
 check_clock_gates:
 	bash scripts/check_clock_gates.sh
 
-# the checks of every landing
+# the checks of every landing, side by side in two groups, the second on the placed database
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
   "signoff run signoff/$(DESIGN)_1200.toml --only lock,design,bench --out build/signoff/function_1200" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_clock_gates" \
-  "$(MAKE) gplace" \
+  "$(MAKE) gplace"
+PLACED_CHECK_STEPS := \
   "signoff run signoff/$(DESIGN)_1200.toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early_1200" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early" \
   "$(MAKE) check_floorplan STAGE=3_1_gplace"
 
 check:
-	@bash scripts/run_steps.sh check $(CHECK_STEPS)
+	@bash scripts/run_steps.sh --parallel check $(CHECK_STEPS); status=$$?; \
+	  bash scripts/run_steps.sh --parallel check_placed $(PLACED_CHECK_STEPS) || status=1; exit $$status
 
 # equivalence proofs of the mutants that the bench cannot catch, outside CI
 # each case with a mutation that changes an output must end in a counterexample

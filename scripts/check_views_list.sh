@@ -9,7 +9,10 @@ if [ ! -s "$list" ]; then
   exit 1
 fi
 
-expected="$design.gds $design.lef $design.v $design.spef ${design}_func.sdc ${design}_shift.sdc"
+expected="$design.gds $design.lef $design.v $design.spef"
+for name in ${design}_1200 $design; do
+  expected="$expected ${name}_func.sdc ${name}_shift.sdc"
+done
 for mode in func shift; do
   for corner in SS FF; do
     expected="$expected ${design}_${mode}_$corner.lib"

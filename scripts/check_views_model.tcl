@@ -192,8 +192,8 @@ report link [expr {$link_warnings == 0}] "fsa_wrapper with $top, $link_warnings 
 
 # the model holds the block's clock latency in its arcs only for a propagated clock
 if {$mode eq "func"} {
-  create_clock -name clk_core -period 888 [get_ports clk_core]
-  create_clock -name rclk0 -period 1777 [get_ports {rclk[0]}]
+  create_clock -name clk_core -period 833 [get_ports clk_core]
+  create_clock -name rclk0 -period 1666 [get_ports {rclk[0]}]
   set_propagated_clock [all_clocks]
   set_input_delay 0 -clock rclk0 [get_ports {lane0_data[0]}]
   set_output_delay 0 -clock clk_core [get_ports {smp0_i[0]}]

@@ -1,6 +1,8 @@
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 set mode $::env(VIEW_MODE)
+# the written constraints of one grade, by its configuration name
+set constraints $::env(VIEW_CONSTRAINTS)
 set top fsa_top
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x64 fakeram7_128x64 fakeregfile_32x46}
@@ -60,9 +62,9 @@ foreach line [lrange $link_warnings 0 9] {
 
 # every object of the constraints found by name, with no script behind them
 utl::teeStringBegin
-read_sdc $views/${design}_$mode.sdc
+read_sdc $views/${constraints}_$mode.sdc
 set sdc_warnings [warnings_in [utl::teeStringEnd]]
-report sdc_read [expr {![llength $sdc_warnings]}] "${design}_$mode.sdc, [llength $sdc_warnings] warnings"
+report sdc_read [expr {![llength $sdc_warnings]}] "${constraints}_$mode.sdc, [llength $sdc_warnings] warnings"
 foreach line [lrange $sdc_warnings 0 9] {
   puts "     $line"
 }
@@ -108,7 +110,7 @@ report_tns -digits 1
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 
 if {$failures} {
-  puts "FAIL ${design}_$mode.sdc on $design.v, $failures checks failed"
+  puts "FAIL ${constraints}_$mode.sdc on $design.v, $failures checks failed"
   exit 1
 }
-puts "PASS ${design}_$mode.sdc on $design.v"
+puts "PASS ${constraints}_$mode.sdc on $design.v"

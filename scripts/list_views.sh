@@ -22,8 +22,10 @@ printf '%-20s %s\n' "$design.gds" "layout, top cell fsa_top"
 printf '%-20s %s\n' "$design.lef" "abstract, signal pins on M4 and M5 at the die edge, supply pins on M9"
 printf '%-20s %s\n' "$design.v" "netlist"
 printf '%-20s %s\n' "$design.spef" "parasitics, one extraction for SS and FF"
-for mode in func shift; do
-  printf '%-20s %s\n' "${design}_$mode.sdc" "constraints of mode $mode, written by the tool"
+for grade in 1200:fsa_1200 1125:fsa; do
+  for mode in func shift; do
+    printf '%-20s %s\n' "${grade#*:}_$mode.sdc" "constraints of mode $mode at the ${grade%%:*} MHz grade, written by the tool"
+  done
 done
 for mode in func shift; do
   for corner in SS FF; do

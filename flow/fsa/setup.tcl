@@ -59,11 +59,14 @@ set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 # grades, clk_core and lane periods in ps
 # the flow builds the 1.2 GHz grade, and a report may ask for the customer's 1.125 GHz one by GRADE
 set grades {1200 {833 1666} 1125 {888 1777}}
-set grade 1200
+set build_grade 1200
+set grade $build_grade
 if {[info exists ::env(GRADE)]} {
   set grade $::env(GRADE)
 }
 lassign [dict get $grades $grade] ::env(CORE_PERIOD) ::env(LANE_PERIOD)
+# sign-off configuration of each grade, which also names the grade's written constraints
+set grade_names {1200 fsa_1200 1125 fsa}
 
 # synthesis
 set clock_period $::env(CORE_PERIOD)

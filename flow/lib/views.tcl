@@ -8,13 +8,14 @@ read_spef $build_dir/$stage.spef
 
 # one corner a session, since with several loaded the fast model takes the slow clock-to-output
 # the model counts the ports' driving cell into every arc, so the mode's written constraints
-# are read without set_driving_cell
-set sdc_channel [open $build_dir/views/${design_name}_$mode.sdc]
+# of the build's grade are read without set_driving_cell
+set sdc_name [dict get $grade_names $build_grade]_$mode.sdc
+set sdc_channel [open $build_dir/views/$sdc_name]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
 set driving_lines [regsub -all -line {^set_driving_cell (?:.*\\\n)*.*$} $sdc_text {} sdc_text]
 if {$driving_lines == 0} {
-  error "no set_driving_cell in ${design_name}_$mode.sdc"
+  error "no set_driving_cell in $sdc_name"
 }
 set model_sdc $build_dir/views_${mode}_$suffix.sdc
 set sdc_channel [open $model_sdc w]

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # every object by name and every port delay with its reference pin, so no script is needed to read it
 file mkdir $build_dir/views
-write_sdc -no_timestamp -digits 4 $build_dir/views/${design_name}_$mode.sdc
+write_sdc -no_timestamp -digits 4 $build_dir/views/[dict get $grade_names $grade]_$mode.sdc
 
 # mean arrival of each clock at its registers, which the port delays count from
 foreach clock [all_clocks] {
@@ -22,6 +22,6 @@ foreach clock [all_clocks] {
     puts "mean arrival $mode $name: reaches no register in this mode"
     continue
   }
-  puts [format "mean arrival %s %s: %.1f ps at SS, %.1f ps at FF" $mode $name \
+  puts [format "mean arrival %s %s %s: %.1f ps at SS, %.1f ps at FF" $grade $mode $name \
     [mean_clock_arrival $name slow] [mean_clock_arrival $name fast]]
 }
