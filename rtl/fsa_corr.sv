@@ -30,6 +30,9 @@ module fsa_corr (
 
   localparam logic [8:0] LastPassBase = 9'd504;
 
+  // groups of feed bits with their own select registers
+  localparam int FeedGroups = 4;
+
   logic clear;
   logic frame_word;
   logic mark_word;
@@ -321,15 +324,74 @@ module fsa_corr (
   );
 
   // word feed
-  logic [63:0] replay_entry;
   logic [31:0] feed_word;
   logic        feed_valid;
   logic        feed_first;
   logic        feed_last;
   logic [11:0] feed_tag;
 
-  assign replay_entry = replay_buffer ? history_data1 : history_data0;
-  assign feed_word = replay_busy ? (replay_word[0] ? replay_entry[63:32] : replay_entry[31:0]) : word_data;
+  // The feed takes one of five sources: word_data while no replay is busy, else the low or high
+  // half of history_data0 or history_data1, by replay_buffer and replay_word[0]. Each group of
+  // FeedBits bits has its own registered one-hot selects, so that each select drives one gate of
+  // each of its bits. Synthesis merges flops whose next states are computed alike, so each group
+  // also keeps its own copy of replay_word[0], which toggles from its own Q, and decodes its
+  // selects from it; its track select steps from its own Q likewise. Every copy equals what it
+  // copies in every cycle.
+  localparam int FeedBits = 32 / FeedGroups;
+
+  logic [FeedGroups-1:0]      feed_half;
+  logic [FeedGroups-1:0]      feed_half_next;
+  logic [FeedGroups-1:0]      feed_track;
+  logic [FeedGroups-1:0][3:0] feed_select;
+  logic                       busy_next;
+  logic                       buffer_next;
+
+  // replay_busy and replay_buffer of the next cycle
+  assign busy_next = replay_busy ? !(replay_state == ReplayFinish && result_done) : replay_begin;
+  assign buffer_next = replay_begin ? !full[0] : replay_buffer;
+
+  // replay_word[0] of the next cycle: cleared at each pass's start, stepped with each replayed word
+  always_comb begin
+    for (int g = 0; g < FeedGroups; g++) begin
+      if (replay_state == ReplayStart) begin
+        feed_half_next[g] = 1'b0;
+      end else if (replay_feed) begin
+        feed_half_next[g] = !feed_half[g];
+      end else begin
+        feed_half_next[g] = feed_half[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < FeedGroups; g++) begin
+      if (clear) begin
+        feed_half[g] <= 1'b0;
+        feed_track[g] <= 1'b1;
+        feed_select[g] <= 4'b0000;
+      end else begin
+        feed_half[g] <= feed_half_next[g];
+        if (feed_track[g] ? replay_begin : replay_state == ReplayFinish && result_done) begin
+          feed_track[g] <= !feed_track[g];
+        end
+        // selects of {history_data1 high, history_data1 low, history_data0 high, history_data0 low}
+        for (int s = 0; s < 4; s++) begin
+          feed_select[g][s] <= busy_next && {buffer_next, feed_half_next[g]} == 2'(s);
+        end
+      end
+    end
+  end
+
+  for (genvar g = 0; g < FeedGroups; g++) begin : g_feed
+    for (genvar i = FeedBits * g; i < FeedBits * (g + 1); i++) begin : g_bit
+      assign feed_word[i] = (feed_track[g] && word_data[i])
+                            || (feed_select[g][0] && history_data0[i])
+                            || (feed_select[g][1] && history_data0[32 + i])
+                            || (feed_select[g][2] && history_data1[i])
+                            || (feed_select[g][3] && history_data1[32 + i]);
+    end
+  end
+
   assign feed_valid = track_feed || replay_feed;
   assign feed_first = replay_busy ? replay_word == 8'd0 : window_count == 8'd0;
   assign feed_last = track_last || replay_last;
