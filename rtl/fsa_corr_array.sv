@@ -5,22 +5,20 @@ module fsa_corr_array (
   output logic [15:0][5:0] counts
 );
 
-  function automatic logic [3:0] ones8(input logic [7:0] bits);
-    logic [3:0][1:0] pair;
-    logic [1:0][2:0] quad;
-    for (int i = 0; i < 4; i++) begin
-      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i + 1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i + 1]};
-    end
-    return {1'b0, quad[0]} + {1'b0, quad[1]};
+  // full adder: carry and sum of three bits
+  function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+    return {(a && b) || (a && c) || (b && c), a ^ b ^ c};
   endfunction
 
-  // xnor and byte counts
-  // Lag base + k compares word bit i with local bit 15 - k + i.
-  logic [15:0][31:0]     agree;
-  logic [15:0][3:0][3:0] partial;
+  // xnor and two levels of full adders
+  // Lag base + k compares word bit i with local bit 15 - k + i. The first cycle also carries the
+  // history read data and the feed's select, so it ends after two levels of full adders, which
+  // leave 4 bits of weight one, 8 of weight two and 3 of weight four, whose weighted sum is the
+  // lag's count; the second cycle adds them up.
+  logic [15:0][31:0] agree;
+  logic [15:0][3:0]  ones;
+  logic [15:0][7:0]  twos;
+  logic [15:0][2:0]  fours;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -28,19 +26,48 @@ module fsa_corr_array (
     end
   end
 
-  for (genvar k = 0; k < 16; k++) begin : g_byte_count
+  for (genvar k = 0; k < 16; k++) begin : g_compress
+    logic [11:0] first_ones;
+    logic [9:0]  first_twos;
+
+    // first level: ten adders of three agreements, two agreements left
+    for (genvar j = 0; j < 10; j++) begin : g_first
+      assign {first_twos[j], first_ones[j]} = full_add(agree[k][3*j], agree[k][3*j + 1], agree[k][3*j + 2]);
+    end
+    assign first_ones[11:10] = agree[k][31:30];
+
+    // second level: four adders of the twelve ones, three of the ten twos, one two left
     always_ff @(posedge clk) begin
-      for (int m = 0; m < 4; m++) begin
-        partial[k][m] <= ones8(agree[k][8*m +: 8]);
+      for (int j = 0; j < 4; j++) begin
+        {twos[k][j], ones[k][j]} <= full_add(first_ones[3*j], first_ones[3*j + 1], first_ones[3*j + 2]);
       end
+      for (int j = 0; j < 3; j++) begin
+        {fours[k][j], twos[k][4 + j]} <= full_add(first_twos[3*j], first_twos[3*j + 1], first_twos[3*j + 2]);
+      end
+      twos[k][7] <= first_twos[9];
     end
   end
 
   // word counts
-  for (genvar k = 0; k < 16; k++) begin : g_word_count
-    always_ff @(posedge clk) begin
-      counts[k] <= {2'b00, partial[k][0]} + {2'b00, partial[k][1]} + {2'b00, partial[k][2]} + {2'b00, partial[k][3]};
+  logic [15:0][5:0] word_sum;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      word_sum[k] = '0;
+      for (int j = 0; j < 4; j++) begin
+        word_sum[k] += 6'(ones[k][j]);
+      end
+      for (int j = 0; j < 8; j++) begin
+        word_sum[k] += {4'd0, twos[k][j], 1'b0};
+      end
+      for (int j = 0; j < 3; j++) begin
+        word_sum[k] += {3'd0, fours[k][j], 2'b00};
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    counts <= word_sum;
   end
 
 endmodule
