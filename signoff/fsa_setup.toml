@@ -48,3 +48,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and compared in the functional mode"
+
+# delay words that cross a whole-sample boundary in single codes, up and down
+[[extra_bench]]
+top = "fsa_wrap_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_wrap_tb.sv"]
+plusargs = ["+test=code_wrap"]

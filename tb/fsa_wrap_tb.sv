@@ -1,0 +1,630 @@
+`timescale 1ns / 1ps
+
+module fsa_wrap_tb;
+  import fsa_model_pkg::*;
+
+  // ports
+
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] rclk = 4'b0;
+  logic [3:0] lane_rst_n = 4'b0;
+  logic [31:0] lane_data [4];
+  logic [3:0] lane_ctl [4];
+  logic frame_tick = 1'b0;
+  logic [13:0] smp_i [4];
+  logic [13:0] smp_q [4];
+  logic [3:0] smp_valid;
+  logic [31:0] sts_data;
+  logic sts_valid;
+  logic clk_scan = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'b0;
+  logic [15:0] scan_out;
+
+  fsa_top dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .rclk0(rclk[0]),
+    .rclk1(rclk[1]),
+    .rclk2(rclk[2]),
+    .rclk3(rclk[3]),
+    .lane0_rst_n(lane_rst_n[0]),
+    .lane1_rst_n(lane_rst_n[1]),
+    .lane2_rst_n(lane_rst_n[2]),
+    .lane3_rst_n(lane_rst_n[3]),
+    .lane0_data(lane_data[0]),
+    .lane0_ctl(lane_ctl[0]),
+    .lane1_data(lane_data[1]),
+    .lane1_ctl(lane_ctl[1]),
+    .lane2_data(lane_data[2]),
+    .lane2_ctl(lane_ctl[2]),
+    .lane3_data(lane_data[3]),
+    .lane3_ctl(lane_ctl[3]),
+    .frame_tick(frame_tick),
+    .smp0_i(smp_i[0]),
+    .smp0_q(smp_q[0]),
+    .smp1_i(smp_i[1]),
+    .smp1_q(smp_q[1]),
+    .smp2_i(smp_i[2]),
+    .smp2_q(smp_q[2]),
+    .smp3_i(smp_i[3]),
+    .smp3_q(smp_q[3]),
+    .smp_valid(smp_valid),
+    .sts_data(sts_data),
+    .sts_valid(sts_valid),
+    .clk_scan(clk_scan),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  localparam int FrameLen = 64;
+  localparam int MarkLen = 32;
+  localparam int Thresh = 24;
+  localparam int Kp = 0;
+  localparam int Ki = 15;
+  localparam int ToneAmplitude = 6000;
+  localparam logic [30:0] Seed = 31'h2AC3E5F1;
+
+  string test_name = "code_wrap";
+  real period_ns = 0.888;
+  longint cycle = 0;
+  bit failed = 1'b0;
+  int tone_steps [4] = '{1, 3, 5, 7};
+
+  function automatic void fail(input string reason);
+    if (!failed)
+      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // clocks
+
+  // every lane runs faster than the chassis word rate, so each sends a skip when no word is due
+  real lane_ppm [4] = '{60.0, -40.0, 110.0, 10.0};
+  real chassis_ppm = -120.0;
+
+  task automatic run_core_clock();
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_lane_clock(input int k);
+    real edge_ns;
+    edge_ns = $realtime + 0.13 + 0.31 * k;
+    forever begin
+      edge_ns += period_ns / (1.0 + lane_ppm[k] * 1.0e-6);
+      #(edge_ns - $realtime);
+      rclk[k] = ~rclk[k];
+    end
+  endtask
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic run_frame_tick();
+    forever begin
+      wait_cycles(2 * FrameLen - 1);
+      @(negedge clk_core);
+      frame_tick = 1'b1;
+      @(negedge clk_core);
+      frame_tick = 1'b0;
+    end
+  endtask
+
+  task automatic run_watchdog();
+    wait (cycle > 30000);
+    fail("watchdog");
+  endtask
+
+  // packets on lane 0
+
+  typedef struct {
+    int length;
+    logic [31:0] data [3];
+  } packet_t;
+
+  typedef struct {
+    int address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } read_t;
+
+  packet_t packets [$];
+  int packet_position = 0;
+  read_t reads [$];
+  logic [31:0] last_read;
+
+  function automatic void push_packet(input int length, input logic [31:0] w0, input logic [31:0] w1,
+                                      input logic [31:0] w2);
+    packet_t packet;
+    packet.length = length;
+    packet.data = '{w0, w1, w2};
+    packets.push_back(packet);
+  endfunction
+
+  function automatic void write_register(input int address, input logic [31:0] data);
+    push_packet(2, write_header(address, 1), data, 0);
+  endfunction
+
+  function automatic void write_entry(input int address, input logic [63:0] data);
+    push_packet(3, write_header(address, 2), data[31:0], data[63:32]);
+  endfunction
+
+  function automatic void expect_read(input int address, input logic [31:0] expected, input logic [31:0] mask);
+    read_t entry;
+    push_packet(1, read_header(address), 0, 0);
+    entry.address = address;
+    entry.expected = expected;
+    entry.mask = mask;
+    reads.push_back(entry);
+  endfunction
+
+  task automatic wait_packets();
+    longint start;
+    start = cycle;
+    while (packets.size() > 0 || reads.size() > 0) begin
+      wait_cycles(4);
+      if (cycle - start > 8000)
+        fail("packets or reads stall");
+    end
+  endtask
+
+  task automatic read_value(input int address, output logic [31:0] value);
+    expect_read(address, 0, 0);
+    wait_packets();
+    value = last_read;
+  endtask
+
+  // lane transmitters
+
+  int tx_skew [4] = '{0, 3, 1, 5};
+  int tx_lag [4] = '{0, 0, 0, 0};
+  int tx_late [4] = '{0, 0, 0, 0};
+  int frame_lag [4] = '{-1, -1, -1, -1};
+  int frame_late [4] = '{-1, -1, -1, -1};
+  longint tx_next [4] = '{0, 0, 0, 0};
+  longint tx_frames [4] = '{0, 0, 0, 0};
+  bit tx_framing = 1'b0;
+  longint tx_first_word = 0;
+  logic [31:0] frame_marks [4][MarkLen];
+  logic [31:0] sequence_bits [];
+
+  function automatic real chassis_word_ns();
+    return 2.0 * period_ns / (1.0 + chassis_ppm * 1.0e-6);
+  endfunction
+
+  function automatic longint chassis_due(input int k);
+    return longint'($floor($realtime / chassis_word_ns())) - tx_skew[k];
+  endfunction
+
+  function automatic bit packet_fits(input int position);
+    if (packets.size() == 0)
+      return 1'b0;
+    if (packet_position > 0 || !tx_framing)
+      return 1'b1;
+    return position > MarkLen && position + packets[0].length <= FrameLen;
+  endfunction
+
+  function automatic void take_packet_word(output logic [3:0] ctl, output logic [31:0] data);
+    ctl = CtlCfg;
+    data = packets[0].data[packet_position];
+    packet_position++;
+    if (packet_position == packets[0].length) begin
+      void'(packets.pop_front());
+      packet_position = 0;
+    end
+  endfunction
+
+  function automatic void new_frame(input int k);
+    logic [31:0] words [];
+    if (tx_lag[k] != frame_lag[k] || tx_late[k] != frame_late[k]) begin
+      frame_lag[k] = tx_lag[k];
+      frame_late[k] = tx_late[k];
+      frame_words(sequence_bits, frame_lag[k], frame_late[k], MarkLen, words);
+      for (int j = 0; j < MarkLen; j++)
+        frame_marks[k][j] = words[j];
+    end
+    tx_frames[k]++;
+  endfunction
+
+  function automatic void chassis_word(input int k, input longint index, output logic [3:0] ctl,
+                                       output logic [31:0] data);
+    int position;
+    ctl = CtlData;
+    data = $urandom;
+    if (!tx_framing || index < tx_first_word) begin
+      if (k == 0 && packet_fits(0))
+        take_packet_word(ctl, data);
+      return;
+    end
+    position = int'((index - tx_first_word) % FrameLen);
+    if (position == 0) begin
+      new_frame(k);
+      ctl = CtlFrame;
+    end else if (position <= MarkLen) begin
+      ctl = CtlMark;
+      data = frame_marks[k][position - 1];
+    end else if (k == 0 && packet_fits(position)) begin
+      take_packet_word(ctl, data);
+    end
+  endfunction
+
+  task automatic run_transmitter(input int k);
+    logic [3:0] ctl;
+    logic [31:0] data;
+    forever begin
+      @(negedge rclk[k]);
+      ctl = CtlSkip;
+      data = $urandom;
+      if (tx_next[k] <= chassis_due(k)) begin
+        chassis_word(k, tx_next[k], ctl, data);
+        tx_next[k]++;
+      end
+      lane_ctl[k] = ctl;
+      lane_data[k] = data;
+    end
+  endtask
+
+  task automatic start_frames();
+    tx_first_word = ((chassis_due(0) + 8) / FrameLen + 1) * FrameLen;
+    tx_framing = 1'b1;
+  endtask
+
+  task automatic wait_frames(input int count);
+    longint target;
+    target = tx_frames[0] + count;
+    while (tx_frames[0] < target)
+      wait_cycles(8);
+  endtask
+
+  // tables
+
+  logic [63:0] nco_table [TableEntries];
+  logic [63:0] coefficient_table [Phases];
+
+  function automatic int round_real(input real value);
+    return $rtoi($floor(value + 0.5));
+  endfunction
+
+  function automatic real windowed_sinc(input real x);
+    real pi;
+    real sinc;
+    pi = 3.14159265358979;
+    if (x <= -2.0 || x >= 2.0)
+      return 0.0;
+    sinc = (x == 0.0) ? 1.0 : $sin(pi * x) / (pi * x);
+    return sinc * 0.5 * (1.0 + $cos(pi * x / 2.0));
+  endfunction
+
+  function automatic void load_tables();
+    logic [63:0] entry;
+    real angle;
+    for (int e = 0; e < TableEntries; e++) begin
+      angle = 2.0 * 3.14159265358979 * real'(e) / real'(TableEntries);
+      entry = '0;
+      entry[13:0] = 14'(round_real(real'(ToneAmplitude) * $cos(angle)));
+      entry[29:16] = 14'(round_real(real'(ToneAmplitude) * $sin(angle)));
+      nco_table[e] = entry;
+      write_entry(table_address(4, e), entry);
+    end
+    for (int c = 0; c < Phases; c++) begin
+      entry = '0;
+      for (int n = 0; n < Taps; n++)
+        entry[8*n +: 8] = 8'(round_real(127.0 * windowed_sinc(real'(n) - 1.0 - real'(c) / 256.0)));
+      coefficient_table[c] = entry;
+      write_entry(coefficient_address(4, c), entry);
+    end
+  endfunction
+
+  // wrap plan
+
+  typedef struct {
+    int lag;
+    int late;
+    int peak;
+    int estimate;
+    loop_state_t rest;
+  } step_t;
+
+  localparam int Steps = 3;
+  step_t plan [4][Steps];
+  int plan_word [4][Steps + 1];
+
+  function automatic bit same_state(input loop_state_t a, input loop_state_t b);
+    return a.correction == b.correction && a.integrator == b.integrator;
+  endfunction
+
+  // a lag and fraction whose estimate moves the bank from `from` to `target` in one update and holds it there
+  function automatic bit find_step(input loop_state_t from, input int previous_peak, input bit acquiring,
+                                   input int target, output step_t found);
+    logic [31:0] words [];
+    estimate_t result;
+    estimate_t again;
+    loop_state_t state;
+    for (int lag = target / 16 - 1; lag <= target / 16 + 2; lag++) begin
+      for (int late = 0; late < MarkLen; late++) begin
+        frame_words(sequence_bits, lag, late, MarkLen, words);
+        result = track(sequence_bits, words, Thresh, acquiring ? lag : previous_peak);
+        if (!result.valid)
+          continue;
+        again = track(sequence_bits, words, Thresh, result.peak);
+        state = loop_update(from, result.estimate, Kp, Ki);
+        if (again.estimate != result.estimate || delay_word(state) != target)
+          continue;
+        if (!same_state(loop_update(state, result.estimate, Kp, Ki), state))
+          continue;
+        if (acquiring && acquire(sequence_bits, words, Thresh).estimate != result.estimate)
+          continue;
+        found.lag = lag;
+        found.late = late;
+        found.peak = result.peak;
+        found.estimate = result.estimate;
+        found.rest = state;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // each bank settles one code below a whole-sample boundary, steps up across it and back down
+  function automatic void make_plan();
+    loop_state_t start;
+    bit found;
+    int boundary;
+    start.correction = 0;
+    start.integrator = 0;
+    for (int b = 0; b < 4; b++) begin
+      found = 1'b0;
+      for (int offset = 0; offset < 28 && !found; offset++) begin
+        boundary = 1 + (7 * b + offset) % 28;
+        plan_word[b] = '{0, 256 * boundary - 1, 256 * boundary, 256 * boundary - 1};
+        found = find_step(start, 0, 1'b1, plan_word[b][1], plan[b][0]) &&
+                find_step(plan[b][0].rest, plan[b][0].peak, 1'b0, plan_word[b][2], plan[b][1]) &&
+                find_step(plan[b][1].rest, plan[b][1].peak, 1'b0, plan_word[b][3], plan[b][2]);
+      end
+      if (!found)
+        fail($sformatf("no lag takes bank %0d across a code wrap in single codes", b));
+      for (int s = 0; s < Steps; s++)
+        note($sformatf("bank %0d step %0d: lag %0d with %0d of %0d words late, estimate %0d, delay word %0d -> %0d",
+                       b, s, plan[b][s].lag, plan[b][s].late, MarkLen, plan[b][s].estimate, plan_word[b][s],
+                       plan_word[b][s + 1]));
+    end
+  endfunction
+
+  // scoreboard
+
+  bit sample_check = 1'b0;
+  int bank_anchor [4];
+  int bank_word [4];
+  int bank_next [4];
+  bit bank_moving [4];
+  longint compared [4] = '{0, 0, 0, 0};
+  longint switch_seen [4];
+  int step_now = -1;
+
+  // a wrong sample is reported once for each bank and step, and the run goes on so that every step is judged
+  longint mismatches [4] = '{0, 0, 0, 0};
+  int mismatches_in_step [4] = '{0, 0, 0, 0};
+
+  function automatic logic [27:0] expected_sample(input int bank, input longint t, input int anchor,
+                                                  input int word);
+    logic [63:0] x [Taps];
+    int index;
+    for (int n = 0; n < Taps; n++) begin
+      index = (anchor + tone_steps[bank] * (int'(t) - (word >> 8) - n)) % TableEntries;
+      if (index < 0)
+        index += TableEntries;
+      x[n] = nco_table[index];
+    end
+    return interpolate(coefficient_table[word & 255], x);
+  endfunction
+
+  // while a step is under way the old and the new word are both accepted, the old one only until the new one shows
+  function automatic void check_sample(input int bank, input logic [27:0] observed);
+    logic [27:0] old_sample;
+    logic [27:0] new_sample;
+    old_sample = expected_sample(bank, cycle, bank_anchor[bank], bank_word[bank]);
+    compared[bank]++;
+    if (bank_moving[bank]) begin
+      new_sample = expected_sample(bank, cycle, bank_anchor[bank], bank_next[bank]);
+      if (observed === new_sample) begin
+        if (new_sample !== old_sample) begin
+          bank_word[bank] = bank_next[bank];
+          bank_moving[bank] = 1'b0;
+          switch_seen[bank] = cycle;
+        end
+        return;
+      end
+    end
+    if (observed === old_sample)
+      return;
+    mismatches[bank]++;
+    if (mismatches_in_step[bank]++ == 0)
+      $display("BENCH FAIL bank %0d sample i %0d q %0d, expected i %0d q %0d for delay word %0d%s (step %0d, cycle %0d)",
+               bank, $signed(observed[13:0]), $signed(observed[27:14]), $signed(old_sample[13:0]),
+               $signed(old_sample[27:14]), bank_word[bank],
+               bank_moving[bank] ? $sformatf(" or i %0d q %0d for %0d", $signed(new_sample[13:0]),
+                                             $signed(new_sample[27:14]), bank_next[bank]) : "",
+               step_now, cycle);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (sample_check)
+      for (int b = 0; b < 4; b++) begin
+        if (smp_valid[b] !== 1'b1)
+          fail($sformatf("smp_valid[%0d] falls while the delay words move", b));
+        check_sample(b, {smp_q[b], smp_i[b]});
+      end
+    if (sts_valid === 1'b1) begin
+      if (reads.size() == 0)
+        fail($sformatf("status result 0x%08h with no read outstanding", sts_data));
+      else begin
+        read_t entry;
+        entry = reads.pop_front();
+        last_read = sts_data;
+        if ((sts_data & entry.mask) !== (entry.expected & entry.mask))
+          fail($sformatf("read of 0x%0h returned 0x%08h, expected 0x%08h under mask 0x%08h", entry.address,
+                         sts_data, entry.expected, entry.mask));
+      end
+    end
+  end
+
+  // the anchor is the table entry of x(-7), found from eight samples at delay word 0
+  task automatic lock_banks();
+    logic [27:0] samples [4][8];
+    longint at [8];
+    int found;
+    for (int m = 0; m < 8; m++) begin
+      @(negedge clk_core);
+      at[m] = cycle;
+      for (int b = 0; b < 4; b++)
+        samples[b][m] = {smp_q[b], smp_i[b]};
+    end
+    for (int b = 0; b < 4; b++) begin
+      found = 0;
+      for (int a = 0; a < TableEntries; a++) begin
+        bit fits;
+        fits = 1'b1;
+        for (int m = 0; m < 8; m++)
+          if (expected_sample(b, at[m], a, 0) !== samples[b][m])
+            fits = 1'b0;
+        if (fits) begin
+          found++;
+          bank_anchor[b] = a;
+        end
+      end
+      if (found != 1)
+        fail($sformatf("%0d NCO phases explain the samples of bank %0d at delay word 0", found, b));
+      bank_word[b] = 0;
+      bank_moving[b] = 1'b0;
+    end
+  endtask
+
+  function automatic logic [31:0] delay_register(input loop_state_t state);
+    return {18'(state.integrator), 1'b0, 13'(delay_word(state))};
+  endfunction
+
+  // the step goes out at the next frame of every lane, and the delay registers show when it has landed
+  // with these coefficients one code across the boundary gives the same samples, so only a sample that takes one
+  // word's window and the other word's coefficients differs from both
+  task automatic take_step(input int s);
+    logic [31:0] value;
+    bit landed;
+    longint start;
+    step_now = s;
+    for (int b = 0; b < 4; b++) begin
+      mismatches_in_step[b] = 0;
+      tx_lag[b] = plan[b][s].lag;
+      tx_late[b] = plan[b][s].late;
+      bank_next[b] = plan_word[b][s + 1];
+      bank_moving[b] = 1'b1;
+      switch_seen[b] = -1;
+    end
+    start = cycle;
+    do begin
+      wait_frames(1);
+      landed = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        read_value(AddrDelay + b, value);
+        if (value[12:0] != 13'(plan_word[b][s + 1]))
+          landed = 1'b0;
+      end
+      if (cycle - start > 12000)
+        fail($sformatf("delay words do not reach step %0d", s));
+    end while (!landed);
+    wait_frames(2);
+    for (int b = 0; b < 4; b++)
+      expect_read(AddrDelay + b, delay_register(plan[b][s].rest), 32'hFFFFDFFF);
+    wait_packets();
+    for (int b = 0; b < 4; b++) begin
+      if (bank_moving[b])
+        note($sformatf("bank %0d delay word %0d -> %0d gives equal samples, confirmed by DELAY_%0d", b,
+                       bank_word[b], bank_next[b], b));
+      else
+        note($sformatf("bank %0d delay word %0d -> %0d at the outputs in cycle %0d", b,
+                       plan_word[b][s], bank_next[b], switch_seen[b]));
+      bank_word[b] = bank_next[b];
+      bank_moving[b] = 1'b0;
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int k = 0; k < 4; k++) begin
+      lane_data[k] = '0;
+      lane_ctl[k] = CtlSkip;
+    end
+    marker_sequence(Seed, sequence_length(MarkLen), sequence_bits);
+    make_plan();
+    fork
+      run_core_clock();
+      run_lane_clock(0);
+      run_lane_clock(1);
+      run_lane_clock(2);
+      run_lane_clock(3);
+      run_transmitter(0);
+      run_transmitter(1);
+      run_transmitter(2);
+      run_transmitter(3);
+      run_frame_tick();
+      run_watchdog();
+    join_none
+
+    // reset
+    wait_cycles(24);
+    lane_rst_n = 4'b1111;
+    wait_cycles(3);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    wait_cycles(30);
+
+    // settings and tables
+    write_register(AddrFrame, {7'b0, 9'(MarkLen), 6'b0, 10'(FrameLen)});
+    write_register(AddrLoop, {18'b0, 6'(Thresh), 4'(Ki), 4'(Kp)});
+    for (int b = 0; b < 4; b++)
+      write_register(AddrFreq + b, 32'(tone_steps[b]) << 25);
+    load_tables();
+    wait_packets();
+    wait_cycles(60);
+    if (smp_valid !== 4'b1111)
+      fail($sformatf("smp_valid is %b after the tables are written", smp_valid));
+    lock_banks();
+    sample_check = 1'b1;
+
+    // settle below the boundary, then cross it up and down
+    start_frames();
+    for (int s = 0; s < Steps; s++)
+      take_step(s);
+    wait_frames(2);
+    sample_check = 1'b0;
+
+    for (int b = 0; b < 4; b++) begin
+      note($sformatf("bank %0d: %0d samples compared, %0d wrong", b, compared[b], mismatches[b]));
+      if (mismatches[b] > 0)
+        failed = 1'b1;
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
