@@ -361,7 +361,7 @@ has been captured meanwhile, or a new capture.
 In tracking, the array runs on the live stream at the 16 lags around the last
 peak, and every window gives one estimate. At the end of a window the peak
 search takes two cycles (a four-way compare tree, then a final compare), and
-the fraction takes six, one restoring-division step each. The lag estimate,
+the fraction takes six, one non-restoring division step each. The lag estimate,
 about 17 bits, and a valid bit travel to the centre through two pipeline
 registers.
 
@@ -859,7 +859,7 @@ review table.
        plus that difference.
      - Twice the excess gives f/(2(1-f)) on a triangular peak, 0.17 for a
        quarter lag. The changed divisor is exact on a triangle and still a
-       six-step restoring division.
+       six-step division.
    * - The buffer's two sides restart by the handshake above.
      - A short core reset could let the read side restart before the write
        side had flushed, and old entries with good parity were read again.

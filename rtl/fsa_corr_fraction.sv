@@ -41,11 +41,14 @@ module fsa_corr_fraction (
     end
   end
 
-  // restoring division step
+  // non-restoring division step
   // The quotient is 64 * (high - low) / divisor with divisor = sum + high - 2 * low.
   // Its first trial, twice the magnitude less the divisor, reduces to high - sum.
+  // Negative trials are kept, and the remainder's sign picks whether the next
+  // step adds or subtracts the divisor. The quotient bits equal those of the
+  // restoring division.
   logic        gclk;
-  logic [13:0] remainder;
+  logic [14:0] remainder;
   logic [14:0] divisor;
   logic [5:0]  quotient;
   logic        excess_zero;
@@ -53,17 +56,14 @@ module fsa_corr_fraction (
   logic        sign_positive;
   logic [14:0] trial;
   logic        trial_bit;
-  logic [12:0] magnitude;
-  logic [13:0] shifted;
 
   always_comb begin
-    magnitude = 13'(high - low);
     if (start) begin
       trial = {1'b0, high} - {1'b0, peak_sum};
-      shifted = {magnitude, 1'b0};
+    end else if (remainder[14]) begin
+      trial = {remainder[13:0], 1'b0} + divisor;
     end else begin
-      trial = {remainder, 1'b0} - divisor;
-      shifted = {remainder[12:0], 1'b0};
+      trial = {remainder[13:0], 1'b0} - divisor;
     end
     trial_bit = !trial[14];
   end
@@ -86,7 +86,7 @@ module fsa_corr_fraction (
   // above and peak are read only with done or in tracking, and a start
   // always loads them first.
   always_ff @(posedge gclk) begin
-    remainder <= trial_bit ? trial[13:0] : shifted;
+    remainder <= trial;
     quotient <= {quotient[4:0], trial_bit};
     if (start) begin
       divisor <= {1'b0, peak_sum} + {1'b0, high} - {low, 1'b0};
