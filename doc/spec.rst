@@ -368,12 +368,12 @@ registers.
 Loop controller
 ---------------
 
-``fsa_loop`` keeps each bank's correction and integrator, takes the estimates
-of the lane that each bank follows, and computes the new correction in two
-cycles (error and integrator, then step and clamp). The delay word and the
-phase step travel to the bank through two pipeline registers. Because the loop
-filters the lane's lag minus the correction that the bank has already applied,
-a steady lag settles and the correction then stops moving.
+``fsa_loop`` keeps each bank's correction and integrator, registers the
+estimates of the lane that each bank follows, and computes the new correction
+in two more cycles (error and integrator, then step and clamp). The delay word
+and the phase step travel to the bank through two pipeline registers. Because
+the loop filters the lane's lag minus the correction that the bank has already
+applied, a steady lag settles and the correction then stops moving.
 
 With the reset values (``KP`` 1, ``KI`` 4) the loop has real poles at 0.85 and
 0.59 per update, so a step in lag settles to within one code in about 50
@@ -491,6 +491,8 @@ resulting delay word.
      - 6
    * - Transport to the centre
      - 2
+   * - Estimate register of the followed lane
+     - 1
    * - Loop filter, phase step and delay word
      - 2
    * - Transport to the bank
@@ -499,8 +501,8 @@ resulting delay word.
      - 4
    * - Multiply, adder tree, rounding and output register
      - 5
-   * - Total, with 3 cycles spare
-     - 29
+   * - Total, with 2 cycles spare
+     - 30
 
 Floorplan
 ---------

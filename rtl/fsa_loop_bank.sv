@@ -16,25 +16,39 @@ module fsa_loop_bank (
 );
 
   // estimate admission
-  // An estimate in the cycle after another would meet a correction that is
-  // not yet updated, so it waits one cycle. Only a change of the lane select
-  // can bring two estimates that close.
+  // The followed lane's estimate is registered first, since the lane select,
+  // the difference and the shifts do not fit one cycle. The register holds
+  // while its estimate waits for the correction, and an estimate arriving then
+  // would be lost. Only a change of the lane select brings estimates in
+  // successive cycles, and such changes are at least one packet apart.
   logic        error_valid;
+  logic        held_valid;
+  logic [15:0] held_estimate;
   logic        waiting;
-  logic [15:0] waiting_estimate;
+  logic        hold;
   logic        accept;
-  logic [15:0] accepted;
 
-  assign accept = (estimate_valid || waiting) && !error_valid;
-  assign accepted = waiting ? waiting_estimate : estimate;
+  assign hold = held_valid && (error_valid || waiting);
+  assign accept = (held_valid || waiting) && !error_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      held_valid <= 1'b0;
+      held_estimate <= 16'd0;
       waiting <= 1'b0;
-      waiting_estimate <= 16'd0;
     end else begin
-      waiting <= estimate_valid && (error_valid || waiting);
-      waiting_estimate <= estimate;
+      held_valid <= estimate_valid;
+      waiting <= hold;
+      if (!hold) begin
+        held_estimate <= estimate;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(held_valid && waiting))
+        else $error("loop bank: an estimate arrived while another waited");
     end
   end
 
@@ -47,7 +61,7 @@ module fsa_loop_bank (
   logic signed [16:0] error_proportional;
   logic signed [19:0] state_sum;
 
-  assign difference = signed'({1'b0, accepted}) - signed'({2'd0, correction});
+  assign difference = signed'({1'b0, held_estimate}) - signed'({2'd0, correction});
 
   always_ff @(posedge clk) begin
     if (rst) begin
