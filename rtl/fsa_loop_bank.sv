@@ -56,12 +56,13 @@ module fsa_loop_bank (
   // C + I is formed from the state beside the error, so the second cycle
   // adds only three terms.
   logic [14:0]        correction;
+  logic [14:0]        correction_inverse;
   logic signed [16:0] difference;
   logic signed [16:0] error_integral;
   logic signed [16:0] error_proportional;
   logic signed [19:0] state_sum;
 
-  assign difference = signed'({1'b0, held_estimate}) - signed'({2'd0, correction});
+  assign difference = signed'({1'b0, held_estimate}) + signed'({2'b11, correction_inverse}) + 17'sd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,17 +116,23 @@ module fsa_loop_bank (
     end
   end
 
+  // The difference reads an inverted copy of the correction. The correction
+  // also drives the delay word to the transport and the status port, and those
+  // wires made it the slowest start of the difference. The copy is inverted so
+  // that synthesis does not merge it with the correction.
   always_ff @(posedge clk) begin
     if (rst) begin
       filter_valid <= 1'b0;
       step <= 20'sd0;
       correction <= 15'd0;
+      correction_inverse <= 15'h7fff;
       integrator <= 18'd0;
     end else begin
       filter_valid <= error_valid;
       step <= step_next;
       if (error_valid) begin
         correction <= correction_next;
+        correction_inverse <= ~correction_next;
         if (above_range) begin
           integrator <= 18'h1ffff;
         end else if (below_range) begin
