@@ -9,20 +9,22 @@ module fsa_corr_peak (
   output logic              positive
 );
 
-  // Lowest index wins a tie. Exactly one of the four flags is set.
-  function automatic logic [3:0] select4(input logic [3:0][13:0] value);
+  // Lowest index wins a tie. Exactly one of the four flags is set. A value
+  // marked as zero loses to every lower index, which is exact while the marks
+  // cover only the upper values.
+  function automatic logic [3:0] select4(input logic [3:0][13:0] value, input logic [3:0] zero);
     logic ge01;
     logic ge02;
     logic ge03;
     logic ge12;
     logic ge13;
     logic ge23;
-    ge01 = value[0] >= value[1];
-    ge02 = value[0] >= value[2];
-    ge03 = value[0] >= value[3];
-    ge12 = value[1] >= value[2];
-    ge13 = value[1] >= value[3];
-    ge23 = value[2] >= value[3];
+    ge01 = value[0] >= value[1] || zero[1];
+    ge02 = value[0] >= value[2] || zero[2];
+    ge03 = value[0] >= value[3] || zero[3];
+    ge12 = value[1] >= value[2] || zero[2];
+    ge13 = value[1] >= value[3] || zero[3];
+    ge23 = value[2] >= value[3] || zero[3];
     return {!ge03 && !ge13 && !ge23,
             !ge02 && !ge12 && ge23,
             !ge01 && ge12 && ge13,
@@ -33,8 +35,11 @@ module fsa_corr_peak (
   // Candidates are indices 1 to 14. Slots 15 and 16 of the last group hold
   // zero, which never wins against a lower index. The last acquisition pass
   // starts at lag 504, and its indices above 6 (lags above 510) are masked to
-  // zero for the same reason.
+  // zero for the same reason. The compares take the sums unmasked and the
+  // mask decides them afterwards, so it stays off the comparator inputs.
   logic [16:1][13:0] candidate;
+  logic [16:1][13:0] compared;
+  logic [16:1]       masked;
   logic [17:0][13:0] neighbour;
   logic [3:0][3:0]   win;
 
@@ -42,13 +47,18 @@ module fsa_corr_peak (
 
   always_comb begin
     candidate = '0;
+    compared = '0;
+    masked = '0;
     for (int k = 1; k < 15; k++) begin
-      if (!last_pass || k <= 6) begin
+      compared[k] = sums[k];
+      masked[k] = last_pass && k > 6;
+      if (!masked[k]) begin
         candidate[k] = sums[k];
       end
     end
     for (int g = 0; g < 4; g++) begin
-      win[g] = select4({candidate[4*g + 4], candidate[4*g + 3], candidate[4*g + 2], candidate[4*g + 1]});
+      win[g] = select4({compared[4*g + 4], compared[4*g + 3], compared[4*g + 2], compared[4*g + 1]},
+                       masked[4*g + 4 -: 4]);
     end
   end
 
@@ -87,7 +97,7 @@ module fsa_corr_peak (
       group_high[g] = group_rising[g] ? group_after[g] : group_before[g];
       group_low[g] = group_rising[g] ? group_before[g] : group_after[g];
     end
-    final_win = select4(group_sum);
+    final_win = select4(group_sum, 4'b0000);
   end
 
   always_ff @(posedge clk) begin
