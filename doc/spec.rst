@@ -361,19 +361,19 @@ has been captured meanwhile, or a new capture.
 In tracking, the array runs on the live stream at the 16 lags around the last
 peak, and every window gives one estimate. At the end of a window the peak
 search takes two cycles (a four-way compare tree, then a final compare), and
-the fraction takes six, one restoring-division step each. The lag estimate,
+the fraction takes six, one non-restoring division step each. The lag estimate,
 about 17 bits, and a valid bit travel to the centre through two pipeline
 registers.
 
 Loop controller
 ---------------
 
-``fsa_loop`` keeps each bank's correction and integrator, takes the estimates
-of the lane that each bank follows, and computes the new correction in two
-cycles (error and integrator, then step and clamp). The delay word and the
-phase step travel to the bank through two pipeline registers. Because the loop
-filters the lane's lag minus the correction that the bank has already applied,
-a steady lag settles and the correction then stops moving.
+``fsa_loop`` keeps each bank's correction and integrator, registers the
+estimates of the lane that each bank follows, and computes the new correction
+in two more cycles (error and integrator, then step and clamp). The delay word
+and the phase step travel to the bank through two pipeline registers. Because
+the loop filters the lane's lag minus the correction that the bank has already
+applied, a steady lag settles and the correction then stops moving.
 
 With the reset values (``KP`` 1, ``KI`` 4) the loop has real poles at 0.85 and
 0.59 per update, so a step in lag settles to within one code in about 50
@@ -491,6 +491,8 @@ resulting delay word.
      - 6
    * - Transport to the centre
      - 2
+   * - Estimate register of the followed lane
+     - 1
    * - Loop filter, phase step and delay word
      - 2
    * - Transport to the bank
@@ -499,8 +501,8 @@ resulting delay word.
      - 4
    * - Multiply, adder tree, rounding and output register
      - 5
-   * - Total, with 3 cycles spare
-     - 29
+   * - Total, with 2 cycles spare
+     - 30
 
 Floorplan
 ---------
@@ -859,7 +861,7 @@ review table.
        plus that difference.
      - Twice the excess gives f/(2(1-f)) on a triangular peak, 0.17 for a
        quarter lag. The changed divisor is exact on a triangle and still a
-       six-step restoring division.
+       six-step division.
    * - The buffer's two sides restart by the handshake above.
      - A short core reset could let the read side restart before the write
        side had flushed, and old entries with good parity were read again.
