@@ -88,22 +88,32 @@ Clocks and modes
    :widths: 18 22 60
 
    * - Clock
-     - Period in the SDC
+     - Period, 1.125 GHz grade
+     - Period, 1.2 GHz grade
      - Sinks
    * - ``clk_core``
      - 888 ps
+     - 833 ps
      - All core logic, the read side of every elastic buffer, the other 16
        SRAMs.
    * - ``rclk0`` to ``rclk3``
      - 1777 ps
+     - 1666 ps
      - Lane K input registers, the buffer's write side and its
        synchronizers.
    * - ``clk_scan``
      - 5000 ps
+     - 5000 ps
      - Every register in the shift mode.
 
-The lane clocks are 562.5 MHz at +200 ppm, asynchronous to each other and to
-``clk_core``. There are two modes. In ``func``, ``test_mode`` and ``scan_en``
+The block is built once, at the 1.2 GHz grade, and signed off at both
+grades (section Release 2.0). The SDC takes the periods from the variables
+``CORE_PERIOD`` and ``LANE_PERIOD``, which each sign-off configuration sets
+for its modes and the flow sets for the 1.2 GHz grade. The lane clocks run at
+half the core clock at +200 ppm (562.5 or 600 MHz), asynchronous to each
+other and to ``clk_core``, so every cycle count of this specification holds
+at both grades. Port budgets and uncertainties are absolute times and the
+same at both grades. There are two modes. In ``func``, ``test_mode`` and ``scan_en``
 are held at 0. In ``shift`` both are held at 1, and every clock root's
 ``fsa_clkmux`` selects ``clk_scan``. The kit has no mux cell, so the wrapper
 is built from an AO22 cell and an inverter, marked dont_touch.
@@ -507,9 +517,11 @@ resulting delay word.
 Floorplan
 ---------
 
-The outline is 5:1 with the long edges north and south, sized so that the
-standard cells (with scan flops) and the macros fill 52% of the core. The
-floorplan script computes the core from the synthesized area. The die is
+The outline is 5:1 with the long edges north and south. The core is fixed at
+482.976 x 96.120 um, the size at which release 1.1's standard cells (with scan
+flops) and macros filled 52% of it, so that every grade fits the same slot of
+the chip. The starting utilization must stay within one point of 52%, which
+bounds the standard cells with scan flops at about 14,325 um2. The die is
 divided into four lane slices from west to east, lane K above bank K. Slices 2
 and 3 mirror slices 0 and 1 about the centre, so that the loop controller, the
 local timebase and the configuration sit in a clear region at the centre,
