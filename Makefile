@@ -171,9 +171,13 @@ check_floorplan: $(BUILD_DIR)/$(STAGE).odb
 report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
 	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
 
+# placed setup slack at SS in func by unit, endpoint class and register group, with the worst path of each group
+setup_histogram: $(BUILD_DIR)/$(STAGE).odb
+	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/setup_histogram.log scripts/report_setup_histogram.tcl
+
 # hold buffers of a routed database (STAGE or ODB) by unit, path kind and stage
 # it reads what is built, the stage databases beside it included, and builds nothing
-.PHONY: report_hold_buffers report_scan_hops report_worst_paths
+.PHONY: report_hold_buffers report_scan_hops report_worst_paths setup_histogram
 report_hold_buffers:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/report_hold_buffers.log scripts/report_hold_buffers.tcl

@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 
 # one database, built at the 1.2 GHz grade, signs off at both grades
+# a trial build elsewhere is judged with -D build=NAME
+[vars]
+build = "fsa"
+
 [files]
-synth = "build/fsa/1_synth.v"
-odb = "build/fsa/6_final.odb"
-gds = "build/fsa/6_final.gds"
+synth = "build/$build/1_synth.v"
+odb = "build/$build/6_final.odb"
+gds = "build/$build/6_final.gds"
 
 # macros with our own simulation models
 [[macro]]
