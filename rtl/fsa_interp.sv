@@ -88,8 +88,30 @@ module fsa_interp #(
   end
 
   // coefficient register bank
-  logic                 coef_clk;
-  logic [COEF_BITS-1:0] coef_bank;
+  // Each 8-bit coefficient is held as its four radix-4 Booth digits, so that
+  // the recoding sits on the SRAM's read path and not in the multiply cycle.
+  // Digit j of c is c[2j] + c[2j-1] - 2 c[2j+1] (c[-1] = 0), kept as {two,
+  // one, neg}: magnitude 2, magnitude 1, negative. The bank loads in the same
+  // cycle as before, from the same read.
+  localparam int DIGIT_BITS = 12 * INTERP_TAPS;
+
+  logic                  coef_clk;
+  logic [DIGIT_BITS-1:0] coef_digits;
+  logic [DIGIT_BITS-1:0] coef_bank;
+
+  always_comb begin
+    for (int n = 0; n < INTERP_TAPS; n++) begin
+      logic [8:0] bits;
+      bits = {coef_entry[8*n +: 8], 1'b0};
+      for (int j = 0; j < 4; j++) begin
+        logic [2:0] group;
+        group = bits[2*j +: 3];
+        coef_digits[12*n + j] = group[2];
+        coef_digits[12*n + 4 + j] = group[1] ^ group[0];
+        coef_digits[12*n + 8 + j] = (group == 3'b100) || (group == 3'b011);
+      end
+    end
+  end
 
   fsa_clkgate u_coef_gate (
     .clk         (clk),
@@ -99,7 +121,7 @@ module fsa_interp #(
   );
 
   always_ff @(posedge coef_clk) begin
-    coef_bank <= coef_entry;
+    coef_bank <= coef_digits;
   end
 
   // delay line
@@ -156,35 +178,110 @@ module fsa_interp #(
   end
 
   // products
-  logic signed [7:0]  coef [INTERP_TAPS];
-  logic signed [21:0] product_i [INTERP_TAPS];
-  logic signed [21:0] product_q [INTERP_TAPS];
+  // The product register holds each product in carry-save form, resolved in
+  // 6-bit chunks: the product modulo 2**23 is the chunks plus each chunk's
+  // carry at the first bit of the next chunk. The multiply cycle thus ends
+  // after the Booth rows, two carry-save levels and a 6-bit carry chain, and
+  // the first adder stage adds the carries with the pair's sum. Both take the
+  // window register and the coefficient bank as before, so every product
+  // still meets the window and the coefficients of one delay word.
+  localparam int PW = 23;
+  localparam int CHUNK = 6;
+  localparam int CARRIES = (PW - 1) / CHUNK;
+  localparam int TOP = CARRIES * CHUNK;
+
+  function automatic logic [2*PW-1:0] carry_save(input logic [PW-1:0] a, input logic [PW-1:0] b,
+                                                 input logic [PW-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // {carries, chunks} of a 14-bit sample times the coefficient of digits d
+  function automatic logic [CARRIES+PW-1:0] multiply(input logic [13:0] w, input logic [11:0] d);
+    logic [3:0]         neg;
+    logic [3:0]         one;
+    logic [3:0]         two;
+    logic [14:0]        ws;
+    logic [14:0]        x [4];
+    logic [PW-1:0]      row [4];
+    logic [PW-1:0]      sum1;
+    logic [PW-1:0]      carry1;
+    logic [PW-1:0]      sum;
+    logic [PW-1:0]      carry;
+    logic [PW-1:0]      chunks;
+    logic [CARRIES-1:0] carries;
+    logic [CARRIES:0]   carry_in;
+    {two, one, neg} = d;
+    // row j is digit j times the sample, as x + neg with x = m ^ neg
+    ws = {w[13], w};
+    for (int j = 0; j < 4; j++) begin
+      x[j] = (({15{one[j]}} & ws) | ({15{two[j]}} & {ws[13:0], 1'b0})) ^ {15{neg[j]}};
+    end
+    // each row's sign bit is inverted, which adds 2**14 at its weight; the
+    // constants -2**14 * (4 + 16 + 64) of rows 1 to 3 and the sign of row 0 fold
+    // into bits 14 to 22 of row 0. Digit j's +neg fills the empty bit 2j of
+    // row j + 1, and digit 3's enters as the carry of the chunk at bit 6.
+    row[0] = {6'b110101, ~x[0][14], x[0][14], x[0]};
+    for (int j = 1; j < 4; j++) begin
+      row[j] = PW'({~x[j][14], x[j][13:0], 1'b0, neg[j - 1]}) << (2*j - 2);
+    end
+    {carry1, sum1} = carry_save(row[0], row[1], row[2]);
+    {carry, sum} = carry_save(sum1, carry1, row[3]);
+    // CHUNK divides 6, so bit 6 starts a chunk
+    carry_in = (CARRIES + 1)'(neg[3]) << (6 / CHUNK);
+    for (int b = 0; b < CARRIES; b++) begin
+      {carries[b], chunks[b*CHUNK +: CHUNK]} = (CHUNK + 1)'(sum[b*CHUNK +: CHUNK]) +
+        (CHUNK + 1)'(carry[b*CHUNK +: CHUNK]) + (CHUNK + 1)'(carry_in[b]);
+    end
+    // the last chunk's carry leaves the 23 bits
+    chunks[PW-1:TOP] = sum[PW-1:TOP] + carry[PW-1:TOP] + (PW - TOP)'(carry_in[CARRIES]);
+    return {carries, chunks};
+  endfunction
+
+  // the carries at their weights
+  function automatic logic [PW-1:0] spread(input logic [CARRIES-1:0] carries);
+    logic [PW-1:0] value;
+    value = '0;
+    for (int b = 0; b < CARRIES; b++) begin
+      value[(b + 1) * CHUNK] = carries[b];
+    end
+    return value;
+  endfunction
+
+  logic [11:0]        digits [INTERP_TAPS];
+  logic [PW-1:0]      chunks_i [INTERP_TAPS];
+  logic [PW-1:0]      chunks_q [INTERP_TAPS];
+  logic [CARRIES-1:0] carries_i [INTERP_TAPS];
+  logic [CARRIES-1:0] carries_q [INTERP_TAPS];
 
   always_comb begin
     for (int n = 0; n < INTERP_TAPS; n++) begin
-      coef[n] = coef_bank[8*n +: 8];
+      digits[n] = coef_bank[12*n +: 12];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < INTERP_TAPS; n++) begin
-      product_i[n] <= window_i[n] * coef[n];
-      product_q[n] <= window_q[n] * coef[n];
+      {carries_i[n], chunks_i[n]} <= multiply(window_i[n], digits[n]);
+      {carries_q[n], chunks_q[n]} <= multiply(window_q[n], digits[n]);
     end
   end
 
   // adder tree, first stage
+  // A pair's sum fits in 23 bits, so it is exact modulo 2**23; a lone product
+  // fits in 22.
   logic signed [22:0] partial_i [PAIRS];
   logic signed [22:0] partial_q [PAIRS];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < PAIRS; m++) begin
       if (2*m + 1 < INTERP_TAPS) begin
-        partial_i[m] <= 23'(product_i[2*m]) + 23'(product_i[2*m + 1]);
-        partial_q[m] <= 23'(product_q[2*m]) + 23'(product_q[2*m + 1]);
+        partial_i[m] <= chunks_i[2*m] + spread(carries_i[2*m])
+          + chunks_i[2*m + 1] + spread(carries_i[2*m + 1]);
+        partial_q[m] <= chunks_q[2*m] + spread(carries_q[2*m])
+          + chunks_q[2*m + 1] + spread(carries_q[2*m + 1]);
       end else begin
-        partial_i[m] <= 23'(product_i[2*m]);
-        partial_q[m] <= 23'(product_q[2*m]);
+        partial_i[m] <= 23'(signed'(22'(chunks_i[2*m] + spread(carries_i[2*m]))));
+        partial_q[m] <= 23'(signed'(22'(chunks_q[2*m] + spread(carries_q[2*m]))));
       end
     end
   end
