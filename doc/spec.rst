@@ -353,6 +353,11 @@ gives 16 sums per word, for the lags ``B`` to ``B+15``. For the lane's marker
 word j these are the bits ``s[32*j + 529 - B]`` to ``s[32*j + 575 - B]``, which
 lie in the generator words ``j + 15 - floor(B/32)`` to ``j + 17 -
 floor(B/32)`` and are selected from them by a barrel shift of ``B mod 32``.
+The first cycle ends after two levels of full adders, with 15 bits a lag (4
+of weight one, 8 of weight two, 3 of weight four), and the second adds them
+into the lag's count. Every byte of the word fed to the array has its own
+registered one-hot selects among the live word and the four halves of the
+history read data, so that no select drives a buffer tree into the XNORs.
 Before the window starts, the generator steps from its restart state, one
 word per cycle, until its three newest words are those for ``j = 0``, and then
 steps once per marker word. The sums are accumulated over the window in 16
@@ -380,7 +385,10 @@ Loop controller
 
 ``fsa_loop`` keeps each bank's correction and integrator, registers the
 estimates of the lane that each bank follows, and computes the new correction
-in two more cycles (error and integrator, then step and clamp). The delay word
+in two more cycles (error and integrator, then step and clamp). The error is
+formed from a registered copy of the followed lane's estimate and an inverted
+copy of the correction, written with it, so that neither the lane select nor
+the correction's own wires to the delay transport lie on the error path. The delay word
 and the phase step travel to the bank through two pipeline registers. Because
 the loop filters the lane's lag minus the correction that the bank has already
 applied, a steady lag settles and the correction then stops moving.
@@ -408,9 +416,12 @@ waits in a register for the two cycles that the SRAM read and the coefficient
 register take, and then moves the window select and the coefficient register's
 contents into use in the same cycle, so a code that wraps between 255 and 0
 never meets an unshifted window. The coefficient register bank sits beside the
-SRAM and drives the ``2 * INTERP_TAPS`` multipliers (I and Q). The product, a
-two-stage adder tree, rounding and saturation, and the output register take
-five cycles.
+SRAM and holds each coefficient as four radix-4 Booth digits, recoded on the
+way from the SRAM. It drives the ``2 * INTERP_TAPS`` multipliers (I and Q),
+which register each product in carry-save form (6-bit chunks and the carries
+between them), so that the long carry chain moves into the first adder stage.
+The product, a two-stage adder tree, rounding and saturation, and the output
+register take five cycles.
 
 The delay range of 32 whole samples covers the whole lag range of 512 lags,
 so no part of a correction is left to the NCO. The coefficient entry holds up

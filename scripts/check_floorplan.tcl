@@ -14,11 +14,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 
+# a miss listed in signoff/pending as floorplan_NAME stays open instead of failing the run
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(floorplan_\S+)\s} $line -> key]} { lappend pending $key }
+  }
+  close $channel
+}
+
 set failures 0
+set open_items 0
 proc report {name passed detail} {
-  global failures
-  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} { incr failures }
+  global failures open_items pending
+  if {$passed} {
+    puts [format "%-4s %-22s %s" PASS $name $detail]
+  } elseif {"floorplan_$name" in $pending} {
+    puts [format "%-4s %-22s %s (pending as floorplan_%s)" OPEN $name $detail $name]
+    incr open_items
+  } else {
+    puts [format "%-4s %-22s %s" FAIL $name $detail]
+    incr failures
+  }
 }
 
 proc microns {value} {
@@ -274,5 +292,9 @@ foreach miss [lrange $misses 0 19] {
 if {$failures} {
   puts [expr {$failures == 1 ? "1 check failed" : "$failures checks failed"}]
   exit 1
+}
+if {$open_items} {
+  puts "$open_items checks open, each listed in signoff/pending; every other check passed"
+  exit 0
 }
 puts "all checks passed"

@@ -5,7 +5,9 @@ It measures the lag of four chassis sync lanes against the local frame from
 their marker sequences, filters each lag in a PI loop, and delays four NCO
 banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
-(top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros.
+(top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. Release
+2.0, in progress on the main line, adds a 1.2 GHz grade of the same block on
+the same outline (section Release 2.0).
 
 ![Routed layout by unit](runs/final_units.png)
 
@@ -175,25 +177,34 @@ chain listing is `runs/scan-chains-flow-7bdfe99.txt`.
 
 Release 1.2 changes the deskew rule so that after any realignment the latest
 lane resumes at 16 entries and the skew margin holds again (specification,
-Deskew and Release 1.2). It is made as an ECO on release 1.1's routed
-database before fill and decap, and release 1.1 stays the frozen design:
-`rtl/`, `constraints/`, `flow/` and `design.json` are those of commit
-7bdfe99, and `make signoff` still builds and signs off release 1.1 first.
-The change lives in `eco/`: the RTL and testbench patches, which `make
-eco_sources` applies to copies under `build/eco`, and the scripts that find
-the changed registers, plan and prove the new cones, copy them into the
-database and route the block again (`make eco_route`). `make eco_final`
-then runs release 1.1's hold, clock, setup, finishing and view stages on
-the ECO's own folder, `build/fsa_eco`, and `make signoff` signs it off
-with `signoff/fsa_eco.toml`, which includes the locked limits unchanged,
-adds a `[frozen]` table against the start database and bounds the change
-figures by goals.
+Deskew and Release 1.2). It was made as an ECO on release 1.1's routed
+database before fill and decap, with release 1.1 as the frozen design: up
+to commit d3cf998, `rtl/`, `constraints/`, `flow/` and `design.json` are
+those of commit 7bdfe99, and `make signoff` builds and signs off release
+1.1 first. There the change lives in `eco/`: the RTL and testbench patches,
+which `make eco_sources` applies to copies under `build/eco`, and the
+scripts that find the changed registers, plan and prove the new cones, copy
+them into the database and route the block again (`make eco_route`).
+`make eco_final` then runs release 1.1's hold, clock, setup, finishing and
+view stages on the ECO's own folder, `build/fsa_eco`, and `make signoff`
+signs it off with `signoff/fsa_eco.toml`, which includes the locked limits
+unchanged, adds a `[frozen]` table against the start database and bounds
+the change figures by goals.
 
-How each release is rebuilt: `git checkout 7bdfe99` and `make signoff`
-rebuild release 1.1 alone; at any later commit, `make signoff` rebuilds
-release 1.1 from the frozen sources and then release 1.2 on its database.
+How each release is rebuilt, each from a clean checkout of its commit:
+
+| Release | Commit | Command | What it builds |
+|---|---|---|---|
+| 1.0 | e3f851e | `make signoff` | release 1.0 and its sign-off |
+| 1.1 | 7bdfe99 | `make signoff` | release 1.1 and its sign-off |
+| 1.2 | d3cf998 | `make signoff` | release 1.1 from its frozen sources, then the ECO on its routed database, and the sign-off of both |
+
 Release 1.2's figures come from commit 1dc6560, whose stage inputs equal
-those of af3459c (the ECO's stages) and 5a4f843 (the route).
+those of af3459c (the ECO's stages), 5a4f843 (the route) and d3cf998 (the
+last commit that carries the ECO; later changes there touched only the
+sign-off recipe, the stage table and documents). From commit 03c368d on, the
+main line holds release 1.2's function in `rtl/` and `tb/`, and `eco/` keeps
+the ECO scripts without a patch.
 
 Release 1.2 is **signed off and released**. Status, from the record
 "Release 1.2 ECO, the deskew rule" (its pictures are
@@ -264,14 +275,14 @@ Its known limits, beside those of release 1.1:
 make check
 ```
 
-It runs `signoff run signoff/fsa.toml --only lock,design,bench,coverage,mutants`,
-the same on the ECO's patched copies (`make eco_sources`, then
-`signoff run signoff/fsa_eco.toml --only lock,design,bench,coverage,mutants`),
-the four-state reset check (`make check_xprop`), the check of the history
-registers' clock gates (`make check_clock_gates`), the flow through global
-placement (`make gplace`), `signoff run --early` on the globally placed
-database in both modes, and the floorplan and scan target check
-(`make check_floorplan STAGE=3_1_gplace`), and ends with a line of passed and
+It runs, side by side, `signoff run signoff/fsa.toml --only
+lock,design,bench,coverage,mutants`, `signoff run signoff/fsa_1200.toml
+--only lock,design,bench`, the four-state reset check (`make check_xprop`),
+the check of the history registers' clock gates (`make check_clock_gates`)
+and the flow through global placement (`make gplace`). Then, side by side
+again, `signoff run --early` on the globally placed database for both
+configurations and the floorplan and scan target check (`make
+check_floorplan STAGE=3_1_gplace`). Each group ends with a line of passed and
 failed steps. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
 threads. On a clean clone with an empty HOME and alone on the machine,
@@ -296,13 +307,14 @@ configurations, took 1,206 seconds, 6 seconds over the aim of 20 minutes.
 | `make eco_hold` | hold repair on the routed database in each mode, on a separate extraction, with the touched nets routed again, and a new extraction |
 | `make eco` | threshold-voltage swaps on that extraction: leaf buffers of early port registers, the scan clock's lane branches, then the setup swaps |
 | `make final` | fill, extraction, the GDS and the layout picture |
-| `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both modes as the tool writes it, and their list |
+| `make views` | hand-off views in `build/fsa/views`: GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF, the SDC of both grades and modes as the tool writes it (`fsa_1200_func.sdc`, `fsa_1200_shift.sdc`, `fsa_func.sdc`, `fsa_shift.sdc`), and their list |
 | `make check_views` | every view read back once in OpenROAD and KLayout, as the chip reads it |
-| `make eco_sources` | the patched copies of release 1.2 under `build/eco` and their design list |
-| `make eco_synth`, `make eco_plan` | the release's synthesis of the patched copies, the registers whose next state differs, and the proved cone plan |
-| `make eco_route` | the cones copied into release 1.1's routed database before fill and decap, and the block routed again with every cell in place (`ECO_ROUTE=incremental` routes the changed nets alone) |
-| `make eco_final` | release 1.1's hold, setup, finishing and view stages on the ECO's folder `build/fsa_eco` |
-| `make signoff` | all of the above from a clean checkout, then `signoff run` and every own check, and the stage table of the build, for release 1.1 and then for the ECO |
+| `make eco_sources` | copies of the sources under `build/eco` with the patches in `eco/` applied, and their design list; fails when `eco/` holds no patch |
+| `make eco_synth`, `make eco_plan` | the flow's synthesis of the patched copies, the registers whose next state differs, and the proved cone plan |
+| `make eco_route` | the cones copied into the routed database before fill and decap, and the block routed again with every cell in place (`ECO_ROUTE=incremental` routes the changed nets alone) |
+| `make eco_final` | the hold, setup, finishing and view stages on the ECO's folder `build/fsa_eco` |
+| `make signoff` | all stages to the views from a clean checkout, then `signoff run` for both grades and every own check side by side, and the stage table of the build |
+| `make setup_histogram` | placed setup slack at SS by unit, endpoint class and register group, with the worst path of each group (`STAGE`, default `3_place`) |
 | `make check_floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers, scan ports |
 | `make report_vt_mix` | threshold-voltage mix against the SLVT limit |
 | `make check_xprop` | four-state Icarus run: no control output unknown after any reset |
