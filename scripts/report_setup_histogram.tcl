@@ -97,7 +97,8 @@ foreach pin [sta::endpoints] {
 if {$timed == 0} { error "no timed endpoint in $stage" }
 
 set out [open $report_file w]
-puts $out "setup slack at SS, mode func, clk_core $::env(CORE_PERIOD) ps, $stage, placement parasitics, ideal clocks"
+puts $out "setup slack at SS, mode func, clk_core $::env(CORE_PERIOD) ps, $build_dir/$stage.odb, placement parasitics, ideal clocks"
+puts $out "written by scripts/report_setup_histogram.tcl"
 puts $out "worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, $failing of $timed endpoints below 0\n"
 puts $out "endpoints by unit and class, columns by slack in ps (lower edge)\n"
 puts $out [format "%-10s %-11s %s" unit class [join [lmap label $labels {format %7s $label}] ""]]
