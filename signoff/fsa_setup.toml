@@ -54,3 +54,10 @@ reason = "scan chains are stitched after placement and compared in the functiona
 top = "fsa_wrap_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_wrap_tb.sv"]
 plusargs = ["+test=code_wrap"]
+
+# lag estimates and peak sums read back with the peak on every array lag of every correlator,
+# from tracking bases clamped at both ends of the lag range
+[[extra_bench]]
+top = "fsa_lag_sweep_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
+plusargs = ["+test=lag_sweep"]
