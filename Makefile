@@ -172,7 +172,9 @@ report_vt_mix: $(BUILD_DIR)/$(STAGE).odb
 	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/report_vt_mix.log scripts/report_vt_mix.tcl
 
 # placed setup slack at SS in func by unit, endpoint class and register group, with the worst path of each group
-setup_histogram: $(BUILD_DIR)/$(STAGE).odb
+# it reads what is built and builds nothing
+setup_histogram:
+	@mkdir -p $(LOGS)
 	STAGE=$(STAGE) $(OPENROAD) -log $(LOGS)/setup_histogram.log scripts/report_setup_histogram.tcl
 
 # hold buffers of a routed database (STAGE or ODB) by unit, path kind and stage

@@ -332,6 +332,56 @@ requirements, the plan and the records of release 1.1.
        f27f434 passed with both in 1,206 seconds. ``coverage`` 3 of 3 on the
        patched copy in run eco-1dc6560 (97.98% of lines, 96.55% of
        branches).
+   * - R5-1
+     - Sized from the synthesized area at 52%, the core grows on the first
+       added flop, and the die breaks its goal of 46,800 um2 at both
+       grades. Held at a fixed outline, 10% more cells leave the floorplan
+       band.
+     - high
+     - The floorplan holds release 1.2's core, 482.976 by 96.120 um. The
+       growth bar is the band's upper edge, about 14,325 um2 of cells with
+       scan flops, every added flop counted.
+     - ``make check_floorplan`` (its new ``core`` line, seen to fail with
+       the core set 0.54 um taller) on run trial-f68cc31: core fixed, die
+       483.84 by 96.66 um, cells 13,180.0 um2 with 220 added flops. The
+       starting utilization fell to 50.6%, below the band, and stands open
+       as ``floorplan_utilization``. ``die_area_um2`` at both grades not
+       yet run.
+   * - R5-2
+     - The lock held release 1.1's RTL, constraints, flow and design list,
+       so no speed fix and no period variable could land.
+     - high
+     - The lock holds the two limit files, the reference model and release
+       1.2's patched testbench. ``rtl/``, ``constraints/``, ``flow/`` and
+       ``design.json`` left it, and the bench list keeps every release 1.2
+       run.
+     - ``signoff lock`` passes at 03c368d; ``make check`` runs ``lock``,
+       ``design`` and ``bench`` for both configurations (run
+       function_t1 at 509ebb9: lock 3 of 3, bench 20 of 20).
+   * - R5-3
+     - Synthesis merges flops with the same next-state logic, ``(* keep
+       *)`` included, so plain copies of ``replay_word`` vanish.
+     - high
+     - Each byte of the feed word has its own select registers and its own
+       copy of ``replay_word[0]``, which steps from its own Q.
+     - Netlist count in run trial-f68cc31: 24 copy flops in each
+       correlator, 96 in all. Placed array cycle 1 from -9.3 to +72.4 ps
+       (record "Release 2.0 trials at 833 ps").
+   * - R5-4
+     - ``coef_bank`` is already the register beside the macro, and a second
+       register on the coefficient side alone meets the previous phase's
+       window at a code wrap.
+     - medium
+     - The multiply's registers move within the existing stages: Booth
+       digits in ``coef_bank``, carry-save products, the carry chain in the
+       first adder stage. No cycle is added to the output path.
+     - ``fsa_wrap_tb`` (``+test=code_wrap``) steps each bank across a
+       whole-sample boundary in single codes with every output compared,
+       and fails on ``tests/cases/interp_coef_register.patch``; it runs in
+       ``coverage`` and ``mutants``, not in ``bench``. The locked runs
+       ``delay_ramp``, ``steady_step`` and ``workload`` cross wraps in
+       larger steps with every output compared. Placed products from -33.6
+       to +73.1 ps.
 
 Specification findings
 ----------------------

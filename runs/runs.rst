@@ -204,6 +204,34 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 14,865 and 14,868
 
+   * - trial-03c368d
+     - 03c368d
+     - placement at 833 ps, release 1.2's RTL merged, no speed fix
+     - -33.6
+     - -394.9
+     - not timed
+     - not run
+     - not run
+     - 13,854
+   * - trial-509ebb9
+     - 509ebb9
+     - placement at 833 ps with the correlator, loop, fraction and peak fixes; stopped in the tree stage
+     - -0.2
+     - -0.4
+     - not timed
+     - not run
+     - not run
+     - 13,600
+   * - trial-f68cc31
+     - f68cc31
+     - placement at 833 ps with every release 2.0 RTL fix
+     - +0.2
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - 13,180
+
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
 (the floorplan check on a bad input), ``cts-trials.rst`` (tree settings, runs
@@ -241,7 +269,11 @@ for release 1.2, its synthesized difference, cone plan, layout steps,
 sign-off and before-and-after table; ``release-1.2-eco-cells.png`` and
 ``release-1.2-eco-cells-zoom.png`` are its layout pictures with the changed
 cells marked, and ``clock-trees-flow-1dc6560-eco.txt`` and
-``gray-buses-flow-1dc6560-eco.txt`` its own clock and Gray-bus reports) and ``views-readback.rst`` (the hand-off views read
+``gray-buses-flow-1dc6560-eco.txt`` its own clock and Gray-bus reports) and ``release-2.0-trials.rst`` (the placed trials at 833 ps, with the
+histogram by unit and endpoint class, each RTL fix and its placed gain),
+``setup-histogram-trial-f68cc31.txt`` (its last trial's histogram and worst
+path of each register group, written by ``make setup_histogram``) and
+``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
 ``final.png`` and ``final_units.png`` are the routed layout of run

@@ -38,6 +38,13 @@ SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
+The release 2.0 column gives what has been measured on the main line so far,
+each figure with its run: placed trials at 833 ps (record "Release 2.0
+trials at 833 ps"), the function checks of run function_t1 (`signoff run
+signoff/fsa.toml --only lock,design,bench,coverage,mutants` at 509ebb9, the
+RTL of every fix but the interpolators'), and the first stages of run
+flow-f350c9d, a `make signoff` from an empty build at f350c9d that the end
+of the session stopped. Release 2.0 is not signed off at either grade.
 The release 1.2 column is run `eco-1dc6560`:
 `signoff run signoff/fsa_eco.toml --record` at commit 1dc6560 on the ECO's
 final database, which `make eco_final` built at commit af3459c (run
@@ -61,41 +68,41 @@ commit" for the two repeats). The release 1.0 column is run
 `flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
 6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
-| Target | Required | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
-|---|---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
-| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
-| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
-| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
-| Line and branch coverage | 90% each | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
-| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
-| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
-| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
-| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
-| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
-| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
-| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
-| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
-| Slew and capacitance | Liberty and SDC | all within | all within | all within | met | `electrical` |
-| Clock-pin slew | 60 ps at TT | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Clock insertion | at most 350 ps | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Static IR drop | at most 3% per rail | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
-| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
-| Outline | 5:1 at 52% starting utilization | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
-| Scan chains | 16 chains shift | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
-| SLVT share | at most 35% of cells | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
-| Four-state reset check | no control output unknown | passes on the patched RTL | passes | passes | met | `make check_xprop` |
-| Hand-off views read back | every view reads | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
-| ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
-| New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
+| Target | Required | Release 2.0, 1.2 and 1.125 GHz (in progress) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
+|---|---|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | not yet run at either grade; `--early` on the globally placed database passes for `fsa_1200` and `fsa` (5 checks each, trial-03c368d) | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items on the RTL at both grades' configurations (function_t1); netlists not yet run | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
+| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles (one more, from the loop's added estimate register) | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
+| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
+| Line and branch coverage | 90% each | 98.3% and 96.9% (function_t1) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | with the lag sweep bench, 29 of 30 and 18 of 20 (survivors 3, 90, 100, as in release 1.2); by the locked bench alone 28 of 30 and 18 of 20, survivor 26 caught only by the lag sweep | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Equivalence with the synthesized netlist and the RTL | proved | not yet run | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
+| Crossings | every crossing synchronized and listed | not yet run | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
+| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | placement at 833 ps +0.2 ps, 0 failing (trial-f68cc31); tree stage at 833 ps -3.6 ps, 2 failing (flow-f350c9d, stopped); sign-off not yet run | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | tree stage +1.6 ps at FF (flow-f350c9d, stopped); sign-off not yet run | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
+| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | not yet run | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
+| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 92,097 after placement (trial-f68cc31) | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
+| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 13,180.0 um2 synthesized with scan flops (trial-f68cc31), against the growth bar of about 14,325 | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
+| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | not yet run | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
+| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | not yet run at either grade | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
+| Slew and capacitance | Liberty and SDC | not yet run | all within | all within | all within | met | `electrical` |
+| Clock-pin slew | 60 ps at TT | not yet run | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | not yet run | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | not yet run | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Clock insertion | at most 350 ps | not yet run | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | not yet run | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | not yet run | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Static IR drop | at most 3% per rail | not yet run | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
+| DRC, LVS, routing | clean | not yet run | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | about 92,000 placed at placement (trial-f68cc31) | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
+| Outline | 5:1 at 52% starting utilization | release 1.2's core held fixed; starting utilization 50.6%, below the band (`floorplan_utilization` pending) | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
+| Floorplan and scan targets | `make check_floorplan` passes | every line passes but `utilization`, open (trial-f68cc31) | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
+| Scan chains | 16 chains shift | not yet run | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
+| SLVT share | at most 35% of cells | 7.4% at placement (trial-f68cc31) | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
+| Four-state reset check | no control output unknown | not yet run on the release 2.0 RTL | passes on the patched RTL | passes | passes | met | `make check_xprop` |
+| Hand-off views read back | every view reads | not yet run | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
+| ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | — | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
+| New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | — | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
 
 ## Release 1.0
 
@@ -260,6 +267,54 @@ Its known limits, beside those of release 1.1:
   figures come from one build whose stages have the inputs of the commits
   named above.
 
+## Release 2.0
+
+Release 2.0 is the same block rebuilt from its RTL for a 1.2 GHz grade
+(`clk_core` at 833 ps, the lanes at 1666 ps), in release 1.2's outline and
+pins, and signed off at both grades on one database: `signoff/fsa_1200.toml`
+includes the locked `fsa_1200` limits, `signoff/fsa.toml` the unchanged
+`fsa` limits, and both include `signoff/fsa_setup.toml` and differ only in
+the periods that their modes set (`CORE_PERIOD`, `LANE_PERIOD`). The flow
+builds at 833 ps, and the floorplan holds the core at 482.976 by 96.120 um
+(design review R5-1). Release 1.2's deskew rule and bench cases are merged
+into `rtl/` and `tb/`.
+
+The RTL fixes, each at the cause that the placed trial's worst paths show
+(record "Release 2.0 trials at 833 ps"):
+
+| Class at 833 ps | Fix | Placed slack before and after |
+|---|---|---|
+| Interpolators' multiply (`product_i`, `product_q`) | Booth digits in `coef_bank`, products registered in carry-save form, no cycle added | -33.6 to +73.1 ps |
+| Correlators' array (`u_array.partial`) | byte-wise registered feed selects with their own `replay_word[0]` copies (24 flops a correlator); popcount register after two full-adder levels | -9.3 to +72.4 ps |
+| Loop filters' errors | the followed lane's estimate registered (one of the three spare loop cycles, 30 of 32 cycles) and an inverted copy of the correction | -9.2 to +21.2 ps |
+| Fraction | non-restoring division steps | -5.2 to +24.9 ps |
+| Peak search | the last pass's mask after the comparators | -1.1 to +10.7 ps |
+
+With every fix the block placed at +0.2 ps and no failing endpoint (run
+trial-f68cc31), against -33.6 ps and 54 before (run trial-03c368d), and
+its cells with scan flops fell from 13,853.9 to 13,180.0 um2. Two new
+benches of the same top run in `coverage` and `mutants` (not in `bench`,
+and not at a release): `fsa_wrap_tb` steps every bank's delay word across a
+whole-sample boundary in single codes (R5-4), and `fsa_lag_sweep_tb` puts
+every lag of every correlator at the peak or beside it, which catches
+mutant 26, the one survivor that the popcount split brought.
+
+Open for release 2.0:
+
+- Nothing is routed or signed off yet. Run flow-f350c9d, `make signoff
+  SIGNOFF_ARGS=--record` from an empty build at f350c9d, reached the tree
+  stage with -3.6 ps of setup at SS (two clock-gate enables of the
+  correlators' generators) and +1.6 ps of hold at FF before the session
+  ended and stopped it.
+- The starting utilization in the fixed core is 50.6%, below the floorplan
+  check's band of 52 plus or minus 1 (`floorplan_utilization` in
+  `signoff/pending`), because the fixes made the block smaller.
+- The router's own check on the routed database before fill, its classes,
+  power at both grades, the views of both grades read back, and `--record`
+  and `--release` for both configurations have not run.
+- The loop bank's new waiting branch (two estimates on successive cycles)
+  is not reached by any bench; it rests on an assertion and on reasoning.
+
 ## What is needed
 
 - `signoff`, the machine's sign-off command, which judges everything the
@@ -342,10 +397,10 @@ minutes (runs flow-f15a179 and flow-583ba27).
 | `doc/` | specification, interface, integration notes, design review table |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the three SRAM macros and of three kit cells |
-| `model/`, `tb/` | reference model, self-checking testbench, four-state and scan benches |
-| `tests/cases/` | the wrapper that the view read-back links |
+| `model/`, `tb/` | reference model, self-checking testbench, four-state and scan benches, and the wrap and lag sweep benches of the same top |
+| `tests/cases/` | the wrapper that the view read-back links, the mutant proofs, and the coefficient-register case that the wrap bench fails on |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | Tcl flow: stage scripts in `flow/lib`, the block's settings in `flow/fsa` |
 | `scripts/` | own checks and reports of what sign-off does not measure |
-| `signoff/` | sign-off configuration and locked limits (a list of pending items, `pending`, stands there while anything is open) |
+| `signoff/` | sign-off configurations of both grades, their shared part and locked limits (a list of pending items, `pending`, stands there while anything is open) |
 | `runs/` | run table, run records and layout pictures |
