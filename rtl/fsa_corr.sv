@@ -375,9 +375,7 @@ module fsa_corr (
           feed_track[g] <= !feed_track[g];
         end
         // selects of {history_data1 high, history_data1 low, history_data0 high, history_data0 low}
-        for (int s = 0; s < 4; s++) begin
-          feed_select[g][s] <= busy_next && {buffer_next, feed_half_next[g]} == 2'(s);
-        end
+        feed_select[g] <= busy_next ? 4'b0001 << {buffer_next, feed_half_next[g]} : 4'b0000;
       end
     end
   end

@@ -46,28 +46,26 @@ module fsa_corr_array (
       end
       twos[k][7] <= first_twos[9];
     end
-  end
 
-  // word counts
-  logic [15:0][5:0] word_sum;
+    // lag count
+    logic [5:0] lag_sum;
 
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      word_sum[k] = '0;
+    always_comb begin
+      lag_sum = '0;
       for (int j = 0; j < 4; j++) begin
-        word_sum[k] += 6'(ones[k][j]);
+        lag_sum += {5'd0, ones[k][j]};
       end
       for (int j = 0; j < 8; j++) begin
-        word_sum[k] += {4'd0, twos[k][j], 1'b0};
+        lag_sum += {4'd0, twos[k][j], 1'b0};
       end
       for (int j = 0; j < 3; j++) begin
-        word_sum[k] += {3'd0, fours[k][j], 2'b00};
+        lag_sum += {3'd0, fours[k][j], 2'b00};
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    counts <= word_sum;
+    always_ff @(posedge clk) begin
+      counts[k] <= lag_sum;
+    end
   end
 
 endmodule
