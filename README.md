@@ -40,9 +40,9 @@ SRAMs' typical-only timing views are estimates.
 
 The release 2.0 column gives what has been measured on the main line so far,
 each figure with its run: placed trials at 833 ps (record "Release 2.0
-trials at 833 ps"), the function checks of run function_t1 (`signoff run
-signoff/fsa.toml --only lock,design,bench,coverage,mutants` at 509ebb9, the
-RTL of every fix but the interpolators'), and the first stages of run
+trials at 833 ps"), the function checks of run function_fix (`signoff run
+signoff/fsa.toml --only lock,design,bench,coverage,mutants` at 72b73e0),
+and the first stages of run
 flow-f350c9d, a `make signoff` from an empty build at f350c9d that the end
 of the session stopped. Release 2.0 is not signed off at either grade.
 The release 1.2 column is run `eco-1dc6560`:
@@ -71,15 +71,15 @@ commit" for the two repeats). The release 1.0 column is run
 | Target | Required | Release 2.0, 1.2 and 1.125 GHz (in progress) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
 |---|---|---|---|---|---|---|---|
 | Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | not yet run at either grade; `--early` on the globally placed database passes for `fsa_1200` and `fsa` (5 checks each, trial-03c368d) | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
-| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items on the RTL at both grades' configurations (function_t1); netlists not yet run | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items on the RTL (function_fix; `fsa_1200` 20 of 20 in the CI dry run of 7d01268); netlists not yet run | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles (one more, from the loop's added estimate register) | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
-| Line and branch coverage | 90% each | 98.3% and 96.9% (function_t1) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | with the lag sweep bench, 29 of 30 and 18 of 20 (survivors 3, 90, 100, as in release 1.2); by the locked bench alone 28 of 30 and 18 of 20, survivor 26 caught only by the lag sweep | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Line and branch coverage | 90% each | 98.4% and 96.9% (function_fix) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 by the locked bench alone (survivors 3, 90, 100, as in release 1.2; run function_fix at 72b73e0); at 8fdbd4f the draw held survivor 26 in the popcount, which only the lag sweep bench catches | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
 | Equivalence with the synthesized netlist and the RTL | proved | not yet run | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
 | Crossings | every crossing synchronized and listed | not yet run | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
-| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | placement at 833 ps +0.2 ps, 0 failing (trial-f68cc31); tree stage at 833 ps -3.6 ps, 2 failing (flow-f350c9d, stopped); sign-off not yet run | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | tree stage +1.6 ps at FF (flow-f350c9d, stopped); sign-off not yet run | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
+| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | at 833 ps: placement +0.2 ps, 0 failing (trial-f68cc31); tree stage -3.6 ps, 2 failing, and global route +1.4 ps, 0 failing (flow-f350c9d, stopped in detailed routing); sign-off not yet run | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | tree stage +1.6 ps and global route +7.9 ps at FF (flow-f350c9d, stopped); sign-off not yet run | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
 | Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | not yet run | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
 | Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 92,097 after placement (trial-f68cc31) | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
 | Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 13,180.0 um2 synthesized with scan flops (trial-f68cc31), against the growth bar of about 14,325 | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
@@ -99,7 +99,7 @@ commit" for the two repeats). The release 1.0 column is run
 | Floorplan and scan targets | `make check_floorplan` passes | every line passes but `utilization`, open (trial-f68cc31) | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
 | Scan chains | 16 chains shift | not yet run | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
 | SLVT share | at most 35% of cells | 7.4% at placement (trial-f68cc31) | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
-| Four-state reset check | no control output unknown | not yet run on the release 2.0 RTL | passes on the patched RTL | passes | passes | met | `make check_xprop` |
+| Four-state reset check | no control output unknown | passes at 72b73e0 (`make check_xprop`) | passes on the patched RTL | passes | passes | met | `make check_xprop` |
 | Hand-off views read back | every view reads | not yet run | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
 | ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | — | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
 | New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | — | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
@@ -297,15 +297,20 @@ benches of the same top run in `coverage` and `mutants` (not in `bench`,
 and not at a release): `fsa_wrap_tb` steps every bank's delay word across a
 whole-sample boundary in single codes (R5-4), and `fsa_lag_sweep_tb` puts
 every lag of every correlator at the peak or beside it, which catches
-mutant 26, the one survivor that the popcount split brought.
+mutant 26 of the draw at 8fdbd4f, the one survivor that the popcount split
+brought (a count bit of one lag stuck at 1). The lag sum was rewritten at
+72b73e0 so that Icarus reads it, which changed the draw; no survivor of the
+new draw lies in the array (run function_fix).
 
 Open for release 2.0:
 
 - Nothing is routed or signed off yet. Run flow-f350c9d, `make signoff
-  SIGNOFF_ARGS=--record` from an empty build at f350c9d, reached the tree
-  stage with -3.6 ps of setup at SS (two clock-gate enables of the
-  correlators' generators) and +1.6 ps of hold at FF before the session
-  ended and stopped it.
+  SIGNOFF_ARGS=--record` from an empty build at f350c9d, had -3.6 ps of
+  setup at SS after the tree (two clock-gate enables of the correlators'
+  generators) and +1.4 ps with no failing endpoint after global routing,
+  with hold at FF of +1.6 and +7.9 ps, and was stopped in detailed routing
+  when the session ended. Its RTL is that of f350c9d; the lag-sum rewrite
+  of 72b73e0 has the same function and was not built.
 - The starting utilization in the fixed core is 50.6%, below the floorplan
   check's band of 52 plus or minus 1 (`floorplan_utilization` in
   `signoff/pending`), because the fixes made the block smaller.
