@@ -57,6 +57,7 @@ reason = "scan chains are stitched after placement and compared in the functiona
 [[extra_bench]]
 top = "fsa_wrap_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_wrap_tb.sv"]
+inc = ["."]
 plusargs = ["+test=code_wrap"]
 
 # lag estimates and peak sums read back with the peak on every array lag of every correlator,
@@ -64,4 +65,5 @@ plusargs = ["+test=code_wrap"]
 [[extra_bench]]
 top = "fsa_lag_sweep_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
+inc = ["."]
 plusargs = ["+test=lag_sweep"]

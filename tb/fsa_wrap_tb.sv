@@ -3,64 +3,6 @@
 module fsa_wrap_tb;
   import fsa_model_pkg::*;
 
-  // ports
-
-  logic clk_core = 1'b0;
-  logic rst_n = 1'b0;
-  logic [3:0] rclk = 4'b0;
-  logic [3:0] lane_rst_n = 4'b0;
-  logic [31:0] lane_data [4];
-  logic [3:0] lane_ctl [4];
-  logic frame_tick = 1'b0;
-  logic [13:0] smp_i [4];
-  logic [13:0] smp_q [4];
-  logic [3:0] smp_valid;
-  logic [31:0] sts_data;
-  logic sts_valid;
-  logic clk_scan = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [15:0] scan_in = 16'b0;
-  logic [15:0] scan_out;
-
-  fsa_top dut (
-    .clk_core(clk_core),
-    .rst_n(rst_n),
-    .rclk0(rclk[0]),
-    .rclk1(rclk[1]),
-    .rclk2(rclk[2]),
-    .rclk3(rclk[3]),
-    .lane0_rst_n(lane_rst_n[0]),
-    .lane1_rst_n(lane_rst_n[1]),
-    .lane2_rst_n(lane_rst_n[2]),
-    .lane3_rst_n(lane_rst_n[3]),
-    .lane0_data(lane_data[0]),
-    .lane0_ctl(lane_ctl[0]),
-    .lane1_data(lane_data[1]),
-    .lane1_ctl(lane_ctl[1]),
-    .lane2_data(lane_data[2]),
-    .lane2_ctl(lane_ctl[2]),
-    .lane3_data(lane_data[3]),
-    .lane3_ctl(lane_ctl[3]),
-    .frame_tick(frame_tick),
-    .smp0_i(smp_i[0]),
-    .smp0_q(smp_q[0]),
-    .smp1_i(smp_i[1]),
-    .smp1_q(smp_q[1]),
-    .smp2_i(smp_i[2]),
-    .smp2_q(smp_q[2]),
-    .smp3_i(smp_i[3]),
-    .smp3_q(smp_q[3]),
-    .smp_valid(smp_valid),
-    .sts_data(sts_data),
-    .sts_valid(sts_valid),
-    .clk_scan(clk_scan),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
   // run settings
 
   localparam int FrameLen = 64;
@@ -72,51 +14,18 @@ module fsa_wrap_tb;
   localparam logic [30:0] Seed = 31'h2AC3E5F1;
 
   string test_name = "code_wrap";
-  real period_ns = 0.888;
-  longint cycle = 0;
-  bit failed = 1'b0;
   int tone_steps [4] = '{1, 3, 5, 7};
-
-  function automatic void fail(input string reason);
-    if (!failed)
-      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
-    failed = 1'b1;
-    $finish;
-  endfunction
-
-  function automatic void note(input string text);
-    $display("[%0d] %s", cycle, text);
-  endfunction
-
-  // clocks
 
   // every lane runs faster than the chassis word rate, so each sends a skip when no word is due
   real lane_ppm [4] = '{60.0, -40.0, 110.0, 10.0};
   real chassis_ppm = -120.0;
+  localparam real LaneOffsetNs = 0.13;
+  localparam real LaneStaggerNs = 0.31;
+  int tx_skew [4] = '{0, 3, 1, 5};
 
-  task automatic run_core_clock();
-    forever begin
-      #(period_ns / 2.0);
-      clk_core = ~clk_core;
-    end
-  endtask
+`include "tb/fsa_top_harness.svh"
 
-  task automatic run_lane_clock(input int k);
-    real edge_ns;
-    edge_ns = $realtime + 0.13 + 0.31 * k;
-    forever begin
-      edge_ns += period_ns / (1.0 + lane_ppm[k] * 1.0e-6);
-      #(edge_ns - $realtime);
-      rclk[k] = ~rclk[k];
-    end
-  endtask
-
-  always @(posedge clk_core)
-    cycle <= cycle + 1;
-
-  task automatic wait_cycles(input longint count);
-    repeat (count) @(posedge clk_core);
-  endtask
+  // frame tick
 
   task automatic run_frame_tick();
     forever begin
@@ -128,109 +37,10 @@ module fsa_wrap_tb;
     end
   endtask
 
-  task automatic run_watchdog();
-    wait (cycle > 30000);
-    fail("watchdog");
-  endtask
+  // lane steps
 
-  // packets on lane 0
-
-  typedef struct {
-    int length;
-    logic [31:0] data [3];
-  } packet_t;
-
-  typedef struct {
-    int address;
-    logic [31:0] expected;
-    logic [31:0] mask;
-  } read_t;
-
-  packet_t packets [$];
-  int packet_position = 0;
-  read_t reads [$];
-  logic [31:0] last_read;
-
-  function automatic void push_packet(input int length, input logic [31:0] w0, input logic [31:0] w1,
-                                      input logic [31:0] w2);
-    packet_t packet;
-    packet.length = length;
-    packet.data = '{w0, w1, w2};
-    packets.push_back(packet);
-  endfunction
-
-  function automatic void write_register(input int address, input logic [31:0] data);
-    push_packet(2, write_header(address, 1), data, 0);
-  endfunction
-
-  function automatic void write_entry(input int address, input logic [63:0] data);
-    push_packet(3, write_header(address, 2), data[31:0], data[63:32]);
-  endfunction
-
-  function automatic void expect_read(input int address, input logic [31:0] expected, input logic [31:0] mask);
-    read_t entry;
-    push_packet(1, read_header(address), 0, 0);
-    entry.address = address;
-    entry.expected = expected;
-    entry.mask = mask;
-    reads.push_back(entry);
-  endfunction
-
-  task automatic wait_packets();
-    longint start;
-    start = cycle;
-    while (packets.size() > 0 || reads.size() > 0) begin
-      wait_cycles(4);
-      if (cycle - start > 8000)
-        fail("packets or reads stall");
-    end
-  endtask
-
-  task automatic read_value(input int address, output logic [31:0] value);
-    expect_read(address, 0, 0);
-    wait_packets();
-    value = last_read;
-  endtask
-
-  // lane transmitters
-
-  int tx_skew [4] = '{0, 3, 1, 5};
   int tx_lag [4] = '{0, 0, 0, 0};
   int tx_late [4] = '{0, 0, 0, 0};
-  int frame_lag [4] = '{-1, -1, -1, -1};
-  int frame_late [4] = '{-1, -1, -1, -1};
-  longint tx_next [4] = '{0, 0, 0, 0};
-  longint tx_frames [4] = '{0, 0, 0, 0};
-  bit tx_framing = 1'b0;
-  longint tx_first_word = 0;
-  logic [31:0] frame_marks [4][MarkLen];
-  logic [31:0] sequence_bits [];
-
-  function automatic real chassis_word_ns();
-    return 2.0 * period_ns / (1.0 + chassis_ppm * 1.0e-6);
-  endfunction
-
-  function automatic longint chassis_due(input int k);
-    return longint'($floor($realtime / chassis_word_ns())) - tx_skew[k];
-  endfunction
-
-  function automatic bit packet_fits(input int position);
-    if (packets.size() == 0)
-      return 1'b0;
-    if (packet_position > 0 || !tx_framing)
-      return 1'b1;
-    return position > MarkLen && position + packets[0].length <= FrameLen;
-  endfunction
-
-  function automatic void take_packet_word(output logic [3:0] ctl, output logic [31:0] data);
-    ctl = CtlCfg;
-    data = packets[0].data[packet_position];
-    packet_position++;
-    if (packet_position == packets[0].length) begin
-      void'(packets.pop_front());
-      packet_position = 0;
-    end
-  endfunction
 
   function automatic void new_frame(input int k);
     logic [31:0] words [];
@@ -244,49 +54,6 @@ module fsa_wrap_tb;
     tx_frames[k]++;
   endfunction
 
-  function automatic void chassis_word(input int k, input longint index, output logic [3:0] ctl,
-                                       output logic [31:0] data);
-    int position;
-    ctl = CtlData;
-    data = $urandom;
-    if (!tx_framing || index < tx_first_word) begin
-      if (k == 0 && packet_fits(0))
-        take_packet_word(ctl, data);
-      return;
-    end
-    position = int'((index - tx_first_word) % FrameLen);
-    if (position == 0) begin
-      new_frame(k);
-      ctl = CtlFrame;
-    end else if (position <= MarkLen) begin
-      ctl = CtlMark;
-      data = frame_marks[k][position - 1];
-    end else if (k == 0 && packet_fits(position)) begin
-      take_packet_word(ctl, data);
-    end
-  endfunction
-
-  task automatic run_transmitter(input int k);
-    logic [3:0] ctl;
-    logic [31:0] data;
-    forever begin
-      @(negedge rclk[k]);
-      ctl = CtlSkip;
-      data = $urandom;
-      if (tx_next[k] <= chassis_due(k)) begin
-        chassis_word(k, tx_next[k], ctl, data);
-        tx_next[k]++;
-      end
-      lane_ctl[k] = ctl;
-      lane_data[k] = data;
-    end
-  endtask
-
-  task automatic start_frames();
-    tx_first_word = ((chassis_due(0) + 8) / FrameLen + 1) * FrameLen;
-    tx_framing = 1'b1;
-  endtask
-
   task automatic wait_frames(input int count);
     longint target;
     target = tx_frames[0] + count;
@@ -298,6 +65,10 @@ module fsa_wrap_tb;
 
   logic [63:0] nco_table [TableEntries];
   logic [63:0] coefficient_table [Phases];
+
+  function automatic void write_entry(input int address, input logic [63:0] data);
+    push_packet(3, write_header(address, 2), data[31:0], data[63:32]);
+  endfunction
 
   function automatic int round_real(input real value);
     return $rtoi($floor(value + 0.5));
@@ -472,18 +243,7 @@ module fsa_wrap_tb;
           fail($sformatf("smp_valid[%0d] falls while the delay words move", b));
         check_sample(b, {smp_q[b], smp_i[b]});
       end
-    if (sts_valid === 1'b1) begin
-      if (reads.size() == 0)
-        fail($sformatf("status result 0x%08h with no read outstanding", sts_data));
-      else begin
-        read_t entry;
-        entry = reads.pop_front();
-        last_read = sts_data;
-        if ((sts_data & entry.mask) !== (entry.expected & entry.mask))
-          fail($sformatf("read of 0x%0h returned 0x%08h, expected 0x%08h under mask 0x%08h", entry.address,
-                         sts_data, entry.expected, entry.mask));
-      end
-    end
+    check_status();
   end
 
   // the anchor is the table entry of x(-7), found from eight samples at delay word 0
@@ -551,7 +311,8 @@ module fsa_wrap_tb;
     end while (!landed);
     wait_frames(2);
     for (int b = 0; b < 4; b++)
-      expect_read(AddrDelay + b, delay_register(plan[b][s].rest), 32'hFFFFDFFF);
+      expect_read(AddrDelay + b, $sformatf("read of 0x%0h returned", AddrDelay + b),
+                  delay_register(plan[b][s].rest), 32'hFFFFDFFF);
     wait_packets();
     for (int b = 0; b < 4; b++) begin
       if (bank_moving[b])
@@ -566,39 +327,17 @@ module fsa_wrap_tb;
   endtask
 
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    for (int k = 0; k < 4; k++) begin
-      lane_data[k] = '0;
-      lane_ctl[k] = CtlSkip;
-    end
-    marker_sequence(Seed, sequence_length(MarkLen), sequence_bits);
+    start_run();
     make_plan();
+    start_clocks_and_lanes();
     fork
-      run_core_clock();
-      run_lane_clock(0);
-      run_lane_clock(1);
-      run_lane_clock(2);
-      run_lane_clock(3);
-      run_transmitter(0);
-      run_transmitter(1);
-      run_transmitter(2);
-      run_transmitter(3);
       run_frame_tick();
-      run_watchdog();
     join_none
 
-    // reset
-    wait_cycles(24);
-    lane_rst_n = 4'b1111;
-    wait_cycles(3);
-    @(negedge clk_core);
-    rst_n = 1'b1;
-    wait_cycles(30);
+    reset_dut();
 
     // settings and tables
-    write_register(AddrFrame, {7'b0, 9'(MarkLen), 6'b0, 10'(FrameLen)});
-    write_register(AddrLoop, {18'b0, 6'(Thresh), 4'(Ki), 4'(Kp)});
+    write_settings();
     for (int b = 0; b < 4; b++)
       write_register(AddrFreq + b, 32'(tone_steps[b]) << 25);
     load_tables();
@@ -621,10 +360,7 @@ module fsa_wrap_tb;
       if (mismatches[b] > 0)
         failed = 1'b1;
     end
-    $display("FIGURE cycles %0d", cycle);
-    if (!failed)
-      $display("BENCH PASS");
-    $finish;
+    end_run();
   end
 
 endmodule
