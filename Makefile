@@ -321,10 +321,8 @@ PASS_BASE_PROOF := --observe tests/cases/corr_pass_base_observers.patch --depth 
   --differ 'pass_base,compare_tag,count_tag,sum_tag[10:9],search_tag[10:9],found_tag[10:9]'
 PROOF_STEPS := \
   "$(PROVE) tests/cases/deskew_stop_after_overflow.patch" \
-  "$(PROVE) tests/cases/loop_bank_waiting.patch --top tests/cases/fsa_loop_bank_nco.sv" \
   "$(PROVE) tests/cases/corr_pass_base.patch $(PASS_BASE_PROOF)" \
   "$(PROVE) tests/cases/nonequivalent/deskew_stop_after_alignment.patch | tee /dev/stderr | grep -q counterexample" \
-  "$(PROVE) tests/cases/nonequivalent/loop_bank_waiting_never.patch --top tests/cases/fsa_loop_bank_nco.sv | tee /dev/stderr | grep -q counterexample" \
   "$(PROVE) tests/cases/nonequivalent/corr_capture_every_word.patch $(PASS_BASE_PROOF) | tee /dev/stderr | grep -q counterexample"
 
 proofs:

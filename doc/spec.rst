@@ -972,9 +972,9 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
        next frame marker, within the bound given under Deskew.
 
 Of the 30 mutants that sign-off draws over all modules, one survives the
-bench, and of the 20 drawn in control logic, three survive. Each is answered
-by a check of its own or by a proof case, as listed. The numbers are those of
-sign-off's current draw.
+bench, and of the 20 drawn in control logic, two survive (run function_fix).
+Each is answered by a check of its own or by a proof case, as listed. The
+numbers are those of sign-off's current draw.
 
 .. list-table::
    :header-rows: 1
@@ -983,7 +983,7 @@ sign-off's current draw.
    * - Mutant
      - Change
      - Answer
-   * - 2
+   * - 3
      - ``fsa_deskew``: the stop flag cleared in the cycle that an overflow
        ends alignment.
      - Proved equal at every output (``deskew_stop_after_overflow``). The
@@ -1003,11 +1003,14 @@ sign-off's current draw.
        tags must agree. Every other register is held equal and both copies
        read it from the unchanged one, and the case assumes one word a slot
        and ``MARK_LEN`` of 8 or more.
-   * - 105
-     - ``g_bank[1]``: the waiting flag raised after every estimate.
-     - Proved equal where the NCO adds the phase step
-       (``loop_bank_waiting``). At the bank's own outputs the phase step
-       differs while ``step_valid`` is low.
+
+Two more benches of ``fsa_top`` run in the coverage and mutant checks,
+though not at a release. ``fsa_wrap_tb`` (``test=code_wrap``) steps each
+bank's delay word across a whole-sample boundary and back in single codes
+and compares every sample with the model. ``fsa_lag_sweep_tb``
+(``test=lag_sweep``) puts every lag of every correlator's array at the peak
+or beside it, with fractions on either side, and compares ``LAG_K`` and
+``LANE_STS_K`` of every lane exactly with the model.
 
 ``make proofs`` applies each mutation in ``tests/cases`` to a copy of the RTL
 and builds a miter of the module against its unchanged copy in Yosys. Every

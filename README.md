@@ -75,7 +75,7 @@ commit" for the two repeats). The release 1.0 column is run
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles (one more, from the loop's added estimate register) | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
 | Line and branch coverage | 90% each | 98.4% and 96.9% (function_fix) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 by the locked bench alone (survivors 3, 90, 100, as in release 1.2; run function_fix at 72b73e0); at 8fdbd4f the draw held survivor 26 in the popcount, which only the lag sweep bench catches | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 by the locked bench alone (survivors 3, 90 and 100, answered by `make proofs` and `make check_clock_gates` as the specification lists; run function_fix at 72b73e0); at 8fdbd4f the draw held survivor 26 in the popcount, which only the lag sweep bench catches | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
 | Equivalence with the synthesized netlist and the RTL | proved | not yet run | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
 | Crossings | every crossing synchronized and listed | not yet run | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
 | Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | at 833 ps: placement +0.2 ps, 0 failing (trial-f68cc31); tree stage -3.6 ps, 2 failing, and global route +1.4 ps, 0 failing (flow-f350c9d, stopped in detailed routing); sign-off not yet run | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
