@@ -299,13 +299,14 @@ check_clock_gates:
 	bash scripts/check_clock_gates.sh
 
 # the checks of every landing, side by side in two groups, the second on the placed database
+# with the four-state run, which is slow beside the first group
 CHECK_STEPS := \
   "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function" \
   "signoff run signoff/$(DESIGN)_1200.toml --only lock,design,bench --out build/signoff/function_1200" \
-  "$(MAKE) check_xprop" \
   "$(MAKE) check_clock_gates" \
   "$(MAKE) gplace"
 PLACED_CHECK_STEPS := \
+  "$(MAKE) check_xprop" \
   "signoff run signoff/$(DESIGN)_1200.toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early_1200" \
   "signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_1_gplace.odb --out build/signoff/early" \
   "$(MAKE) check_floorplan STAGE=3_1_gplace"

@@ -3,7 +3,8 @@ set -euo pipefail
 
 rtl_dir=${1:-rtl}
 build_dir=build/xprop
-time_limit=60
+# a hang guard: the run takes about 30 s alone, and over 60 s beside the sign-off checks of make check
+time_limit=180
 
 for tool in iverilog vvp timeout; do
   if ! command -v "$tool" >/dev/null 2>&1; then

@@ -337,13 +337,16 @@ make check
 
 It runs, side by side, `signoff run signoff/fsa.toml --only
 lock,design,bench,coverage,mutants`, `signoff run signoff/fsa_1200.toml
---only lock,design,bench`, the four-state reset check (`make check_xprop`),
-the check of the history registers' clock gates (`make check_clock_gates`)
-and the flow through global placement (`make gplace`). Then, side by side
-again, `signoff run --early` on the globally placed database for both
-configurations and the floorplan and scan target check (`make
+--only lock,design,bench`, the check of the history registers' clock gates
+(`make check_clock_gates`) and the flow through global placement (`make
+gplace`). Then, side by side again, the four-state reset check (`make
+check_xprop`), `signoff run --early` on the globally placed database for
+both configurations and the floorplan and scan target check (`make
 check_floorplan STAGE=3_1_gplace`). Each group ends with a line of passed and
-failed steps. Detailed placement, scan stitching and the shift simulation of
+failed steps. In the CI dry run of a4a78fe on a clean clone, beside a
+detailed route on 8 threads, `make check` took 557 seconds; its four-state
+run then stopped at its time limit of 60 s in the first group, which is why
+it moved to the second and its limit to 180 s. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
 threads. On a clean clone with an empty HOME and alone on the machine,
 commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
