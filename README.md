@@ -346,7 +346,9 @@ check_floorplan STAGE=3_1_gplace`). Each group ends with a line of passed and
 failed steps. In the CI dry run of a4a78fe on a clean clone, beside a
 detailed route on 8 threads, `make check` took 557 seconds; its four-state
 run then stopped at its time limit of 60 s in the first group, which is why
-it moved to the second and its limit to 180 s. Detailed placement, scan stitching and the shift simulation of
+it moved to the second and its limit to 180 s. The CI dry run of f786486,
+with that move, passed every step in 546 seconds on a clean clone with an empty HOME, again beside the detailed
+route. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
 threads. On a clean clone with an empty HOME and alone on the machine,
 commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
