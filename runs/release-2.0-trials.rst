@@ -170,7 +170,10 @@ worst groups sit between +0.2 and +10 ps after repair, led by
 search's ``group_sum`` (+3.9 ps) and the history SRAM inputs (+4.1 ps, from
 ``u_deskew/take``). Its SLVT share is 7.4% of 92,097 placed cells. The full
 report, with the worst path of each group, is
-``runs/setup-histogram-trial-f68cc31.txt``.
+``runs/setup-histogram-trial-f68cc31.txt``, and its placement by unit is
+``runs/release-2.0-place-trial-f68cc31.png`` (the four lane slices in green,
+yellow, cyan and pink, the loop, configuration and sequencing logic in
+orange at the centre), written by the placement stage's picture step.
 
 A fourth trial of the same RTL with the mapping target of
 ``flow/fsa/abc_delay.script`` scaled from 600 to 560 ps (the clock's ratio)

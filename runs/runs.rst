@@ -272,7 +272,8 @@ cells marked, and ``clock-trees-flow-1dc6560-eco.txt`` and
 ``gray-buses-flow-1dc6560-eco.txt`` its own clock and Gray-bus reports) and ``release-2.0-trials.rst`` (the placed trials at 833 ps, with the
 histogram by unit and endpoint class, each RTL fix and its placed gain),
 ``setup-histogram-trial-f68cc31.txt`` (its last trial's histogram and worst
-path of each register group, written by ``make setup_histogram``) and
+path of each register group, written by ``make setup_histogram``),
+``release-2.0-place-trial-f68cc31.png`` (that trial's placement by unit) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
