@@ -309,7 +309,8 @@ Open for release 2.0:
   setup at SS after the tree (two clock-gate enables of the correlators'
   generators) and +1.4 ps with no failing endpoint after global routing,
   with hold at FF of +1.6 and +7.9 ps, and was stopped in detailed routing
-  when the session ended. Its RTL is that of f350c9d; the lag-sum rewrite
+  when the session ended, after its first iteration had ended with 24,434
+  router violations. Its RTL is that of f350c9d; the lag-sum rewrite
   of 72b73e0 has the same function and was not built.
 - The starting utilization in the fixed core is 50.6%, below the floorplan
   check's band of 52 plus or minus 1 (`floorplan_utilization` in
