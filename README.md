@@ -167,7 +167,8 @@ Its known limits:
   markers among them that it can never clear (record "Release 1.2 ECO,
   the deskew rule").
 - Insertion of `clk_scan` (336.1 ps) and skew (71.1 ps) meet the targets but
-  not closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
+  not closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`
+  up to commit d3cf998).
 - The SRAM and IR drop limits of release 1.0 stand.
 
 Run `flow-583ba27` (every stage at 583ba27, whose flow equals 7bdfe99's)
@@ -255,7 +256,8 @@ Its known limits, beside those of release 1.1:
   +11.2 ps by 37 threshold-voltage swaps (SLVT 14.6% to 14.7%).
 - The clock-pin slew at TT rose from 38.8 to 43.5 ps (limit 60), and
   insertion and skew of `clk_core` (331.3 and 70.8 ps) now also miss
-  closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending`).
+  closure's aims of 330 and 70 ps (`clock_aims` in `signoff/pending` up to
+  commit d3cf998).
 - Four buffers of the lane clocks' scan branches changed threshold voltage
   in the release's clock step and stand under `frozen.except`; whether the
   release's masters would also pass was not tried.
@@ -316,8 +318,10 @@ Open for release 2.0:
   check's band of 52 plus or minus 1 (`floorplan_utilization` in
   `signoff/pending`), because the fixes made the block smaller.
 - The router's own check on the routed database before fill, its classes,
-  power at both grades, the views of both grades read back, and `--record`
-  and `--release` for both configurations have not run.
+  the clock reports (and with them closure's aims of 330 ps insertion and
+  70 ps skew, which releases 1.1 and 1.2 missed), power at both grades, the
+  views of both grades read back, and `--record` and `--release` for both
+  configurations have not run.
 - The loop bank's new waiting branch (two estimates on successive cycles)
   is not reached by any bench; it rests on an assertion and on reasoning.
 
