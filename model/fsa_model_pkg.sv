@@ -147,6 +147,11 @@ package fsa_model_pkg;
     return value >>> shift;
   endfunction
 
+  // the integral term: a positive error of 3 or more adds at least 1
+  function automatic int integral_term(input int err, input int ki);
+    return (err >= 3 && (err >>> ki) == 0) ? 1 : (err >>> ki);
+  endfunction
+
   function automatic int saturate(input int value, input int bits);
     int high = (1 << (bits - 1)) - 1;
     int low = -(1 << (bits - 1));
@@ -164,13 +169,18 @@ package fsa_model_pkg;
     int step;
     int correction;
     err = estimate - state.correction;
-    next.integrator = saturate(state.integrator + arith_shift(err, ki), 18);
+    next.integrator = saturate(state.integrator + integral_term(err, ki), 18);
     step = arith_shift(err, kp) + next.integrator;
     correction = state.correction + step;
-    if (correction < 0)
+    // what the clamp removes from the step comes off the integrator
+    if (correction < 0) begin
+      next.integrator -= correction;
       correction = 0;
-    if (correction > 32767)
+    end
+    if (correction > 32767) begin
+      next.integrator -= correction - 32767;
       correction = 32767;
+    end
     next.correction = correction;
     return next;
   endfunction
@@ -180,7 +190,7 @@ package fsa_model_pkg;
     int err;
     int integrator;
     err = estimate - state.correction;
-    integrator = saturate(state.integrator + arith_shift(err, ki), 18);
+    integrator = saturate(state.integrator + integral_term(err, ki), 18);
     return arith_shift(err, kp) + integrator;
   endfunction
 

@@ -98,6 +98,9 @@ module fsa_corr (
   logic [1:0]      full;
   logic [1:0]      free;
   logic [1:0][7:0] stored_len;
+  logic [1:0][30:0] stored_seed;
+  logic            capture_start;
+  logic            capture_target;
   logic            capture_feed;
   logic            capture_last;
   logic            capture_write;
@@ -109,6 +112,8 @@ module fsa_corr (
   assign capture_feed = capture_open && mark_word;
   assign capture_last = capture_feed && capture_count == capture_len - 8'd1;
   assign capture_write = capture_feed && (capture_count[0] || capture_last);
+  assign capture_start = !clear && state == StateAcquire && frame_word && (capture_open || free != 2'b00);
+  assign capture_target = capture_open ? capture_buffer : !free[0];
 
   always_ff @(posedge clk) begin
     if (clear || state != StateAcquire) begin
@@ -147,6 +152,16 @@ module fsa_corr (
       if (replay_drop && !replay_buffer) begin
         full[0] <= 1'b0;
       end
+    end
+  end
+
+  // seed of each captured window
+  // A replay searches its window against the seed in force at the window's own
+  // marker, which a SEED write since then no longer gives. The seed is read only
+  // while its buffer is full, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      stored_seed[capture_target] <= seed;
     end
   end
 
@@ -301,11 +316,13 @@ module fsa_corr (
   // local sequence generator
   logic [8:0]  track_base;
   logic [8:0]  generator_base;
+  logic [30:0] generator_seed;
   logic        generator_restart;
   logic        generator_current;
   logic [46:0] local_bits;
 
   assign generator_base = replay_busy ? pass_base : track_base;
+  assign generator_seed = replay_busy ? stored_seed[replay_buffer] : seed;
   assign generator_restart = replay_state == ReplayStart
                              || (state == StateTrack && !window_open && !generator_current);
 
@@ -313,7 +330,7 @@ module fsa_corr (
     .clk        (clk),
     .rst        (clear),
     .scan_en    (scan_en),
-    .seed       (seed),
+    .seed       (generator_seed),
     .base       (generator_base),
     .restart    (generator_restart),
     .step       (track_feed || replay_feed),

@@ -20,11 +20,13 @@ module fsa_deskew (
   localparam logic [5:0] FILL_LOW = 6'd14;
   localparam logic [5:0] FILL_RESUME = 6'd16;
   localparam logic [5:0] FILL_EARLY = 6'd30;
+  localparam logic [6:0] FILL_SPREAD = 7'd13;
 
   logic [3:0] group;
   logic [3:0] group_last;
   logic [3:0] frame_head;
   logic [3:0] early;
+  logic [3:0] stale;
   logic [5:0] group_fill [4];
   logic [5:0] min_low;
   logic [5:0] min_high;
@@ -63,6 +65,15 @@ module fsa_deskew (
   assign min_fill = min_low < min_high ? min_low : min_high;
   assign ready = all_valid && min_fill >= (stopped ? FILL_RESUME : FILL_LOW);
 
+  // A lane that holds its marker more than 13 entries above the smallest fill
+  // holds an older marker than the others: 8 words of skew, 4 of wander and one
+  // of pointer synchronization make 13.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stale[k] = group[k] && {1'b0, group_fill[k]} > {1'b0, min_fill} + FILL_SPREAD;
+    end
+  end
+
   assign group_changed = group != group_last;
   assign overflow = (gap_event & group) != 4'd0;
 
@@ -82,11 +93,15 @@ module fsa_deskew (
       pop_next = head_valid & ~group;
       if (!aligned) begin
         if (all_frame) begin
-          pop_next = pop_next | group;
           stopped_next = 1'b1;
           // markers met above the resume level are dropped, so that the group starts from
           // drained buffers at the next marker and keeps its margin for skew and wander
-          if (min_fill <= FILL_RESUME) begin
+          if (min_fill > FILL_RESUME) begin
+            pop_next = pop_next | group;
+          end else if (stale != 4'd0) begin
+            pop_next = pop_next | stale;
+          end else begin
+            pop_next = pop_next | group;
             take_next = group;
             aligned_next = 1'b1;
           end

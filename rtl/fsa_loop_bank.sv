@@ -60,20 +60,27 @@ module fsa_loop_bank (
   logic signed [16:0] difference;
   logic signed [16:0] error_integral;
   logic signed [16:0] error_proportional;
+  logic               error_round;
   logic signed [19:0] state_sum;
+  logic [16:0]        whole_mask;
 
   assign difference = signed'({1'b0, held_estimate}) + signed'({2'b11, correction_inverse}) + 17'sd1;
+  assign whole_mask = 17'h1ffff << ki;
 
+  // A positive error of 3 or more adds at least 1 to the integrator, whatever
+  // KI is, so that the loop can rest only 0 to 2 units below the estimate.
   always_ff @(posedge clk) begin
     if (rst) begin
       error_valid <= 1'b0;
       error_integral <= 17'sd0;
       error_proportional <= 17'sd0;
+      error_round <= 1'b0;
       state_sum <= 20'sd0;
     end else begin
       error_valid <= accept;
       error_integral <= difference >>> ki;
       error_proportional <= difference >>> kp;
+      error_round <= difference >= 17'sd3 && (difference & whole_mask) == 17'd0;
       state_sum <= signed'({5'd0, correction}) + 20'(signed'(integrator));
     end
   end
@@ -92,9 +99,13 @@ module fsa_loop_bank (
   logic [14:0]        correction_next;
   logic               filter_valid;
   logic signed [19:0] step;
+  logic               clamp_high;
+  logic               clamp_low;
+  logic signed [19:0] headroom_high;
+  logic signed [19:0] headroom_low;
 
   always_comb begin
-    integrator_sum = 19'(signed'(integrator)) + 19'(error_integral);
+    integrator_sum = 19'(signed'(integrator)) + 19'(error_integral) + 19'(error_round);
     above_range = integrator_sum > 19'sd131071;
     below_range = integrator_sum < -19'sd131072;
     if (above_range) begin
@@ -104,17 +115,26 @@ module fsa_loop_bank (
       step_next = 20'(error_proportional) + IntegratorMin;
       correction_sum = signed'({5'd0, correction}) + 20'(error_proportional) + IntegratorMin;
     end else begin
-      step_next = 20'(error_proportional) + 20'(signed'(integrator)) + 20'(error_integral);
-      correction_sum = state_sum + 20'(error_proportional) + 20'(error_integral);
+      step_next = 20'(error_proportional) + 20'(signed'(integrator)) + 20'(error_integral) + 20'(error_round);
+      correction_sum = state_sum + 20'(error_proportional) + 20'(error_integral) + 20'(error_round);
     end
-    if (correction_sum < 20'sd0) begin
+    clamp_low = correction_sum < 20'sd0;
+    clamp_high = correction_sum > 20'sd32767;
+    if (clamp_low) begin
       correction_next = 15'd0;
-    end else if (correction_sum > 20'sd32767) begin
+    end else if (clamp_high) begin
       correction_next = 15'h7fff;
     end else begin
       correction_next = correction_sum[14:0];
     end
   end
+
+  // anti-windup
+  // When the correction clamps, the part of the step that the clamp removed
+  // comes off the integrator, which then holds the clamp level minus C and the
+  // proportional term. Both values fit 18 bits, so no saturation follows.
+  assign headroom_high = 20'sd32767 - signed'({5'd0, correction}) - 20'(error_proportional);
+  assign headroom_low = -signed'({5'd0, correction}) - 20'(error_proportional);
 
   // The difference reads an inverted copy of the correction. The correction
   // also drives the delay word to the transport and the status port, and those
@@ -133,7 +153,11 @@ module fsa_loop_bank (
       if (error_valid) begin
         correction <= correction_next;
         correction_inverse <= ~correction_next;
-        if (above_range) begin
+        if (clamp_low) begin
+          integrator <= headroom_low[17:0];
+        end else if (clamp_high) begin
+          integrator <= headroom_high[17:0];
+        end else if (above_range) begin
           integrator <= 18'h1ffff;
         end else if (below_range) begin
           integrator <= 18'h20000;
