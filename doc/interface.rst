@@ -234,12 +234,17 @@ It keeps its correction ``C`` (unsigned, 15 bits, 1/64 lag) and integrator
 ``E`` of the followed lane, in order:
 
     | ``err = E - C`` (signed)
-    | ``I = sat18(I + (err >>> KI))``
+    | ``I = sat18(I + g)``
     | ``step = (err >>> KP) + I``
-    | ``C = clamp(C + step, 0, 32767)``
+    | ``S = C + step``
+    | ``C = clamp(S, 0, 32767)``
+    | ``I = I - (S - C)``
 
-where ``>>>`` is an arithmetic shift and ``KP`` and ``KI`` come from the
-register ``LOOP``. The delay word is ``D = C >> 2`` (13 bits): a whole-sample
+where ``>>>`` is an arithmetic shift, ``KP`` and ``KI`` come from the register
+``LOOP``, and ``g`` is ``err >>> KI``, or 1 when that is 0 and ``err`` is 3 or
+more. The last line takes off the integrator what the clamp removed from the
+step, and uses the new ``C``. The loop therefore rests only with ``err`` from 0
+to 2. The delay word is ``D = C >> 2`` (13 bits): a whole-sample
 part ``W = D[12:8]`` (0 to 31 samples) and a code ``c = D[7:0]`` in units of
 1/256 sample. When ``BANK_K.PHASE_EN`` is set, the NCO of bank K also adds
 ``sign_extend(step) <<< BANK_K.PHASE_SHIFT`` to its phase once, in one cycle.

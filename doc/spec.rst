@@ -398,6 +398,16 @@ With the reset values (``KP`` 1, ``KI`` 4) the loop has real poles at 0.85 and
 windows. At the reset frame length of 128 words a window is 256 cycles, and
 the loop settles within 50,000 cycles of the first valid estimate.
 
+Two rules keep the loop from stopping short. The integral term is at least 1
+for every error of 3 or more, whatever ``KI`` is, so the loop rests only with
+the correction 0 to 2 units below the estimate. Because the delay word
+truncates the correction, a rest 2 units below an estimate that is 1 modulo 4
+leaves the delay word 1.25 codes below ``E/4``, and every other rest lies
+within one code. When the correction clamps, the integrator gives up what the
+clamp removed from the step, so it holds ``32767 - C - (err >>> KP)`` at the
+top and ``-C - (err >>> KP)`` at the bottom. Both fit 18 bits, and the
+integrator does not wind up against the clamp near lags 0 and 511.
+
 NCO bank
 --------
 
