@@ -122,6 +122,23 @@ module fsa_wrap_tb;
     return a.correction == b.correction && a.integrator == b.integrator;
   endfunction
 
+  // the bank stays on `target` and comes to rest within two more updates, as the step waits two frames
+  function automatic bit rests_on(input loop_state_t state, input int estimate, input int target,
+                                  output loop_state_t rest);
+    loop_state_t next;
+    for (int h = 0; h <= 2; h++) begin
+      next = loop_update(state, estimate, Kp, Ki);
+      if (delay_word(next) != target)
+        return 1'b0;
+      if (same_state(next, state)) begin
+        rest = state;
+        return 1'b1;
+      end
+      state = next;
+    end
+    return 1'b0;
+  endfunction
+
   // a lag and fraction whose estimate moves the bank from `from` to `target` in one update and holds it there
   function automatic bit find_step(input loop_state_t from, input int previous_peak, input bit acquiring,
                                    input int target, output step_t found);
@@ -129,6 +146,7 @@ module fsa_wrap_tb;
     estimate_t result;
     estimate_t again;
     loop_state_t state;
+    loop_state_t rest;
     for (int lag = target / 16 - 1; lag <= target / 16 + 2; lag++) begin
       for (int late = 0; late < MarkLen; late++) begin
         frame_words(sequence_bits, lag, late, MarkLen, words);
@@ -139,7 +157,7 @@ module fsa_wrap_tb;
         state = loop_update(from, result.estimate, Kp, Ki);
         if (again.estimate != result.estimate || delay_word(state) != target)
           continue;
-        if (!same_state(loop_update(state, result.estimate, Kp, Ki), state))
+        if (!rests_on(state, result.estimate, target, rest))
           continue;
         if (acquiring && acquire(sequence_bits, words, Thresh).estimate != result.estimate)
           continue;
@@ -147,7 +165,7 @@ module fsa_wrap_tb;
         found.late = late;
         found.peak = result.peak;
         found.estimate = result.estimate;
-        found.rest = state;
+        found.rest = rest;
         return 1'b1;
       end
     end
