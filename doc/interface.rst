@@ -47,8 +47,8 @@ Ports
    * - ``frame_tick``
      - in
      - ``clk_core``
-     - Local frame start, a pulse of one or more cycles. Its rising edge
-       restarts the local frame.
+     - Local frame start, a pulse of one or more cycles. Each pulse
+       restarts the local frame (see NCO and interpolator).
    * - ``smpK_i[13:0]``, ``smpK_q[13:0]``
      - out
      - ``clk_core``
@@ -193,7 +193,9 @@ within ``2 * (2 * FRAME_LEN + 8 + n) + 16`` core cycles of the cycle in which
 it left, where n is the number of skips received in that time (292 cycles at
 ``FRAME_LEN`` 64 with two skips).
 
-Lane 0's words reach the configuration parser in order whether or not the
+A lane outside ``LANE_EN`` is read and discarded at one word a slot, and
+``LANE_STS_K`` shows it in state 0 and out of the group. Lane 0's words reach
+the configuration parser in order whether or not lane 0 is enabled or the
 group is aligned, including words discarded during alignment.
 
 Lag estimate
@@ -204,12 +206,15 @@ frame. For a lag l, the window sum is
 
     ``S[l] = sum over j < MARK_LEN, i < 32 of xnor(w_j[i], s[32*j + i + 544 - l])``
 
-where ``w_j`` is the lane's j-th marker word. A lane starts in acquisition. It
-captures one window, searches lags 0 to 511, and takes the peak p as the lag
-of the largest sum, the lowest lag on a tie. Lags 0 and 511 are searched but
-cannot be the peak. The lane then tracks: each following window is evaluated
-at the 16 lags from ``B`` to ``B+15`` with ``B = min(max(p-8, 0), 496)`` from the
-previous peak, and the peak is searched among lags ``B+1`` to ``B+14``.
+where ``w_j`` is the lane's j-th marker word. A lane starts in acquisition.
+Each window that starts while one of its two history SRAMs is free is
+captured, and captured windows are searched in the order of capture. A
+search covers lags 0 to 511 and takes the peak p as the lag of the largest
+sum, the lowest lag on a tie. Lags 0 and 511 are searched but cannot be the
+peak. After a valid search the lane tracks: each following window is
+evaluated at the 16 lags from ``B`` to ``B+15`` with
+``B = min(max(p-8, 0), 496)`` from the previous peak, and the peak is
+searched among lags ``B+1`` to ``B+14``.
 
 The fraction uses the sums beside the peak. With ``a = S[p-1]``, ``c = S[p]``,
 ``b = S[p+1]``, ``e = c - min(a, b)`` and ``d = b - a``,
@@ -242,7 +247,13 @@ where ``>>>`` is an arithmetic shift and ``KP`` and ``KI`` come from the
 register ``LOOP``. The delay word is ``D = C >> 2`` (13 bits): a whole-sample
 part ``W = D[12:8]`` (0 to 31 samples) and a code ``c = D[7:0]`` in units of
 1/256 sample. When ``BANK_K.PHASE_EN`` is set, the NCO of bank K also adds
-``sign_extend(step) <<< BANK_K.PHASE_SHIFT`` to its phase once, in one cycle.
+the phase step ``P = sign_extend(step) <<< BANK_K.PHASE_SHIFT`` to its phase
+once, in one cycle, so that ``phi(t-5) = phi(t-6) + FREQ_K + P``, where t is
+the first output cycle that uses the delay word of the same update. A
+coefficient write that takes the bank's SRAM port in the cycle that would
+read that delay word postpones the read by one cycle, and t with it, so that
+``phi(t-6) = phi(t-7) + FREQ_K + P``. When ``CTRL.NCO_SYNC`` sets ``phi`` to
+zero in the cycle that would include ``P``, ``P`` is lost.
 
 A valid lag estimate of a lane reaches the bank that follows it no more than
 32 cycles after the window's last marker word leaves the elastic buffer's read
@@ -253,9 +264,10 @@ NCO and interpolator
 --------------------
 
 The NCO of bank K has a 32-bit phase ``phi``, zero in reset. Every cycle
-``phi`` advances by ``FREQ_K`` and by the phase step of that cycle. When
-``CTRL.NCO_SYNC`` is set, the cycle after a local frame start (the cycle after
-``frame_tick`` rises) sets ``phi`` to zero instead. The table entry at address
+``phi`` advances by ``FREQ_K`` and by the phase step of that cycle.
+``frame_tick`` first high in cycle r (sampled high at the edge that ends it)
+starts the local frame in cycle r + 3, and when ``CTRL.NCO_SYNC`` is set,
+``phi`` is zero in that cycle. The table entry at address
 ``phi[31:25]`` gives the sample ``x``: I in entry bits 13 to 0 and Q in bits
 29 to 16.
 
@@ -276,10 +288,11 @@ coefficient phases in use have been written, which ``smp_valid`` does not
 track.
 
 ``smp_valid[K]`` is high when ``BANK_EN[K]`` is set, the core is out of reset,
-and 48 cycles or more have passed since the later of the reset release, the
-setting of ``BANK_EN[K]``, and the last write to bank K's table or
-coefficients. A table or coefficient write uses the SRAM's only port in its
-cycle, and the read that it displaces makes no sample valid.
+and 48 cycles or more have passed since the later of the fourth rising edge of
+``clk_core`` after ``rst_n`` rises, the setting of ``BANK_EN[K]``, and the last
+write to bank K's table or coefficients. A table or coefficient write uses
+the SRAM's only port in its cycle, and the read that it displaces makes no
+sample valid.
 
 Configuration packets
 ---------------------
@@ -305,8 +318,9 @@ header.
 
 A write of one data word writes a register. A write of two data words writes
 one 64-bit table or coefficient entry, the first word giving bits 31 to 0 and
-the second bits 63 to 32. Its address must be even. A register write with two
-words, or a table write with one, is malformed.
+the second bits 63 to 32. A register write with two words, a table or
+coefficient write with one, and a two-word write to an odd address are
+malformed.
 
 A write is committed only after its last data word has been received intact.
 The packet is aborted, and nothing of it is written, when the header is
@@ -314,6 +328,8 @@ malformed, when a word that is not ``CFG`` arrives before the last word, when
 a word fails its buffer parity, when the write-side sequence count shows a
 gap, or when lane 0 or the core is reset. Each abort increments
 ``ERRORS.ABORTS``. After an abort the next ``CFG`` word is taken as a header.
+A ``CFG`` word outside a packet that fails its buffer parity or follows a
+sequence gap is dropped and counted in ``ERRORS.ABORTS``.
 
 A read returns the register's value on ``sts_data`` with ``sts_valid`` high
 for one cycle, 2 to 4 cycles after its header word reaches the parser. Reads
@@ -335,7 +351,8 @@ Address map
      - Registers.
    * - ``0x1000`` to ``0x1FFF``
      - NCO tables. Bits 11 to 9 select the bank (0 to 3, or 4 for all four
-       at once), bits 7 to 1 the entry, and bit 0 is zero. Bit 8 is zero.
+       at once), bits 7 to 1 the entry, and bit 0 is zero. A write with
+       bit 8 set is committed and has no effect.
    * - ``0x2000`` to ``0x2FFF``
      - Interpolator coefficients. Bits 11 to 9 select the bank (0 to 3, or 4
        for all four), bits 8 to 1 the phase, and bit 0 is zero.
@@ -369,7 +386,7 @@ Registers
      - ``FRAME``
      - RW
      - ``0x00200080``
-     - [9:0] ``FRAME_LEN`` (48 to 1023), [24:16] ``MARK_LEN`` (8 to 255, and
+     - [9:0] ``FRAME_LEN`` (48 to 1023), [23:16] ``MARK_LEN`` (8 to 255, and
        at most ``FRAME_LEN`` minus 16).
    * - ``0x03``
      - ``SEED``
@@ -398,8 +415,9 @@ Registers
      - 0
      - [1:0] state (0 idle or reset, 1 acquisition, 2 tracking), [2] in the
        aligned group, [3] overflow seen since the last read of this register,
-       [15:4] local frame slot at which the lane's last ``FRAME`` was read,
-       [31:16] peak sum ``c`` of the last window.
+       [13:4] slots since the local frame started, counted from 0 and held
+       at 1023, when the lane's last ``FRAME`` was read, [31:16] peak sum
+       ``c`` of the last window.
    * - ``0x14`` + K
      - ``LAG_K``
      - RO
@@ -415,11 +433,15 @@ Registers
      - RO
      - 0
      - Saturating counters: [7:0] ``ABORTS``, [15:8] parity errors,
-       [23:16] sequence gaps, [31:24] realignments.
+       [23:16] sequence gaps, [31:24] realignments. Realignments count
+       failed marker checks and overflows of lanes in the aligned group, and
+       not the alignment after a reset or after a change of the group's
+       members.
 
-A register write takes effect in the cycle after the packet's last word is
-committed. A lane's status fields that change in the same cycle as a read of
-them are returned with their value before the change.
+Bits outside the named fields read as zero and ignore writes. A register
+write takes effect in the cycle after the packet's last word is committed. A
+lane's status fields that change in the same cycle as a read of them are
+returned with their value before the change.
 
 Shared resources
 ----------------
@@ -439,7 +461,9 @@ Shared resources
      - All four banks are written in the same cycle, each as above.
    * - Register write and the unit that uses the register
      - The unit sees the new value from the next cycle on. A ``FRAME`` or
-       ``SEED`` change applies from the next frame marker of each lane.
+       ``SEED`` change applies from the next frame marker of each lane. An
+       update that is under way in the loop when ``BANK_K`` or ``LOOP``
+       changes completes, with the old or the new value of each field.
    * - Read and write of the same register in successive packets
      - In packet order.
    * - Two lag updates for banks that follow the same lane

@@ -228,8 +228,10 @@ the scan chains.
      - Lane K's buffer is flushed and its words dropped. Lane K leaves the
        deskew group, and the group realigns without it. Correlator K returns
        to acquisition. A bank that follows lane K holds its correction until
-       the lane tracks again. For lane 0, the parser returns to idle and
-       discards a partial packet. Other lanes and banks run on.
+       the lane tracks again. An estimate that reached the loop before the
+       lane's reset reached the core still updates the bank. For lane 0, the
+       parser returns to idle and discards a partial packet. Other lanes and
+       banks run on.
 
 Buffer restart handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
