@@ -208,13 +208,13 @@ frame. For a lag l, the window sum is
 
 where ``w_j`` is the lane's j-th marker word. A lane starts in acquisition.
 Each window that starts while one of its two history SRAMs is free is
-captured, and captured windows are searched in the order of capture. A
-search covers lags 0 to 511 and takes the peak p as the lag of the largest
-sum, the lowest lag on a tie. Lags 0 and 511 are searched but cannot be the
-peak. After a valid search the lane tracks: each following window is
-evaluated at the 16 lags from ``B`` to ``B+15`` with
-``B = min(max(p-8, 0), 496)`` from the previous peak, and the peak is
-searched among lags ``B+1`` to ``B+14``.
+captured, and captured windows are searched in the order of capture, each
+against the ``SEED`` in force at its own ``FRAME`` word. A search covers lags
+0 to 511 and takes the peak p as the lag of the largest sum, the lowest lag
+on a tie. Lags 0 and 511 are searched but cannot be the peak. After a valid
+search the lane tracks: each following window is evaluated at the 16 lags
+from ``B`` to ``B+15`` with ``B = min(max(p-8, 0), 496)`` from the previous
+peak, and the peak is searched among lags ``B+1`` to ``B+14``.
 
 The fraction uses the sums beside the peak. With ``a = S[p-1]``, ``c = S[p]``,
 ``b = S[p+1]``, ``e = c - min(a, b)`` and ``d = b - a``,

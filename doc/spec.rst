@@ -366,7 +366,9 @@ steps once per marker word. The sums are accumulated over the window in 16
 registers of 14 bits.
 
 In acquisition, the window is captured into one history SRAM, two words to an
-entry, while the other SRAM may be replayed. The captured window is then
+entry, while the other SRAM may be replayed. The correlator keeps the seed of
+each history SRAM's window beside its length and gives it to the sequence
+generator during that window's replays. The captured window is then
 replayed at one word per cycle in 37 passes with bases ``14*n`` (n from 0 to
 36), which covers lags 0 to 519. Each pass contributes its peak candidates at
 its lags ``B+1`` to ``B+14`` that lie between 1 and 510, with the lags beside
