@@ -174,14 +174,17 @@ as one group. After reset, after a lane joins or leaves the group, and after
 any misalignment, the group aligns. In alignment each lane's words are read
 and discarded until a ``FRAME`` word is at its head, and then the lane waits.
 When every lane of the group has a ``FRAME`` at its head and the lane with
-the least fill holds at most 16 entries, the group is aligned, and from then
-on one word of every lane is read in the same slot. The group reads a slot
-only when every lane has a word, and when the lane with the least fill holds
-at least 14 entries, resuming after a stop only at 16. Up to 8 words of
-lane-to-lane skew are absorbed, with 4 words of wander at ±200 ppm, after any
-realignment as after reset. At every frame marker the alignment is checked
-again: if the lanes do not all show ``FRAME`` in the same slot, the
-realignment counter increments and the group aligns again.
+the least fill holds at most 16 entries, a lane whose fill is more than 13
+above the least fill holds an older marker than the others. It drops that
+marker and hunts for its next one, while the other lanes wait at theirs.
+Otherwise the group is aligned, and from then on one word of every lane is
+read in the same slot. The group reads a slot only when every lane has a
+word, and when the lane with the least fill holds at least 14 entries,
+resuming after a stop only at 16. Up to 8 words of lane-to-lane skew are
+absorbed, with 4 words of wander at ±200 ppm, after any realignment as after
+reset. At every frame marker the alignment is checked again: if the lanes do
+not all show ``FRAME`` in the same slot, the realignment counter increments
+and the group aligns again.
 
 When every lane shows ``FRAME`` but the least fill is above 16 entries, as
 after an overflow when the markers are already in the buffers, those markers

@@ -290,15 +290,31 @@ Deskew
 fill, and decides once per slot. In alignment every lane of the group drops
 the words at its head until a ``FRAME`` is there. The lane drops them itself,
 one per core cycle, because a lane that is popped once per slot only keeps
-pace with its input, so a full lane would never drain. When every lane of the group shows ``FRAME``
-and the smallest fill is at most 16, all are taken in the same slot and the
-group is aligned, stopped until the smallest fill reaches 16. Aligned, the group takes
-one word from every lane in a slot when every lane has one and the smallest
-fill is at least 14, resuming after a stop at 16. The lane that arrives last
-thus runs near 16 entries and an earlier lane holds its skew on top, up to 8
-words, with 4 words of ppm wander on either side within 32 entries. A frame
-marker that is not seen on every lane in the same slot, an overflow, or a
-change of the group's members starts alignment again.
+pace with its input, so a full lane would never drain.
+
+When every lane of the group shows ``FRAME`` and the smallest fill is at most
+16, the spread rule compares each fill with the smallest. The copies of one
+frame's marker lie within 13 entries of each other: 8 words of skew, 4 words
+of wander and one word of pointer synchronization. A lane whose fill is more
+than 13 above the smallest therefore holds an older marker than the others,
+such as an extra or misplaced one. It drops that marker and hunts for its
+next one, while the other lanes wait at theirs. Otherwise all are taken in
+the same slot and the group is aligned, stopped until the smallest fill
+reaches 16.
+Aligned, the group takes one word from every lane in a slot when every lane
+has one and the smallest fill is at least 14, resuming after a stop at 16.
+The lane that arrives last thus runs near 16 entries and an earlier lane
+holds its skew on top, up to 8 words, with 4 words of ppm wander on either
+side within 32 entries. A frame marker that is not seen on every lane in the
+same slot, an overflow, or a change of the group's members starts alignment
+again.
+
+A marker taken with a spread of 13 or less leaves the earliest lane at most
+29 entries when the group resumes at 16, below the early level of 30 and the
+32 entries. Taken with a larger spread, the lane with the older marker would
+resume at 30 or more, and wander would then overflow it. An extra or
+misplaced marker therefore does not make a lane overflow after the
+realignment.
 
 When every lane shows ``FRAME`` but the smallest fill is above 16, the
 markers are popped in that slot without being taken. The group stays
@@ -322,15 +338,28 @@ any that the other lanes still hold, and waiting on it would overflow the
 buffer.
 
 Realignment ends at the first frame marker that reaches every lane with the
-smallest fill at most 16, so a lane that leaves the group through an overflow
-or a misplaced marker rejoins within two frames. When alignment starts, a lane holds at most 35 words (32 entries
-and three in the read pipeline). It drops them at one per cycle while new
-words arrive at one per slot, so it meets every later marker at its head
-within 35 cycles plus half the time since the start, which lies inside the
-bound below. A marker is sent every ``FRAME_LEN`` words, the lanes are at most
-8 words apart, and the skips received in that time add n words. One set of
-markers can be dropped above the resume level, which adds one frame. The
-buffer write, the pointer synchronizer, the read pipeline and the slot
+smallest fill at most 16 and the other fills within 13 of it, so a lane that
+leaves the group through an overflow or a misplaced marker rejoins within two
+frames. When alignment starts, a lane holds at most 35 words (32 entries and
+three in the read pipeline). It drops them at one per cycle while new words
+arrive at one per slot, so it meets every later marker at its head within 35
+cycles plus half the time since the start, which lies inside the bound below.
+A marker is sent every ``FRAME_LEN`` words, the lanes are at most 8 words
+apart, and the skips received in that time add n words.
+
+Markers that arrive after the start have no word lost behind them, so the
+copies of one frame's marker among them lie within 13 entries of each other.
+The spread rule therefore drops only a marker that was already in the
+buffers at the start, where an overflow may have lost words behind one copy,
+or an extra or misplaced marker. A lane that drops one meets its next marker
+within 35 cycles, or when that marker arrives, while the other lanes wait at
+theirs. One set of the markers that arrive after the start can thus be
+dropped, when the words left from before the start or that wait hold the
+lanes above the resume level, or when the wait brings one of them to the
+early level. This adds one frame. The set after it reaches every lane with at
+most 11 words behind it and within 13 entries of each other, and is taken.
+
+The buffer write, the pointer synchronizer, the read pipeline and the slot
 decision take about 12 cycles, and a status read that shows the membership at
 most 4 more. ``LANE_STS_K`` therefore shows the lane in the group again within
 
