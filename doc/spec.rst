@@ -1068,10 +1068,10 @@ SymbiYosys, on one thread within 30 minutes. A time-out or an undecided
 result fails. Each case is also run on a mutation of the same module that
 changes an output, and must end in a counterexample.
 
-After an overflow the group realigns on a frame marker that is already in
-the buffers, so it restarts with fills near 25 entries rather than 16, and
-only skips bring them down again. ``test=overflow`` does not show a second
-overflow from this.
+After an overflow the markers already in the buffers are dropped above the
+resume level (section Deskew), so the group restarts at the next marker with
+the least fill at 16 or below. ``test=overflow`` checks that the latest lane
+holds 14 to 18 entries at its marker two frames after the rejoin.
 
 ``test=overflow`` polls ``LANE_STS_0`` after every write and read pair on
 lane 0 and holds the rejoin to the bound under Deskew. It counts from the
