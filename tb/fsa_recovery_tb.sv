@@ -1,0 +1,978 @@
+`timescale 1ns / 1ps
+
+module fsa_recovery_tb;
+  import fsa_model_pkg::*;
+
+  // ports
+
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] rclk = 4'b0;
+  logic [3:0] lane_rst_n = 4'b0;
+  logic [31:0] lane_data [4];
+  logic [3:0] lane_ctl [4];
+  logic frame_tick = 1'b0;
+  logic [13:0] smp_i [4];
+  logic [13:0] smp_q [4];
+  logic [3:0] smp_valid;
+  logic [31:0] sts_data;
+  logic sts_valid;
+  logic clk_scan = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'b0;
+  logic [15:0] scan_out;
+
+  fsa_top dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .rclk0(rclk[0]),
+    .rclk1(rclk[1]),
+    .rclk2(rclk[2]),
+    .rclk3(rclk[3]),
+    .lane0_rst_n(lane_rst_n[0]),
+    .lane1_rst_n(lane_rst_n[1]),
+    .lane2_rst_n(lane_rst_n[2]),
+    .lane3_rst_n(lane_rst_n[3]),
+    .lane0_data(lane_data[0]),
+    .lane0_ctl(lane_ctl[0]),
+    .lane1_data(lane_data[1]),
+    .lane1_ctl(lane_ctl[1]),
+    .lane2_data(lane_data[2]),
+    .lane2_ctl(lane_ctl[2]),
+    .lane3_data(lane_data[3]),
+    .lane3_ctl(lane_ctl[3]),
+    .frame_tick(frame_tick),
+    .smp0_i(smp_i[0]),
+    .smp0_q(smp_q[0]),
+    .smp1_i(smp_i[1]),
+    .smp1_q(smp_q[1]),
+    .smp2_i(smp_i[2]),
+    .smp2_q(smp_q[2]),
+    .smp3_i(smp_i[3]),
+    .smp3_q(smp_q[3]),
+    .smp_valid(smp_valid),
+    .sts_data(sts_data),
+    .sts_valid(sts_valid),
+    .clk_scan(clk_scan),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name = "marker_error";
+  real period_ns = 0.888;
+  longint cycle = 0;
+  longint watchdog_cycles = 100000;
+  bit failed = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!failed)
+      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // clocks
+
+  // the chassis word rate lies below the slowest lane, so every lane sends skips of its own
+  real lane_ppm [4] = '{200.0, -200.0, 80.0, -130.0};
+  real chassis_ppm = -230.0;
+  real lane_offset_ns [4] = '{0.17, 0.46, 0.79, 1.12};
+  int tx_skew [4] = '{0, 8, 3, 5};
+
+  task automatic run_core_clock();
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_lane_clock(input int k);
+    real edge_ns;
+    edge_ns = $realtime + lane_offset_ns[k];
+    forever begin
+      edge_ns += period_ns / (1.0 + lane_ppm[k] * 1.0e-6);
+      #(edge_ns - $realtime);
+      rclk[k] = ~rclk[k];
+    end
+  endtask
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic run_watchdog();
+    wait (cycle > watchdog_cycles);
+    fail("watchdog");
+  endtask
+
+  // the local frame restarts well before its slot count saturates at 1023
+  longint ticks [$];
+
+  task automatic run_frame_tick();
+    forever begin
+      @(negedge clk_core);
+      frame_tick = 1'b1;
+      ticks.push_back(cycle);
+      @(negedge clk_core);
+      frame_tick = 1'b0;
+      wait_cycles(1800);
+    end
+  endtask
+
+  // frame formats
+
+  // a format holds from chassis word `start` on, and a frame length of zero sends no frames
+  typedef struct {
+    longint start;
+    longint first_frame;
+    int frame_len;
+    int mark_len;
+  } format_t;
+
+  format_t formats [$];
+
+  function automatic format_t format_at(input longint index);
+    format_t found;
+    found = formats[0];
+    foreach (formats[m])
+      if (formats[m].start <= index)
+        found = formats[m];
+    return found;
+  endfunction
+
+  // lane changes and seed changes take effect from a frame number on
+
+  typedef struct {
+    longint from;
+    int value;
+  } change_t;
+
+  change_t lag_changes [4][$];
+  change_t seed_changes [$];
+
+  function automatic int value_at(ref change_t changes [$], input longint frame);
+    int value;
+    value = changes[0].value;
+    foreach (changes[m])
+      if (changes[m].from <= frame)
+        value = changes[m].value;
+    return value;
+  endfunction
+
+  function automatic void set_lag(input int k, input longint from, input int lag);
+    change_t change;
+    change.from = from;
+    change.value = lag;
+    lag_changes[k].push_back(change);
+  endfunction
+
+  // lane transmitters
+
+  longint tx_next [4] = '{0, 0, 0, 0};
+  longint lane_frame [4] = '{-1, -1, -1, -1};
+  longint skips_sent [4] = '{0, 0, 0, 0};
+  int noise_every = 0;
+  longint noise_frames [4] = '{0, 0, 0, 0};
+  logic [31:0] frame_marks [4][256];
+  bit marks_known [4] = '{0, 0, 0, 0};
+  int marks_lag [4];
+  int marks_len [4];
+  logic [30:0] marks_seed [4];
+
+  // one misplaced FRAME: an extra one on a data word, or the frame's own marker moved to a later word
+  int error_lane = -1;
+  longint error_frame = -1;
+  int error_position = 0;
+  bit error_moved = 1'b0;
+
+  function automatic real chassis_word_ns();
+    return 2.0 * period_ns / (1.0 + chassis_ppm * 1.0e-6);
+  endfunction
+
+  function automatic longint chassis_due(input int k);
+    return longint'($floor($realtime / chassis_word_ns())) - tx_skew[k];
+  endfunction
+
+  function automatic void prepare_frame(input int k, input longint frame, input int mark_len);
+    logic [31:0] bits [];
+    logic [31:0] words [];
+    logic [30:0] seed;
+    int lag;
+    lane_frame[k] = frame;
+    if (noise_every > 0 && $urandom_range(0, noise_every - 1) == 0) begin
+      for (int j = 0; j < mark_len; j++)
+        frame_marks[k][j] = $urandom;
+      marks_known[k] = 1'b0;
+      noise_frames[k]++;
+      return;
+    end
+    seed = 31'(value_at(seed_changes, frame));
+    lag = value_at(lag_changes[k], frame);
+    if (marks_known[k] && seed == marks_seed[k] && lag == marks_lag[k] && mark_len == marks_len[k])
+      return;
+    marker_sequence(seed, sequence_length(mark_len), bits);
+    frame_words(bits, lag, 0, mark_len, words);
+    for (int j = 0; j < mark_len; j++)
+      frame_marks[k][j] = words[j];
+    marks_known[k] = 1'b1;
+    marks_seed[k] = seed;
+    marks_lag[k] = lag;
+    marks_len[k] = mark_len;
+  endfunction
+
+  // packets on lane 0
+
+  typedef struct {
+    int length;
+    logic [31:0] data [3];
+    int read_id;
+    bit new_seed;
+  } packet_t;
+
+  typedef struct {
+    logic [31:0] value;
+    longint at;
+    longint skips [4];
+  } result_t;
+
+  packet_t packets [$];
+  int packet_position = 0;
+  int reads [$];
+  result_t results [int];
+  longint read_sent [int];
+  int next_read_id = 0;
+
+  // a write ends 8 words ahead of the next marker, so that it is committed before that marker reaches the core
+  function automatic bit packet_fits(input longint index, input format_t format, input int position,
+                                     input longint frame);
+    int length;
+    int margin;
+    if (packets.size() == 0)
+      return 1'b0;
+    if (packet_position > 0)
+      return 1'b1;
+    length = packets[0].length;
+    margin = (packets[0].read_id < 0) ? 8 : 0;
+    if (format.frame_len == 0)
+      return format_at(index + length + margin).start == format.start;
+    if (position <= format.mark_len || position + length + margin > format.frame_len)
+      return 1'b0;
+    if (error_lane == 0 && frame == error_frame && error_position >= position &&
+        error_position < position + length)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void take_packet_word(input longint next_frame, output logic [3:0] ctl,
+                                           output logic [31:0] data);
+    change_t change;
+    ctl = CtlCfg;
+    data = packets[0].data[packet_position];
+    packet_position++;
+    if (packet_position < packets[0].length)
+      return;
+    if (packets[0].read_id >= 0)
+      read_sent[packets[0].read_id] = cycle;
+    if (packets[0].new_seed) begin
+      change.from = next_frame;
+      change.value = int'(packets[0].data[1][30:0]);
+      seed_changes.push_back(change);
+    end
+    void'(packets.pop_front());
+    packet_position = 0;
+  endfunction
+
+  function automatic void chassis_word(input int k, input longint index, output logic [3:0] ctl,
+                                       output logic [31:0] data);
+    format_t format;
+    int position;
+    longint frame;
+    format = format_at(index);
+    ctl = CtlData;
+    data = $urandom;
+    if (format.frame_len == 0) begin
+      if (k == 0 && packet_fits(index, format, 0, -1))
+        take_packet_word(format.first_frame, ctl, data);
+      return;
+    end
+    position = int'((index - format.start) % format.frame_len);
+    frame = format.first_frame + (index - format.start) / format.frame_len;
+    if (position == 0) begin
+      prepare_frame(k, frame, format.mark_len);
+      ctl = CtlFrame;
+    end else if (position <= format.mark_len) begin
+      ctl = CtlMark;
+      data = frame_marks[k][position - 1];
+    end else if (k == 0 && packet_fits(index, format, position, frame)) begin
+      take_packet_word(frame + 1, ctl, data);
+    end
+    if (k == error_lane && frame == error_frame) begin
+      if (position == error_position)
+        ctl = CtlFrame;
+      else if (position == 0 && error_moved)
+        ctl = CtlData;
+    end
+  endfunction
+
+  task automatic run_transmitter(input int k);
+    logic [3:0] ctl;
+    logic [31:0] data;
+    forever begin
+      @(negedge rclk[k]);
+      ctl = CtlSkip;
+      data = $urandom;
+      if (tx_next[k] <= chassis_due(k)) begin
+        chassis_word(k, tx_next[k], ctl, data);
+        tx_next[k]++;
+      end
+      if (ctl == CtlSkip)
+        skips_sent[k]++;
+      lane_ctl[k] = ctl;
+      lane_data[k] = data;
+    end
+  endtask
+
+  // a new format starts at the first frame boundary that no lane has reached
+  function automatic void change_format(input int frame_len, input int mark_len);
+    format_t last;
+    format_t next;
+    longint ahead;
+    longint frames;
+    last = formats[formats.size() - 1];
+    ahead = tx_next[0];
+    for (int k = 1; k < 4; k++)
+      if (tx_next[k] > ahead)
+        ahead = tx_next[k];
+    ahead += 8;
+    next.start = ahead;
+    next.first_frame = last.first_frame;
+    if (last.frame_len > 0) begin
+      frames = (ahead - last.start + last.frame_len - 1) / last.frame_len;
+      next.start = last.start + frames * last.frame_len;
+      next.first_frame = last.first_frame + frames;
+    end
+    next.frame_len = frame_len;
+    next.mark_len = mark_len;
+    formats.push_back(next);
+  endfunction
+
+  // status reads
+
+  function automatic int request_read(input int address);
+    packet_t packet;
+    packet.length = 1;
+    packet.data[0] = read_header(address);
+    packet.read_id = next_read_id;
+    packet.new_seed = 1'b0;
+    packets.push_back(packet);
+    reads.push_back(next_read_id);
+    return next_read_id++;
+  endfunction
+
+  function automatic void write_register(input int address, input logic [31:0] data);
+    packet_t packet;
+    packet.length = 2;
+    packet.data[0] = write_header(address, 1);
+    packet.data[1] = data;
+    packet.read_id = -1;
+    packet.new_seed = address == AddrSeed;
+    packets.push_back(packet);
+  endfunction
+
+  always @(negedge clk_core) begin
+    result_t result;
+    if (sts_valid === 1'b1) begin
+      if (reads.size() == 0)
+        fail($sformatf("status result 0x%08h with no read outstanding", sts_data));
+      else begin
+        result.value = sts_data;
+        result.at = cycle;
+        result.skips = skips_sent;
+        results[reads.pop_front()] = result;
+      end
+    end
+  end
+
+  task automatic wait_result(input int id);
+    longint start;
+    start = cycle;
+    while (!results.exists(id)) begin
+      wait_cycles(2);
+      if (read_sent.exists(id) && cycle - read_sent[id] > 400)
+        fail($sformatf("a status read sent on lane 0 in cycle %0d gets no result", read_sent[id]));
+      if (cycle - start > 20000)
+        fail("status reads stall");
+    end
+  endtask
+
+  task automatic read_value(input int address, output logic [31:0] value);
+    int id;
+    id = request_read(address);
+    wait_result(id);
+    value = results[id].value;
+  endtask
+
+  task automatic wait_packets();
+    longint start;
+    start = cycle;
+    while (packets.size() > 0 || reads.size() > 0) begin
+      wait_cycles(4);
+      if (cycle - start > 20000)
+        fail("packets or reads stall");
+    end
+  endtask
+
+  task automatic wait_frame(input longint frame);
+    while (lane_frame[0] < frame)
+      wait_cycles(4);
+  endtask
+
+  // run steps
+
+  task automatic start_run();
+    format_t idle;
+    change_t seed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int k = 0; k < 4; k++) begin
+      lane_data[k] = '0;
+      lane_ctl[k] = CtlSkip;
+    end
+    idle.start = 0;
+    idle.first_frame = 0;
+    idle.frame_len = 0;
+    idle.mark_len = 0;
+    formats.push_back(idle);
+    seed.from = 0;
+    seed.value = int'(31'h2AC3E5F1);
+    seed_changes.push_back(seed);
+  endtask
+
+  task automatic start_clocks_and_lanes();
+    fork
+      run_core_clock();
+      run_lane_clock(0);
+      run_lane_clock(1);
+      run_lane_clock(2);
+      run_lane_clock(3);
+      run_transmitter(0);
+      run_transmitter(1);
+      run_transmitter(2);
+      run_transmitter(3);
+      run_watchdog();
+    join_none
+  endtask
+
+  task automatic reset_dut();
+    wait_cycles(24);
+    lane_rst_n = 4'b1111;
+    wait_cycles(3);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    wait_cycles(30);
+  endtask
+
+  function automatic logic [31:0] frame_register(input int frame_len, input int mark_len);
+    return {7'b0, 9'(mark_len), 6'b0, 10'(frame_len)};
+  endfunction
+
+  task automatic wait_group(input longint limit, input bit tracking);
+    logic [31:0] status;
+    bit ready;
+    longint start;
+    start = cycle;
+    do begin
+      ready = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        read_value(AddrLaneSts + k, status);
+        if (!status[2] || (tracking && status[1:0] != 2'd2))
+          ready = 1'b0;
+      end
+      if (cycle - start > limit)
+        fail($sformatf("the lanes are not %s within %0d cycles", tracking ? "tracking in the group" : "aligned",
+                       limit));
+      if (!ready)
+        wait_cycles(64);
+    end while (!ready);
+  endtask
+
+  function automatic int code_distance(input logic [31:0] delay, input int lag);
+    int distance;
+    distance = int'(delay[12:0]) - 16 * lag;
+    return (distance < 0) ? -distance : distance;
+  endfunction
+
+  // misplaced markers
+
+  int rejoin_worst = 0;
+  int rejoin_limit_at_worst = 0;
+  int errors_unseen = 0;
+  int takes_unmatched = 0;
+
+  // LANE_STS_K gives the local frame slot s of the lane's last FRAME take. The slot count starts two or three
+  // cycles after the tick, so the take lies between tick + 2s + 2 and tick + 2s + 4, and the latest is used.
+  function automatic longint take_cycle(input logic [31:0] status, input longint at);
+    longint slot;
+    longint found;
+    slot = longint'(status[13:4]);
+    found = -1;
+    foreach (ticks[m])
+      if (ticks[m] + 2 * slot + 2 <= at)
+        found = ticks[m] + 2 * slot + 4;
+    return found;
+  endfunction
+
+  task automatic misplace_marker(input int e, input int frame_len, input int mark_len);
+    int k;
+    int polls [$];
+    int poll_lane [$];
+    int lane;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    string what;
+    longint frame;
+    int episode_worst;
+    int episode_limit;
+
+    k = e % 4;
+    error_moved = (e / 4) % 2 == 1;
+    error_position = error_moved ? $urandom_range(1, frame_len - 1) : $urandom_range(mark_len + 1, frame_len - 1);
+    read_value(AddrErrors, errors_before);
+    frame = lane_frame[k] + 2;
+    error_frame = frame;
+    error_lane = k;
+    what = $sformatf("%s at word %0d of frame %0d on lane %0d (FRAME_LEN %0d)",
+                     error_moved ? "marker moved" : "extra marker", error_position, frame, k, frame_len);
+
+    // every lane's status is polled in turn until five frames after the error
+    lane = 0;
+    while (lane_frame[0] < frame + 5) begin
+      if (packets.size() < 2) begin
+        polls.push_back(request_read(AddrLaneSts + lane));
+        poll_lane.push_back(lane);
+        lane = (lane + 1) % 4;
+      end
+      wait_cycles(2);
+    end
+    error_lane = -1;
+
+    // a read whose header was dropped on lane 0 leaves the later results unmatched
+    wait_cycles(400);
+    if (reads.size() > 0) begin
+      int lost;
+      lost = reads.size();
+      reads.delete();
+      read_value(AddrErrors, errors_after);
+      fail($sformatf("%0d status reads get no result after the %s, ERRORS 0x%08h -> 0x%08h", lost, what,
+                     errors_before, errors_after));
+    end
+
+    // Each lane is timed from the last poll that shows it in the group before it leaves to the take that
+    // starts its final stretch back. A status is sampled 2 to 4 cycles before its result, and n is taken as
+    // the most skips that any lane sent in that time.
+    episode_worst = -1;
+    episode_limit = 0;
+    for (int j = 0; j < 4; j++) begin
+      result_t left;
+      result_t back;
+      result_t r;
+      int back_index;
+      bit have_left;
+      bit out_seen;
+      longint take;
+      longint skips;
+      int limit;
+      int rejoin;
+      have_left = 1'b0;
+      out_seen = 1'b0;
+      back_index = -1;
+      foreach (polls[m]) begin
+        if (poll_lane[m] != j)
+          continue;
+        r = results[polls[m]];
+        if (r.value[3])
+          fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, after the %s", j, r.value, what));
+        if (r.value[2]) begin
+          if (!out_seen) begin
+            left = r;
+            have_left = 1'b1;
+          end else if (back_index < 0) begin
+            back = r;
+            back_index = m;
+          end
+        end else begin
+          out_seen = 1'b1;
+          back_index = -1;
+        end
+      end
+      if (!have_left)
+        fail($sformatf("lane %0d is not in the group before the %s", j, what));
+      if (!out_seen)
+        continue;
+      if (back_index < 0)
+        fail($sformatf("lane %0d is not back in the group five frames after the %s", j, what));
+
+      // the frame slot can follow the membership by a cycle, so a later poll of the stretch may carry it
+      take = -1;
+      for (int m = back_index; m < polls.size() && take < 0; m++) begin
+        if (poll_lane[m] != j)
+          continue;
+        r = results[polls[m]];
+        take = take_cycle(r.value, r.at - 2);
+        if (take < left.at - 4)
+          take = -1;
+      end
+      if (take < 0) begin
+        take = back.at - 2;
+        takes_unmatched++;
+      end else if (take > back.at)
+        take = back.at;
+      skips = 0;
+      for (int i = 0; i < 4; i++)
+        if (back.skips[i] - left.skips[i] > skips)
+          skips = back.skips[i] - left.skips[i];
+      limit = 2 * (2 * frame_len + 8 + int'(skips)) + 16;
+      rejoin = int'(take - (left.at - 4));
+      if (rejoin > limit)
+        fail($sformatf("lane %0d is back in the group %0d cycles after it left, limit %0d, after the %s", j,
+                       rejoin, limit, what));
+      if (rejoin > episode_worst) begin
+        episode_worst = rejoin;
+        episode_limit = limit;
+      end
+    end
+    if (episode_worst < 0)
+      errors_unseen++;
+    if (episode_worst > rejoin_worst) begin
+      rejoin_worst = episode_worst;
+      rejoin_limit_at_worst = episode_limit;
+    end
+
+    read_value(AddrErrors, errors_after);
+    if (errors_after[23:8] != errors_before[23:8])
+      fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it", errors_after, what, errors_before));
+    note($sformatf("%s: back within %0d cycles (limit %0d), ERRORS 0x%08h -> 0x%08h", what, episode_worst,
+                   episode_limit, errors_before, errors_after));
+  endtask
+
+  task automatic run_marker_errors(input int frame_len, input int mark_len, input int count);
+    logic [31:0] status;
+    write_register(AddrFrame, frame_register(frame_len, mark_len));
+    wait_packets();
+    change_format(frame_len, mark_len);
+    wait_group(20000, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      read_value(AddrLaneSts + k, status);
+      if (status[3])
+        fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, before any marker error", k, status));
+    end
+    rejoin_worst = 0;
+    errors_unseen = 0;
+    takes_unmatched = 0;
+    for (int e = 0; e < count; e++)
+      misplace_marker(e, frame_len, mark_len);
+    note($sformatf("FRAME_LEN %0d: %0d marker errors, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   frame_len, count, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
+  endtask
+
+  task automatic test_marker_error();
+    int low;
+    int high;
+    watchdog_cycles = 200000;
+    for (int k = 0; k < 4; k++) begin
+      tx_skew[k] = $urandom_range(0, 8);
+      set_lag(k, 0, 60 + 97 * k);
+    end
+    // the skew spans the full 8 words between two lanes drawn at random
+    low = $urandom_range(0, 3);
+    high = (low + $urandom_range(1, 3)) % 4;
+    tx_skew[low] = 0;
+    tx_skew[high] = 8;
+    note($sformatf("skew %0d %0d %0d %0d words", tx_skew[0], tx_skew[1], tx_skew[2], tx_skew[3]));
+    start_clocks_and_lanes();
+    fork
+      run_frame_tick();
+    join_none
+    reset_dut();
+    run_marker_errors(128, 8, 24);
+    run_marker_errors(48, 8, 32);
+  endtask
+
+  // SEED rewritten while acquisitions replay their windows
+
+  task automatic test_replay_seed();
+    localparam int Lags [4] = '{37, 160, 293, 455};
+    logic [30:0] seeds [$];
+    int expected [4][$];
+    logic [31:0] bits [];
+    logic [31:0] words [];
+    estimate_t result;
+    int polls [$];
+    longint next_write;
+    int writes;
+    int valid_reads;
+    logic [31:0] value;
+    bit known;
+
+    watchdog_cycles = 160000;
+    tx_skew = '{2, 0, 7, 4};
+    for (int k = 0; k < 4; k++)
+      set_lag(k, 0, Lags[k]);
+
+    // every seed of the run, and what each lane's window gives under it
+    seeds.push_back(31'h2AC3E5F1);
+    for (int n = 0; n < 80; n++)
+      seeds.push_back(31'($urandom_range(1, 32'h7FFFFFFF)));
+    foreach (seeds[n]) begin
+      marker_sequence(seeds[n], sequence_length(200), bits);
+      for (int k = 0; k < 4; k++) begin
+        frame_words(bits, Lags[k], 0, 200, words);
+        result = track(bits, words, 17, Lags[k]);
+        if (!result.valid || result.peak != Lags[k])
+          fail($sformatf("the model finds peak %0d for lag %0d under seed 0x%08h", result.peak, Lags[k], seeds[n]));
+        known = 1'b0;
+        foreach (expected[k][m])
+          if (expected[k][m] == result.estimate)
+            known = 1'b1;
+        if (!known)
+          expected[k].push_back(result.estimate);
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      note($sformatf("lane %0d at lag %0d: %0d estimate(s) over %0d seeds, first %0d", k, Lags[k],
+                     expected[k].size(), seeds.size(), expected[k][0]));
+
+    start_clocks_and_lanes();
+    reset_dut();
+    write_register(AddrFrame, frame_register(300, 200));
+    write_register(AddrLoop, 32'h000011F0);
+    wait_packets();
+    noise_every = 9;
+    change_format(300, 200);
+
+    // LAG_K of every lane once a frame, and SEED rewritten every 1,200 to 3,600 cycles after cycle 16,000
+    next_write = 16000;
+    writes = 0;
+    valid_reads = 0;
+    while (cycle < 150000) begin
+      wait_frame(lane_frame[0] + 1);
+      foreach (polls[m]) begin
+        wait_result(polls[m]);
+        value = results[polls[m]].value;
+        if (value[31]) begin
+          int k;
+          k = m;
+          valid_reads++;
+          known = 1'b0;
+          foreach (expected[k][i])
+            if (int'(value[15:0]) == expected[k][i])
+              known = 1'b1;
+          if (!known)
+            fail($sformatf("LAG_%0d reads 0x%08h (estimate %0d, lag %0.2f), lane %0d sends lag %0d (estimate %0d)",
+                           k, value, value[15:0], real'(value[15:0]) / 64.0, k, Lags[k], expected[k][0]));
+        end
+      end
+      polls.delete();
+      for (int k = 0; k < 4; k++)
+        polls.push_back(request_read(AddrLag + k));
+      if (cycle >= next_write) begin
+        writes++;
+        write_register(AddrSeed, {1'b0, seeds[writes % seeds.size()]});
+        next_write = cycle + $urandom_range(1200, 3600);
+      end
+    end
+    note($sformatf("%0d SEED writes, %0d valid LAG reads, noise windows %0d %0d %0d %0d", writes, valid_reads,
+                   noise_frames[0], noise_frames[1], noise_frames[2], noise_frames[3]));
+  endtask
+
+  // settling at the top of the lag range from reset
+
+  task automatic test_settle_far();
+    localparam int Lags [4] = '{510, 509, 508, 510};
+    localparam longint Bound = 50000;
+    longint first_valid [4];
+    longint settled_from [4];
+    longint end_at;
+    int lag_polls [4];
+    int delay_polls [4];
+    logic [31:0] lag_value;
+    logic [31:0] delay_value;
+    bit all_valid;
+
+    watchdog_cycles = 120000;
+    tx_skew = '{0, 8, 3, 6};
+    for (int k = 0; k < 4; k++) begin
+      set_lag(k, 0, Lags[k]);
+      first_valid[k] = -1;
+      settled_from[k] = -1;
+    end
+    start_clocks_and_lanes();
+    reset_dut();
+    change_format(128, 32);
+
+    // LAG_K and DELAY_K once a frame, with the first valid estimate placed at the last poll that shows none
+    end_at = -1;
+    while (end_at < 0 || cycle < end_at) begin
+      wait_frame(lane_frame[0] + 1);
+      for (int k = 0; k < 4; k++) begin
+        lag_polls[k] = request_read(AddrLag + k);
+        delay_polls[k] = request_read(AddrDelay + k);
+      end
+      all_valid = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        wait_result(lag_polls[k]);
+        wait_result(delay_polls[k]);
+        lag_value = results[lag_polls[k]].value;
+        delay_value = results[delay_polls[k]].value;
+        if (!lag_value[31]) begin
+          first_valid[k] = results[lag_polls[k]].at - 4;
+          all_valid = 1'b0;
+          continue;
+        end
+        if (code_distance(delay_value, Lags[k]) <= 1) begin
+          if (settled_from[k] < 0)
+            settled_from[k] = results[delay_polls[k]].at;
+        end else begin
+          if (settled_from[k] >= 0)
+            note($sformatf("DELAY_%0d leaves the band: 0x%08h", k, delay_value));
+          settled_from[k] = -1;
+        end
+        if (cycle > first_valid[k] + Bound && settled_from[k] < 0)
+          fail($sformatf("DELAY_%0d reads %0d (integrator %0d), %0d codes from %0d, %0d cycles after the first valid estimate of lane %0d at lag %0d",
+                         k, delay_value[12:0], $signed(delay_value[31:14]), code_distance(delay_value, Lags[k]),
+                         16 * Lags[k], results[delay_polls[k]].at - first_valid[k], k, Lags[k]));
+      end
+      if (all_valid && end_at < 0) begin
+        end_at = first_valid[0];
+        for (int k = 1; k < 4; k++)
+          if (first_valid[k] > end_at)
+            end_at = first_valid[k];
+        end_at += Bound + 6000;
+        note($sformatf("first valid estimates by cycles %0d %0d %0d %0d", first_valid[0], first_valid[1],
+                       first_valid[2], first_valid[3]));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (settled_from[k] < 0 || settled_from[k] > first_valid[k] + Bound)
+        fail($sformatf("bank %0d is not settled within %0d cycles of its lane's first valid estimate", k, Bound));
+      note($sformatf("bank %0d at lag %0d settled %0d cycles after the first valid estimate", k, Lags[k],
+                     settled_from[k] - first_valid[k]));
+    end
+  endtask
+
+  // lag steps from a settled loop
+
+  localparam int Rounds = 3;
+  localparam int StepWindows = 60;
+  localparam int WatchWindows = 85;
+
+  task automatic settle_at(input int round, input int lags [4]);
+    int polls [4];
+    int stable;
+    longint frame;
+    logic [31:0] value;
+    bit all_in;
+    frame = lane_frame[0] + 2;
+    for (int k = 0; k < 4; k++)
+      if (value_at(lag_changes[k], frame) != lags[k])
+        set_lag(k, frame, lags[k]);
+    stable = 0;
+    while (stable < 8) begin
+      wait_frame(lane_frame[0] + 1);
+      if (lane_frame[0] > frame + 300)
+        fail($sformatf("the banks do not settle at lags %0d %0d %0d %0d before step %0d", lags[0], lags[1],
+                       lags[2], lags[3], round));
+      for (int k = 0; k < 4; k++)
+        polls[k] = request_read(AddrDelay + k);
+      all_in = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        wait_result(polls[k]);
+        value = results[polls[k]].value;
+        if (code_distance(value, lags[k]) > 1)
+          all_in = 1'b0;
+      end
+      stable = all_in ? stable + 1 : 0;
+    end
+  endtask
+
+  task automatic test_lag_step();
+    int from [Rounds][4];
+    int to [Rounds][4];
+    int polls [4];
+    longint polls_frame;
+    longint step;
+    longint settled [4];
+    logic [31:0] value;
+
+    from = '{'{404, 134, 374, 88}, '{200, 127, 370, 87}, '{198, 133, 376, 93}};
+    to = '{'{400, 127, 370, 87}, '{198, 133, 376, 93}, '{201, 130, 371, 92}};
+    watchdog_cycles = 200000;
+    tx_skew = '{5, 0, 8, 2};
+    for (int k = 0; k < 4; k++)
+      set_lag(k, 0, from[0][k]);
+    start_clocks_and_lanes();
+    reset_dut();
+    change_format(128, 32);
+
+    for (int r = 0; r < Rounds; r++) begin
+      settle_at(r, from[r]);
+
+      // every lane steps at the same frame, whose window is window 1 of the step
+      step = lane_frame[0] + 2;
+      for (int k = 0; k < 4; k++) begin
+        set_lag(k, step, to[r][k]);
+        settled[k] = -1;
+      end
+      wait_frame(step);
+      while (lane_frame[0] < step + WatchWindows) begin
+        wait_frame(lane_frame[0] + 1);
+        polls_frame = lane_frame[0];
+        for (int k = 0; k < 4; k++)
+          polls[k] = request_read(AddrDelay + k);
+        for (int k = 0; k < 4; k++) begin
+          wait_result(polls[k]);
+          value = results[polls[k]].value;
+          if (code_distance(value, to[r][k]) > 1) begin
+            settled[k] = -1;
+            if (polls_frame >= step + StepWindows)
+              fail($sformatf("DELAY_%0d reads %0d (integrator %0d), %0d codes from %0d, %0d windows after lag %0d steps to %0d",
+                             k, value[12:0], $signed(value[31:14]), code_distance(value, to[r][k]), 16 * to[r][k],
+                             polls_frame - step, from[r][k], to[r][k]));
+          end else if (settled[k] < 0)
+            settled[k] = polls_frame - step;
+        end
+      end
+      for (int k = 0; k < 4; k++)
+        note($sformatf("step %0d: bank %0d, lag %0d to %0d, within one code from window %0d", r, k, from[r][k],
+                       to[r][k], settled[k]));
+    end
+  endtask
+
+  initial begin
+    start_run();
+    case (test_name)
+      "marker_error": test_marker_error();
+      "replay_seed": test_replay_seed();
+      "settle_far": test_settle_far();
+      "lag_step": test_lag_step();
+      default: fail("unknown test");
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
