@@ -67,3 +67,28 @@ top = "fsa_lag_sweep_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
 inc = ["."]
 plusargs = ["+test=lag_sweep"]
+
+# a misplaced frame marker on each lane in turn at FRAME_LEN 128 and 48, with skew and ppm,
+# and no overflow while every lane rejoins within the bound of the deskew rules
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+plusargs = ["+test=marker_error"]
+
+# SEED rewritten while acquisitions replay windows captured under the old seed, at THRESH 17
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+plusargs = ["+test=replay_seed"]
+
+# lags 508 to 510 from reset settle within 50,000 cycles of the first valid estimate
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+plusargs = ["+test=settle_far"]
+
+# lag steps of one to seven lags, up and down, settle within one code in 60 windows and stay
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+plusargs = ["+test=lag_step"]
