@@ -67,10 +67,16 @@ module fsa_deskew (
 
   // A lane that holds its marker more than 13 entries above the smallest fill
   // holds an older marker than the others: 8 words of skew, 4 of wander and one
-  // of pointer synchronization make 13.
+  // of pointer synchronization make 13. Each lane is compared with every other
+  // lane of the group rather than with the smallest fill, which is too slow.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      stale[k] = group[k] && {1'b0, group_fill[k]} > {1'b0, min_fill} + FILL_SPREAD;
+      stale[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && group[j] && {1'b0, fill[6 * k +: 6]} > {1'b0, fill[6 * j +: 6]} + FILL_SPREAD) begin
+          stale[k] = group[k];
+        end
+      end
     end
   end
 
