@@ -162,12 +162,22 @@ module fsa_recovery_tb;
   change_t lag_changes [4][$];
   change_t seed_changes [$];
 
-  function automatic int value_at(ref change_t changes [$], input longint frame);
+  // the queues are read in place, since a queue of structures passed by reference breaks Verilator's coverage build
+  function automatic int lag_at(input int k, input longint frame);
     int value;
-    value = changes[0].value;
-    foreach (changes[m])
-      if (changes[m].from <= frame)
-        value = changes[m].value;
+    value = lag_changes[k][0].value;
+    foreach (lag_changes[k][m])
+      if (lag_changes[k][m].from <= frame)
+        value = lag_changes[k][m].value;
+    return value;
+  endfunction
+
+  function automatic int seed_at(input longint frame);
+    int value;
+    value = seed_changes[0].value;
+    foreach (seed_changes[m])
+      if (seed_changes[m].from <= frame)
+        value = seed_changes[m].value;
     return value;
   endfunction
 
@@ -218,8 +228,8 @@ module fsa_recovery_tb;
       noise_frames[k]++;
       return;
     end
-    seed = 31'(value_at(seed_changes, frame));
-    lag = value_at(lag_changes[k], frame);
+    seed = 31'(seed_at(frame));
+    lag = lag_at(k, frame);
     if (marks_known[k] && seed == marks_seed[k] && lag == marks_lag[k] && mark_len == marks_len[k])
       return;
     marker_sequence(seed, sequence_length(mark_len), bits);
@@ -886,7 +896,7 @@ module fsa_recovery_tb;
     bit all_in;
     frame = lane_frame[0] + 2;
     for (int k = 0; k < 4; k++)
-      if (value_at(lag_changes[k], frame) != lags[k])
+      if (lag_at(k, frame) != lags[k])
         set_lag(k, frame, lags[k]);
     stable = 0;
     while (stable < 8) begin
