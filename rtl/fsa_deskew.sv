@@ -47,17 +47,20 @@ module fsa_deskew (
   assign group = lane_en & running;
 
   // lane heads
+  // The decision reads the registered group, which differs from the group only in
+  // the cycle of a change, when the change itself decides. The lanes' running
+  // flags come from the far ends of the block.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       frame_head[k] = head_valid[k] && head_ctl[4 * k +: 4] == CTL_FRAME;
       early[k] = fill[6 * k +: 6] >= FILL_EARLY;
-      group_fill[k] = group[k] ? fill[6 * k +: 6] : 6'd63;
+      group_fill[k] = group_last[k] ? fill[6 * k +: 6] : 6'd63;
     end
   end
 
-  assign all_frame = (group != 4'd0) && ((frame_head | ~group) == 4'hf);
-  assign any_frame = (frame_head & group) != 4'd0;
-  assign all_valid = (head_valid | ~group) == 4'hf;
+  assign all_frame = (group_last != 4'd0) && ((frame_head | ~group_last) == 4'hf);
+  assign any_frame = (frame_head & group_last) != 4'd0;
+  assign all_valid = (head_valid | ~group_last) == 4'hf;
 
   // smallest fill in the group
   assign min_low = group_fill[0] < group_fill[1] ? group_fill[0] : group_fill[1];
@@ -73,15 +76,15 @@ module fsa_deskew (
     for (int k = 0; k < 4; k++) begin
       stale[k] = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        if (j != k && group[j] && {1'b0, fill[6 * k +: 6]} > {1'b0, fill[6 * j +: 6]} + FILL_SPREAD) begin
-          stale[k] = group[k];
+        if (j != k && group_last[j] && {1'b0, fill[6 * k +: 6]} > {1'b0, fill[6 * j +: 6]} + FILL_SPREAD) begin
+          stale[k] = group_last[k];
         end
       end
     end
   end
 
   assign group_changed = group != group_last;
-  assign overflow = (gap_event & group) != 4'd0;
+  assign overflow = (gap_event & group_last) != 4'd0;
 
   // slot decision
   always_comb begin
@@ -96,30 +99,30 @@ module fsa_deskew (
       aligned_next = 1'b0;
       realign_next = 1'b1;
     end else if (slot) begin
-      pop_next = head_valid & ~group;
+      pop_next = head_valid & ~group_last;
       if (!aligned) begin
         if (all_frame) begin
           stopped_next = 1'b1;
           // markers met above the resume level are dropped, so that the group starts from
           // drained buffers at the next marker and keeps its margin for skew and wander
           if (min_fill > FILL_RESUME) begin
-            pop_next = pop_next | group;
+            pop_next = pop_next | group_last;
           end else if (stale != 4'd0) begin
             pop_next = pop_next | stale;
           end else begin
-            pop_next = pop_next | group;
-            take_next = group;
+            pop_next = pop_next | group_last;
+            take_next = group_last;
             aligned_next = 1'b1;
           end
         end else begin
-          pop_next = pop_next | (group & frame_head & early);
+          pop_next = pop_next | (group_last & frame_head & early);
         end
       end else if (ready && any_frame && !all_frame) begin
         aligned_next = 1'b0;
         realign_next = 1'b1;
       end else if (ready) begin
-        pop_next = pop_next | group;
-        take_next = group;
+        pop_next = pop_next | group_last;
+        take_next = group_last;
         stopped_next = 1'b0;
       end else begin
         stopped_next = 1'b1;
