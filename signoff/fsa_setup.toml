@@ -92,3 +92,9 @@ plusargs = ["+test=settle_far"]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 plusargs = ["+test=lag_step"]
+
+# the first word written after each lane reset and each core reset, on every lane at +200 and -200 ppm
+[[extra_bench]]
+top = "fsa_restart_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_restart_tb.sv"]
+plusargs = ["+test=restart_window"]
