@@ -158,9 +158,11 @@ of them reaches the core, in these cases:
 * while the buffer is full (32 entries). The buffer then records an
   overflow, and the core realigns the lane at its next frame marker.
 
-Words presented from the 13th ``rclkK`` cycle after both resets have risen
-are always accepted, unless the buffer is full. No word written before a
-reset is ever read after it.
+Words presented in the first 12 ``rclkK`` cycles after the later of the two
+rises are always dropped, the n-th cycle being the one whose word is sampled
+at the n-th rising edge of ``rclkK`` after that rise. Words presented from the
+13th ``rclkK`` cycle after both resets have risen are always accepted, unless
+the buffer is full. No word written before a reset is ever read after it.
 
 Skips are removed on the read side and never reach the correlator or the
 configuration parser. Each lane delivers its other words in order, each
