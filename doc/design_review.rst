@@ -383,6 +383,75 @@ requirements, the plan and the records of release 1.1.
        larger steps with every output compared. Placed products from -33.6
        to +73.1 ps.
 
+Review of the release 2.0 corrections
+-------------------------------------
+
+The corrected deskew rule, replay seed and loop filter (section Release 2.0
+of the specification, and record "Release 2.0: four RTL defects and their
+corrections") were reviewed in the same way, on the RTL and the reference
+model of b28c48e, with scratch models and benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - KP 1, KI 4, a constant estimate of 6417 (1 modulo 4): the loop rests
+       at C 6415, I -1, so D is 1603 and 4D - L is -5, outside the settled
+       band. Most estimates that are 1 modulo 4 rest there.
+     - high
+     - None in this layout. Rounding the delay word, ``(C + 2) >> 2``,
+       keeps every rest within one code, and it failed ``test=steady_step``
+       of the locked bench (banks do not settle, run fn_round).
+     - Open. The specification, Loop controller, states the 1.25 codes;
+       no bench estimate is 1 modulo 4.
+   * - R6-2
+     - KP 7, KI 4, a constant estimate of 4656: after 977 updates the loop
+       cycles with a period of 25, C from 4528 to 4772. Cycles also at KP 8
+       to 12.
+     - medium
+     - The specification limits KP to 0 to 6.
+     - Reasoning on the reviewer's model; no bench runs KP above 1.
+   * - R6-3
+     - KP 1, KI 4, estimates alternating 6402 and 6400: a cycle of four
+       updates in which D is 1599 in one window, 4D - L -5.
+     - medium
+     - None; the same cause as R6-1.
+     - Open with R6-1.
+   * - R6-4
+     - Skips on one lane 14 words beyond another's between markers: after a
+       realignment every set of markers shows a spread of 14, the true
+       marker is dropped 32 times, and the group is back after 8,266 cycles
+       against a bound of 544.
+     - medium
+     - The interface counts skips against the 4 words of wander.
+     - Interface, Deskew. A burst of 13 words rejoined in 72 cycles.
+   * - R6-5
+     - A marker moved to 8 words before the next true one is taken with a
+       spread of 13. The lane resumes at 30, and the next check costs one
+       more realignment.
+     - low
+     - The specification states the case.
+     - ``marker_error`` of the recovery bench (no overflow, rejoin within
+       the bound).
+   * - R6-6
+     - A stale drop and a drop above the resume level in one realignment:
+       "the rule cannot fire twice in a row" was false.
+     - low
+     - The sentence is corrected; the bound held (170 of 224 cycles).
+     - ``marker_error``.
+   * - R6-7
+     - In tracking, a SEED write up to 16 cycles before a FRAME leaves the
+       generator seeking at the FRAME, and that window gives no estimate.
+     - low
+     - The specification states it.
+     - Reasoning; ``test=seed_change`` passes.
+
 Specification findings
 ----------------------
 

@@ -184,7 +184,8 @@ read in the same slot. The group reads a slot only when every lane has a
 word, and when the lane with the least fill holds at least 14 entries,
 resuming after a stop only at 16. Up to 8 words of lane-to-lane skew are
 absorbed, with 4 words of wander at ±200 ppm, after any realignment as after
-reset. At every frame marker the alignment is checked again: if the lanes do
+reset. Skips count as wander: between two markers, the skips of one lane may
+exceed those of another by at most 4 words. At every frame marker the alignment is checked again: if the lanes do
 not all show ``FRAME`` in the same slot, the realignment counter increments
 and the group aligns again.
 
@@ -254,7 +255,8 @@ where ``>>>`` is an arithmetic shift, ``KP`` and ``KI`` come from the register
 ``LOOP``, and ``g`` is ``err >>> KI``, or 1 when that is 0 and ``err`` is 3 or
 more. The last line takes off the integrator what the clamp removed from the
 step, and uses the new ``C``. The loop therefore rests only with ``err`` from 0
-to 2. The delay word is ``D = C >> 2`` (13 bits): a whole-sample
+to 2. It settles for ``KP`` from 0 to 6; at 7 and above it can stay in a
+limit cycle. The delay word is ``D = C >> 2`` (13 bits): a whole-sample
 part ``W = D[12:8]`` (0 to 31 samples) and a code ``c = D[7:0]`` in units of
 1/256 sample. When ``BANK_K.PHASE_EN`` is set, the NCO of bank K also adds
 the phase step ``P = sign_extend(step) <<< BANK_K.PHASE_SHIFT`` to its phase

@@ -309,9 +309,13 @@ side within 32 entries. A frame marker that is not seen on every lane in the
 same slot, an overflow, or a change of the group's members starts alignment
 again.
 
-A marker taken with a spread of 13 or less leaves the earliest lane at most
-29 entries when the group resumes at 16, below the early level of 30 and the
-32 entries. Taken with a larger spread, the lane with the older marker would
+A set of markers from one frame, taken with a spread of 13 or less, leaves
+the earliest lane at most 29 entries when the group resumes at 16, below the
+early level of 30 and the 32 entries. A misplaced marker within 13 entries of
+the true one looks like skew and is taken. Its lane can then resume at up to
+31 entries, the next marker check fails, and the early level drops that
+marker, which costs one more realignment and no overflow. Taken with a
+larger spread, the lane with the older marker would
 resume at 30 or more, and wander would then overflow it. An extra or
 misplaced marker therefore does not make a lane overflow after the
 realignment.
@@ -329,8 +333,9 @@ at most 35 words when its marker is dropped, and the next marker follows
 ``FRAME_LEN`` words later. Hunting drops the words ahead of it at one per
 cycle while new words arrive at one per slot, so the marker reaches the head
 with at most 35 minus ``FRAME_LEN`` / 2 words behind it, 11 at the shortest
-frame of 48 words, and the group is then taken at 16 or below. The rule
-cannot fire twice in a row. It adds no register.
+frame of 48 words, and the group is then taken at 16 or below. With a
+stale marker dropped as below, the rule can fire twice in one realignment,
+which stays within the bound given below. It adds no register.
 
 A lane that holds a ``FRAME`` at its head while its fill reaches 30 drops
 that marker as well and waits for the next one. Such a marker is older than
@@ -407,7 +412,9 @@ after it. An invalid one starts the replay of the other SRAM's window, if one
 has been captured meanwhile, or a new capture.
 
 In tracking, the array runs on the live stream at the 16 lags around the last
-peak, and every window gives one estimate. At the end of a window the peak
+peak, and every window gives one estimate, except a window whose ``FRAME``
+comes while the generator is still seeking after a ``SEED`` write (up to 16
+cycles before it), which gives none. At the end of a window the peak
 search takes two cycles (a four-way compare tree, then a final compare), and
 the fraction takes six, one non-restoring division step each. The lag estimate,
 about 17 bits, and a valid bit travel to the centre through two pipeline
@@ -435,11 +442,17 @@ Two rules keep the loop from stopping short. The integral term is at least 1
 for every error of 3 or more, whatever ``KI`` is, so the loop rests only with
 the correction 0 to 2 units below the estimate. Because the delay word
 truncates the correction, a rest 2 units below an estimate that is 1 modulo 4
-leaves the delay word 1.25 codes below ``E/4``, and every other rest lies
-within one code. When the correction clamps, the integrator gives up what the
+leaves the delay word 1.25 codes below ``E/4``, outside the settled band of
+section Verification, and every other rest lies within one code. At the reset
+gains most estimates that are 1 modulo 4 rest there. When the correction clamps, the integrator gives up what the
 clamp removed from the step, so it holds ``32767 - C - (err >>> KP)`` at the
 top and ``-C - (err >>> KP)`` at the bottom. Both fit 18 bits, and the
 integrator does not wind up against the clamp near lags 0 and 511.
+
+The loop is stable for ``KP`` from 0 to 6 with any ``KI``. From ``KP`` 7 the
+proportional term, rounded down, can hold the loop in a limit cycle of a few
+lags (at ``KP`` 7 and ``KI`` 4 a constant estimate gives a cycle of 25
+updates), so ``KP`` 7 to 15 are not used.
 
 NCO bank
 --------
