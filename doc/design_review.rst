@@ -344,8 +344,9 @@ requirements, the plan and the records of release 1.1.
      - ``make check_floorplan`` (its new ``core`` line, seen to fail with
        the core set 0.54 um taller) on run trial-f68cc31: core fixed, die
        483.84 by 96.66 um, cells 13,180.0 um2 with 220 added flops. The
-       starting utilization fell to 50.6%, below the band, and stands open
-       as ``floorplan_utilization``. ``die_area_um2`` at both grades not
+       starting utilization fell to 50.6%, below the band; with the
+       corrections of b28c48e it is 51.2% at global placement (CI dry run
+       of a7ae4ab), inside it. ``die_area_um2`` at both grades not
        yet run.
    * - R5-2
      - The lock held release 1.1's RTL, constraints, flow and design list,

@@ -73,28 +73,33 @@ plusargs = ["+test=lag_sweep"]
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
 plusargs = ["+test=marker_error"]
 
 # SEED rewritten while acquisitions replay windows captured under the old seed, at THRESH 17
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
 plusargs = ["+test=replay_seed"]
 
 # lags 508 to 510 from reset settle within 50,000 cycles of the first valid estimate
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
 plusargs = ["+test=settle_far"]
 
 # lag steps of one to seven lags, up and down, settle within one code in 60 windows and stay
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
 plusargs = ["+test=lag_step"]
 
 # the first word written after each lane reset and each core reset, on every lane at +200 and -200 ppm
 [[extra_bench]]
 top = "fsa_restart_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_restart_tb.sv"]
+inc = ["."]
 plusargs = ["+test=restart_window"]

@@ -7,7 +7,7 @@ banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
 (top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. Release
 2.0, in progress on the main line, adds a 1.2 GHz grade of the same block on
-the same outline (section Release 2.0).
+the same outline and corrects four defects of the RTL (section Release 2.0).
 
 ![Routed layout by unit](runs/final_units.png)
 
@@ -304,6 +304,22 @@ brought (a count bit of one lag stuck at 1). The lag sum was rewritten at
 72b73e0 so that Icarus reads it, which changed the draw; no survivor of the
 new draw lies in the array (run function_fix).
 
+Four defects of the RTL at 271d6bf are corrected (record "Release 2.0: four
+RTL defects and their corrections"), each with a run of the recovery bench
+`fsa_recovery_tb` that fails before and passes after:
+
+| Defect | Correction | Run |
+|---|---|---|
+| A misplaced or extra frame marker made its lane overflow after the realignment | a lane whose fill is more than 13 above the smallest when every lane shows `FRAME` drops its older marker while the others wait (8 words of skew, 4 of wander, 1 of pointer synchronization) | `marker_error` |
+| A window captured before a `SEED` write was searched against the new sequence | each history SRAM keeps the seed of its window's `FRAME` word for that window's replays | `replay_seed` |
+| Lags 508 to 510 settled too slowly, the integrator wound up against the clamp | what the clamp removes from the step comes off the integrator | `settle_far` |
+| After a lag step the loop could rest up to 15 units (3.75 codes) below the estimate | a positive error of 3 or more adds at least 1 to the integrator, so the loop rests 0 to 2 units below | `lag_step` |
+
+The restart bench `fsa_restart_tb` answers the one new survivor of the
+mutant draw (the lane restart counter's first bit stuck at 1): the first word
+written after each lane and core reset must be that of the 13th `rclkK`
+cycle. Every new bench runs in `coverage` and `mutants`, not in `bench`.
+
 Open for release 2.0:
 
 - Nothing is routed or signed off yet. Run flow-f350c9d, `make signoff
@@ -314,9 +330,6 @@ Open for release 2.0:
   when the session ended, after its first iteration had ended with 24,434
   router violations. Its RTL is that of f350c9d; the lag-sum rewrite
   of 72b73e0 has the same function and was not built.
-- The starting utilization in the fixed core is 50.6%, below the floorplan
-  check's band of 52 plus or minus 1 (`floorplan_utilization` in
-  `signoff/pending`), because the fixes made the block smaller.
 - The router's own check on the routed database before fill, its classes,
   the clock reports (and with them closure's aims of 330 ps insertion and
   70 ps skew, which releases 1.1 and 1.2 missed), power at both grades, the
@@ -324,6 +337,17 @@ Open for release 2.0:
   configurations have not run.
 - The loop bank's new waiting branch (two estimates on successive cycles)
   is not reached by any bench; it rests on an assertion and on reasoning.
+- A rest 2 units below an estimate that is 1 modulo 4 (most such estimates
+  at KP 1 and KI 4) leaves the truncated delay word 1.25 codes below `E/4`,
+  outside the specification's settled band (design review R6-1, R6-3).
+  Rounding the delay word cures it and fails `steady_step` of the locked
+  bench (run fn_round); no bench estimate is 1 modulo 4.
+- `KP` 7 to 15 can hold the loop in a limit cycle (R6-2); the interface
+  limits `KP` to 0 to 6, and the register does not enforce it.
+- Words are accepted from the 13th `rclkK` cycle after a reset rises only
+  when the write side's reset synchronizer takes the rise at the first edge,
+  which simulation always does; a rise inside that flop's setup window makes
+  it the 14th.
 
 ## What is needed
 
