@@ -68,8 +68,8 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
 inc = ["."]
 plusargs = ["+test=lag_sweep"]
 
-# a misplaced frame marker on each lane in turn at FRAME_LEN 128 and 48, with skew and ppm,
-# and no overflow while every lane rejoins within the bound of the deskew rules
+# a misplaced frame marker on each lane in turn at FRAME_LEN 128 and 48, with skew and ppm, then a
+# stale marker on every ordered pair of lanes, and no overflow while every lane rejoins within the bound
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

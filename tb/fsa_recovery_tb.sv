@@ -488,8 +488,7 @@ module fsa_recovery_tb;
     return found;
   endfunction
 
-  task automatic misplace_marker(input int e, input int frame_len, input int mark_len);
-    int k;
+  task automatic misplace_marker(input int k, input bit moved, input int position, input int frame_len);
     int polls [$];
     int poll_lane [$];
     int lane;
@@ -500,9 +499,8 @@ module fsa_recovery_tb;
     int episode_worst;
     int episode_limit;
 
-    k = e % 4;
-    error_moved = (e / 4) % 2 == 1;
-    error_position = error_moved ? $urandom_range(1, frame_len - 1) : $urandom_range(mark_len + 1, frame_len - 1);
+    error_moved = moved;
+    error_position = position;
     read_value(AddrErrors, errors_before);
     frame = lane_frame[k] + 2;
     error_frame = frame;
@@ -623,6 +621,8 @@ module fsa_recovery_tb;
 
   task automatic run_marker_errors(input int frame_len, input int mark_len, input int count);
     logic [31:0] status;
+    bit moved;
+    int position;
     write_register(AddrFrame, frame_register(frame_len, mark_len));
     wait_packets();
     change_format(frame_len, mark_len);
@@ -635,10 +635,52 @@ module fsa_recovery_tb;
     rejoin_worst = 0;
     errors_unseen = 0;
     takes_unmatched = 0;
-    for (int e = 0; e < count; e++)
-      misplace_marker(e, frame_len, mark_len);
+    for (int e = 0; e < count; e++) begin
+      moved = (e / 4) % 2 == 1;
+      position = moved ? $urandom_range(1, frame_len - 1) : $urandom_range(mark_len + 1, frame_len - 1);
+      misplace_marker(e % 4, moved, position, frame_len);
+    end
     note($sformatf("FRAME_LEN %0d: %0d marker errors, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
                    frame_len, count, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
+  endtask
+
+  // stale markers, one ordered lane pair at a time
+
+  // A lane can send no faster than its own clock, within 430 ppm of the chassis word rate, so the skew is
+  // only ever raised, by skips, while the lanes are out of the group.
+  task automatic set_late_lane(input int late);
+    logic [31:0] value;
+    int base;
+    write_register(AddrCtrl, 32'h000000F0);
+    read_value(AddrCtrl, value);
+    base = tx_skew.max()[0];
+    for (int k = 0; k < 4; k++)
+      tx_skew[k] = (k == late) ? base + 8 : base;
+    wait_cycles(64);
+    write_register(AddrCtrl, 32'h000000FF);
+    read_value(AddrCtrl, value);
+    wait_group(20000, 1'b0);
+  endtask
+
+  // Lane j trails by 8 words, and a FRAME on lane k just ahead of the next frame leaves lane k 14 to 17
+  // entries above lane j and within 13 of the others, so that only the comparison of k with j finds the
+  // marker stale. An extra marker lies one word nearer the frame than a moved one, because lane k then
+  // starts from the aligned fill and would otherwise reach 30 entries and drop the marker as early.
+  task automatic run_stale_pairs(input int frame_len);
+    int k;
+    rejoin_worst = 0;
+    errors_unseen = 0;
+    takes_unmatched = 0;
+    for (int j = 0; j < 4; j++) begin
+      set_late_lane(j);
+      for (int n = 1; n < 4; n++) begin
+        k = (j + n) % 4;
+        misplace_marker(k, 1'b0, frame_len - 7, frame_len);
+        misplace_marker(k, 1'b1, frame_len - 8, frame_len);
+      end
+    end
+    note($sformatf("FRAME_LEN %0d: stale markers on every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   frame_len, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
   task automatic test_marker_error();
@@ -662,6 +704,7 @@ module fsa_recovery_tb;
     reset_dut();
     run_marker_errors(128, 8, 24);
     run_marker_errors(48, 8, 32);
+    run_stale_pairs(48);
   endtask
 
   // SEED rewritten while acquisitions replay their windows
