@@ -1027,8 +1027,10 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
        overflow, gap and abort counts show it, and the lane rejoins at its
        next frame marker, within the bound given under Deskew.
 
-Of the 30 mutants that sign-off draws over all modules, one survives the
-bench, and of the 20 drawn in control logic, two survive (run function_fix).
+Of the 30 mutants that sign-off draws over all modules, one survives every
+bench, and of the 20 drawn in control logic, two survive (run
+function_pairs at 790e016; by the locked bench alone 27 of 30 and 18 of 20
+are caught).
 Each is answered by a check of its own or by a proof case, as listed. The
 numbers are those of sign-off's current draw.
 
@@ -1039,7 +1041,7 @@ numbers are those of sign-off's current draw.
    * - Mutant
      - Change
      - Answer
-   * - 3
+   * - 26
      - ``fsa_deskew``: the stop flag cleared in the cycle that an overflow
        ends alignment.
      - Proved equal at every output (``deskew_stop_after_overflow``). The
@@ -1051,7 +1053,7 @@ numbers are those of sign-off's current draw.
        the cycles that replay SRAM 1 or reset, and fails on it. The outputs
        do not change, since the register is loaded in every replay cycle
        before it is read, but that is not proved.
-   * - 100
+   * - 101
      - ``u_corr1``: the pass base advanced in the cycle that ends the last
        pass.
      - Proved equal at every output (``corr_pass_base``) by k-induction at

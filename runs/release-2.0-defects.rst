@@ -158,3 +158,41 @@ The wrap bench's plan (``tb/fsa_wrap_tb.sv``) assumed that one update at KP 0
 and KI 15 reaches its delay word and rests there. A step now takes up to two
 more updates on the same word, and the plan allows them. It still prints 11
 ``BENCH FAIL`` lines on ``tests/cases/interp_coef_register.patch``.
+
+Layout of the corrected RTL, run flow-b28c48e
+---------------------------------------------
+
+``make final views`` on 10 threads, from a build emptied by the change of
+machine, with every stage at b28c48e's RTL, flow and constraints (started at
+36ae6f9, whose tree is b28c48e's). Setup at 833 ps in ``func`` at SS, hold
+at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Failing
+     - Hold FF (ps)
+     - Other
+   * - placement (placement parasitics, ideal clocks)
+     - +0.4
+     - 0
+     - not timed
+     - 92,940 synthesized cells, 12,444.4 um2 before the scan swap
+   * - tree
+     - -3.0
+     - 9
+     - not reported
+     - hold SS +23.1 ps
+   * - global route
+     - +1.0
+     - 0
+     - +6.1
+     - no overflow on any layer, 802,162 um
+   * - detailed route (the hold step's extraction)
+     - +0.6
+     - 0
+     - +3.3
+     - 0 violations after 7 iterations (27,105, 3,042, 1,643, 40, 2, 2, 0),
+       636,960 um, 1 h 57 min, 37.0 GB peak

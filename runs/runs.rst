@@ -231,6 +231,33 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - not run
      - not run
      - 13,180
+   * - flow-441bc59
+     - 441bc59, the four corrections
+     - placement at 833 ps, stopped
+     - -140.6
+     - -732.8
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - flow-c58bf5b
+     - c58bf5b, stale test by lane pairs
+     - placement repair at 833 ps, stopped
+     - -20.3
+     - not kept
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - flow-b28c48e
+     - b28c48e, registered group
+     - detailed route at 833 ps, stopped in the hold step of ``shift``
+     - +0.6 (routed, the hold step's extraction)
+     - 0.0
+     - +3.3 (FF, ``func``)
+     - 0
+     - 0 (router)
+     - 12,444 synthesized before the scan swap
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -273,7 +300,9 @@ cells marked, and ``clock-trees-flow-1dc6560-eco.txt`` and
 histogram by unit and endpoint class, each RTL fix and its placed gain),
 ``setup-histogram-trial-f68cc31.txt`` (its last trial's histogram and worst
 path of each register group, written by ``make setup_histogram``),
-``release-2.0-place-trial-f68cc31.png`` (that trial's placement by unit) and
+``release-2.0-place-trial-f68cc31.png`` (that trial's placement by unit),
+``release-2.0-defects.rst`` (the four RTL defects, the loop rules tried on the
+locked bench, the deskew's placed timing and run flow-b28c48e's stages) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
