@@ -196,3 +196,8 @@ at FF:
      - +3.3
      - 0 violations after 7 iterations (27,105, 3,042, 1,643, 40, 2, 2, 0),
        636,960 um, 1 h 57 min, 37.0 GB peak
+
+``release-2.0-route-units-flow-b28c48e.png`` is the routed database by unit
+(``flow/lib/image.tcl`` on ``5_2_route.odb``, wires hidden): the lane slices
+in green, yellow, cyan and pink, the loop, configuration, sequencing and
+deskew logic in orange, and the upper levels of the clock trunk in blue.

@@ -329,6 +329,8 @@ Open for release 2.0:
   routed database (14 swaps and one buffer) by the end of this stop. The
   next `make signoff SIGNOFF_ARGS=--record` continues from its routed
   database when the build folder is kept, and rebuilds it otherwise.
+  Its routed database by unit is
+  `runs/release-2.0-route-units-flow-b28c48e.png`.
 - The router's own check on the routed database before fill, its classes,
   the clock reports (and with them closure's aims of 330 ps insertion and
   70 ps skew, which releases 1.1 and 1.2 missed), power at both grades, the
