@@ -378,7 +378,10 @@ detailed route on 8 threads, `make check` took 557 seconds; its four-state
 run then stopped at its time limit of 60 s in the first group, which is why
 it moved to the second and its limit to 180 s. The CI dry run of f786486,
 with that move, passed every step in 546 seconds on a clean clone with an empty HOME, again beside the detailed
-route. Detailed placement, scan stitching and the shift simulation of
+route. With the recovery and restart benches the mutant step takes longer:
+the CI dry run of 566d5af passed every step in 777 seconds on a clean clone
+with an empty HOME, beside the hold step's route of run flow-b28c48e on 10
+threads. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
 threads. On a clean clone with an empty HOME and alone on the machine,
 commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
