@@ -41,34 +41,7 @@ module fsa_restart_tb;
   real lane_ppm [4] = '{200.0, 200.0, 200.0, 200.0};
   real lane_offset_ns [4] = '{0.21, 0.58, 0.93, 1.37};
 
-  task automatic run_core_clock();
-    forever begin
-      #(period_ns / 2.0);
-      clk_core = ~clk_core;
-    end
-  endtask
-
-  task automatic run_lane_clock(input int k);
-    real edge_ns;
-    edge_ns = $realtime + lane_offset_ns[k];
-    forever begin
-      edge_ns += period_ns / (1.0 + lane_ppm[k] * 1.0e-6);
-      #(edge_ns - $realtime);
-      rclk[k] = ~rclk[k];
-    end
-  endtask
-
-  always @(posedge clk_core)
-    cycle <= cycle + 1;
-
-  task automatic wait_cycles(input longint count);
-    repeat (count) @(posedge clk_core);
-  endtask
-
-  task automatic run_watchdog();
-    wait (cycle > watchdog_cycles);
-    fail("watchdog");
-  endtask
+  `include "tb/fsa_bench_clocks.svh"
 
   // register reads on lane 0
 
