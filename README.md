@@ -381,7 +381,9 @@ with that move, passed every step in 546 seconds on a clean clone with an empty 
 route. With the recovery and restart benches the mutant step takes longer:
 the CI dry run of 566d5af passed every step in 777 seconds on a clean clone
 with an empty HOME, beside the hold step's route of run flow-b28c48e on 10
-threads. Detailed placement, scan stitching and the shift simulation of
+threads. The CI dry run of 44802c7, beside the same route, passed every
+step but the four-state check, which stopped at its 180 s limit (alone it
+takes about 30 s). Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
 threads. On a clean clone with an empty HOME and alone on the machine,
 commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
