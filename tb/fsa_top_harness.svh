@@ -20,34 +20,11 @@
 
   // clocks
 
-  task automatic run_core_clock();
-    forever begin
-      #(period_ns / 2.0);
-      clk_core = ~clk_core;
-    end
-  endtask
+  real lane_offset_ns [4] = '{LaneOffsetNs, LaneOffsetNs + LaneStaggerNs, LaneOffsetNs + 2.0 * LaneStaggerNs,
+                              LaneOffsetNs + 3.0 * LaneStaggerNs};
+  longint watchdog_cycles = 30000;
 
-  task automatic run_lane_clock(input int k);
-    real edge_ns;
-    edge_ns = $realtime + LaneOffsetNs + LaneStaggerNs * k;
-    forever begin
-      edge_ns += period_ns / (1.0 + lane_ppm[k] * 1.0e-6);
-      #(edge_ns - $realtime);
-      rclk[k] = ~rclk[k];
-    end
-  endtask
-
-  always @(posedge clk_core)
-    cycle <= cycle + 1;
-
-  task automatic wait_cycles(input longint count);
-    repeat (count) @(posedge clk_core);
-  endtask
-
-  task automatic run_watchdog();
-    wait (cycle > 30000);
-    fail("watchdog");
-  endtask
+  `include "tb/fsa_bench_clocks.svh"
 
   // packets on lane 0
 
