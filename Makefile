@@ -91,7 +91,7 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 # hold buffers first, one session a mode, each timed on a separate extraction of its base
 # database; the shift session routes the touched nets of both, then a new extraction that
 # every later step reads
-$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl $(LIB)/eco_paths.tcl $(BLOCK)/eco_settings.tcl \
+$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl $(LIB)/eco_paths.tcl $(LIB)/eco_route.tcl $(BLOCK)/eco_settings.tcl \
   constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef &: $(STAMPS)/eco_hold.sha
 	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(LOGS)/5_2_route_extract.log $(LIB)/extract.tcl
@@ -267,7 +267,7 @@ $(ECO_DIR)/5_1_cone.odb: $(ECO_STAMPS)/patch_cone.sha
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_chains.txt
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/5_1_cone.log eco/cone.tcl
 
-$(ECO_STAMPS)/patch_route.sha: $(ECO_DIR)/5_1_cone.odb $(OPEN) eco/route.tcl
+$(ECO_STAMPS)/patch_route.sha: $(ECO_DIR)/5_1_cone.odb $(OPEN) eco/route.tcl $(LIB)/eco_route.tcl
 $(ECO_DIR)/5_2_route.odb: $(ECO_STAMPS)/patch_route.sha
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LOGS)/5_2_route.log eco/route.tcl
 

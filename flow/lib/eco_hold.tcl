@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/eco_settings.tcl
 source $::env(FLOW_DIR)/lib/eco_paths.tcl
+source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 # seconds of each phase, for the report
 set phase_start [clock seconds]
@@ -197,40 +198,47 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_hold_$mode.rpt
 end_phase global_route
 
-set violations "not routed in this session"
+# the cells that this session added, for the shift session's router, which judges the markers
+# that name them or their nets
+set added_cells {}
+foreach inst $new_cells {
+  dict set added_cells [$inst getName] 1
+}
+set channel [open $report_dir/eco_hold_cells_$mode.txt w]
+puts $channel [join [lsort [dict keys $added_cells]] \n]
+close $channel
+
+set pass_results "not routed in this session"
+set own_markers {}
 set unrouted {}
 if {$mode eq "shift"} {
-  # the router routes every net that has guides, and the routed database keeps the guides of all
-  # of them, so only the nets without wires, touched in either session, keep theirs
-  # nets of one pin carry no wire either, so only signal nets of two pins or more count
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } elseif {[$net getSigType] ni {POWER GROUND} &&
-              [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr routed
+  set channel [open $report_dir/eco_hold_cells_func.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+      dict set added_cells $name 1
     }
   }
-  puts "nets to route: $routed"
+  close $channel
 
-  # the router checks the whole die even with nothing to route, so it runs only for new wires
-  if {$routed} {
-    detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
+  # the router routes every net that has guides, and the routed database keeps the guides of all
+  # of them, so only the nets without wires, touched in either session, keep theirs
+  clear_routed_guides $block
+  set routed_nets [unwired_nets $block]
+  puts "nets to route: [dict size $routed_nets]"
+
+  # the router sweeps the whole die even with nothing to route, so it runs only for new wires;
+  # with its own iterations on this database it cannot converge, since it holds markers among
+  # the wires it keeps that it can never clear (run record of release 1.2, the deskew rule), so
+  # it runs passes of its first iteration and the markers of the step's own nets and cells count
+  if {[dict size $routed_nets]} {
+    lassign [route_passes $block routed_nets $added_cells {1 2 3} {-droute_end_iter 0} \
+      $report_dir/eco_hold_drc] pass_results own_markers
   } else {
-    set violations 0
+    set pass_results "no net to route"
   }
   end_phase detailed_route
 
-  # every net with two or more pins must carry a wire
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
+  set unrouted [nets_without_wires $block]
   check_antennas -report_file $report_dir/eco_hold_antennas.txt
 }
 
@@ -252,7 +260,7 @@ dict for {name swap} $hold_swaps {
 puts $report "Buffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"
 puts $report "Endpoints under the margin before the repair: $short_endpoints"
 puts $report "Nets whose wires were removed in this session: [dict size $touched]"
-puts $report "Router violations: $violations"
+puts $report "Router passes (pass, violations, markers among unchanged objects, markers of the step's own): $pass_results"
 puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
 puts $report "\n[format "%-16s %9s" Phase Seconds]"
 foreach {name seconds} $phase_times {
@@ -260,8 +268,8 @@ foreach {name seconds} $phase_times {
 }
 close $report
 
-if {$mode eq "shift" && ($violations != 0 || [llength $unrouted])} {
-  error "the incremental route left $violations violations and [llength $unrouted] nets without wires"
+if {$mode eq "shift" && ([llength $own_markers] || [llength $unrouted])} {
+  error "the incremental route left [llength $own_markers] markers of its own and [llength $unrouted] nets without wires"
 }
 
 rename_clashing_nets $block
