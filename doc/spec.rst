@@ -751,10 +751,10 @@ setup repair follows it by threshold-voltage swaps.
        4.1 ps to -12.1 ps in ``shift``.
    * - Hold, routed
      - 0 ps
-     - Each buffer inserted here costs a detailed route of the whole die
-       (30 minutes an iteration in run trial-3f88af3), so the margins before
-       routing carry the routing loss and this step buffers only what is
-       still below zero. The flow's extraction gave the same worst setup and
+     - Each buffer inserted here costs a pass of the router's first
+       iteration over the whole die (39 minutes on 10 threads in run
+       flow-b28c48e), so the margins before routing carry the routing loss
+       and this step buffers only what is still below zero. The flow's extraction gave the same worst setup and
        hold slack as sign-off's in run flow-6f29234 (0.7 ps and 11.8 ps)
        and in run flow-f15a179 (11.8 ps and 2.3 ps).
    * - Setup, global routing
@@ -792,13 +792,21 @@ The ECO stage runs these steps in order, each in a session of its own:
    pessimistic side for hold, and the same repair follows in ``shift`` with
    ``scan_en`` free, since the timer crashed on the port delays' reference
    pins with both modes loaded in one session. The shift session then
-   routes every net without wires, touched in either session, in one
-   detailed route, and only if there is one: the router sweeps the whole
-   die in each iteration however few nets it routes. The step fails on a
-   router violation or an unrouted net. The incremental detailed route has
-   not yet been seen to converge at this size (record "Trial of the release
-   1.1 flow"), which is why the margins before routing are set to leave it
-   nothing to do.
+   routes every net without wires, touched in either session, and only if
+   there is one: the router sweeps the whole die in each iteration however
+   few nets it routes. With the other nets' wires kept and without guides,
+   the router holds them fixed and reports markers among them that it can
+   never clear, so its own iterations do not converge at this size (record
+   "Release 1.2 ECO, the deskew rule"). It runs instead up to three passes
+   of its first iteration. A marker counts only if it names a routed net or
+   a cell that either session added; after a pass with such markers, the
+   nets they name lose their wires and get new global routes for the next.
+   The step fails on a marker of its own after the third pass, or on a net
+   without a wire. Each pass takes about 40 minutes on 10 threads, which is
+   why the margins before routing are set to leave it little to do. In run
+   flow-b28c48e one hold buffer of ``shift`` gave 2 nets to route; the first
+   pass left none of its own markers and 1,261 among the unchanged wires
+   and cells.
 #. The result is extracted again, and every later step reads that SPEF.
 #. The clock swaps follow: the port step in ``func``, then the lane scan
    branches in ``shift``.

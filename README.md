@@ -148,7 +148,10 @@ removes hold buffers at their causes and restores the setup margin
   route and extraction.
 - The ECO stage repairs hold on the routed database in each mode with the
   parasitics of a separate extraction: same-width threshold-voltage swaps
-  first, then buffers, whose nets are routed again in one detailed route.
+  first, then buffers. Their nets are routed in passes of the router's
+  first iteration over the whole die (about 40 minutes a pass on 10
+  threads), and only markers that name the step's own nets and cells count;
+  the step fails on any of those and on any net without a wire.
   It extracts the result once more, makes the clock swaps, and raises setup
   at SS to 10 ps by same-width threshold-voltage swaps last.
 
