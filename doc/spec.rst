@@ -809,7 +809,11 @@ The ECO stage runs these steps in order, each in a session of its own:
    and cells.
 #. The result is extracted again, and every later step reads that SPEF.
 #. The clock swaps follow: the port step in ``func``, then the lane scan
-   branches in ``shift``.
+   branches in ``shift``. A lane's retune that takes shift hold at SS or FF
+   below zero, or below its value before where that is negative, is taken
+   back, since the hold step repaired hold on the branches as they were; in
+   run flow-b28c48e lane 3's retune was taken back (-0.8 ps at FF against
+   0.0 ps before). The step then fails on any shift hold below zero.
 #. The setup swaps come last, so that they spend nothing that the clock
    swaps need. Each cell of the worst path at SS is tried in the faster
    threshold voltages of its own width, and the swap with the largest gain
