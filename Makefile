@@ -279,7 +279,6 @@ eco_final: $(ECO_DIR)/5_2_route.odb
 # every result from a clean checkout to GDS and the views, the sign-off at both grades and the
 # own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_STEPS := \
-  "signoff run signoff/$(DESIGN)_1200.toml --out build/signoff/$(DESIGN)_1200 $(SIGNOFF_ARGS)" \
   "signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)" \
   "$(MAKE) check_xprop" \
   "$(MAKE) check_floorplan" \
@@ -288,9 +287,16 @@ SIGNOFF_STEPS := \
   "$(MAKE) report_timing_own" \
   "$(MAKE) check_views"
 
-# the steps run side by side, and the run table reads their reports after them
+SIGNOFF_1200_STEPS := \
+  "signoff run signoff/$(DESIGN)_1200.toml --out build/signoff/$(DESIGN)_1200 $(SIGNOFF_ARGS)"
+
+# the customer's grade and the own checks run side by side, the 1.2 GHz grade after them, and the
+# run table reads their reports last; with both sign-off runs and the own checks side by side the
+# machine ran out of its 48 GB and the kernel stopped the 1.125 GHz run (run flow-b28c48e)
 signoff: final views
-	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; $(MAKE) run_table RUN=$(RUN) || status=1; exit $$status
+	@bash scripts/run_steps.sh --parallel signoff $(SIGNOFF_STEPS); status=$$?; \
+	  bash scripts/run_steps.sh signoff_1200 $(SIGNOFF_1200_STEPS) || status=1; \
+	  $(MAKE) run_table RUN=$(RUN) || status=1; exit $$status
 
 check_xprop:
 	bash scripts/check_xprop.sh
