@@ -201,3 +201,57 @@ at FF:
 (``flow/lib/image.tcl`` on ``5_2_route.odb``, wires hidden): the lane slices
 in green, yellow, cyan and pink, the loop, configuration, sequencing and
 deskew logic in orange, and the upper levels of the clock trunk in blue.
+
+ECO stage, finishing and sign-off of run flow-b28c48e
+-----------------------------------------------------
+
+The first attempt at the hold step (at b28c48e) was stopped in the shift
+session: 14 threshold-voltage swaps and one hold buffer
+(``u_lane3/buffer_wdata[34]_reg/SI``, fed by ``scan_in[15]``, -8.2 ps at FF
+before the swaps and -4.3 ps after) left 2 nets to route, and the router's
+own iterations swept the whole die, with 1,010 markers at 80% of the first
+iteration and 37 GB, among wires that it holds fixed (the cause found for
+release 1.2's ECO). From 4208b59 the shift session routes in passes of the
+router's first iteration and counts only markers that name its own nets and
+cells. The pass took 2,342 s on 10 threads and left 1,261 markers, none of
+them the step's own, and no net without a wire (``eco_hold_shift.txt``).
+
+The clock step then retuned the lane scan branches on the new extraction.
+Lane 3's retune (``scan_delay_lane34101`` to SLVT) took two Gray-pointer
+synchronizer hops, ``u_lane3/u_write.write_gray[0]`` and ``[4]`` to their
+first stages, from +0.04 and +0.39 ps to -0.8 and -0.5 ps at FF in
+``shift``, and the step's own check stopped the flow. From 67df7ab a retune
+that takes shift hold below zero is taken back, which the rerun did for lane
+3. The setup step made 8 swaps, from +0.6 to +11.6 ps at SS at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``fsa`` (1.125 GHz), ``--record`` at 67df7ab
+     - ``SIGNOFF PASS``, 28 passed, 6 do not apply
+   * - ``fsa_1200`` (1.2 GHz), ``--record`` in ``make signoff``
+     - ``SIGNOFF FAIL``: 26 passed; ``power`` and ``ir`` fail because the
+       workload runs ``clk_core`` at 888 ps against the mode's 833 ps
+   * - setup at SS
+     - +66.6 ps at 888 ps, +11.6 ps at 833 ps (``func``); +635.1 ps (``shift``)
+   * - hold
+     - FF +0.04 ps (``shift``), +3.3 ps (``func``); SS +5.2 and +14.8 ps
+   * - power at TT, IR drop
+     - 144.02 mW; 1.82%
+   * - placed cells, cell area, wire
+     - 99,803; 14,566.2 um2; 636,962 um
+   * - hold buffers
+     - 2,753 before the hold step, 1 in it
+   * - own checks
+     - ``check_xprop``, ``check_floorplan``, ``report_vt_mix`` (10.2% SLVT),
+       ``check_scan`` and ``check_views`` (10 of 10) pass;
+       ``report_timing_own`` fails on ``clk_scan``'s port registers at SS in
+       ``shift``, 32.0 ps from the mean against the plan's 25 ps and the
+       30 ps floor (``signoff/pending``, ``clock_port_spread``)
+
+In ``make signoff`` the two sign-off runs and the own checks ran side by
+side, and the kernel stopped the ``fsa`` run for want of memory (48 GB)
+after its ``crossings`` check. It was run again alone on the same database,
+and from 7e4aa67 ``make signoff`` runs the 1.2 GHz grade after the rest.

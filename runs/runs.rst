@@ -250,14 +250,14 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - not run
      - not kept
    * - flow-b28c48e
-     - b28c48e, registered group
-     - detailed route at 833 ps, stopped in the hold step of ``shift``
-     - +0.6 (routed, the hold step's extraction)
+     - b28c48e, registered group; hold step 4208b59, clock step 67df7ab
+     - GDS at 833 ps, sign-off of ``fsa`` (``SIGNOFF PASS``); ``fsa_1200`` failed ``power`` and ``ir`` only
+     - +66.6 at 888 ps (+11.6 at 833 ps)
      - 0.0
-     - +3.3 (FF, ``func``)
+     - +0.04 (FF, ``shift``)
      - 0
-     - 0 (router)
-     - 12,444 synthesized before the scan swap
+     - 0
+     - 14,566
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -302,13 +302,20 @@ histogram by unit and endpoint class, each RTL fix and its placed gain),
 path of each register group, written by ``make setup_histogram``),
 ``release-2.0-place-trial-f68cc31.png`` (that trial's placement by unit),
 ``release-2.0-defects.rst`` (the four RTL defects, the loop rules tried on the
-locked bench, the deskew's placed timing and run flow-b28c48e's stages) and
+locked bench, the deskew's placed timing and run flow-b28c48e's stages),
+``flow-b28c48e-stages.rst``, ``clock-trees-flow-b28c48e.txt`` and
+``gray-buses-flow-b28c48e.txt`` (that run's stage table and own clock and
+Gray-bus reports), ``release-2.0-route-units-flow-b28c48e.png`` (its layout by
+unit, which the final database draws the same) and
+``release-2.0-final-flow-b28c48e.png`` (its final layout with wiring) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
 ``final.png`` and ``final_units.png`` are the routed layout of run
-flow-f15a179, and ``signoff.csv`` the figures that its sign-off run
-recorded. Run place-e653e1a is ``make place`` from
+flow-f15a179. ``signoff.csv`` holds the figures that the sign-off runs of
+run flow-b28c48e recorded for ``fsa`` and ``fsa_1200`` (the latter from a run
+that failed ``power`` and ``ir``), and those of run eco-1dc6560 for
+``fsa_eco``. Run place-e653e1a is ``make place`` from
 a clean build on 8 threads; it passes every line of ``make check_floorplan``
 (die 483.4 x 96.7 um, aspect 5.001, 52.0% starting utilization) and
 ``make report_vt_mix`` (13.1% SLVT of 99,104 placed standard cells). Its

@@ -6,8 +6,9 @@ their marker sequences, filters each lag in a PI loop, and delays four NCO
 banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
 (top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. Release
-2.0, in progress on the main line, adds a 1.2 GHz grade of the same block on
-the same outline and corrects four defects of the RTL (section Release 2.0).
+2.0 corrects four defects of the RTL (section Release 2.0) and is signed off
+at 1.125 GHz (run flow-b28c48e, `SIGNOFF PASS`); its 1.2 GHz grade on the same
+database and outline is not signed off yet.
 
 ![Routed layout by unit](runs/final_units.png)
 
@@ -38,14 +39,24 @@ SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
-The release 2.0 column gives what has been measured on the main line so far,
-each figure with its run: the function checks of run function_pairs
-(`signoff run signoff/fsa.toml --only lock,design,bench,coverage,mutants`
-at 790e016), the CI dry run of a7ae4ab on a clean clone, and the stages of
-run flow-b28c48e, `make final views` on 10 threads from an empty build with
-the RTL, flow and constraints of b28c48e (record "Release 2.0: four RTL
-defects and their corrections"), which the end of this stop stopped after
-detailed routing. Release 2.0 is not signed off at either grade.
+The release 2.0 column is run flow-b28c48e: `make signoff THREADS=10
+SIGNOFF_ARGS=--record RUN=b28c48e`, synthesis to detailed routing from an
+empty build with the RTL, flow and constraints of b28c48e (record "Release
+2.0: four RTL defects and their corrections"), the hold step at 4208b59 and
+the clock and setup steps, finishing and views at 67df7ab on the same
+database. Its sign-off figures are those of `signoff run signoff/fsa.toml
+--record` (`SIGNOFF PASS`), run again alone at 67df7ab after the machine ran
+out of memory with both grades side by side (7e4aa67 runs them one after the
+other), and its own checks those of the `make signoff` run; stage table
+`runs/flow-b28c48e-stages.rst`, clock and Gray-bus reports
+`runs/clock-trees-flow-b28c48e.txt` and `runs/gray-buses-flow-b28c48e.txt`,
+pictures `runs/release-2.0-final-flow-b28c48e.png` and, by unit,
+`runs/release-2.0-route-units-flow-b28c48e.png`. The function rows are
+sign-off's on the same run (the locked bench alone, as a release counts
+them), and the mutant row adds run function_pairs with every bench. The
+1.2 GHz grade (`fsa_1200`) is not signed off: on the same database its
+sign-off failed only `power` and `ir` (the workload runs `clk_core` at
+888 ps), with setup +11.6 ps and hold +0.04 ps.
 The release 1.2 column is run `eco-1dc6560`:
 `signoff run signoff/fsa_eco.toml --record` at commit 1dc6560 on the ECO's
 final database, which `make eco_final` built at commit af3459c (run
@@ -69,39 +80,39 @@ commit" for the two repeats). The release 1.0 column is run
 `flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
 6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
-| Target | Required | Release 2.0, 1.2 and 1.125 GHz (in progress) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
+| Target | Required | Release 2.0, flow-b28c48e (1.125 GHz) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
 |---|---|---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | not yet run: run flow-b28c48e reached the hold and threshold-voltage steps on the routed database when this stop came; `--early` on the globally placed database passes for `fsa_1200` and `fsa` (4 checks each, CI dry run of a7ae4ab) | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
-| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items on the RTL for `fsa` and `fsa_1200` (run function_pairs at 790e016, CI dry run of a7ae4ab); netlists not yet run | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
-| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles (function_pairs) | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
-| Sustained throughput | 4.0 samples per cycle | 4.0 (function_pairs) | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
-| Line and branch coverage | 90% each | 97.8% and 96.2% by the locked bench alone (function_pairs; every bench passes) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 with every bench, 27 of 30 and 18 of 20 by the locked bench alone (function_pairs at 790e016; survivors 26, 90 and 101, answered by `make proofs` and `make check_clock_gates`) | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
-| Equivalence with the synthesized netlist and the RTL | proved | not yet run | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
-| Crossings | every crossing synchronized and listed | not yet run | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
-| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | at 833 ps in `func`: placement +0.4 ps, tree -3.0 ps (9 failing), global route +1.0 ps, detailed route +0.6 ps with no failing endpoint (flow-b28c48e, the hold step's extraction); sign-off not yet run | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | global route +6.1 ps and detailed route +3.3 ps at FF in `func` (flow-b28c48e); sign-off not yet run | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
-| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | not yet run | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
-| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 92,940 synthesized (flow-b28c48e); placed not yet counted by sign-off | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
-| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 13,180.0 um2 synthesized with scan flops (trial-f68cc31), against the growth bar of about 14,325 | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
-| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 636,960 um after detailed routing (flow-b28c48e) | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
-| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | not yet run at either grade | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
-| Slew and capacitance | Liberty and SDC | not yet run | all within | all within | all within | met | `electrical` |
-| Clock-pin slew | 60 ps at TT | not yet run | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | not yet run | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | not yet run | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Clock insertion | at most 350 ps | not yet run | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | not yet run | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | not yet run | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Static IR drop | at most 3% per rail | not yet run | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations after 7 iterations (flow-b28c48e); `drc`, `lvs`, `routing` not yet run | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
-| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | about 92,000 placed at placement (trial-f68cc31) | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
-| Outline | 5:1 at 52% starting utilization | release 1.2's core held fixed; starting utilization 51.2% at global placement (CI dry run of a7ae4ab) | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | every line passes at global placement (CI dry run of a7ae4ab) | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
-| Scan chains | 16 chains shift | not yet run | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
-| SLVT share | at most 35% of cells | 7.4% at placement (trial-f68cc31) | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
-| Four-state reset check | no control output unknown | passes at 441bc59 (`make check_xprop`) and in the CI dry run of a7ae4ab | passes on the patched RTL | passes | passes | met | `make check_xprop` |
-| Hand-off views read back | every view reads | not yet run | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply (`--record`); `--release` RELEASE_RESULT; `fsa_1200` fails `power` and `ir` only | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
+| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
+| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
+| Line and branch coverage | 90% each | 98.2% and 96.7% (sign-off's count; 97.8% and 96.2% by the locked bench alone) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 90.0% (18 of 20) with every bench; by the locked bench alone 27 of 30 and 18 of 20 (function_pairs at 790e016; survivors 26, 90 and 101, answered by `make proofs` and `make check_clock_gates`) | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
+| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
+| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +66.6 ps (`func`, 888 ps), +635.1 ps (`shift`); the flow's own +11.6 ps at 833 ps | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | +0.04 ps (FF, `shift`), +3.3 ps (FF, `func`); SS +14.8 and +5.2 ps, TT +11.9 and +9.7 ps | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
+| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | 2,754: 2,753 before the hold step (`make report_hold_buffers` on `5_2_route`, 1,627 of them at SRAM inputs) and 1 there | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
+| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 99,803 (92,960 synthesized) | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
+| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 14,566.2 um2 (-2.0% against release 1.2) | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
+| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 636,962 um | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
+| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 144.02 mW (-0.17% against release 1.2) | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
+| Slew and capacitance | Liberty and SDC | all within | all within | all within | all within | met | `electrical` |
+| Clock-pin slew | 60 ps at TT | 36.2 ps | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 32.0 ps (`clk_scan`, SS; within 5% of 888 ps) | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 55.7 ps (SS) and 57.3 ps (FF); lane clocks up to 24.4 ps (`rclk3`, FF) | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Clock insertion | at most 350 ps | 343.4 ps (`clk_core`, SS), 343.9 ps (`clk_scan`, SS) | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | `clk_core` 22.9 ps (SS) and 16.8 ps (FF); `clk_scan` 32.0 ps at SS, missed (`clock_port_spread` in `signoff/pending`), 16.9 ps at FF; lane clocks within 9.8 ps | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 32.6 ps and 204.7 ps at SS, 11.8 ps and 99.4 ps at FF | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Static IR drop | at most 3% per rail | 1.82% (12.7 mV, worst rail) | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
+| DRC, LVS, routing | clean | router 0 violations after 7 iterations, the hold step's pass 0 of its own; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 92,960 synthesized, 99,803 placed | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
+| Outline | 5:1 at 52% starting utilization | release 1.2's core held fixed; die 483.84 x 96.66 um, starting utilization 51.2% | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
+| Floorplan and scan targets | `make check_floorplan` passes | every line passes on `6_final` | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
+| Scan chains | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
+| SLVT share | at most 35% of cells | 10.2% (`5_3_eco`) | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
+| Four-state reset check | no control output unknown | passes | passes on the patched RTL | passes | passes | met | `make check_xprop` |
+| Hand-off views read back | every view reads | 10 of 10 steps on the final database, both grades' constraints | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
 | ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | — | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
 | New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | — | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
 
@@ -277,7 +288,8 @@ Its known limits, beside those of release 1.1:
 
 Release 2.0 is the same block rebuilt from its RTL for a 1.2 GHz grade
 (`clk_core` at 833 ps, the lanes at 1666 ps), in release 1.2's outline and
-pins, and signed off at both grades on one database: `signoff/fsa_1200.toml`
+pins, for sign-off at both grades on one database (so far the 1.125 GHz
+grade, run flow-b28c48e): `signoff/fsa_1200.toml`
 includes the locked `fsa_1200` limits, `signoff/fsa.toml` the unchanged
 `fsa` limits, and both include `signoff/fsa_setup.toml` and differ only in
 the periods that their modes set (`CORE_PERIOD`, `LANE_PERIOD`). The flow
@@ -326,19 +338,28 @@ cycle. Every new bench runs in `coverage` and `mutants`, not in `bench`.
 
 Open for release 2.0:
 
-- Nothing is signed off yet. Run flow-b28c48e routed the corrected RTL at
-  833 ps with 0 router violations, +0.6 ps of setup at SS and +3.3 ps of
-  hold at FF in `func`, and was stopped in the hold step of `shift` on the
-  routed database (14 swaps and one buffer) by the end of this stop. The
-  next `make signoff SIGNOFF_ARGS=--record` continues from its routed
-  database when the build folder is kept, and rebuilds it otherwise.
-  Its routed database by unit is
-  `runs/release-2.0-route-units-flow-b28c48e.png`.
-- The router's own check on the routed database before fill, its classes,
-  the clock reports (and with them closure's aims of 330 ps insertion and
-  70 ps skew, which releases 1.1 and 1.2 missed), power at both grades, the
-  views of both grades read back, and `--record` and `--release` for both
-  configurations have not run.
+- Run flow-b28c48e is signed off at 1.125 GHz (`signoff/fsa.toml`,
+  `--record` `SIGNOFF PASS`; `--release` RELEASE_RESULT). The 1.2 GHz grade
+  (`signoff/fsa_1200.toml`) failed only `power` and `ir` on the same
+  database: the shared workload runs `clk_core` at 888 ps, and sign-off
+  wants the mode's 833 ps (issue of the 1.2 GHz grade). Its setup (+11.6 ps)
+  and hold (+0.04 ps) pass.
+- Hold at FF in `shift` is +0.04 ps. The repairs before routing aim at
+  25 ps on paths from input ports, and the scan input `scan_in[15]` into
+  lane 3's chain read -8.2 ps at FF on the routed extraction; the hold step
+  mended it with one buffer after 14 threshold-voltage swaps, and its two
+  nets took one 39-minute pass of the router.
+- `clk_scan`'s port registers in `shift` at SS spread 32.0 ps from the mean,
+  over the plan's 25 ps and the own check's 30 ps floor
+  (`clock_port_spread` in `signoff/pending`; `make report_timing_own`
+  fails on it). Lane 2's scan branch came 31.2 ps late at SS on the routed
+  parasitics and the clock step's same-width swaps found nothing closer;
+  lane 3's retune was taken back, since it broke shift hold.
+- The hold step's router pass left 1,261 markers among wires and cells that
+  it did not touch, which it holds fixed; sign-off's own run of the
+  router's checker, `drc` and `lvs` pass on the final database.
+- Clock insertion is 343.9 ps (`clk_scan`, SS), under the 350 ps target
+  but over closure's aim of 330 ps; skew 57.3 ps is within the aim of 70.
 - The loop bank's new waiting branch (two estimates on successive cycles)
   is not reached by any bench; it rests on an assertion and on reasoning.
 - A rest 2 units below an estimate that is 1 modulo 4 (most such estimates
