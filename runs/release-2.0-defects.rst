@@ -231,6 +231,8 @@ that takes shift hold below zero is taken back, which the rerun did for lane
      - Value
    * - ``fsa`` (1.125 GHz), ``--record`` at 67df7ab
      - ``SIGNOFF PASS``, 28 passed, 6 do not apply
+   * - ``fsa``, ``--release`` at 36fd812, same database
+     - ``SIGNOFF PASS``, 29 passed (``record`` 18 of 18), 5 do not apply
    * - ``fsa_1200`` (1.2 GHz), ``--record`` in ``make signoff``
      - ``SIGNOFF FAIL``: 26 passed; ``power`` and ``ir`` fail because the
        workload runs ``clk_core`` at 888 ps against the mode's 833 ps

@@ -251,7 +251,7 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - not kept
    * - flow-b28c48e
      - b28c48e, registered group; hold step 4208b59, clock step 67df7ab
-     - GDS at 833 ps, sign-off of ``fsa`` (``SIGNOFF PASS``); ``fsa_1200`` failed ``power`` and ``ir`` only
+     - GDS at 833 ps, sign-off of ``fsa`` (``SIGNOFF PASS``, ``--release`` too); ``fsa_1200`` failed ``power`` and ``ir`` only
      - +66.6 at 888 ps (+11.6 at 833 ps)
      - 0.0
      - +0.04 (FF, ``shift``)

@@ -7,7 +7,8 @@ banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
 (top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. Release
 2.0 corrects four defects of the RTL (section Release 2.0) and is signed off
-at 1.125 GHz (run flow-b28c48e, `SIGNOFF PASS`); its 1.2 GHz grade on the same
+at 1.125 GHz (run flow-b28c48e, `SIGNOFF PASS` with `--record` and with
+`--release`); its 1.2 GHz grade on the same
 database and outline is not signed off yet.
 
 ![Routed layout by unit](runs/final_units.png)
@@ -47,7 +48,9 @@ the clock and setup steps, finishing and views at 67df7ab on the same
 database. Its sign-off figures are those of `signoff run signoff/fsa.toml
 --record` (`SIGNOFF PASS`), run again alone at 67df7ab after the machine ran
 out of memory with both grades side by side (7e4aa67 runs them one after the
-other), and its own checks those of the `make signoff` run; stage table
+other), with `signoff run signoff/fsa.toml --release` at 36fd812 on the same
+database (`SIGNOFF PASS`, 29 checks), and its own checks those of the
+`make signoff` run; stage table
 `runs/flow-b28c48e-stages.rst`, clock and Gray-bus reports
 `runs/clock-trees-flow-b28c48e.txt` and `runs/gray-buses-flow-b28c48e.txt`,
 pictures `runs/release-2.0-final-flow-b28c48e.png` and, by unit,
@@ -82,7 +85,7 @@ commit" for the two repeats). The release 1.0 column is run
 
 | Target | Required | Release 2.0, flow-b28c48e (1.125 GHz) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
 |---|---|---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply (`--record`); `--release` RELEASE_RESULT; `fsa_1200` fails `power` and `ir` only | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply (`--record`); `--release` on the same database `SIGNOFF PASS`, 29 checks pass (`record` 18 of 18), 5 do not apply; `fsa_1200` fails `power` and `ir` only | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
 | Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
@@ -339,7 +342,7 @@ cycle. Every new bench runs in `coverage` and `mutants`, not in `bench`.
 Open for release 2.0:
 
 - Run flow-b28c48e is signed off at 1.125 GHz (`signoff/fsa.toml`,
-  `--record` `SIGNOFF PASS`; `--release` RELEASE_RESULT). The 1.2 GHz grade
+  `--record` `SIGNOFF PASS`; `--release` `SIGNOFF PASS`, 29 checks pass). The 1.2 GHz grade
   (`signoff/fsa_1200.toml`) failed only `power` and `ir` on the same
   database: the shared workload runs `clk_core` at 888 ps, and sign-off
   wants the mode's 833 ps (issue of the 1.2 GHz grade). Its setup (+11.6 ps)
