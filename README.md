@@ -410,7 +410,9 @@ the CI dry run of 566d5af passed every step in 777 seconds on a clean clone
 with an empty HOME, beside the hold step's route of run flow-b28c48e on 10
 threads. The CI dry run of 44802c7, beside the same route, passed every
 step but the four-state check, which stopped at its 180 s limit (alone it
-takes about 30 s). Detailed placement, scan stitching and the shift simulation of
+takes about 30 s). The CI dry run of 4208b59 passed every step in 8 min
+28 s beside the ECO stage of run flow-b28c48e, and that of 36fd812 in 16 min
+41 s beside its `--release` run. Detailed placement, scan stitching and the shift simulation of
 every chain run in `make signoff`. CI runs `make check` through `.ci/run` on 8
 threads. On a clean clone with an empty HOME and alone on the machine,
 commit ed148cc (whose files equal 46d589f's) took 18 minutes with both
