@@ -102,7 +102,7 @@ commit" for the two repeats). The release 1.0 column is run
 | Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 144.02 mW (-0.17% against release 1.2) | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
 | Slew and capacitance | Liberty and SDC | all within | all within | all within | all within | met | `electrical` |
 | Clock-pin slew | 60 ps at TT | 36.2 ps | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 32.0 ps (`clk_scan`, SS; within 5% of 888 ps) | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 32.0 ps (`clk_scan` in `shift`, SS), which sign-off's `clocks` check passes (22 of 22) | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
 | Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 55.7 ps (SS) and 57.3 ps (FF); lane clocks up to 24.4 ps (`rclk3`, FF) | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
 | Clock insertion | at most 350 ps | 343.4 ps (`clk_core`, SS), 343.9 ps (`clk_scan`, SS) | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
 | Port registers, plan's balance | within 25 ps of the mean at SS and FF | `clk_core` 22.9 ps (SS) and 16.8 ps (FF); `clk_scan` 32.0 ps at SS, missed (`clock_port_spread` in `signoff/pending`), 16.9 ps at FF; lane clocks within 9.8 ps | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
