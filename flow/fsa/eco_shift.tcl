@@ -29,22 +29,21 @@ dict for {domain mux} $muxes {
   # that is already negative, is taken back: the hold step repaired hold on the branches as they
   # were, and on the database of run flow-b28c48e lane 3's retune took two of its Gray-pointer
   # synchronizer hops from +0.04 and +0.39 ps to -0.8 and -0.5 ps at FF
-  set hold_before {}
-  foreach corner {slow fast} {
-    dict set hold_before $corner [sta::worst_slack -min -scene $corner]
-  }
+  set slacks_before [corner_slacks]
   set branch_masters {}
   foreach cell [lrange [branch_delay_cells $mux] 0 $scan_tuned_cells-1] {
     lappend branch_masters $cell [[$cell getMaster] getName]
   }
   tune_lane_branch $mux $pins $core_means $scan_delay_masters $scan_tuned_cells 1
+  set slacks_after [corner_slacks]
   set kept 1
   foreach corner {slow fast} {
-    set hold [sta::worst_slack -min -scene $corner]
-    if {$hold < min([dict get $hold_before $corner], 0.0)} {
+    set hold [dict get $slacks_after $corner min]
+    set hold_before [dict get $slacks_before $corner min]
+    if {$hold < min($hold_before, 0.0)} {
       set kept 0
       set line [format "%s: retune taken back, shift hold at %s %.1f ps against %.1f ps before" \
-        $domain $corner $hold [dict get $hold_before $corner]]
+        $domain $corner $hold $hold_before]
       puts $line
       puts $report $line
     }
