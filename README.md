@@ -345,8 +345,9 @@ Open for release 2.0:
   `--record` `SIGNOFF PASS`; `--release` `SIGNOFF PASS`, 29 checks pass). The 1.2 GHz grade
   (`signoff/fsa_1200.toml`) failed only `power` and `ir` on the same
   database: the shared workload runs `clk_core` at 888 ps, and sign-off
-  wants the mode's 833 ps (issue of the 1.2 GHz grade). Its setup (+11.6 ps)
-  and hold (+0.04 ps) pass.
+  wants the mode's 833 ps (issue of the 1.2 GHz grade; `fsa_1200:power` and
+  `fsa_1200:ir` in `signoff/pending`, added at the review after the
+  `--release` run of `fsa`). Its setup (+11.6 ps) and hold (+0.04 ps) pass.
 - Hold at FF in `shift` is +0.04 ps. The repairs before routing aim at
   25 ps on paths from input ports, and the scan input `scan_in[15]` into
   lane 3's chain read -8.2 ps at FF on the routed extraction; the hold step
