@@ -996,21 +996,26 @@ module fsa_tb;
     end while (!all_tracking);
   endtask
 
-  // updates that leave the delay word alone are invisible, so the model takes them on trust and the
+  // updates that leave the samples alone are invisible, so the model takes them on trust and the
   // delay register read that follows confirms them
-  function automatic bit rest_state(input int bank, input loop_state_t from, output loop_state_t rest);
+  int rest_updates [4];
+
+  function automatic bit rest_state(input int bank, input loop_state_t from, output loop_state_t rest,
+                                    output int updates);
     loop_state_t state;
     loop_state_t next;
     int lane;
     lane = regs.lane_sel(bank);
     state = from;
     rest = from;
+    updates = 0;
     for (int h = 0; h < 64; h++) begin
       next = loop_update(state, lane_last[lane].estimate, regs.kp(), regs.ki());
-      if (delay_word(next) != delay_word(state))
+      if (!same_effect(bank, delay_word(next), delay_word(state)))
         return 1'b0;
       if (same_state(next, state)) begin
         rest = state;
+        updates = h;
         return 1'b1;
       end
       state = next;
@@ -1021,13 +1026,17 @@ module fsa_tb;
   function automatic bit at_fixed_point(input int bank);
     loop_state_t rest;
     loop_state_t first;
+    int updates;
     if (!bank_locked[bank])
       return 1'b0;
     if (bank_states[bank].size() == 0)
       bank_states[bank].push_back(bank_state[bank]);
+    rest_updates[bank] = 0;
     foreach (bank_states[bank][n]) begin
-      if (!rest_state(bank, bank_states[bank][n], rest))
+      if (!rest_state(bank, bank_states[bank][n], rest, updates))
         return 1'b0;
+      if (updates > rest_updates[bank])
+        rest_updates[bank] = updates;
       if (n == 0)
         first = rest;
       else if (!same_state(rest, first))
@@ -1040,6 +1049,7 @@ module fsa_tb;
   task automatic wait_fixed_point(input longint timeout);
     longint start;
     bit done;
+    int remaining;
     start = cycle;
     do begin
       wait_cycles(64);
@@ -1050,7 +1060,12 @@ module fsa_tb;
       if (cycle - start > timeout)
         fail("banks do not settle");
     end while (!done);
-    wait_frames(3);
+    // invisible updates may remain before the rest, one a window
+    remaining = 0;
+    for (int b = 0; b < 4; b++)
+      if (rest_updates[b] > remaining)
+        remaining = rest_updates[b];
+    wait_frames(3 + remaining);
   endtask
 
   function automatic logic [31:0] delay_register(input int bank);
