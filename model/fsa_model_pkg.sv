@@ -194,8 +194,9 @@ package fsa_model_pkg;
     return arith_shift(err, kp) + integrator;
   endfunction
 
+  // the correction rounded to the nearest code, saturated at the largest word
   function automatic int delay_word(input loop_state_t state);
-    return state.correction >> 2;
+    return (state.correction + 2) >> 2 > 8191 ? 8191 : (state.correction + 2) >> 2;
   endfunction
 
   // interpolator

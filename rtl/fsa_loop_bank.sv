@@ -168,7 +168,13 @@ module fsa_loop_bank (
     end
   end
 
-  assign delay_word = correction[14:2];
+  // The delay word is the correction rounded to the nearest code, (C + 2) >> 2,
+  // so that a rest 0 to 2 units below the estimate lies within 0.75 codes of
+  // it. The two largest corrections would round to 8192, and saturate at 8191.
+  logic [15:0] correction_rounded;
+
+  assign correction_rounded = {1'b0, correction} + 16'd2;
+  assign delay_word = correction_rounded[15] ? 13'h1fff : correction_rounded[14:2];
 
   // transport to the bank
   logic [1:0]       transport_valid;
@@ -185,7 +191,7 @@ module fsa_loop_bank (
     end else begin
       transport_valid <= {transport_valid[0], filter_valid};
       transport_step_valid <= {transport_step_valid[0], filter_valid && phase_en};
-      transport_delay <= {transport_delay[0], correction[14:2]};
+      transport_delay <= {transport_delay[0], delay_word};
       transport_phase <= {transport_phase[0], 32'(step) << phase_shift};
     end
   end
