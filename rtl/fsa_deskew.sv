@@ -6,6 +6,7 @@ module fsa_deskew (
   input  logic [3:0]  running,
   input  logic [3:0]  head_valid,
   input  logic [15:0] head_ctl,
+  input  logic [3:0]  head_stray,
   input  logic [23:0] fill,
   input  logic [3:0]  gap_event,
   output logic [3:0]  pop,
@@ -25,6 +26,7 @@ module fsa_deskew (
   logic [3:0] group;
   logic [3:0] group_last;
   logic [3:0] frame_head;
+  logic [3:0] phase_head;
   logic [3:0] early;
   logic [3:0] stale;
   logic [5:0] group_fill [4];
@@ -33,6 +35,7 @@ module fsa_deskew (
   logic [5:0] min_fill;
   logic       stopped;
   logic       all_frame;
+  logic       all_phase;
   logic       any_frame;
   logic       all_valid;
   logic       ready;
@@ -53,6 +56,7 @@ module fsa_deskew (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       frame_head[k] = head_valid[k] && head_ctl[4 * k +: 4] == CTL_FRAME;
+      phase_head[k] = frame_head[k] && !head_stray[k];
       early[k] = fill[6 * k +: 6] >= FILL_EARLY;
       group_fill[k] = group_last[k] ? fill[6 * k +: 6] : 6'd63;
     end
@@ -60,6 +64,7 @@ module fsa_deskew (
 
   assign all_frame = (group_last != 4'd0) && ((frame_head | ~group_last) == 4'hf);
   assign any_frame = (frame_head & group_last) != 4'd0;
+  assign all_phase = (group_last != 4'd0) && ((phase_head | ~group_last) == 4'hf);
   assign all_valid = (head_valid | ~group_last) == 4'hf;
 
   // smallest fill in the group
@@ -101,7 +106,7 @@ module fsa_deskew (
     end else if (slot) begin
       pop_next = head_valid & ~group_last;
       if (!aligned) begin
-        if (all_frame) begin
+        if (all_phase) begin
           stopped_next = 1'b1;
           // markers met above the resume level are dropped, so that the group starts from
           // drained buffers at the next marker and keeps its margin for skew and wander
@@ -115,7 +120,7 @@ module fsa_deskew (
             aligned_next = 1'b1;
           end
         end else begin
-          pop_next = pop_next | (group_last & frame_head & early);
+          pop_next = pop_next | (group_last & phase_head & early);
         end
       end else if (ready && any_frame && !all_frame) begin
         aligned_next = 1'b0;

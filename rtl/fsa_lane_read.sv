@@ -7,6 +7,7 @@ module fsa_lane_read (
   input  logic [45:0] buffer_rdata,
   input  logic        pop,
   input  logic        hunt,
+  input  logic [9:0]  frame_len,
   output logic        buffer_re,
   output logic [4:0]  buffer_addr,
   output logic [5:0]  read_gray,
@@ -15,6 +16,7 @@ module fsa_lane_read (
   output logic [31:0] head_data,
   output logic [3:0]  head_ctl,
   output logic        head_error,
+  output logic        head_stray,
   output logic [5:0]  fill,
   output logic        parity_event,
   output logic        gap_event
@@ -43,6 +45,14 @@ module fsa_lane_read (
   logic [31:0] next_data;
   logic [3:0]  next_ctl;
   logic        next_error;
+  logic        next_stray;
+  logic        entry_frame;
+  logic        entry_stray;
+  logic        phased;
+  logic [9:0]  position;
+  logic [9:0]  position_step;
+  logic [10:0] since_marker;
+  logic [9:0]  frame_len_last;
   logic        pop_head;
   logic        head_drop;
   logic        head_free;
@@ -72,9 +82,9 @@ module fsa_lane_read (
   assign word_error = parity_bad || gap || carried_error;
 
   // word queue moves
-  // a hunting lane drops its own non-frame heads, one per cycle, because a full
-  // lane popped once per slot never drains
-  assign head_drop = hunt && head_valid && head_ctl != CTL_FRAME;
+  // a hunting lane drops its own heads up to a marker in phase, one per cycle,
+  // because a full lane popped once per slot never drains
+  assign head_drop = hunt && head_valid && (head_ctl != CTL_FRAME || head_stray);
   assign pop_head = (pop && head_valid) || head_drop;
   assign head_pop = pop_head;
   assign head_free = !head_valid || pop_head;
@@ -143,6 +153,45 @@ module fsa_lane_read (
     end
   end
 
+  // marker position
+  // A lane's markers come every FRAME_LEN words, skips not counted. A FRAME
+  // elsewhere is stray: an extra or moved marker that alignment must not wait
+  // on. The phase is taken from the first marker after a reset, a change of
+  // FRAME_LEN or a sequence gap, and from any marker that follows the previous
+  // one by FRAME_LEN words, so that a shifted stream is followed from its
+  // second marker.
+  assign entry_frame = entry[35:32] == CTL_FRAME;
+  assign entry_stray = entry_frame && phased && !gap && position != 10'd0 && since_marker != {1'b0, frame_len};
+  assign position_step = (position + 10'd1 == frame_len) ? 10'd0 : position + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      phased <= 1'b0;
+      position <= '0;
+      since_marker <= '0;
+      frame_len_last <= frame_len;
+    end else begin
+      frame_len_last <= frame_len;
+      if (frame_len != frame_len_last) begin
+        phased <= 1'b0;
+      end else if (entry_consumed) begin
+        if (entry_word && entry_frame && !entry_stray) begin
+          phased <= 1'b1;
+        end else if (gap) begin
+          phased <= 1'b0;
+        end
+        if (entry_word) begin
+          position <= (entry_frame && !entry_stray) ? 10'd1 : position_step;
+          if (entry_frame) begin
+            since_marker <= 11'd1;
+          end else if (since_marker != 11'h7ff) begin
+            since_marker <= since_marker + 11'd1;
+          end
+        end
+      end
+    end
+  end
+
   // next word register
   fsa_clkgate u_next_gate (
     .clk         (clk),
@@ -156,10 +205,12 @@ module fsa_lane_read (
       next_data <= '0;
       next_ctl <= '0;
       next_error <= 1'b0;
+      next_stray <= 1'b0;
     end else begin
       next_data <= entry[31:0];
       next_ctl <= entry[35:32];
       next_error <= word_error;
+      next_stray <= entry_stray;
     end
   end
 
@@ -186,14 +237,17 @@ module fsa_lane_read (
       head_data <= '0;
       head_ctl <= '0;
       head_error <= 1'b0;
+      head_stray <= 1'b0;
     end else if (next_valid) begin
       head_data <= next_data;
       head_ctl <= next_ctl;
       head_error <= next_error;
+      head_stray <= next_stray;
     end else begin
       head_data <= entry[31:0];
       head_ctl <= entry[35:32];
       head_error <= word_error;
+      head_stray <= entry_stray;
     end
   end
 

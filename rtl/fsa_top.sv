@@ -125,8 +125,10 @@ module fsa_top #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]       head_error;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       head_stray;
   logic [3:0][5:0]  fill;
   logic [3:0]       running;
+  logic [9:0]       frame_len;
   logic [3:0]       parity_event;
   logic [3:0]       gap_event;
 
@@ -142,11 +144,13 @@ module fsa_top #(
     .slot         (slot),
     .pop          (pop[0]),
     .hunt         (hunt[0]),
+    .frame_len    (frame_len),
     .head_pop     (head_pop[0]),
     .head_valid   (head_valid[0]),
     .head_data    (head_data[0]),
     .head_ctl     (head_ctl[0]),
     .head_error   (head_error[0]),
+    .head_stray   (head_stray[0]),
     .fill         (fill[0]),
     .running      (running[0]),
     .parity_event (parity_event[0]),
@@ -165,11 +169,13 @@ module fsa_top #(
     .slot         (slot),
     .pop          (pop[1]),
     .hunt         (hunt[1]),
+    .frame_len    (frame_len),
     .head_pop     (head_pop[1]),
     .head_valid   (head_valid[1]),
     .head_data    (head_data[1]),
     .head_ctl     (head_ctl[1]),
     .head_error   (head_error[1]),
+    .head_stray   (head_stray[1]),
     .fill         (fill[1]),
     .running      (running[1]),
     .parity_event (parity_event[1]),
@@ -188,11 +194,13 @@ module fsa_top #(
     .slot         (slot),
     .pop          (pop[2]),
     .hunt         (hunt[2]),
+    .frame_len    (frame_len),
     .head_pop     (head_pop[2]),
     .head_valid   (head_valid[2]),
     .head_data    (head_data[2]),
     .head_ctl     (head_ctl[2]),
     .head_error   (head_error[2]),
+    .head_stray   (head_stray[2]),
     .fill         (fill[2]),
     .running      (running[2]),
     .parity_event (parity_event[2]),
@@ -211,11 +219,13 @@ module fsa_top #(
     .slot         (slot),
     .pop          (pop[3]),
     .hunt         (hunt[3]),
+    .frame_len    (frame_len),
     .head_pop     (head_pop[3]),
     .head_valid   (head_valid[3]),
     .head_data    (head_data[3]),
     .head_ctl     (head_ctl[3]),
     .head_error   (head_error[3]),
+    .head_stray   (head_stray[3]),
     .fill         (fill[3]),
     .running      (running[3]),
     .parity_event (parity_event[3]),
@@ -240,6 +250,7 @@ module fsa_top #(
     .running       (running),
     .head_valid    (head_valid),
     .head_ctl      (head_ctl),
+    .head_stray    (head_stray),
     .fill          (fill),
     .gap_event     (gap_event),
     .pop           (pop),
@@ -366,10 +377,6 @@ module fsa_top #(
   // configuration
   logic [3:0]       bank_en;
   logic             nco_sync;
-  // no unit needs the frame length
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]       frame_len;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][31:0] freq;
   logic [3:0]       table_we;
   logic [6:0]       table_addr;
