@@ -48,7 +48,8 @@ module fsa_lane_read (
   logic        next_stray;
   logic        entry_frame;
   logic        entry_stray;
-  logic        phased;
+  logic        locked;
+  logic        missed;
   logic [9:0]  position;
   logic [9:0]  position_step;
   logic [10:0] since_marker;
@@ -154,39 +155,43 @@ module fsa_lane_read (
   end
 
   // marker position
-  // A lane's markers come every FRAME_LEN words, skips not counted. A FRAME
-  // elsewhere is stray: an extra or moved marker that alignment must not wait
-  // on. The phase is taken from the first marker after a reset, a change of
-  // FRAME_LEN or a sequence gap, and from any marker that follows the previous
-  // one by FRAME_LEN words, so that a shifted stream is followed from its
-  // second marker.
+  // A lane's markers come every FRAME_LEN words, skips not counted. Once two
+  // markers have come exactly FRAME_LEN words apart the lane is locked, and a
+  // FRAME elsewhere is stray: an extra or moved marker that alignment must not
+  // wait on. A FRAME that follows the previous one by FRAME_LEN words is
+  // always in phase, so a stream whose frames have moved is followed again
+  // from its second marker. Two missed markers, a sequence gap, a change of
+  // FRAME_LEN or a reset unlock the lane, and every FRAME is then in phase.
   assign entry_frame = entry[35:32] == CTL_FRAME;
-  assign entry_stray = entry_frame && phased && !gap && position != 10'd0 && since_marker != {1'b0, frame_len};
+  assign entry_stray = entry_frame && locked && !gap && position != 10'd0 && since_marker != {1'b0, frame_len};
   assign position_step = (position + 10'd1 == frame_len) ? 10'd0 : position + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
-      phased <= 1'b0;
+      locked <= 1'b0;
+      missed <= 1'b0;
       position <= '0;
       since_marker <= '0;
       frame_len_last <= frame_len;
     end else begin
       frame_len_last <= frame_len;
-      if (frame_len != frame_len_last) begin
-        phased <= 1'b0;
-      end else if (entry_consumed) begin
-        if (entry_word && entry_frame && !entry_stray) begin
-          phased <= 1'b1;
-        end else if (gap) begin
-          phased <= 1'b0;
+      if (frame_len != frame_len_last || (entry_consumed && gap)) begin
+        locked <= 1'b0;
+      end else if (entry_word && entry_consumed) begin
+        if (entry_frame && !entry_stray) begin
+          locked <= locked || since_marker == {1'b0, frame_len};
+          missed <= 1'b0;
+        end else if (!entry_frame && position == 10'd0) begin
+          locked <= locked && !missed;
+          missed <= 1'b1;
         end
-        if (entry_word) begin
-          position <= (entry_frame && !entry_stray) ? 10'd1 : position_step;
-          if (entry_frame) begin
-            since_marker <= 11'd1;
-          end else if (since_marker != 11'h7ff) begin
-            since_marker <= since_marker + 11'd1;
-          end
+      end
+      if (entry_word && entry_consumed) begin
+        position <= (entry_frame && !entry_stray) ? 10'd1 : position_step;
+        if (entry_frame) begin
+          since_marker <= 11'd1;
+        end else if (since_marker != 11'h7ff) begin
+          since_marker <= since_marker + 11'd1;
         end
       end
     end
