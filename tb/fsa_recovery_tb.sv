@@ -77,6 +77,7 @@ module fsa_recovery_tb;
   } change_t;
 
   change_t lag_changes [4][$];
+  change_t late_changes [4][$];
   change_t seed_changes [$];
 
   // the queues are read in place, since a queue of structures passed by reference breaks Verilator's coverage build
@@ -86,6 +87,16 @@ module fsa_recovery_tb;
     foreach (lag_changes[k][m])
       if (lag_changes[k][m].from <= frame)
         value = lag_changes[k][m].value;
+    return value;
+  endfunction
+
+  // marker words sent at lag + 1, none unless set
+  function automatic int late_at(input int k, input longint frame);
+    int value;
+    value = 0;
+    foreach (late_changes[k][m])
+      if (late_changes[k][m].from <= frame)
+        value = late_changes[k][m].value;
     return value;
   endfunction
 
@@ -105,6 +116,13 @@ module fsa_recovery_tb;
     lag_changes[k].push_back(change);
   endfunction
 
+  function automatic void set_late(input int k, input longint from, input int late);
+    change_t change;
+    change.from = from;
+    change.value = late;
+    late_changes[k].push_back(change);
+  endfunction
+
   // lane transmitters
 
   longint tx_next [4] = '{0, 0, 0, 0};
@@ -115,8 +133,30 @@ module fsa_recovery_tb;
   logic [31:0] frame_marks [4][256];
   bit marks_known [4] = '{0, 0, 0, 0};
   int marks_lag [4];
+  int marks_late [4];
   int marks_len [4];
   logic [30:0] marks_seed [4];
+
+  // the late words of a window are one run, which starts at a lane's own word for each count
+  int late_start [4][int];
+
+  function automatic void late_words(ref logic [31:0] bits[], input int lag, input int late, input int start,
+                                     input int mark_len, ref logic [31:0] words[]);
+    words = new[mark_len];
+    for (int j = 0; j < mark_len; j++)
+      words[j] = marker_word(bits, j, (j - start + mark_len) % mark_len < late ? lag + 1 : lag);
+  endfunction
+
+  // skips sent after a given word, on top of those that the lane clock needs
+  typedef struct {
+    int lane;
+    longint frame;
+    int position;
+    int count;
+  } skip_event_t;
+
+  skip_event_t skip_events [$];
+  int skips_held [4] = '{0, 0, 0, 0};
 
   // one misplaced FRAME: an extra one on a data word, or the frame's own marker moved to a later word
   int error_lane = -1;
@@ -128,8 +168,18 @@ module fsa_recovery_tb;
     return 2.0 * period_ns / (1.0 + chassis_ppm * 1.0e-6);
   endfunction
 
+  // a change of the chassis rate keeps the word count where it stands
+  real chassis_from_ns = 0.0;
+  longint chassis_from_word = 0;
+
   function automatic longint chassis_due(input int k);
-    return longint'($floor($realtime / chassis_word_ns())) - tx_skew[k];
+    return chassis_from_word + longint'($floor(($realtime - chassis_from_ns) / chassis_word_ns())) - tx_skew[k];
+  endfunction
+
+  function automatic void set_chassis_ppm(input real ppm);
+    chassis_from_word = chassis_due(0) + tx_skew[0];
+    chassis_from_ns = $realtime;
+    chassis_ppm = ppm;
   endfunction
 
   function automatic void prepare_frame(input int k, input longint frame, input int mark_len);
@@ -137,6 +187,8 @@ module fsa_recovery_tb;
     logic [31:0] words [];
     logic [30:0] seed;
     int lag;
+    int late;
+    int start;
     lane_frame[k] = frame;
     if (noise_every > 0 && $urandom_range(0, noise_every - 1) == 0) begin
       for (int j = 0; j < mark_len; j++)
@@ -147,15 +199,19 @@ module fsa_recovery_tb;
     end
     seed = 31'(seed_at(frame));
     lag = lag_at(k, frame);
-    if (marks_known[k] && seed == marks_seed[k] && lag == marks_lag[k] && mark_len == marks_len[k])
+    late = late_at(k, frame);
+    if (marks_known[k] && seed == marks_seed[k] && lag == marks_lag[k] && late == marks_late[k] &&
+        mark_len == marks_len[k])
       return;
+    start = late_start[k].exists(late) ? late_start[k][late] : 0;
     marker_sequence(seed, sequence_length(mark_len), bits);
-    frame_words(bits, lag, 0, mark_len, words);
+    late_words(bits, lag, late, start, mark_len, words);
     for (int j = 0; j < mark_len; j++)
       frame_marks[k][j] = words[j];
     marks_known[k] = 1'b1;
     marks_seed[k] = seed;
     marks_lag[k] = lag;
+    marks_late[k] = late;
     marks_len[k] = mark_len;
   endfunction
 
@@ -251,6 +307,13 @@ module fsa_recovery_tb;
       else if (position == 0 && error_moved)
         ctl = CtlData;
     end
+
+    // the skips delay the lane's later words, so its skew grows by as many words
+    foreach (skip_events[m])
+      if (skip_events[m].lane == k && skip_events[m].frame == frame && skip_events[m].position == position) begin
+        skips_held[k] += skip_events[m].count;
+        tx_skew[k] += skip_events[m].count;
+      end
   endfunction
 
   task automatic run_transmitter(input int k);
@@ -260,7 +323,9 @@ module fsa_recovery_tb;
       @(negedge rclk[k]);
       ctl = CtlSkip;
       data = $urandom;
-      if (tx_next[k] <= chassis_due(k)) begin
+      if (skips_held[k] > 0) begin
+        skips_held[k]--;
+      end else if (tx_next[k] <= chassis_due(k)) begin
         chassis_word(k, tx_next[k], ctl, data);
         tx_next[k]++;
       end
