@@ -508,6 +508,10 @@ module fsa_recovery_tb;
 
   // misplaced markers
 
+  // skips on the other lanes in the frame after a misplaced marker, none unless set
+  int skip_after = -1;
+  int skip_count = 4;
+
   int rejoin_worst = 0;
   int rejoin_limit_at_worst = 0;
   int errors_unseen = 0;
@@ -545,6 +549,20 @@ module fsa_recovery_tb;
     error_lane = k;
     what = $sformatf("%s at word %0d of frame %0d on lane %0d (FRAME_LEN %0d)",
                      error_moved ? "marker moved" : "extra marker", error_position, frame, k, frame_len);
+
+    // the lane with the misplaced marker sends its own skips three frames later, which restores the skew
+    if (skip_after >= 0) begin
+      skip_event_t skip;
+      skip.count = skip_count;
+      for (int j = 0; j < 4; j++) begin
+        skip.lane = j;
+        skip.frame = (j == k) ? frame + 3 : frame + 1;
+        skip.position = (j == k) ? frame_len / 2 : skip_after;
+        skip_events.push_back(skip);
+      end
+      what = {what, $sformatf(", %0d skips after word %0d of frame %0d on the other lanes", skip_count, skip_after,
+                              frame + 1)};
+    end
 
     // every lane's status is polled in turn until five frames after the error
     lane = 0;
@@ -743,6 +761,110 @@ module fsa_recovery_tb;
     run_marker_errors(128, 8, 24);
     run_marker_errors(48, 8, 32);
     run_stale_pairs(48);
+  endtask
+
+  // misplaced markers followed by the most skips that the interface allows
+
+  int skip_cases = 0;
+
+  function automatic void note_seed();
+    int seed;
+    if ($value$plusargs("verilator+seed+%d", seed))
+      note($sformatf("seed %0d", seed));
+  endfunction
+
+  // Each lane in turn gets a moved marker and then an extra one, `early` words before the next true marker.
+  // The skips come while the group may still read that lane ahead of its true marker. A phase with
+  // `opening` set starts with lane 0's marker moved 12 words early and the skips after word 6.
+  task automatic run_marker_skips(input int frame_len, input int mark_len, input int rounds, input bit opening);
+    logic [31:0] status;
+    int lane;
+    bit moved;
+    int early;
+    write_register(AddrFrame, frame_register(frame_len, mark_len));
+    wait_packets();
+    change_format(frame_len, mark_len);
+    wait_group(20000, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      read_value(AddrLaneSts + k, status);
+      if (status[3])
+        fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, before any marker error", k, status));
+    end
+    rejoin_worst = 0;
+    errors_unseen = 0;
+    takes_unmatched = 0;
+    for (int n = opening ? -1 : 0; n < 8 * rounds && !failed; n++) begin
+      lane = (n < 0) ? 0 : (n / 2) % 4;
+      moved = n <= 0 || n % 2 == 0;
+      early = (n < 0) ? 12 : $urandom_range(8, 13);
+      skip_after = (n < 0) ? 6 : $urandom_range(0, early);
+      misplace_marker(lane, moved, frame_len - early, frame_len);
+      skip_after = -1;
+      skip_cases++;
+    end
+    note($sformatf("FRAME_LEN %0d: skips after %0d marker errors, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   frame_len, 8 * rounds + opening, errors_unseen, takes_unmatched, rejoin_worst,
+                   rejoin_limit_at_worst));
+  endtask
+
+  // the lanes leave the group while their clocks and skew change, and skew is only ever added
+  task automatic retime_lanes(input real ppm [4], input real chassis, input int skew [4]);
+    logic [31:0] value;
+    int base;
+    write_register(AddrCtrl, 32'h000000F0);
+    read_value(AddrCtrl, value);
+    base = tx_skew.max()[0];
+    set_chassis_ppm(chassis);
+    for (int k = 0; k < 4; k++) begin
+      lane_ppm[k] = ppm[k];
+      tx_skew[k] = base + skew[k];
+    end
+    wait_cycles(64);
+    write_register(AddrCtrl, 32'h000000FF);
+    read_value(AddrCtrl, value);
+  endtask
+
+  task automatic test_marker_skips();
+    localparam int FrameLen [3] = '{128, 128, 48};
+    localparam int MarkLen [3] = '{32, 32, 8};
+    localparam int Rounds [3] = '{1, 2, 2};
+    real ppm [4];
+    int skew [4];
+    int low;
+    int high;
+    watchdog_cycles = 300000;
+    note_seed();
+
+    // every lane clock exactly half of clk_core, no skew
+    ppm = lane_ppm;
+    lane_ppm = '{0.0, 0.0, 0.0, 0.0};
+    chassis_ppm = 0.0;
+    tx_skew = '{0, 0, 0, 0};
+    for (int k = 0; k < 4; k++)
+      set_lag(k, 0, 60 + 97 * k);
+    start_clocks_and_lanes();
+    fork
+      run_frame_tick();
+    join_none
+    reset_dut();
+
+    for (int phase = 0; phase < 3 && !failed; phase++) begin
+      // then random skew spanning 8 words, with the lanes at their own rates
+      if (phase == 1) begin
+        for (int k = 0; k < 4; k++)
+          skew[k] = $urandom_range(0, 8);
+        low = $urandom_range(0, 3);
+        high = (low + $urandom_range(1, 3)) % 4;
+        skew[low] = 0;
+        skew[high] = 8;
+        note($sformatf("skew %0d %0d %0d %0d words, lanes at %0.0f %0.0f %0.0f %0.0f ppm", skew[0], skew[1],
+                       skew[2], skew[3], ppm[0], ppm[1], ppm[2], ppm[3]));
+        retime_lanes(ppm, -230.0, skew);
+      end
+
+      run_marker_skips(FrameLen[phase], MarkLen[phase], Rounds[phase], phase == 0);
+    end
+    note($sformatf("%0d cases", skip_cases));
   endtask
 
   // SEED rewritten while acquisitions replay their windows
@@ -1002,6 +1124,7 @@ module fsa_recovery_tb;
       "replay_seed": test_replay_seed();
       "settle_far": test_settle_far();
       "lag_step": test_lag_step();
+      "marker_skips": test_marker_skips();
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
