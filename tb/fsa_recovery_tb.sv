@@ -867,6 +867,157 @@ module fsa_recovery_tb;
     note($sformatf("%0d cases", skip_cases));
   endtask
 
+  // the loop's rest against the true lag
+
+  // 4D - L in 1/64 lag, where one code is 4 units
+  function automatic int rest_offset(input logic [31:0] delay, input int truth);
+    return 4 * int'(delay[12:0]) - truth;
+  endfunction
+
+  // the late words of each count are placed so that the window's estimate equals the true lag
+  function automatic void place_late(input int k, input int lag, input int late, input int mark_len);
+    logic [31:0] bits [];
+    logic [31:0] words [];
+    estimate_t result;
+    bit found;
+    marker_sequence(31'(seed_at(0)), sequence_length(mark_len), bits);
+    found = 1'b0;
+    for (int start = 0; start < mark_len && !found; start++) begin
+      late_words(bits, lag, late, start, mark_len, words);
+      result = track(bits, words, 20, lag);
+      if (result.valid && result.estimate == 64 * lag + late) begin
+        late_start[k][late] = start;
+        found = 1'b1;
+      end
+    end
+    if (!found)
+      fail($sformatf("no placement of %0d late words at lag %0d gives an estimate of %0d", late, lag, 64 * lag + late));
+  endfunction
+
+  task automatic test_rest_band();
+    localparam int Lags [4] = '{328, 232, 356, 114};
+    localparam int Late [4] = '{33, 17, 57, 13};
+    localparam longint Bound = 50000;
+    localparam longint Hold = 20000;
+    localparam longint SwingCycles = 30000;
+    int truth [4];
+    longint first_valid [4];
+    longint settled_from [4];
+    int low [2][4];
+    int high [2][4];
+    int lag_polls [4];
+    int delay_polls [4];
+    logic [31:0] lag_value;
+    logic [31:0] delay_value;
+    longint swing_at;
+    longint swing_frame;
+    longint end_at;
+    bit all_valid;
+    int offset;
+    int phase;
+    int swing_seen [4][2];
+
+    watchdog_cycles = 160000;
+    tx_skew = '{0, 8, 3, 6};
+    for (int k = 0; k < 4; k++) begin
+      truth[k] = 64 * Lags[k] + Late[k];
+      set_lag(k, 0, Lags[k]);
+      set_late(k, 0, Late[k]);
+      for (int d = -1; d <= 1; d++)
+        place_late(k, Lags[k], Late[k] + d, 64);
+      first_valid[k] = -1;
+      settled_from[k] = -1;
+      swing_seen[k] = '{0, 0};
+      for (int p = 0; p < 2; p++) begin
+        low[p][k] = 32767;
+        high[p][k] = -32767;
+      end
+    end
+    start_clocks_and_lanes();
+    reset_dut();
+    write_register(AddrFrame, frame_register(128, 64));
+    wait_packets();
+    change_format(128, 64);
+
+    // LAG_K and DELAY_K once a frame, with the first valid estimate placed at the last poll that shows none
+    swing_at = -1;
+    swing_frame = -1;
+    end_at = -1;
+    while (end_at < 0 || cycle < end_at) begin
+      wait_frame(lane_frame[0] + 1);
+      phase = (swing_frame >= 0 && lane_frame[0] > swing_frame) ? 1 : 0;
+      for (int k = 0; k < 4; k++) begin
+        lag_polls[k] = request_read(AddrLag + k);
+        delay_polls[k] = request_read(AddrDelay + k);
+      end
+      all_valid = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        wait_result(lag_polls[k]);
+        wait_result(delay_polls[k]);
+        lag_value = results[lag_polls[k]].value;
+        delay_value = results[delay_polls[k]].value;
+        if (!lag_value[31]) begin
+          first_valid[k] = results[lag_polls[k]].at - 4;
+          all_valid = 1'b0;
+          continue;
+        end
+        if ((swing_frame < 0 && int'(lag_value[15:0]) != truth[k]) ||
+            (int'(lag_value[15:0]) - truth[k] > 1 || truth[k] - int'(lag_value[15:0]) > 1))
+          fail($sformatf("LAG_%0d reads %0d, lane %0d sends true lag %0d", k, lag_value[15:0], k, truth[k]));
+        if (phase == 1 && int'(lag_value[15:0]) != truth[k])
+          swing_seen[k][int'(lag_value[15:0]) > truth[k]]++;
+        offset = rest_offset(delay_value, truth[k]);
+        if (offset >= -4 && offset <= 4) begin
+          if (settled_from[k] < 0)
+            settled_from[k] = results[delay_polls[k]].at;
+        end else begin
+          if (settled_from[k] >= 0)
+            note($sformatf("DELAY_%0d leaves the band: %0d", k, delay_value[12:0]));
+          settled_from[k] = -1;
+        end
+        if (cycle > first_valid[k] + Bound) begin
+          if (settled_from[k] < 0)
+            fail($sformatf("DELAY_%0d reads %0d (integrator %0d), %0.2f codes from L/4 = %0.2f, %0d cycles after the first valid estimate of lane %0d at true lag %0d",
+                           k, delay_value[12:0], $signed(delay_value[31:14]), real'(offset) / 4.0,
+                           real'(truth[k]) / 4.0, results[delay_polls[k]].at - first_valid[k], k, truth[k]));
+          if (offset < low[phase][k])
+            low[phase][k] = offset;
+          if (offset > high[phase][k])
+            high[phase][k] = offset;
+        end
+      end
+
+      // then the estimates alternate one unit below and above the true lag, window by window
+      if (all_valid && swing_at < 0) begin
+        swing_at = first_valid[0];
+        for (int k = 1; k < 4; k++)
+          if (first_valid[k] > swing_at)
+            swing_at = first_valid[k];
+        swing_at += Bound + Hold;
+        note($sformatf("first valid estimates by cycles %0d %0d %0d %0d", first_valid[0], first_valid[1],
+                       first_valid[2], first_valid[3]));
+      end
+      if (swing_at >= 0 && cycle >= swing_at && swing_frame < 0) begin
+        swing_frame = lane_frame[0] + 2;
+        for (int f = 0; f < SwingCycles / 256 + 8; f++)
+          for (int k = 0; k < 4; k++)
+            set_late(k, swing_frame + f, Late[k] + ((f % 2 == 0) ? -1 : 1));
+        end_at = cycle + SwingCycles;
+        note($sformatf("estimates alternate around the true lag from frame %0d", swing_frame));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (swing_seen[k][0] == 0 || swing_seen[k][1] == 0)
+        fail($sformatf("LAG_%0d reads %0d estimates below and %0d above the true lag %0d while they should alternate",
+                       k, swing_seen[k][0], swing_seen[k][1], truth[k]));
+      if (settled_from[k] < 0 || settled_from[k] > first_valid[k] + Bound)
+        fail($sformatf("bank %0d is not settled within %0d cycles of its lane's first valid estimate", k, Bound));
+      note($sformatf("bank %0d at true lag %0d settled %0d cycles after the first valid estimate, 4D - L from %0d to %0d while steady and from %0d to %0d while alternating, with %0d estimates read below and %0d above",
+                     k, truth[k], settled_from[k] - first_valid[k], low[0][k], high[0][k], low[1][k], high[1][k],
+                     swing_seen[k][0], swing_seen[k][1]));
+    end
+  endtask
+
   // SEED rewritten while acquisitions replay their windows
 
   task automatic test_replay_seed();
@@ -1125,6 +1276,7 @@ module fsa_recovery_tb;
       "settle_far": test_settle_far();
       "lag_step": test_lag_step();
       "marker_skips": test_marker_skips();
+      "rest_band": test_rest_band();
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
