@@ -97,6 +97,22 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=lag_step"]
 
+# a moved or extra frame marker 8 to 13 words early on each lane in turn, then 4 skips on every other lane,
+# with exact clocks and no skew, then with skew and ppm at FRAME_LEN 128 and 48, and no overflow
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=marker_skips"]
+
+# estimates of 1 modulo 4 from reset, then alternating one unit around the true lag, every delay word within
+# one code of L/4
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=rest_band"]
+
 # the first word written after each lane reset and each core reset, on every lane at +200 and -200 ppm
 [[extra_bench]]
 top = "fsa_restart_tb"
