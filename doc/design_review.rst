@@ -406,11 +406,10 @@ model of b28c48e, with scratch models and benches.
        at C 6415, I -1, so D is 1603 and 4D - L is -5, outside the settled
        band. Most estimates that are 1 modulo 4 rest there.
      - high
-     - None in this layout. Rounding the delay word, ``(C + 2) >> 2``,
-       keeps every rest within one code, and it failed ``test=steady_step``
-       of the locked bench (banks do not settle, run fn_round).
-     - Open. The specification, Loop controller, states the 1.25 codes;
-       no bench estimate is 1 modulo 4.
+     - The delay word rounds the correction, ``(C + 2) >> 2`` saturated at
+       8191, so every rest lies within 0.75 codes of ``E/4``.
+     - ``test=rest_band`` of the recovery bench; the locked bench's
+       ``test=steady_step`` passes with the rounded word.
    * - R6-2
      - KP 7, KI 4, a constant estimate of 4656: after 977 updates the loop
        cycles with a period of 25, C from 4528 to 4772. Cycles also at KP 8
@@ -422,8 +421,8 @@ model of b28c48e, with scratch models and benches.
      - KP 1, KI 4, estimates alternating 6402 and 6400: a cycle of four
        updates in which D is 1599 in one window, 4D - L -5.
      - medium
-     - None; the same cause as R6-1.
-     - Open with R6-1.
+     - The rounded delay word of R6-1.
+     - ``test=rest_band``, second phase.
    * - R6-4
      - Skips on one lane 14 words beyond another's between markers: after a
        realignment every set of markers shows a spread of 14, the true
@@ -433,13 +432,13 @@ model of b28c48e, with scratch models and benches.
      - The interface counts skips against the 4 words of wander.
      - Interface, Deskew. A burst of 13 words rejoined in 72 cycles.
    * - R6-5
-     - A marker moved to 8 words before the next true one is taken with a
-       spread of 13. The lane resumes at 30, and the next check costs one
-       more realignment.
-     - low
-     - The specification states the case.
-     - ``marker_error`` of the recovery bench (no overflow, rejoin within
-       the bound).
+     - A marker moved or added 8 to 13 words before the next true one is
+       taken with that spread. When the other lanes then skip 4 words, the
+       lane overflows (FRAME_LEN 128, MARK_LEN 32, no skew).
+     - high
+     - Each lane keeps its marker phase, and alignment waits only on
+       markers in phase.
+     - ``test=marker_skips`` of the recovery bench.
    * - R6-6
      - A stale drop and a drop above the resume level in one realignment:
        "the rule cannot fire twice in a row" was false.

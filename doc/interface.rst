@@ -180,7 +180,14 @@ the least fill holds at most 16 entries, a lane whose fill is more than 13
 above the least fill holds an older marker than the others. It drops that
 marker and hunts for its next one, while the other lanes wait at theirs.
 Otherwise the group is aligned, and from then on one word of every lane is
-read in the same slot. The group reads a slot only when every lane has a
+read in the same slot. In alignment a lane whose frames are locked
+waits only at a ``FRAME`` in phase: one that comes a whole number of frames
+of ``FRAME_LEN`` words after the lane's last marker in phase, or exactly
+``FRAME_LEN`` words after its previous ``FRAME``. It reads past any other
+``FRAME``, an extra or moved marker, as it reads past data. A lane locks when
+two of its markers come exactly ``FRAME_LEN`` words apart, and a reset, a
+lane reset, a change of ``FRAME_LEN``, a sequence gap on the lane or two
+missed markers unlock it. An unlocked lane waits at every ``FRAME``. The group reads a slot only when every lane has a
 word, and when the lane with the least fill holds at least 14 entries,
 resuming after a stop only at 16. Up to 8 words of lane-to-lane skew are
 absorbed, with 4 words of wander at ±200 ppm, after any realignment as after
@@ -256,7 +263,9 @@ where ``>>>`` is an arithmetic shift, ``KP`` and ``KI`` come from the register
 more. The last line takes off the integrator what the clamp removed from the
 step, and uses the new ``C``. The loop therefore rests only with ``err`` from 0
 to 2. It settles for ``KP`` from 0 to 6; at 7 and above it can stay in a
-limit cycle. The delay word is ``D = C >> 2`` (13 bits): a whole-sample
+limit cycle. The delay word is ``D = min((C + 2) >> 2, 8191)`` (13 bits), the
+correction rounded to the nearest code, so that a rest lies within 0.75 codes
+of ``E/4``. It has a whole-sample
 part ``W = D[12:8]`` (0 to 31 samples) and a code ``c = D[7:0]`` in units of
 1/256 sample. When ``BANK_K.PHASE_EN`` is set, the NCO of bank K also adds
 the phase step ``P = sign_extend(step) <<< BANK_K.PHASE_SHIFT`` to its phase

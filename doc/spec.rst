@@ -283,12 +283,23 @@ is counted in ``ERRORS`` and marked on the word, which the parser then
 rejects. The head word waits in the lane word register until the deskew
 control takes it.
 
+The read side also keeps the lane's marker phase: the count of words, skips
+not counted, since the last marker in phase, modulo ``FRAME_LEN``, and the
+count since the last ``FRAME`` of any kind. The lane locks when two markers
+come exactly ``FRAME_LEN`` words apart. A locked lane marks a ``FRAME`` stray
+on the word when it arrives where neither count expects one. A ``FRAME`` that
+follows the previous one by exactly ``FRAME_LEN`` words is always in phase,
+so a stream whose frames have moved is followed again from its second
+marker. Two missed markers, a sequence gap, a change of ``FRAME_LEN``, a
+reset or a lane reset unlock the lane, and until it locks again every
+``FRAME`` is in phase.
+
 Deskew
 ------
 
 ``fsa_deskew`` sees each lane's head word (present, ``FRAME`` or not) and its
 fill, and decides once per slot. In alignment every lane of the group drops
-the words at its head until a ``FRAME`` is there. The lane drops them itself,
+the words at its head until a ``FRAME`` in phase is there. The lane drops them itself,
 one per core cycle, because a lane that is popped once per slot only keeps
 pace with its input, so a full lane would never drain.
 
@@ -297,7 +308,7 @@ When every lane of the group shows ``FRAME`` and the smallest fill is at most
 frame's marker lie within 13 entries of each other: 8 words of skew, 4 words
 of wander and one word of pointer synchronization. A lane whose fill is more
 than 13 above the smallest therefore holds an older marker than the others,
-such as an extra or misplaced one. It drops that marker and hunts for its
+such as one left in the buffer from before an overflow. It drops that marker and hunts for its
 next one, while the other lanes wait at theirs. Otherwise all are taken in
 the same slot and the group is aligned, stopped until the smallest fill
 reaches 16.
@@ -311,14 +322,17 @@ again.
 
 A set of markers from one frame, taken with a spread of 13 or less, leaves
 the earliest lane at most 29 entries when the group resumes at 16, below the
-early level of 30 and the 32 entries. A misplaced marker within 13 entries of
-the true one looks like skew and is taken. Its lane can then resume at up to
-31 entries, the next marker check fails, and the early level drops that
-marker, which costs one more realignment and no overflow. Taken with a
-larger spread, the lane with the older marker would
-resume at 30 or more, and wander would then overflow it. An extra or
-misplaced marker therefore does not make a lane overflow after the
-realignment.
+early level of 30 and the 32 entries. The fills alone cannot tell a marker
+of the same frame from an extra or moved one within 13 entries of it. Taken
+there, the lane with that marker would resume up to 12 entries higher than
+its skew allows, and the 4 words of wander that may follow would overflow it
+before the next marker check. Alignment therefore waits only on markers in
+phase. A hunting lane reads past a stray ``FRAME`` as it reads past data, and
+the slot decision treats it as data. A stray marker in the aligned group
+still fails the marker check, which costs one realignment, and the group is
+then taken at the next marker of every lane. Before a lane locks, within two
+frames of a reset, a change of ``FRAME_LEN`` or a sequence gap, its markers
+cannot be told apart, and an extra or moved marker there is taken as before.
 
 When every lane shows ``FRAME`` but the smallest fill is above 16, the
 markers are popped in that slot without being taken. The group stays
@@ -356,7 +370,8 @@ Markers that arrive after the start have no word lost behind them, so the
 copies of one frame's marker among them lie within 13 entries of each other.
 The spread rule therefore drops only a marker that was already in the
 buffers at the start, where an overflow may have lost words behind one copy,
-or an extra or misplaced marker. A lane that drops one meets its next marker
+or a stray marker that came before the lane's phase was set. A lane that
+drops one meets its next marker
 within 35 cycles, or when that marker arrives, while the other lanes wait at
 theirs. One set of the markers that arrive after the start can thus be
 dropped, when the words left from before the start or that wait hold the
@@ -440,11 +455,11 @@ the loop settles within 50,000 cycles of the first valid estimate.
 
 Two rules keep the loop from stopping short. The integral term is at least 1
 for every error of 3 or more, whatever ``KI`` is, so the loop rests only with
-the correction 0 to 2 units below the estimate. Because the delay word
-truncates the correction, a rest 2 units below an estimate that is 1 modulo 4
-leaves the delay word 1.25 codes below ``E/4``, outside the settled band of
-section Verification, and every other rest lies within one code. At the reset
-gains most estimates that are 1 modulo 4 rest there. When the correction clamps, the integrator gives up what the
+the correction 0 to 2 units below the estimate. The delay word rounds the
+correction to the nearest code, ``(C + 2) >> 2`` saturated at 8191, so every
+rest lies within 0.75 codes of ``E/4``, inside the settled band of section
+Verification, and estimates that alternate by one unit around the lag stay
+within one code as well. When the correction clamps, the integrator gives up what the
 clamp removed from the step, so it holds ``32767 - C - (err >>> KP)`` at the
 top and ``-C - (err >>> KP)`` at the bottom. Both fit 18 bits, and the
 integrator does not wind up against the clamp near lags 0 and 511.
