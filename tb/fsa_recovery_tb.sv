@@ -164,6 +164,9 @@ module fsa_recovery_tb;
   int error_position = 0;
   bit error_moved = 1'b0;
 
+  // frames just before the misplaced marker whose own FRAME word is sent as data, none unless set
+  int lost_markers = 0;
+
   function automatic real chassis_word_ns();
     return 2.0 * period_ns / (1.0 + chassis_ppm * 1.0e-6);
   endfunction
@@ -306,6 +309,8 @@ module fsa_recovery_tb;
         ctl = CtlFrame;
       else if (position == 0 && error_moved)
         ctl = CtlData;
+    end else if (k == error_lane && position == 0 && frame < error_frame && frame >= error_frame - lost_markers) begin
+      ctl = CtlData;
     end
 
     // the skips delay the lane's later words, so its skew grows by as many words
@@ -544,11 +549,13 @@ module fsa_recovery_tb;
     error_moved = moved;
     error_position = position;
     read_value(AddrErrors, errors_before);
-    frame = lane_frame[k] + 2;
+    frame = lane_frame[k] + 2 + lost_markers;
     error_frame = frame;
     error_lane = k;
     what = $sformatf("%s at word %0d of frame %0d on lane %0d (FRAME_LEN %0d)",
                      error_moved ? "marker moved" : "extra marker", error_position, frame, k, frame_len);
+    if (lost_markers > 0)
+      what = {what, $sformatf(" after %0d lost marker(s)", lost_markers)};
 
     // the lane with the misplaced marker sends its own skips three frames later, which restores the skew
     if (skip_after >= 0) begin
