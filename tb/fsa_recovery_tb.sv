@@ -874,6 +874,53 @@ module fsa_recovery_tb;
     note($sformatf("%0d cases", skip_cases));
   endtask
 
+  // new frame format and a settled group
+  task automatic set_format(input int frame_len, input int mark_len);
+    logic [31:0] status;
+    write_register(AddrFrame, frame_register(frame_len, mark_len));
+    wait_packets();
+    change_format(frame_len, mark_len);
+    wait_group(20000, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      read_value(AddrLaneSts + k, status);
+      if (status[3])
+        fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, before any marker error", k, status));
+    end
+    rejoin_worst = 0;
+    errors_unseen = 0;
+    takes_unmatched = 0;
+  endtask
+
+  // stale marker on an unlocked lane
+
+  // Two lost markers in a row unlock lane k, so the FRAME that the second of those frames carries 8 words
+  // before the next frame is in phase. Lane j trails by 8 words, as for the locked pairs, and only the
+  // spread rule keeps lane k from being taken there.
+  task automatic test_stale_unlocked();
+    localparam int FrameLen = 48;
+    int k;
+    for (int j = 0; j < 4; j++)
+      set_lag(j, 0, 60 + 97 * j);
+    start_clocks_and_lanes();
+    fork
+      run_frame_tick();
+    join_none
+    reset_dut();
+    set_format(FrameLen, 8);
+
+    lost_markers = 1;
+    for (int j = 0; j < 4 && !failed; j++) begin
+      set_late_lane(j);
+      for (int n = 1; n < 4 && !failed; n++) begin
+        k = (j + n) % 4;
+        misplace_marker(k, 1'b1, FrameLen - 8, FrameLen);
+      end
+    end
+    lost_markers = 0;
+    note($sformatf("FRAME_LEN %0d: stale markers on unlocked lanes over every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
+  endtask
+
   // the loop's rest against the true lag
 
   // 4D - L in 1/64 lag, where one code is 4 units
@@ -1284,6 +1331,7 @@ module fsa_recovery_tb;
       "lag_step": test_lag_step();
       "marker_skips": test_marker_skips();
       "rest_band": test_rest_band();
+      "stale_unlocked": test_stale_unlocked();
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
