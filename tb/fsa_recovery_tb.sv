@@ -921,6 +921,61 @@ module fsa_recovery_tb;
                    FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
+  // one lost marker
+
+  // A single lost marker leaves the lane locked, so an extra FRAME 11 to 13 words before its next true
+  // marker is still stray. Taken instead, it would leave the lane that far ahead when the 4 skips on the
+  // other lanes arrive.
+  task automatic run_lost_markers(input int frame_len, input int mark_len, input int rounds);
+    int early;
+    set_format(frame_len, mark_len);
+    lost_markers = 1;
+    for (int n = 0; n < 4 * rounds && !failed; n++) begin
+      early = $urandom_range(11, 13);
+      skip_after = $urandom_range(0, early);
+      misplace_marker(n % 4, 1'b0, frame_len - early, frame_len);
+      skip_after = -1;
+    end
+    lost_markers = 0;
+    note($sformatf("FRAME_LEN %0d: %0d lost markers followed by an extra one and skips, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   frame_len, 4 * rounds, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
+  endtask
+
+  task automatic test_lost_marker();
+    real ppm [4];
+    int skew [4];
+    int low;
+    int high;
+    note_seed();
+
+    // exact clocks and no skew first
+    ppm = lane_ppm;
+    lane_ppm = '{0.0, 0.0, 0.0, 0.0};
+    chassis_ppm = 0.0;
+    tx_skew = '{0, 0, 0, 0};
+    for (int k = 0; k < 4; k++)
+      set_lag(k, 0, 60 + 97 * k);
+    start_clocks_and_lanes();
+    fork
+      run_frame_tick();
+    join_none
+    reset_dut();
+    run_lost_markers(128, 32, 1);
+
+    // then skew spanning 8 words between two random lanes, with the lanes at their own rates
+    for (int k = 0; k < 4; k++)
+      skew[k] = $urandom_range(0, 8);
+    low = $urandom_range(0, 3);
+    high = (low + $urandom_range(1, 3)) % 4;
+    skew[low] = 0;
+    skew[high] = 8;
+    note($sformatf("skew %0d %0d %0d %0d words, lanes at %0.0f %0.0f %0.0f %0.0f ppm", skew[0], skew[1], skew[2],
+                   skew[3], ppm[0], ppm[1], ppm[2], ppm[3]));
+    retime_lanes(ppm, -230.0, skew);
+    run_lost_markers(128, 32, 1);
+    run_lost_markers(48, 8, 2);
+  endtask
+
   // the loop's rest against the true lag
 
   // 4D - L in 1/64 lag, where one code is 4 units
@@ -1332,6 +1387,7 @@ module fsa_recovery_tb;
       "marker_skips": test_marker_skips();
       "rest_band": test_rest_band();
       "stale_unlocked": test_stale_unlocked();
+      "lost_marker": test_lost_marker();
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
