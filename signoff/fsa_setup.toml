@@ -113,6 +113,22 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=rest_band"]
 
+# a lane unlocked by two lost markers holds a moved marker 14 to 17 entries above a lane 8 words late, on every
+# ordered lane pair, and drops it as stale without an overflow while every lane rejoins within the bound
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=stale_unlocked"]
+
+# one lost marker keeps the lane locked, so an extra marker 11 to 13 words early in the next frame is read past
+# on each lane in turn, then 4 skips on the other lanes, with and without skew and ppm, and no overflow
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=lost_marker"]
+
 # the first word written after each lane reset and each core reset, on every lane at +200 and -200 ppm
 [[extra_bench]]
 top = "fsa_restart_tb"
