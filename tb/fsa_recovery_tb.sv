@@ -1003,6 +1003,29 @@ module fsa_recovery_tb;
       fail($sformatf("no placement of %0d late words at lag %0d gives an estimate of %0d", late, lag, 64 * lag + late));
   endfunction
 
+  // LAG_K and DELAY_K of every lane, with the first valid estimate placed at the last poll that shows none
+  task automatic poll_banks(output logic [31:0] lag_values [4], output logic [31:0] delay_values [4],
+                            output longint delay_at [4], ref longint first_valid [4], output bit all_valid);
+    int lag_polls [4];
+    int delay_polls [4];
+    for (int k = 0; k < 4; k++) begin
+      lag_polls[k] = request_read(AddrLag + k);
+      delay_polls[k] = request_read(AddrDelay + k);
+    end
+    all_valid = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      wait_result(lag_polls[k]);
+      wait_result(delay_polls[k]);
+      lag_values[k] = results[lag_polls[k]].value;
+      delay_values[k] = results[delay_polls[k]].value;
+      delay_at[k] = results[delay_polls[k]].at;
+      if (!lag_values[k][31]) begin
+        first_valid[k] = results[lag_polls[k]].at - 4;
+        all_valid = 1'b0;
+      end
+    end
+  endtask
+
   task automatic test_rest_band();
     localparam int Lags [4] = '{328, 232, 356, 114};
     localparam int Late [4] = '{33, 17, 57, 13};
@@ -1014,8 +1037,9 @@ module fsa_recovery_tb;
     longint settled_from [4];
     int low [2][4];
     int high [2][4];
-    int lag_polls [4];
-    int delay_polls [4];
+    logic [31:0] lag_values [4];
+    logic [31:0] delay_values [4];
+    longint delay_at [4];
     logic [31:0] lag_value;
     logic [31:0] delay_value;
     longint swing_at;
@@ -1048,28 +1072,19 @@ module fsa_recovery_tb;
     wait_packets();
     change_format(128, 64);
 
-    // LAG_K and DELAY_K once a frame, with the first valid estimate placed at the last poll that shows none
+    // LAG_K and DELAY_K once a frame
     swing_at = -1;
     swing_frame = -1;
     end_at = -1;
     while (end_at < 0 || cycle < end_at) begin
       wait_frame(lane_frame[0] + 1);
       phase = (swing_frame >= 0 && lane_frame[0] > swing_frame) ? 1 : 0;
+      poll_banks(lag_values, delay_values, delay_at, first_valid, all_valid);
       for (int k = 0; k < 4; k++) begin
-        lag_polls[k] = request_read(AddrLag + k);
-        delay_polls[k] = request_read(AddrDelay + k);
-      end
-      all_valid = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        wait_result(lag_polls[k]);
-        wait_result(delay_polls[k]);
-        lag_value = results[lag_polls[k]].value;
-        delay_value = results[delay_polls[k]].value;
-        if (!lag_value[31]) begin
-          first_valid[k] = results[lag_polls[k]].at - 4;
-          all_valid = 1'b0;
+        lag_value = lag_values[k];
+        delay_value = delay_values[k];
+        if (!lag_value[31])
           continue;
-        end
         if ((swing_frame < 0 && int'(lag_value[15:0]) != truth[k]) ||
             (int'(lag_value[15:0]) - truth[k] > 1 || truth[k] - int'(lag_value[15:0]) > 1))
           fail($sformatf("LAG_%0d reads %0d, lane %0d sends true lag %0d", k, lag_value[15:0], k, truth[k]));
@@ -1078,7 +1093,7 @@ module fsa_recovery_tb;
         offset = rest_offset(delay_value, truth[k]);
         if (offset >= -4 && offset <= 4) begin
           if (settled_from[k] < 0)
-            settled_from[k] = results[delay_polls[k]].at;
+            settled_from[k] = delay_at[k];
         end else begin
           if (settled_from[k] >= 0)
             note($sformatf("DELAY_%0d leaves the band: %0d", k, delay_value[12:0]));
@@ -1088,7 +1103,7 @@ module fsa_recovery_tb;
           if (settled_from[k] < 0)
             fail($sformatf("DELAY_%0d reads %0d (integrator %0d), %0.2f codes from L/4 = %0.2f, %0d cycles after the first valid estimate of lane %0d at true lag %0d",
                            k, delay_value[12:0], $signed(delay_value[31:14]), real'(offset) / 4.0,
-                           real'(truth[k]) / 4.0, results[delay_polls[k]].at - first_valid[k], k, truth[k]));
+                           real'(truth[k]) / 4.0, delay_at[k] - first_valid[k], k, truth[k]));
           if (offset < low[phase][k])
             low[phase][k] = offset;
           if (offset > high[phase][k])
@@ -1222,8 +1237,9 @@ module fsa_recovery_tb;
     longint first_valid [4];
     longint settled_from [4];
     longint end_at;
-    int lag_polls [4];
-    int delay_polls [4];
+    logic [31:0] lag_values [4];
+    logic [31:0] delay_values [4];
+    longint delay_at [4];
     logic [31:0] lag_value;
     logic [31:0] delay_value;
     bit all_valid;
@@ -1239,28 +1255,19 @@ module fsa_recovery_tb;
     reset_dut();
     change_format(128, 32);
 
-    // LAG_K and DELAY_K once a frame, with the first valid estimate placed at the last poll that shows none
+    // LAG_K and DELAY_K once a frame
     end_at = -1;
     while (end_at < 0 || cycle < end_at) begin
       wait_frame(lane_frame[0] + 1);
+      poll_banks(lag_values, delay_values, delay_at, first_valid, all_valid);
       for (int k = 0; k < 4; k++) begin
-        lag_polls[k] = request_read(AddrLag + k);
-        delay_polls[k] = request_read(AddrDelay + k);
-      end
-      all_valid = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        wait_result(lag_polls[k]);
-        wait_result(delay_polls[k]);
-        lag_value = results[lag_polls[k]].value;
-        delay_value = results[delay_polls[k]].value;
-        if (!lag_value[31]) begin
-          first_valid[k] = results[lag_polls[k]].at - 4;
-          all_valid = 1'b0;
+        lag_value = lag_values[k];
+        delay_value = delay_values[k];
+        if (!lag_value[31])
           continue;
-        end
         if (code_distance(delay_value, Lags[k]) <= 1) begin
           if (settled_from[k] < 0)
-            settled_from[k] = results[delay_polls[k]].at;
+            settled_from[k] = delay_at[k];
         end else begin
           if (settled_from[k] >= 0)
             note($sformatf("DELAY_%0d leaves the band: 0x%08h", k, delay_value));
@@ -1269,7 +1276,7 @@ module fsa_recovery_tb;
         if (cycle > first_valid[k] + Bound && settled_from[k] < 0)
           fail($sformatf("DELAY_%0d reads %0d (integrator %0d), %0d codes from %0d, %0d cycles after the first valid estimate of lane %0d at lag %0d",
                          k, delay_value[12:0], $signed(delay_value[31:14]), code_distance(delay_value, Lags[k]),
-                         16 * Lags[k], results[delay_polls[k]].at - first_valid[k], k, Lags[k]));
+                         16 * Lags[k], delay_at[k] - first_valid[k], k, Lags[k]));
       end
       if (all_valid && end_at < 0) begin
         end_at = first_valid[0];
