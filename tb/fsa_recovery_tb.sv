@@ -682,10 +682,9 @@ module fsa_recovery_tb;
                    episode_limit, errors_before, errors_after));
   endtask
 
-  task automatic run_marker_errors(input int frame_len, input int mark_len, input int count);
+  // new frame format and a settled group
+  task automatic set_format(input int frame_len, input int mark_len);
     logic [31:0] status;
-    bit moved;
-    int position;
     write_register(AddrFrame, frame_register(frame_len, mark_len));
     wait_packets();
     change_format(frame_len, mark_len);
@@ -698,6 +697,12 @@ module fsa_recovery_tb;
     rejoin_worst = 0;
     errors_unseen = 0;
     takes_unmatched = 0;
+  endtask
+
+  task automatic run_marker_errors(input int frame_len, input int mark_len, input int count);
+    bit moved;
+    int position;
+    set_format(frame_len, mark_len);
     for (int e = 0; e < count; e++) begin
       moved = (e / 4) % 2 == 1;
       position = moved ? $urandom_range(1, frame_len - 1) : $urandom_range(mark_len + 1, frame_len - 1);
@@ -784,22 +789,10 @@ module fsa_recovery_tb;
   // The skips come while the group may still read that lane ahead of its true marker. A phase with
   // `opening` set starts with lane 0's marker moved 12 words early and the skips after word 6.
   task automatic run_marker_skips(input int frame_len, input int mark_len, input int rounds, input bit opening);
-    logic [31:0] status;
     int lane;
     bit moved;
     int early;
-    write_register(AddrFrame, frame_register(frame_len, mark_len));
-    wait_packets();
-    change_format(frame_len, mark_len);
-    wait_group(20000, 1'b1);
-    for (int k = 0; k < 4; k++) begin
-      read_value(AddrLaneSts + k, status);
-      if (status[3])
-        fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, before any marker error", k, status));
-    end
-    rejoin_worst = 0;
-    errors_unseen = 0;
-    takes_unmatched = 0;
+    set_format(frame_len, mark_len);
     for (int n = opening ? -1 : 0; n < 8 * rounds && !failed; n++) begin
       lane = (n < 0) ? 0 : (n / 2) % 4;
       moved = n <= 0 || n % 2 == 0;
@@ -872,23 +865,6 @@ module fsa_recovery_tb;
       run_marker_skips(FrameLen[phase], MarkLen[phase], Rounds[phase], phase == 0);
     end
     note($sformatf("%0d cases", skip_cases));
-  endtask
-
-  // new frame format and a settled group
-  task automatic set_format(input int frame_len, input int mark_len);
-    logic [31:0] status;
-    write_register(AddrFrame, frame_register(frame_len, mark_len));
-    wait_packets();
-    change_format(frame_len, mark_len);
-    wait_group(20000, 1'b1);
-    for (int k = 0; k < 4; k++) begin
-      read_value(AddrLaneSts + k, status);
-      if (status[3])
-        fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, before any marker error", k, status));
-    end
-    rejoin_worst = 0;
-    errors_unseen = 0;
-    takes_unmatched = 0;
   endtask
 
   // stale marker on an unlocked lane
