@@ -824,18 +824,8 @@ module fsa_recovery_tb;
     read_value(AddrCtrl, value);
   endtask
 
-  task automatic test_marker_skips();
-    localparam int FrameLen [3] = '{128, 128, 48};
-    localparam int MarkLen [3] = '{32, 32, 8};
-    localparam int Rounds [3] = '{1, 2, 2};
-    real ppm [4];
-    int skew [4];
-    int low;
-    int high;
-    watchdog_cycles = 300000;
-    note_seed();
-
-    // every lane clock exactly half of clk_core, no skew
+  // every lane clock exactly half of clk_core and no skew, the lanes' own rates kept for later
+  task automatic start_exact(output real ppm [4]);
     ppm = lane_ppm;
     lane_ppm = '{0.0, 0.0, 0.0, 0.0};
     chassis_ppm = 0.0;
@@ -847,20 +837,38 @@ module fsa_recovery_tb;
       run_frame_tick();
     join_none
     reset_dut();
+  endtask
+
+  // skew spanning 8 words between two random lanes, the lanes at their own rates
+  task automatic retime_skewed(input real ppm [4]);
+    int skew [4];
+    int low;
+    int high;
+    for (int k = 0; k < 4; k++)
+      skew[k] = $urandom_range(0, 8);
+    low = $urandom_range(0, 3);
+    high = (low + $urandom_range(1, 3)) % 4;
+    skew[low] = 0;
+    skew[high] = 8;
+    note($sformatf("skew %0d %0d %0d %0d words, lanes at %0.0f %0.0f %0.0f %0.0f ppm", skew[0], skew[1], skew[2],
+                   skew[3], ppm[0], ppm[1], ppm[2], ppm[3]));
+    retime_lanes(ppm, -230.0, skew);
+  endtask
+
+  task automatic test_marker_skips();
+    localparam int FrameLen [3] = '{128, 128, 48};
+    localparam int MarkLen [3] = '{32, 32, 8};
+    localparam int Rounds [3] = '{1, 2, 2};
+    real ppm [4];
+    watchdog_cycles = 300000;
+    note_seed();
+
+    start_exact(ppm);
 
     for (int phase = 0; phase < 3 && !failed; phase++) begin
       // then random skew spanning 8 words, with the lanes at their own rates
-      if (phase == 1) begin
-        for (int k = 0; k < 4; k++)
-          skew[k] = $urandom_range(0, 8);
-        low = $urandom_range(0, 3);
-        high = (low + $urandom_range(1, 3)) % 4;
-        skew[low] = 0;
-        skew[high] = 8;
-        note($sformatf("skew %0d %0d %0d %0d words, lanes at %0.0f %0.0f %0.0f %0.0f ppm", skew[0], skew[1],
-                       skew[2], skew[3], ppm[0], ppm[1], ppm[2], ppm[3]));
-        retime_lanes(ppm, -230.0, skew);
-      end
+      if (phase == 1)
+        retime_skewed(ppm);
 
       run_marker_skips(FrameLen[phase], MarkLen[phase], Rounds[phase], phase == 0);
     end
@@ -919,35 +927,13 @@ module fsa_recovery_tb;
 
   task automatic test_lost_marker();
     real ppm [4];
-    int skew [4];
-    int low;
-    int high;
     note_seed();
 
-    // exact clocks and no skew first
-    ppm = lane_ppm;
-    lane_ppm = '{0.0, 0.0, 0.0, 0.0};
-    chassis_ppm = 0.0;
-    tx_skew = '{0, 0, 0, 0};
-    for (int k = 0; k < 4; k++)
-      set_lag(k, 0, 60 + 97 * k);
-    start_clocks_and_lanes();
-    fork
-      run_frame_tick();
-    join_none
-    reset_dut();
+    start_exact(ppm);
     run_lost_markers(128, 32, 1);
 
     // then skew spanning 8 words between two random lanes, with the lanes at their own rates
-    for (int k = 0; k < 4; k++)
-      skew[k] = $urandom_range(0, 8);
-    low = $urandom_range(0, 3);
-    high = (low + $urandom_range(1, 3)) % 4;
-    skew[low] = 0;
-    skew[high] = 8;
-    note($sformatf("skew %0d %0d %0d %0d words, lanes at %0.0f %0.0f %0.0f %0.0f ppm", skew[0], skew[1], skew[2],
-                   skew[3], ppm[0], ppm[1], ppm[2], ppm[3]));
-    retime_lanes(ppm, -230.0, skew);
+    retime_skewed(ppm);
     run_lost_markers(128, 32, 1);
     run_lost_markers(48, 8, 2);
   endtask
