@@ -109,18 +109,19 @@ module fsa_recovery_tb;
     return value;
   endfunction
 
-  function automatic void set_lag(input int k, input longint from, input int lag);
+  function automatic change_t change_at(input longint from, input int value);
     change_t change;
     change.from = from;
-    change.value = lag;
-    lag_changes[k].push_back(change);
+    change.value = value;
+    return change;
+  endfunction
+
+  function automatic void set_lag(input int k, input longint from, input int lag);
+    lag_changes[k].push_back(change_at(from, lag));
   endfunction
 
   function automatic void set_late(input int k, input longint from, input int late);
-    change_t change;
-    change.from = from;
-    change.value = late;
-    late_changes[k].push_back(change);
+    late_changes[k].push_back(change_at(from, late));
   endfunction
 
   // lane transmitters
@@ -965,6 +966,17 @@ module fsa_recovery_tb;
       fail($sformatf("no placement of %0d late words at lag %0d gives an estimate of %0d", late, lag, 64 * lag + late));
   endfunction
 
+  function automatic longint last_first_valid(input longint first_valid [4]);
+    longint last;
+    last = first_valid[0];
+    for (int k = 1; k < 4; k++)
+      if (first_valid[k] > last)
+        last = first_valid[k];
+    note($sformatf("first valid estimates by cycles %0d %0d %0d %0d", first_valid[0], first_valid[1],
+                   first_valid[2], first_valid[3]));
+    return last;
+  endfunction
+
   // LAG_K and DELAY_K of every lane, with the first valid estimate placed at the last poll that shows none
   task automatic poll_banks(output logic [31:0] lag_values [4], output logic [31:0] delay_values [4],
                             output longint delay_at [4], ref longint first_valid [4], output bit all_valid);
@@ -1075,13 +1087,7 @@ module fsa_recovery_tb;
 
       // then the estimates alternate one unit below and above the true lag, window by window
       if (all_valid && swing_at < 0) begin
-        swing_at = first_valid[0];
-        for (int k = 1; k < 4; k++)
-          if (first_valid[k] > swing_at)
-            swing_at = first_valid[k];
-        swing_at += Bound + Hold;
-        note($sformatf("first valid estimates by cycles %0d %0d %0d %0d", first_valid[0], first_valid[1],
-                       first_valid[2], first_valid[3]));
+        swing_at = last_first_valid(first_valid) + Bound + Hold;
       end
       if (swing_at >= 0 && cycle >= swing_at && swing_frame < 0) begin
         swing_frame = lane_frame[0] + 2;
@@ -1241,13 +1247,7 @@ module fsa_recovery_tb;
                          16 * Lags[k], delay_at[k] - first_valid[k], k, Lags[k]));
       end
       if (all_valid && end_at < 0) begin
-        end_at = first_valid[0];
-        for (int k = 1; k < 4; k++)
-          if (first_valid[k] > end_at)
-            end_at = first_valid[k];
-        end_at += Bound + 6000;
-        note($sformatf("first valid estimates by cycles %0d %0d %0d %0d", first_valid[0], first_valid[1],
-                       first_valid[2], first_valid[3]));
+        end_at = last_first_valid(first_valid) + Bound + 6000;
       end
     end
     for (int k = 0; k < 4; k++) begin
