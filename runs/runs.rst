@@ -258,6 +258,15 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0
      - 14,566
+   * - flow-51573cc
+     - 51573cc, marker phase and rounded delay word
+     - detailed route done, hold step under way at the landing; not signed off
+     - -11.6 at 833 ps on the flow's routed extraction (not sign-off's)
+     - not measured
+     - +2.5 (FF, ``func``, flow's extraction)
+     - 0
+     - 0 (router)
+     - 13,616.8 synthesized
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -307,7 +316,9 @@ locked bench, the deskew's placed timing and run flow-b28c48e's stages),
 ``gray-buses-flow-b28c48e.txt`` (that run's stage table and own clock and
 Gray-bus reports), ``release-2.0-route-units-flow-b28c48e.png`` (its layout by
 unit, which the final database draws the same) and
-``release-2.0-final-flow-b28c48e.png`` (its final layout with wiring) and
+``release-2.0-final-flow-b28c48e.png`` (its final layout with wiring),
+``release-2.1-defects.rst`` (the two defects of release 2.1, the deskew rules
+tried, and the stages of run flow-51573cc so far) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).

@@ -1,0 +1,143 @@
+Release 2.1: marker phase and rounded delay word
+================================================
+
+Two defects of the RTL at 680cce0 were shown at the ports of ``fsa_top``
+with legal input, each a case that release 2.0's corrections of the same
+causes left. A marker moved or added 8 to 13 words before the next true one
+was taken with that spread, and 4 skips on the other lanes in the next frame
+then overflowed its lane. The loop rested with the delay word 1.25 codes
+below ``E/4`` for estimates of 1 modulo 4. Both corrections went into one
+change of the RTL (2f59bca, 08646ff and 51573cc), laid out again from an
+empty build (run flow-51573cc). Each has a test in the recovery bench that
+fails on 680cce0 and passes on 51573cc (Verilator, ``+verilator+seed+1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - On 680cce0
+     - On 51573cc
+   * - ``marker_skips``
+     - ``BENCH FAIL 2 status reads get no result after the marker moved at
+       word 116 of frame 9 on lane 0 (FRAME_LEN 128), 4 skips after word 6
+       of frame 10 on the other lanes, ERRORS 0x00000000 -> 0x02020001``
+     - pass, 41 cases, 74,928 cycles; worst rejoin 243 of 552 cycles at
+       ``FRAME_LEN`` 128, 93 of 232 at 48
+   * - ``rest_band``
+     - ``BENCH FAIL DELAY_0 reads 5255 (integrator -1), -1.25 codes from L/4
+       = 5256.25, 50194 cycles after the first valid estimate of lane 0 at
+       true lag 21025``
+     - pass, 103,214 cycles; banks settled 9,222 to 11,270 cycles after the
+       first valid estimate, ``4D - L`` of -1 units while steady and while
+       the estimates alternate
+
+``marker_skips`` also failed on 680cce0 with the reported case left out, on
+12 of 12 seeds, and passed on 51573cc with seeds 1 to 30; ``rest_band``
+passed with seeds 1 to 7. ``marker_error``, ``replay_seed``, ``settle_far``
+and ``lag_step`` pass on 51573cc, and so do the locked bench's twelve runs
+(``signoff run signoff/fsa.toml --only bench``, 20 of 20 items).
+
+Marker phase
+------------
+
+The spread rule of release 2.0 takes every set of markers whose fills lie
+within 13 entries: 8 words of skew, 4 of wander and one of pointer
+synchronization. That is the whole margin, so a moved or extra marker within
+13 entries of the true one, which the fills cannot tell from legal skew,
+left its lane up to 12 entries too high, and the wander that may follow
+overflowed it before the next marker check. With exact clocks and no skew
+the take came at fills 15, 3, 3, 3, and the check failed with lane 0 at 32
+entries.
+
+Two rules that act on the fills alone were tried first, in scratch builds,
+and dropped. Aligning again when an aligned lane reaches the early level of
+30 kept the lane from overflowing, but the paused lanes of the locked
+bench's ``test=overflow`` then no longer made lane 0 overflow (``ERRORS
+reads 0x01000000 after the overflow``), and with skew 0, 8, 8, 8 and 4
+skips on lanes 1 to 3 it realigned in 3 of 10 rounds with no bad marker. Reading on while every lane has a word and
+one is at 30 failed the same test's case with skew (``lane 1 does not
+overflow``).
+
+The lanes' read sides now keep their marker phase (08646ff): a count of words
+since the last marker in phase, modulo ``FRAME_LEN``, and a count since the
+last ``FRAME`` of any kind. A ``FRAME`` at neither is stray, a hunting lane
+reads past it, and the alignment decision waits only on markers in phase.
+The first form took its phase from the first marker after a reset, and the
+restart bench then failed (``lane 2 drops the word of cycle 13 after
+lane2_rst_n rises``): it probes with single markers that never come
+``FRAME_LEN`` words apart. A lane now locks only once two markers come
+exactly ``FRAME_LEN`` words apart, and two missed markers unlock it
+(51573cc); an unlocked lane takes every marker, as before. With the lock
+the moved marker's episode costs one realignment and the take comes at
+fills 3, 3, 3, 3.
+
+The spread rule still serves an unlocked lane, and ``stale_unlocked`` tests
+it: two lost markers unlock the lane, and the moved marker that follows,
+14 to 17 entries above a lane 8 words late, must be dropped (with the rule
+disabled: ``lane 0 is back in the group 266 cycles after it left, limit
+224``). ``lost_marker`` shows that one lost marker keeps the lane locked
+(with the unlock after one miss: ``2 status reads get no result after the
+extra marker at word 116 of frame 10 on lane 0``). Both were written for the
+two mutants that survived every bench after the change, and each fails with
+its own mutant only.
+
+Rounded delay word
+------------------
+
+The loop rests with the correction 0 to 2 units below the estimate, and the
+truncated delay word ``C >> 2`` left a rest 2 units below an estimate of 1
+modulo 4 at 1.25 codes below ``E/4``. The delay word is now ``(C + 2) >> 2``,
+saturated at 8191 because the two largest corrections would round to 8192,
+to the transport and to ``DELAY_K``, with the model's delay word the same
+(2f59bca). Every rest then lies within 0.75 codes of ``E/4``. The locked
+bench's rest test, renewed for this change, passes.
+
+Layout of the corrected RTL, run flow-51573cc
+---------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record RUN=51573cc`` from an empty
+build with the RTL, flow and constraints of 51573cc, on 12 threads with
+short bench runs and one CI dry run beside it. The flow builds at 833 ps, so
+the slacks below are at 833 ps; the customer's grade runs ``clk_core`` at
+888 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - flow-51573cc
+     - flow-b28c48e (release 2.0)
+   * - Floorplan
+     - 93,939 instances, starting utilization 51.5%
+     - 92,980, 51.2%
+   * - Placement, setup at SS (ideal clocks)
+     - +0.6 ps, no failing endpoint
+     - +0.4 ps
+   * - Clock trees, ``func`` at SS and FF
+     - setup -1.0 ps (6 endpoints), hold +0.1 ps at FF
+     - setup -3.0 ps (9 endpoints)
+   * - Global route
+     - overflow 0, 818,663 um; setup -22.3 ps at SS (one endpoint, the
+       enable of ``u_corr0.u_prbs.u_gate``), hold +24.6 ps SS and +8.7 ps FF
+     - overflow 0, 802,162 um; setup +1.0 ps
+   * - Detailed route
+     - 0 violations after 7 iterations (27,146 after the first), 653,921 um,
+       2 h 9 min, peak 39.0 GB
+     - 0 after 7 (27,105 after the first), 1 h 57 min on 10 threads
+   * - Routed extraction, ``func``
+     - setup -11.6 ps at SS, hold +19.7 ps SS and +2.5 ps FF; the hold
+       step's ``func`` session changed nothing
+     - hold step of the same form
+   * - Hold step, ``shift``
+     - 13 threshold-voltage swaps and 6 hold buffers in lane 3's chain
+       (``u_lane3/buffer_wdata``), then the router pass for their nets
+     - 14 swaps and 1 buffer
+
+The one setup miss at 833 ps is a clock-gating check: the enable path of the
+PRBS generator's clock gate in correlator 0 starts at a leaf at 364.7 ps and
+ends at the gate's clock pin at 200.7 ps, early in the tree, so it has 164
+ps less than a flop-to-flop path. At the customer's 888 ps it has about
++33 ps. The clock and setup steps, finishing, views and sign-off follow in
+the same run.

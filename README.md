@@ -5,11 +5,14 @@ It measures the lag of four chassis sync lanes against the local frame from
 their marker sequences, filters each lag in a PI loop, and delays four NCO
 banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
-(top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. Release
-2.0 corrects four defects of the RTL (section Release 2.0) and is signed off
-at 1.125 GHz (run flow-b28c48e, `SIGNOFF PASS` with `--record` and with
-`--release`); its 1.2 GHz grade on the same
-database and outline is not signed off yet.
+(top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. The
+main line holds release 2.1, which corrects two more defects of the RTL
+(section Release 2.1). Its layout, run flow-51573cc, was routed with no
+violation and was in the hold step when this was written; it is **not signed
+off yet**. Release 2.0 (commit 680cce0, run flow-b28c48e) corrects four
+defects of the RTL (section Release 2.0) and is signed off at 1.125 GHz
+(`SIGNOFF PASS` with `--record` and with `--release`); its 1.2 GHz grade on
+the same database and outline is not signed off.
 
 ![Routed layout by unit](runs/final_units.png)
 
@@ -39,6 +42,9 @@ RTL is frozen (specification, RTL freeze), and the figures that rest on the
 SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
+
+The table gives the signed-off releases. Release 2.1 (main) has no column
+yet: its run flow-51573cc has not reached sign-off (section Release 2.1).
 
 The release 2.0 column is run flow-b28c48e: `make signoff THREADS=10
 SIGNOFF_ARGS=--record RUN=b28c48e`, synthesis to detailed routing from an
@@ -224,6 +230,8 @@ How each release is rebuilt, each from a clean checkout of its commit:
 | 1.0 | e3f851e | `make signoff` | release 1.0 and its sign-off |
 | 1.1 | 7bdfe99 | `make signoff` | release 1.1 and its sign-off |
 | 1.2 | d3cf998 | `make signoff` | release 1.1 from its frozen sources, then the ECO on its routed database, and the sign-off of both |
+| 2.0 | 680cce0 | `make signoff` | release 2.0 and the sign-off of both grades |
+| 2.1 | main | `make signoff` | release 2.1 and the sign-off of both grades (not yet run to the end) |
 
 Release 1.2's figures come from commit 1dc6560, whose stage inputs equal
 those of af3459c (the ECO's stages), 5a4f843 (the route) and d3cf998 (the
@@ -366,17 +374,70 @@ Open for release 2.0:
   but over closure's aim of 330 ps; skew 57.3 ps is within the aim of 70.
 - The loop bank's new waiting branch (two estimates on successive cycles)
   is not reached by any bench; it rests on an assertion and on reasoning.
-- A rest 2 units below an estimate that is 1 modulo 4 (most such estimates
-  at KP 1 and KI 4) leaves the truncated delay word 1.25 codes below `E/4`,
-  outside the specification's settled band (design review R6-1, R6-3).
-  Rounding the delay word cures it and fails `steady_step` of the locked
-  bench (run fn_round); no bench estimate is 1 modulo 4.
+- The 1.25-code rest of the loop (design review R6-1, R6-3) and a lane's
+  overflow after a marker moved near the end of a frame (R6-5) are
+  corrected in release 2.1 (section Release 2.1).
 - `KP` 7 to 15 can hold the loop in a limit cycle (R6-2); the interface
   limits `KP` to 0 to 6, and the register does not enforce it.
 - Words are accepted from the 13th `rclkK` cycle after a reset rises only
   when the write side's reset synchronizer takes the rise at the first edge,
   which simulation always does; a rise inside that flop's setup window makes
   it the 14th.
+
+## Release 2.1
+
+Release 2.1 corrects two defects of the RTL at 680cce0 that release 2.0's
+corrections left, in one change laid out again from an empty build (run
+flow-51573cc, record "Release 2.1: marker phase and rounded delay word").
+Each has a test in the recovery bench that fails on 680cce0 and passes on
+51573cc (Verilator, `+verilator+seed+1`):
+
+| Defect | Correction | Run | On 680cce0 |
+|---|---|---|---|
+| A marker moved or added 8 to 13 words before the next true one was taken with that spread, and 4 skips on the other lanes in the next frame then overflowed its lane | each lane's read side keeps its marker phase, locked once two markers come exactly `FRAME_LEN` words apart; a locked lane marks any other `FRAME` stray, and a lane in alignment reads past stray markers (specification, Lane front end and Deskew) | `marker_skips` | `2 status reads get no result after the marker moved at word 116 of frame 9 on lane 0 (FRAME_LEN 128), 4 skips after word 6 of frame 10 on the other lanes, ERRORS 0x00000000 -> 0x02020001` |
+| The loop rested with the delay word 1.25 codes below `E/4` for estimates of 1 modulo 4, and left the band for estimates alternating around the lag (R6-1, R6-3) | the delay word rounds the correction, `(C + 2) >> 2` saturated at 8191, to the transport and to `DELAY_K`, and the model with it | `rest_band` | `DELAY_0 reads 5255 (integrator -1), -1.25 codes from L/4 = 5256.25, 50194 cycles after the first valid estimate of lane 0 at true lag 21025` |
+
+The locked bench's rest test was renewed for the rounded word (it compares
+the samples' effect of two delay words and waits for the updates left before
+the rest), and passes with it. A stray marker in the aligned group still
+fails the marker check and costs one realignment; the group is then taken
+at the next marker of every lane (worst rejoin 243 of 552 cycles in
+`marker_skips`).
+
+Status of release 2.1:
+
+- Not signed off. Run flow-51573cc (`make signoff THREADS=12
+  SIGNOFF_ARGS=--record RUN=51573cc`, from an empty build) placed at
+  +0.6 ps (833 ps, ideal clocks), routed with 0 violations after 7
+  iterations (653,921 um, 2 h 9 min), and on its routed extraction reads
+  setup -11.6 ps at SS at 833 ps in `func` (about +43 ps at the customer's
+  888 ps) and hold +19.7 ps at SS and +2.5 ps at FF. The hold step's
+  `shift` session had made 13 swaps and 6 buffers and was routing their
+  nets when the work landed (record "Release 2.1: marker phase and rounded
+  delay word", section Layout). `make signoff` resumes from the kept
+  stages; nothing after the route has been measured.
+- The one setup miss at 833 ps is the enable of correlator 0's PRBS clock
+  gate, a clock-gating check whose gate sits early in the tree. It bears on
+  the 1.2 GHz grade, which already fails `power` and `ir` (section Release
+  2.0).
+- Before a lane locks, within two frames of a reset, a change of
+  `FRAME_LEN` or a sequence gap, an extra or moved marker is taken as it
+  was before the change (specification, Deskew); no bench shows that window
+  overflowing, and none looks for it.
+- With every bench, the mutants that survive after the change are 90 and
+  101 (answered by `make check_clock_gates` and `make proofs`) and 27, the
+  stop flag after an overflow, which `make proofs` shows to change no
+  output (`deskew_stop_after_overflow`). Survivors 1 (the stale rule) and
+  103 (the phase lock's missed-marker flag) were answered by
+  `stale_unlocked` and `lost_marker`, each seen to fail with its mutant;
+  the sign-off count with those two benches has not been run. By the locked
+  bench alone, which binds at a release, 26 of 30 and 17 of 20 are caught
+  (bars 26 and 14; run func2, `signoff run --only
+  lock,design,bench,coverage,mutants` on 51573cc's RTL with `marker_skips`
+  and `rest_band` as the new benches).
+- The eight recovery runs take about 45 s together (7.9 s for
+  `marker_error` down to 1.3 s for `stale_unlocked`, Verilator wall times),
+  over the 40 s that sign-off asks of all bench runs together.
 
 ## What is needed
 
