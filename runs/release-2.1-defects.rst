@@ -132,12 +132,28 @@ the slacks below are at 833 ps; the customer's grade runs ``clk_core`` at
      - hold step of the same form
    * - Hold step, ``shift``
      - 13 threshold-voltage swaps and 6 hold buffers in lane 3's chain
-       (``u_lane3/buffer_wdata``), then the router pass for their nets
-     - 14 swaps and 1 buffer
+       (worst -8.4 ps at ``u_lane3/u_read_gray_sync.stage1[3]_reg/D``
+       before); the router pass stopped at 70% of its first iteration,
+       after 23.5 minutes at 40.0 GB, with ``DRT-1231``
+     - 14 swaps and 1 buffer; one pass of 39 minutes, no marker of its own
 
 The one setup miss at 833 ps is a clock-gating check: the enable path of the
 PRBS generator's clock gate in correlator 0 starts at a leaf at 364.7 ps and
 ends at the gate's clock pin at 200.7 ps, early in the tree, so it has 164
 ps less than a flop-to-flop path. At the customer's 888 ps it has about
-+33 ps. The clock and setup steps, finishing, views and sign-off follow in
-the same run.
++33 ps.
+
+The hold step's router pass ended the run:
+
+.. code-block:: text
+
+       Completing 70% with 858 violations.
+       elapsed time = 00:23:31, memory = 39989.41 (MB).
+   [ERROR DRT-1231] Pin u_lane3/buffer_wdata\[37\]_reg/SE does not have access point
+   Error: eco_hold.tcl, 243 DRT-1231
+
+The pin is the scan enable of a lane 3 flop near the six new buffers and the
+swapped cells. Whether a buffer's legalized place or a swapped master left
+it without an access point has not been examined, since the session's
+report is written only at its end. The clock and setup steps, finishing,
+views and sign-off have not run.

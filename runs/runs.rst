@@ -260,7 +260,7 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 14,566
    * - flow-51573cc
      - 51573cc, marker phase and rounded delay word
-     - detailed route done, hold step under way at the landing; not signed off
+     - detailed route; the hold step's router pass stopped with ``DRT-1231``; not signed off
      - -11.6 at 833 ps on the flow's routed extraction (not sign-off's)
      - not measured
      - +2.5 (FF, ``func``, flow's extraction)
@@ -318,7 +318,7 @@ Gray-bus reports), ``release-2.0-route-units-flow-b28c48e.png`` (its layout by
 unit, which the final database draws the same) and
 ``release-2.0-final-flow-b28c48e.png`` (its final layout with wiring),
 ``release-2.1-defects.rst`` (the two defects of release 2.1, the deskew rules
-tried, and the stages of run flow-51573cc so far) and
+tried, and the stages of run flow-51573cc) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).

@@ -7,9 +7,9 @@ banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
 (top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. The
 main line holds release 2.1, which corrects two more defects of the RTL
-(section Release 2.1). Its layout, run flow-51573cc, was routed with no
-violation and was in the hold step when this was written; it is **not signed
-off yet**. Release 2.0 (commit 680cce0, run flow-b28c48e) corrects four
+(section Release 2.1). Its layout, run flow-51573cc, routed with no
+violation, and its hold step then stopped with a router error; it is **not
+signed off**. Release 2.0 (commit 680cce0, run flow-b28c48e) corrects four
 defects of the RTL (section Release 2.0) and is signed off at 1.125 GHz
 (`SIGNOFF PASS` with `--record` and with `--release`); its 1.2 GHz grade on
 the same database and outline is not signed off.
@@ -412,10 +412,13 @@ Status of release 2.1:
   iterations (653,921 um, 2 h 9 min), and on its routed extraction reads
   setup -11.6 ps at SS at 833 ps in `func` (about +43 ps at the customer's
   888 ps) and hold +19.7 ps at SS and +2.5 ps at FF. The hold step's
-  `shift` session had made 13 swaps and 6 buffers and was routing their
-  nets when the work landed (record "Release 2.1: marker phase and rounded
-  delay word", section Layout). `make signoff` resumes from the kept
-  stages; nothing after the route has been measured.
+  `shift` session made 13 threshold-voltage swaps and 6 hold buffers in
+  lane 3's chain, and its router pass stopped 24 minutes in, at 70% of the
+  first iteration, with `[ERROR DRT-1231] Pin
+  u_lane3/buffer_wdata\[37\]_reg/SE does not have access point` (record
+  "Release 2.1: marker phase and rounded delay word", section Layout). The
+  cause is not found yet; `make eco_hold` stops there, and nothing after the
+  route has been measured.
 - The one setup miss at 833 ps is the enable of correlator 0's PRBS clock
   gate, a clock-gating check whose gate sits early in the tree. It bears on
   the 1.2 GHz grade, which already fails `power` and `ir` (section Release
