@@ -427,17 +427,16 @@ Status of release 2.1:
   `FRAME_LEN` or a sequence gap, an extra or moved marker is taken as it
   was before the change (specification, Deskew); no bench shows that window
   overflowing, and none looks for it.
-- With every bench, the mutants that survive after the change are 90 and
-  101 (answered by `make check_clock_gates` and `make proofs`) and 27, the
-  stop flag after an overflow, which `make proofs` shows to change no
-  output (`deskew_stop_after_overflow`). Survivors 1 (the stale rule) and
-  103 (the phase lock's missed-marker flag) were answered by
-  `stale_unlocked` and `lost_marker`, each seen to fail with its mutant;
-  the sign-off count with those two benches has not been run. By the locked
-  bench alone, which binds at a release, 26 of 30 and 17 of 20 are caught
-  (bars 26 and 14; run func2, `signoff run --only
-  lock,design,bench,coverage,mutants` on 51573cc's RTL with `marker_skips`
-  and `rest_band` as the new benches).
+- With every bench (CI dry run of dbe9270), the mutants that survive are 27,
+  the stop flag after an overflow, which `make proofs` shows to change no
+  output (`deskew_stop_after_overflow`), 90 and 101 (answered by
+  `make check_clock_gates` and `make proofs`), and 103, the phase lock's
+  missed-marker flag of lane 3 inverted. `lost_marker` was written for 103
+  and fails when that read of the flag is inverted by hand in the RTL, yet
+  sign-off's run of mutant 103 passes it; the difference is not found, and
+  103 stays an open survivor. Survivor 1 (the stale rule) is caught by
+  `stale_unlocked`. By the locked bench alone, which binds at a release,
+  26 of 30 and 17 of 20 are caught (bars 26 and 14).
 - The eight recovery runs take about 45 s together (7.9 s for
   `marker_error` down to 1.3 s for `stale_unlocked`, Verilator wall times),
   over the 40 s that sign-off asks of all bench runs together.
