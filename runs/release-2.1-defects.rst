@@ -80,7 +80,10 @@ disabled: ``lane 0 is back in the group 266 cycles after it left, limit
 (with the unlock after one miss: ``2 status reads get no result after the
 extra marker at word 116 of frame 10 on lane 0``). Both were written for the
 two mutants that survived every bench after the change, and each fails with
-its own mutant only.
+its own mutant, made by hand in the RTL, only. Sign-off's mutant run (CI dry
+run of dbe9270) now catches mutant 1, but mutant 103 (``missed`` inverted in
+lane 3) still survives it, and the difference from the hand-made form has
+not been found.
 
 Rounded delay word
 ------------------
