@@ -683,6 +683,17 @@ module fsa_recovery_tb;
                    episode_limit, errors_before, errors_after));
   endtask
 
+  // every lane at its own fixed lag, the local frame running, after a core reset
+  task automatic start_marker_lanes();
+    for (int k = 0; k < 4; k++)
+      set_lag(k, 0, 60 + 97 * k);
+    start_clocks_and_lanes();
+    fork
+      run_frame_tick();
+    join_none
+    reset_dut();
+  endtask
+
   // new frame format and a settled group
   task automatic set_format(input int frame_len, input int mark_len);
     logic [31:0] status;
@@ -756,21 +767,15 @@ module fsa_recovery_tb;
     int low;
     int high;
     watchdog_cycles = 200000;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++)
       tx_skew[k] = $urandom_range(0, 8);
-      set_lag(k, 0, 60 + 97 * k);
-    end
     // the skew spans the full 8 words between two lanes drawn at random
     low = $urandom_range(0, 3);
     high = (low + $urandom_range(1, 3)) % 4;
     tx_skew[low] = 0;
     tx_skew[high] = 8;
     note($sformatf("skew %0d %0d %0d %0d words", tx_skew[0], tx_skew[1], tx_skew[2], tx_skew[3]));
-    start_clocks_and_lanes();
-    fork
-      run_frame_tick();
-    join_none
-    reset_dut();
+    start_marker_lanes();
     run_marker_errors(128, 8, 24);
     run_marker_errors(48, 8, 32);
     run_stale_pairs(48);
@@ -831,13 +836,7 @@ module fsa_recovery_tb;
     lane_ppm = '{0.0, 0.0, 0.0, 0.0};
     chassis_ppm = 0.0;
     tx_skew = '{0, 0, 0, 0};
-    for (int k = 0; k < 4; k++)
-      set_lag(k, 0, 60 + 97 * k);
-    start_clocks_and_lanes();
-    fork
-      run_frame_tick();
-    join_none
-    reset_dut();
+    start_marker_lanes();
   endtask
 
   // skew spanning 8 words between two random lanes, the lanes at their own rates
@@ -884,13 +883,7 @@ module fsa_recovery_tb;
   task automatic test_stale_unlocked();
     localparam int FrameLen = 48;
     int k;
-    for (int j = 0; j < 4; j++)
-      set_lag(j, 0, 60 + 97 * j);
-    start_clocks_and_lanes();
-    fork
-      run_frame_tick();
-    join_none
-    reset_dut();
+    start_marker_lanes();
     set_format(FrameLen, 8);
 
     lost_markers = 1;
