@@ -417,8 +417,8 @@ Status of release 2.1:
   first iteration, with `[ERROR DRT-1231] Pin
   u_lane3/buffer_wdata\[37\]_reg/SE does not have access point` (record
   "Release 2.1: marker phase and rounded delay word", section Layout). The
-  cause is not found yet; `make eco_hold` stops there, and nothing after the
-  route has been measured.
+  cause is not found yet; `make eco_hold` stops there (`eco_hold_route` in
+  `signoff/pending`), and nothing after the route has been measured.
 - The one setup miss at 833 ps is the enable of correlator 0's PRBS clock
   gate, a clock-gating check whose gate sits early in the tree. It bears on
   the 1.2 GHz grade, which already fails `power` and `ir` (section Release
