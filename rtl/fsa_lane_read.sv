@@ -155,15 +155,16 @@ module fsa_lane_read (
   end
 
   // marker position
-  // A lane's markers come every FRAME_LEN words, skips not counted. Once two
-  // markers have come exactly FRAME_LEN words apart the lane is locked, and a
-  // FRAME elsewhere is stray: an extra or moved marker that alignment must not
-  // wait on. A FRAME that follows the previous one by FRAME_LEN words is
-  // always in phase, so a stream whose frames have moved is followed again
-  // from its second marker. Two missed markers, a sequence gap, a change of
-  // FRAME_LEN or a reset unlock the lane, and every FRAME is then in phase.
+  // A lane's markers come every FRAME_LEN words, skips not counted. A FRAME is
+  // in phase when it comes exactly FRAME_LEN words after the previous FRAME, or,
+  // once the lane is locked, a whole number of frames after its last marker in
+  // phase. Any other FRAME is stray, an extra or moved marker that alignment
+  // must not wait on. The count since the previous FRAME starts saturated after
+  // a reset and after a sequence gap, because the words before are unknown.
+  // Two missed markers, a sequence gap, a change of FRAME_LEN or a reset
+  // unlock the lane, which then waits for two markers FRAME_LEN words apart.
   assign entry_frame = entry[35:32] == CTL_FRAME;
-  assign entry_stray = entry_frame && locked && !gap && position != 10'd0 && since_marker != {1'b0, frame_len};
+  assign entry_stray = entry_frame && (gap || (since_marker != {1'b0, frame_len} && !(locked && position == 10'd0)));
   assign position_step = (position + 10'd1 == frame_len) ? 10'd0 : position + 10'd1;
 
   always_ff @(posedge clk) begin
@@ -171,7 +172,7 @@ module fsa_lane_read (
       locked <= 1'b0;
       missed <= 1'b0;
       position <= '0;
-      since_marker <= '0;
+      since_marker <= 11'h7ff;
       frame_len_last <= frame_len;
     end else begin
       frame_len_last <= frame_len;
@@ -190,6 +191,8 @@ module fsa_lane_read (
         position <= (entry_frame && !entry_stray) ? 10'd1 : position_step;
         if (entry_frame) begin
           since_marker <= 11'd1;
+        end else if (gap) begin
+          since_marker <= 11'h7ff;
         end else if (since_marker != 11'h7ff) begin
           since_marker <= since_marker + 11'd1;
         end
