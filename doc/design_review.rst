@@ -451,6 +451,18 @@ model of b28c48e, with scratch models and benches.
      - low
      - The specification states it.
      - Reasoning; ``test=seed_change`` passes.
+   * - R6-8
+     - The marker of R6-5 before the lane locks: after a reset, a lane
+       reset, a change of FRAME_LEN, a sequence gap or a second missed
+       marker, the unlocked lane waits at the moved marker and overflows.
+     - high
+     - A ``FRAME`` is in phase only exactly FRAME_LEN words after the
+       previous one, or on a locked lane's frame position. The count starts
+       saturated after a reset or a gap, so alignment there takes one frame
+       more, and the rejoin bound grows by one frame.
+     - ``test=unlocked_lane_reset``, ``unlocked_core_reset``,
+       ``unlocked_frame_len``, ``unlocked_gap`` and ``unlocked_missed`` of
+       the recovery bench.
 
 Specification findings
 ----------------------

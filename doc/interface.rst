@@ -156,7 +156,7 @@ of them reaches the core, in these cases:
   handshake has completed after both are high again (at most 12 ``rclkK``
   cycles and 12 core cycles after the later of the two rises),
 * while the buffer is full (32 entries). The buffer then records an
-  overflow, and the core realigns the lane at its next frame marker.
+  overflow, and the core realigns the lane at its second frame marker.
 
 Words presented in the first 12 ``rclkK`` cycles after the later of the two
 rises are always dropped, the n-th cycle being the one whose word is sampled
@@ -174,20 +174,21 @@ Deskew
 The core reads the lanes that are enabled (``CTRL.LANE_EN``) and out of reset
 as one group. After reset, after a lane joins or leaves the group, and after
 any misalignment, the group aligns. In alignment each lane's words are read
-and discarded until a ``FRAME`` word is at its head, and then the lane waits.
-When every lane of the group has a ``FRAME`` at its head and the lane with
-the least fill holds at most 16 entries, a lane whose fill is more than 13
-above the least fill holds an older marker than the others. It drops that
-marker and hunts for its next one, while the other lanes wait at theirs.
-Otherwise the group is aligned, and from then on one word of every lane is
-read in the same slot. In alignment a lane whose frames are locked
-waits only at a ``FRAME`` in phase: one that comes a whole number of frames
-of ``FRAME_LEN`` words after the lane's last marker in phase, or exactly
-``FRAME_LEN`` words after its previous ``FRAME``. It reads past any other
-``FRAME``, an extra or moved marker, as it reads past data. A lane locks when
-two of its markers come exactly ``FRAME_LEN`` words apart, and a reset, a
-lane reset, a change of ``FRAME_LEN``, a sequence gap on the lane or two
-missed markers unlock it. An unlocked lane waits at every ``FRAME``. The group reads a slot only when every lane has a
+and discarded until a ``FRAME`` in phase is at its head, and then the lane
+waits. A ``FRAME`` is in phase when it comes exactly ``FRAME_LEN`` words after
+the lane's previous ``FRAME``, or, once the lane is locked, a whole number of
+frames of ``FRAME_LEN`` words after its last marker in phase. Any other
+``FRAME``, an extra or moved marker, is read and discarded as data is. A lane
+locks at its first marker in phase. A reset, a lane reset, a change of
+``FRAME_LEN``, a sequence gap on the lane or two missed markers unlock it.
+After a reset, a lane reset or a sequence gap the lane's first ``FRAME`` is
+never in phase, so the lane aligns on its second marker, one frame later than
+on its first. When every lane of the group has a ``FRAME`` in phase at its
+head and the lane with the least fill holds at most 16 entries, a lane whose
+fill is more than 13 above the least fill holds an older marker than the
+others. It drops that marker and hunts for its next one, while the other
+lanes wait at theirs. Otherwise the group is aligned, and from then on one
+word of every lane is read in the same slot. The group reads a slot only when every lane has a
 word, and when the lane with the least fill holds at least 14 entries,
 resuming after a stop only at 16. Up to 8 words of lane-to-lane skew are
 absorbed, with 4 words of wander at ±200 ppm, after any realignment as after
@@ -202,8 +203,8 @@ are read and discarded, and the group aligns on the next one. A lane that
 holds a ``FRAME`` at its head while its fill reaches 30 entries discards that
 marker too and waits for the next. A lane that leaves the group through an
 overflow or a misplaced marker is shown in the group again in ``LANE_STS_K``
-within ``2 * (2 * FRAME_LEN + 8 + n) + 16`` core cycles of the cycle in which
-it left, where n is the number of skips received in that time (292 cycles at
+within ``2 * (3 * FRAME_LEN + 8 + n) + 16`` core cycles of the cycle in which
+it left, where n is the number of skips received in that time (420 cycles at
 ``FRAME_LEN`` 64 with two skips).
 
 A lane outside ``LANE_EN`` is read and discarded at one word a slot, and

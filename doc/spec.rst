@@ -285,14 +285,18 @@ control takes it.
 
 The read side also keeps the lane's marker phase: the count of words, skips
 not counted, since the last marker in phase, modulo ``FRAME_LEN``, and the
-count since the last ``FRAME`` of any kind. The lane locks when two markers
-come exactly ``FRAME_LEN`` words apart. A locked lane marks a ``FRAME`` stray
-on the word when it arrives where neither count expects one. A ``FRAME`` that
-follows the previous one by exactly ``FRAME_LEN`` words is always in phase,
-so a stream whose frames have moved is followed again from its second
-marker. Two missed markers, a sequence gap, a change of ``FRAME_LEN``, a
-reset or a lane reset unlock the lane, and until it locks again every
-``FRAME`` is in phase.
+count since the last ``FRAME`` of any kind, which saturates at 2047. A
+``FRAME`` is in phase when it follows the previous ``FRAME`` by exactly
+``FRAME_LEN`` words, so a stream whose frames have moved is followed again
+from its second marker. A locked lane also takes a ``FRAME`` in phase where
+the first count expects one. Every other ``FRAME`` is marked stray on the
+word when it arrives. The lane locks at its first marker in phase. Two missed
+markers, a sequence gap, a change of ``FRAME_LEN``, a reset or a lane reset
+unlock the lane. A reset, a lane reset and a sequence gap also set the
+second count to its saturated value, because the words before them are not
+known, so the next ``FRAME`` is stray and the one after it, ``FRAME_LEN``
+words later, is the first in phase. A word with a sequence gap that is
+itself a ``FRAME`` is stray for the same reason.
 
 Deskew
 ------
@@ -330,9 +334,11 @@ before the next marker check. Alignment therefore waits only on markers in
 phase. A hunting lane reads past a stray ``FRAME`` as it reads past data, and
 the slot decision treats it as data. A stray marker in the aligned group
 still fails the marker check, which costs one realignment, and the group is
-then taken at the next marker of every lane. Before a lane locks, within two
-frames of a reset, a change of ``FRAME_LEN`` or a sequence gap, its markers
-cannot be told apart, and an extra or moved marker there is taken as before.
+then taken at the next marker of every lane. An unlocked lane waits only on
+a marker that follows its previous ``FRAME`` by exactly ``FRAME_LEN`` words,
+so an extra or moved marker is never taken before the lane locks either. The
+cost is one frame of alignment after a reset, a lane reset or a sequence gap,
+when the first marker is never in phase.
 
 When every lane shows ``FRAME`` but the smallest fill is above 16, the
 markers are popped in that slot without being taken. The group stays
@@ -356,10 +362,13 @@ that marker as well and waits for the next one. Such a marker is older than
 any that the other lanes still hold, and waiting on it would overflow the
 buffer.
 
-Realignment ends at the first frame marker that reaches every lane with the
-smallest fill at most 16 and the other fills within 13 of it, so a lane that
-leaves the group through an overflow or a misplaced marker rejoins within two
-frames. When alignment starts, a lane holds at most 35 words (32 entries and
+Realignment ends at the first set of markers in phase that reaches every
+lane with the smallest fill at most 16 and the other fills within 13 of it. A
+lane that leaves the group through an overflow has a sequence gap, so its
+first marker after the start is stray and its second is in phase, and a lane
+that leaves it through a misplaced marker meets its next marker in phase
+within the same two frames. With the set that may be dropped, as below, such
+a lane rejoins within three frames. When alignment starts, a lane holds at most 35 words (32 entries and
 three in the read pipeline). It drops them at one per cycle while new words
 arrive at one per slot, so it meets every later marker at its head within 35
 cycles plus half the time since the start, which lies inside the bound below.
@@ -370,7 +379,7 @@ Markers that arrive after the start have no word lost behind them, so the
 copies of one frame's marker among them lie within 13 entries of each other.
 The spread rule therefore drops only a marker that was already in the
 buffers at the start, where an overflow may have lost words behind one copy,
-or a stray marker that came before the lane's phase was set. A lane that
+or a marker in phase of a lane whose words before it were lost. A lane that
 drops one meets its next marker
 within 35 cycles, or when that marker arrives, while the other lanes wait at
 theirs. One set of the markers that arrive after the start can thus be
@@ -383,11 +392,10 @@ The buffer write, the pointer synchronizer, the read pipeline and the slot
 decision take about 12 cycles, and a status read that shows the membership at
 most 4 more. ``LANE_STS_K`` therefore shows the lane in the group again within
 
-    ``2 * (2 * FRAME_LEN + 8 + n) + 16`` core cycles
+    ``2 * (3 * FRAME_LEN + 8 + n) + 16`` core cycles
 
-of the cycle in which it left. This is 292 cycles at ``FRAME_LEN`` 64 with
-two skips, the figure that ``test=overflow`` checks in each of its three
-cases. It covers a marker that only the overflowed lane
+of the cycle in which it left. This is 420 cycles at ``FRAME_LEN`` 64 with
+two skips. It covers a marker that only the overflowed lane
 holds and that it drops at fill 30, after which the group realigns on the
 next marker.
 
