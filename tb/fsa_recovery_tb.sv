@@ -523,6 +523,11 @@ module fsa_recovery_tb;
   int errors_unseen = 0;
   int takes_unmatched = 0;
 
+  // an unlocked lane may pass two misplaced markers and take the third, one frame more than a locked lane
+  function automatic int rejoin_limit(input int frame_len, input longint skips);
+    return 2 * (3 * frame_len + 8 + int'(skips)) + 16;
+  endfunction
+
   // LANE_STS_K gives the local frame slot s of the lane's last FRAME take. The slot count starts two or three
   // cycles after the tick, so the take lies between tick + 2s + 2 and tick + 2s + 4, and the latest is used.
   function automatic longint take_cycle(input logic [31:0] status, input longint at);
@@ -659,7 +664,7 @@ module fsa_recovery_tb;
       for (int i = 0; i < 4; i++)
         if (back.skips[i] - left.skips[i] > skips)
           skips = back.skips[i] - left.skips[i];
-      limit = 2 * (2 * frame_len + 8 + int'(skips)) + 16;
+      limit = rejoin_limit(frame_len, skips);
       rejoin = int'(take - (left.at - 4));
       if (rejoin > limit)
         fail($sformatf("lane %0d is back in the group %0d cycles after it left, limit %0d, after the %s", j,
