@@ -165,8 +165,16 @@ module fsa_recovery_tb;
   int error_position = 0;
   bit error_moved = 1'b0;
 
-  // frames just before the misplaced marker whose own FRAME word is sent as data, none unless set
+  // frames just before the misplaced marker whose own FRAME word is sent as data, none unless set, and the
+  // frames of normal markers between the last of them and the misplaced one
   int lost_markers = 0;
+  int lost_lead = 0;
+  longint error_sent_at = -1;
+  longint error_skips [4];
+
+  // an event that unlocks the lane, `event_lead` frames before the misplaced marker, none unless set
+  string window_event = "";
+  int event_lead = 0;
 
   function automatic real chassis_word_ns();
     return 2.0 * period_ns / (1.0 + chassis_ppm * 1.0e-6);
@@ -306,11 +314,15 @@ module fsa_recovery_tb;
       take_packet_word(frame + 1, ctl, data);
     end
     if (k == error_lane && frame == error_frame) begin
-      if (position == error_position)
+      if (position == error_position) begin
         ctl = CtlFrame;
-      else if (position == 0 && error_moved)
+        error_sent_at = cycle;
+        error_skips = skips_sent;
+      end else if (position == 0 && error_moved) begin
         ctl = CtlData;
-    end else if (k == error_lane && position == 0 && frame < error_frame && frame >= error_frame - lost_markers) begin
+      end
+    end else if (k == error_lane && position == 0 && frame < error_frame - lost_lead &&
+                 frame >= error_frame - lost_lead - lost_markers) begin
       ctl = CtlData;
     end
 
@@ -519,6 +531,7 @@ module fsa_recovery_tb;
   int skip_count = 4;
 
   int rejoin_worst = 0;
+  int leave_worst = 0;
   int rejoin_limit_at_worst = 0;
   int errors_unseen = 0;
   int takes_unmatched = 0;
@@ -541,27 +554,19 @@ module fsa_recovery_tb;
     return found;
   endfunction
 
-  task automatic misplace_marker(input int k, input bit moved, input int position, input int frame_len);
-    int polls [$];
-    int poll_lane [$];
-    int lane;
-    logic [31:0] errors_before;
-    logic [31:0] errors_after;
+  // the misplaced marker goes into `frame` of lane k, and the skips into the frame after it
+  function automatic string aim_marker(input int k, input longint frame, input int frame_len);
     string what;
-    longint frame;
-    int episode_worst;
-    int episode_limit;
-
-    error_moved = moved;
-    error_position = position;
-    read_value(AddrErrors, errors_before);
-    frame = lane_frame[k] + 2 + lost_markers;
     error_frame = frame;
     error_lane = k;
     what = $sformatf("%s at word %0d of frame %0d on lane %0d (FRAME_LEN %0d)",
                      error_moved ? "marker moved" : "extra marker", error_position, frame, k, frame_len);
     if (lost_markers > 0)
       what = {what, $sformatf(" after %0d lost marker(s)", lost_markers)};
+    if (lost_lead > 0)
+      what = {what, $sformatf(" and %0d frame(s) with their marker", lost_lead)};
+    if (event_lead > 0)
+      what = {what, $sformatf(", frame %0d after a %s", event_lead, window_event)};
 
     // the lane with the misplaced marker sends its own skips three frames later, which restores the skew
     if (skip_after >= 0) begin
@@ -576,10 +581,100 @@ module fsa_recovery_tb;
       what = {what, $sformatf(", %0d skips after word %0d of frame %0d on the other lanes", skip_count, skip_after,
                               frame + 1)};
     end
+    return what;
+  endfunction
+
+  function automatic int lane_position(input int k);
+    format_t format;
+    format = format_at(tx_next[k]);
+    return int'((tx_next[k] - format.start) % format.frame_len);
+  endfunction
+
+  // the overflow that a sequence gap needs is allowed once, on this lane, before the misplaced marker
+  localparam int GapSkips = 24;
+  int overflow_lane = -1;
+
+  // Packets are held from before the event until the lane restarts, because the words that lane 0 drops
+  // in that time are lost by design. The skips of a gap stop the group for long enough that lane k
+  // overflows, and lane k then sends as many skips itself to restore the skew.
+  task automatic run_window_event(input int k, inout int frame_len, inout logic [31:0] errors_before);
+    int start;
+    skip_event_t skip;
+    wait_packets();
+    case (window_event)
+      "lane reset": begin
+        lane_rst_n[k] = 1'b0;
+        wait_cycles(27);
+        lane_rst_n[k] = 1'b1;
+      end
+      "core reset": begin
+        @(negedge clk_core);
+        rst_n = 1'b0;
+        wait_cycles(27);
+        @(negedge clk_core);
+        rst_n = 1'b1;
+        errors_before = '0;
+
+        // the slot count no longer follows the ticks, so takes are placed by the polls until the next tick
+        ticks.delete();
+      end
+      "FRAME_LEN change": begin
+        start = (frame_len == 128) ? 136 : 128;
+        error_position += start - frame_len;
+        frame_len = start;
+        write_register(AddrFrame, frame_register(frame_len, 32));
+        wait_packets();
+        change_format(frame_len, 32);
+      end
+      "sequence gap": begin
+        start = lane_position(k) + 4;
+        if (start + 2 * GapSkips + 8 > frame_len)
+          fail($sformatf("the skips of the gap on lane %0d start at word %0d, too late in the frame", k, start));
+        skip.frame = lane_frame[k];
+        skip.count = GapSkips;
+        for (int j = 0; j < 4; j++) begin
+          skip.lane = j;
+          skip.position = (j == k) ? start + GapSkips : start;
+          skip_events.push_back(skip);
+        end
+        while ((lane_frame[k] == skip.frame && lane_position(k) <= start + GapSkips) || skips_held[k] > 0)
+          wait_cycles(2);
+        errors_before[23:16] += 8'd1;
+        overflow_lane = k;
+      end
+      default: fail($sformatf("unknown event %s", window_event));
+    endcase
+    wait_cycles(32);
+  endtask
+
+  task automatic misplace_marker(input int k, input bit moved, input int position, input int frame_len);
+    int polls [$];
+    int poll_lane [$];
+    int lane;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    string what;
+    longint frame;
+    int episode_worst;
+    int episode_limit;
+
+    error_moved = moved;
+    error_position = position;
+    error_sent_at = -1;
+    read_value(AddrErrors, errors_before);
+    frame = lane_frame[k] + 2 + lost_markers + lost_lead + event_lead;
+    if (event_lead == 0)
+      what = aim_marker(k, frame, frame_len);
 
     // every lane's status is polled in turn until five frames after the error
     lane = 0;
     while (lane_frame[0] < frame + 5) begin
+      if (event_lead > 0 && error_lane < 0 && lane_frame[k] >= frame - event_lead) begin
+        run_window_event(k, frame_len, errors_before);
+        if (window_event == "FRAME_LEN change")
+          frame = formats[formats.size() - 1].first_frame + event_lead - 1;
+        what = aim_marker(k, frame, frame_len);
+      end
       if (packets.size() < 2) begin
         polls.push_back(request_read(AddrLaneSts + lane));
         poll_lane.push_back(lane);
@@ -614,6 +709,8 @@ module fsa_recovery_tb;
       bit out_seen;
       longint take;
       longint skips;
+      longint from;
+      longint from_skips [4];
       int limit;
       int rejoin;
       have_left = 1'b0;
@@ -623,7 +720,7 @@ module fsa_recovery_tb;
         if (poll_lane[m] != j)
           continue;
         r = results[polls[m]];
-        if (r.value[3])
+        if (r.value[3] && (j != overflow_lane || r.at > error_sent_at))
           fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, after the %s", j, r.value, what));
         if (r.value[2]) begin
           if (!out_seen) begin
@@ -660,12 +757,21 @@ module fsa_recovery_tb;
         takes_unmatched++;
       end else if (take > back.at)
         take = back.at;
+      // a lane that an unlocking event has already taken out is timed from the misplaced marker
+      from = left.at - 4;
+      from_skips = left.skips;
+      if (window_event != "" && error_sent_at > from) begin
+        from = error_sent_at;
+        from_skips = error_skips;
+      end
+      if (window_event != "" && take - (left.at - 4) > leave_worst)
+        leave_worst = int'(take - (left.at - 4));
       skips = 0;
       for (int i = 0; i < 4; i++)
-        if (back.skips[i] - left.skips[i] > skips)
-          skips = back.skips[i] - left.skips[i];
+        if (back.skips[i] - from_skips[i] > skips)
+          skips = back.skips[i] - from_skips[i];
       limit = rejoin_limit(frame_len, skips);
-      rejoin = int'(take - (left.at - 4));
+      rejoin = int'(take - from);
       if (rejoin > limit)
         fail($sformatf("lane %0d is back in the group %0d cycles after it left, limit %0d, after the %s", j,
                        rejoin, limit, what));
@@ -674,6 +780,7 @@ module fsa_recovery_tb;
         episode_limit = limit;
       end
     end
+    overflow_lane = -1;
     if (episode_worst < 0)
       errors_unseen++;
     if (episode_worst > rejoin_worst) begin
@@ -935,6 +1042,48 @@ module fsa_recovery_tb;
     retime_skewed(ppm);
     run_lost_markers(128, 32, 1);
     run_lost_markers(48, 8, 2);
+  endtask
+
+  // markers misplaced while the lane is unlocked
+
+  // Lane k is unlocked by an event in the frame before the misplaced marker or in the one before that, and
+  // must then pass the misplaced marker and the true one after it. With `window` set to "missed", the
+  // lane's true marker goes missing instead, once in the frame of a moved marker or twice ahead of it.
+  task automatic run_unlocked_windows(input string window, input int cases);
+    real ppm [4];
+    int lane;
+    int early;
+    bit moved;
+    int frame_len;
+    watchdog_cycles = 300000;
+    note_seed();
+
+    start_exact(ppm);
+    set_format(128, 32);
+    leave_worst = 0;
+    for (int n = 0; n < cases && !failed; n++) begin
+      lane = n % 4;
+      early = $urandom_range(8, 13);
+      skip_after = $urandom_range(0, early);
+      moved = (n / 8) % 2 == 0;
+      window_event = window;
+      if (window == "missed") begin
+        lost_markers = (n / 4) % 3 == 0 ? 1 : 2;
+        lost_lead = (n / 4) % 3 == 2 ? 1 : 0;
+        moved = lost_markers == 1 || (n / 12) % 2 == 0;
+      end else begin
+        event_lead = 1 + (n / 4) % 2;
+      end
+      frame_len = formats[formats.size() - 1].frame_len;
+      misplace_marker(lane, moved, frame_len - early, frame_len);
+    end
+    skip_after = -1;
+    lost_markers = 0;
+    lost_lead = 0;
+    window_event = "";
+    event_lead = 0;
+    note($sformatf("%s: %0d misplaced markers on unlocked lanes, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d), worst %0d cycles from leaving the group",
+                   window, cases, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
   endtask
 
   // the loop's rest against the true lag
@@ -1355,6 +1504,11 @@ module fsa_recovery_tb;
       "rest_band": test_rest_band();
       "stale_unlocked": test_stale_unlocked();
       "lost_marker": test_lost_marker();
+      "unlocked_lane_reset": run_unlocked_windows("lane reset", 32);
+      "unlocked_core_reset": run_unlocked_windows("core reset", 32);
+      "unlocked_frame_len": run_unlocked_windows("FRAME_LEN change", 32);
+      "unlocked_gap": run_unlocked_windows("sequence gap", 32);
+      "unlocked_missed": run_unlocked_windows("missed", 36);
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
