@@ -135,3 +135,39 @@ top = "fsa_restart_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_restart_tb.sv"]
 inc = ["."]
 plusargs = ["+test=restart_window"]
+
+# a lane reset of each lane in turn, then a moved or extra marker 8 to 13 words early in the first or second
+# frame after it and 4 skips on the other lanes, with exact clocks and no skew, and no overflow or lost read
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=unlocked_lane_reset"]
+
+# the same after a core reset, at the reset values of FRAME
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=unlocked_core_reset"]
+
+# the same after a FRAME write that moves FRAME_LEN between 128 and 136
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=unlocked_frame_len"]
+
+# the same after a sequence gap, from an overflow that 24 skips on the other lanes force
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=unlocked_gap"]
+
+# the same after two missed markers, the second in the misplaced marker's own frame or one or two frames before it
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=unlocked_missed"]
