@@ -17,6 +17,7 @@ module fsa_restart_tb;
   // edge at the release leaves their count one off
   localparam int ReferenceCycle = 14;
   localparam int ResetCycles = 10;
+  localparam int FrameLen = 128;
 
   string test_name = "restart_window";
   real period_ns = 0.888;
@@ -78,6 +79,10 @@ module fsa_restart_tb;
   bit release_core = 1'b0;
   int release_lane = 0;
 
+  function automatic int first_frame(input int k);
+    return (k == probe_lane) ? probe_cycle : ReferenceCycle;
+  endfunction
+
   // every word carries its lane and cycle, and lane 0 sends them as malformed headers (operation 0)
   // while aborts are counted
   function automatic void drive_word(input int k);
@@ -87,7 +92,7 @@ module fsa_restart_tb;
     lane_ctl[k] = CtlData;
     if (armed && count_aborts && k == 0 && n <= CountedWords) begin
       lane_ctl[k] = CtlCfg;
-    end else if (armed && probe_lane >= 0 && n == (k == probe_lane ? probe_cycle : ReferenceCycle)) begin
+    end else if (armed && probe_lane >= 0 && (n == first_frame(k) || n == first_frame(k) + FrameLen)) begin
       lane_ctl[k] = CtlFrame;
     end else if (k == 0 && headers.size() > 0 && (!armed || n > CountedWords + 8)) begin
       lane_ctl[k] = CtlCfg;
@@ -172,10 +177,11 @@ module fsa_restart_tb;
     first = CountedWords + 1 - accepted;
   endtask
 
-  // Lanes 1 to 3: the probed lane sends its only FRAME in cycle n and every other lane in
-  // cycle 14, so the group aligns exactly when the probed lane has written its FRAME. Once
-  // a lane writes a word it writes every later one, so the scan walks down from cycle 13
-  // and stops at the first FRAME that is dropped.
+  // Lanes 1 to 3: the probed lane sends a FRAME in cycle n and every other lane in cycle 14,
+  // and each sends a second one FRAME_LEN words later. The first FRAME after a reset is never
+  // in phase, so the group aligns at the second ones exactly when the probed lane has written
+  // the word of cycle n. Once a lane writes a word it writes every later one, so the scan
+  // walks down from cycle 13 and stops at the first FRAME that is dropped.
 
   task automatic probe_frame(input bit core, input int k, input int n, output bit written);
     logic [31:0] status;
@@ -183,7 +189,7 @@ module fsa_restart_tb;
     probe_lane = k;
     probe_cycle = n;
     pulse_reset(core, k);
-    wait_position(0, 2 * CountedWords);
+    wait_position(0, FrameLen + 2 * CountedWords);
     read_register(AddrLaneSts + k, status);
     // after a core reset a lane that runs early can align alone on its FRAME and drop out
     // when the others join, so there the FRAME is found by its slot, which the reset cleared
