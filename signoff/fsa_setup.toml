@@ -137,7 +137,8 @@ inc = ["."]
 plusargs = ["+test=restart_window"]
 
 # a lane reset of each lane in turn, then a moved or extra marker 8 to 13 words early in the first or second
-# frame after it and 4 skips on the other lanes, with exact clocks and no skew, and no overflow or lost read
+# frame after it and 4 skips on the other lanes, with exact clocks and no skew, then with skew and ppm, and no
+# overflow or lost status read
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
@@ -158,7 +159,7 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=unlocked_frame_len"]
 
-# the same after a sequence gap, from an overflow that 24 skips on the other lanes force
+# the same after a sequence gap, from an overflow that 32 skips on the other lanes force
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

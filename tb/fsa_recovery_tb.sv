@@ -591,12 +591,13 @@ module fsa_recovery_tb;
   endfunction
 
   // the overflow that a sequence gap needs is allowed once, on this lane, before the misplaced marker
-  localparam int GapSkips = 24;
+  localparam int GapSkips = 32;
   int overflow_lane = -1;
 
-  // Packets are held from before the event until the lane restarts, because the words that lane 0 drops
-  // in that time are lost by design. The skips of a gap stop the group for long enough that lane k
-  // overflows, and lane k then sends as many skips itself to restore the skew.
+  // Packets are held from the end of the frame before the event until the lane restarts, because the
+  // words that lane 0 drops in that time are lost by design. The skips of a gap stop the group for long
+  // enough that lane k overflows, and lane k then sends as many skips itself to restore the skew. They
+  // start behind the lane that is furthest ahead.
   task automatic run_window_event(input int k, inout int frame_len, inout logic [31:0] errors_before);
     int start;
     skip_event_t skip;
@@ -627,7 +628,7 @@ module fsa_recovery_tb;
         change_format(frame_len, 32);
       end
       "sequence gap": begin
-        start = lane_position(k) + 4;
+        start = lane_position(k) + 4 + tx_skew[k] - tx_skew.min()[0];
         if (start + 2 * GapSkips + 8 > frame_len)
           fail($sformatf("the skips of the gap on lane %0d start at word %0d, too late in the frame", k, start));
         skip.frame = lane_frame[k];
@@ -657,7 +658,9 @@ module fsa_recovery_tb;
     longint frame;
     int episode_worst;
     int episode_limit;
+    bit holding;
 
+    holding = 1'b0;
     error_moved = moved;
     error_position = position;
     error_sent_at = -1;
@@ -669,13 +672,16 @@ module fsa_recovery_tb;
     // every lane's status is polled in turn until five frames after the error
     lane = 0;
     while (lane_frame[0] < frame + 5) begin
-      if (event_lead > 0 && error_lane < 0 && lane_frame[k] >= frame - event_lead) begin
+      holding = holding || (event_lead > 0 && error_lane < 0 && lane_frame[k] >= frame - event_lead - 1 &&
+                            (lane_frame[k] >= frame - event_lead || lane_position(k) >= frame_len - 40));
+      if (holding && lane_frame[k] >= frame - event_lead) begin
         run_window_event(k, frame_len, errors_before);
         if (window_event == "FRAME_LEN change")
           frame = formats[formats.size() - 1].first_frame + event_lead - 1;
         what = aim_marker(k, frame, frame_len);
+        holding = 1'b0;
       end
-      if (packets.size() < 2) begin
+      if (packets.size() < 2 && !holding) begin
         polls.push_back(request_read(AddrLaneSts + lane));
         poll_lane.push_back(lane);
         lane = (lane + 1) % 4;
@@ -1049,6 +1055,7 @@ module fsa_recovery_tb;
   // Lane k is unlocked by an event in the frame before the misplaced marker or in the one before that, and
   // must then pass the misplaced marker and the true one after it. With `window` set to "missed", the
   // lane's true marker goes missing instead, once in the frame of a moved marker or twice ahead of it.
+  // Half as many cases again follow with skew and ppm.
   task automatic run_unlocked_windows(input string window, input int cases);
     real ppm [4];
     int lane;
@@ -1061,7 +1068,11 @@ module fsa_recovery_tb;
     start_exact(ppm);
     set_format(128, 32);
     leave_worst = 0;
-    for (int n = 0; n < cases && !failed; n++) begin
+    for (int n = 0; n < cases + cases / 2 && !failed; n++) begin
+      if (n == cases) begin
+        retime_skewed(ppm);
+        wait_group(20000, 1'b1);
+      end
       lane = n % 4;
       early = $urandom_range(8, 13);
       skip_after = $urandom_range(0, early);
@@ -1083,7 +1094,7 @@ module fsa_recovery_tb;
     window_event = "";
     event_lead = 0;
     note($sformatf("%s: %0d misplaced markers on unlocked lanes, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d), worst %0d cycles from leaving the group",
-                   window, cases, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
+                   window, cases + cases / 2, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
   endtask
 
   // the loop's rest against the true lag
