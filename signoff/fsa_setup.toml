@@ -113,8 +113,8 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=rest_band"]
 
-# a lane unlocked by two lost markers holds a moved marker 14 to 17 entries above a lane 8 words late, on every
-# ordered lane pair, and drops it as stale without an overflow while every lane rejoins within the bound
+# a lane unlocked by two lost markers reads past a moved marker 8 words early while another lane is 8 words
+# late, on every ordered lane pair, without an overflow while every lane rejoins within the bound
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

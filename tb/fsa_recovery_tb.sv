@@ -995,9 +995,9 @@ module fsa_recovery_tb;
 
   // stale marker on an unlocked lane
 
-  // Two lost markers in a row unlock lane k, so the FRAME that the second of those frames carries 8 words
-  // before the next frame is in phase. Lane j trails by 8 words, as for the locked pairs, and only the
-  // spread rule keeps lane k from being taken there.
+  // Two lost markers in a row unlock lane k, and the FRAME that the second of those frames carries 8 words
+  // before the next frame does not come FRAME_LEN words after the previous one, so lane k reads past it.
+  // Lane j trails by 8 words, as for the locked pairs. The stale comparison is no longer reached here.
   task automatic test_stale_unlocked();
     localparam int FrameLen = 48;
     int k;
