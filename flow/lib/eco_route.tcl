@@ -60,7 +60,31 @@ proc route_passes {block routed_nets_var added_cells passes extra_args drc_stem}
   set pass_results {}
   set earlier {}
   foreach pass $passes {
-    detailed_route -output_drc ${drc_stem}_$pass.rpt {*}$extra_args -verbose 1
+    # the router can stop with DRT-1231 on a pin of a net that the ECO never touched (run
+    # flow-51573cc, 70% into the sweep). That net then loses its wires and gets guides, and the
+    # pass runs again
+    set stopped_pins {}
+    while 1 {
+      utl::teeFileBegin ${drc_stem}_$pass.log
+      set failed [catch {detailed_route -output_drc ${drc_stem}_$pass.rpt {*}$extra_args -verbose 1} message]
+      utl::teeFileEnd
+      if {!$failed} break
+      set pins [pins_without_access ${drc_stem}_$pass.log]
+      set nets {}
+      foreach pin $pins {
+        if {[dict exists $stopped_pins $pin]} continue
+        dict set stopped_pins $pin 1
+        set net [pin_net $block $pin]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+      if {$message ne "DRT-1231" || [dict size $nets] == 0} {
+        error $message
+      }
+      puts "pass $pass stopped on [join $pins {, }], routing again with [join [dict keys $nets] {, }]"
+      reroute_nets $block [dict keys $nets] routed_nets ${drc_stem}_grt_${pass}_access.rpt
+    }
     set own_markers {}
     set standing_count 0
     set markers [read_markers ${drc_stem}_$pass.rpt $earlier]
@@ -93,26 +117,60 @@ proc route_passes {block routed_nets_var added_cells passes extra_args drc_stem}
         }
       }
     }
-    global_route -start_incremental
-    dict for {name present} $offenders {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set routed_nets $name 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      # a pin taken off and put back marks the net for the incremental global route
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    global_route -end_incremental -congestion_report_file ${drc_stem}_grt_$pass.rpt
-    clear_routed_guides $block
+    reroute_nets $block [dict keys $offenders] routed_nets ${drc_stem}_grt_$pass.rpt
   }
   return [list $pass_results $own_markers]
+}
+
+# signal nets that lose their wires and get guides by an incremental global route for the next
+# router pass; they join the caller's dict of routed nets
+proc reroute_nets {block names routed_nets_var congestion_report} {
+  upvar 1 $routed_nets_var routed_nets
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set routed_nets $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # a pin taken off and put back marks the net for the incremental global route
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $congestion_report
+  clear_routed_guides $block
+}
+
+# pins that the router named in DRT-1231 in a pass's log, as the database writes them
+proc pins_without_access {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# net of an instance pin (instance/terminal) or of a top-level port
+proc pin_net {block pin} {
+  set split [string last / $pin]
+  if {$split < 0} {
+    set bterm [$block findBTerm $pin]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
 # every net with two or more pins must carry a wire
