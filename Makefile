@@ -89,15 +89,20 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 
 # the last fixes on the routed database
 # hold buffers first, one session a mode, each timed on a separate extraction of its base
-# database; the shift session routes the touched nets of both, then a new extraction that
-# every later step reads
-$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl $(LIB)/eco_paths.tcl $(LIB)/eco_route.tcl $(BLOCK)/eco_settings.tcl \
-  constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+# database; a router session routes the touched nets of both, and starts again where a pin
+# without access point stopped it, then a new extraction that every later step reads
+$(STAMPS)/eco_hold.sha: $(BUILD_DIR)/5_2_route.odb $(CORNERED) $(LIB)/extract.tcl $(LIB)/eco_hold.tcl $(LIB)/eco_hold_route.tcl $(LIB)/eco_paths.tcl $(LIB)/eco_route.tcl \
+  $(BLOCK)/eco_settings.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 $(BUILD_DIR)/5_3_eco_hold.odb $(BUILD_DIR)/5_3_eco_hold.spef &: $(STAMPS)/eco_hold.sha
 	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(LOGS)/5_2_route_extract.log $(LIB)/extract.tcl
 	ECO_MODE=func $(OPENROAD) -log $(LOGS)/5_3_eco_hold_func.log $(LIB)/eco_hold.tcl
 	EXTRACT_STAGE=5_3_eco_hold_func $(OPENROAD) -log $(LOGS)/5_3_eco_hold_func_extract.log $(LIB)/extract.tcl
 	ECO_MODE=shift $(OPENROAD) -log $(LOGS)/5_3_eco_hold.log $(LIB)/eco_hold.tcl
+	rm -f $(BUILD_DIR)/reports/eco_hold_no_access.txt
+	for attempt in 1 2 3; do \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco_hold_route_$$attempt.log $(LIB)/eco_hold_route.tcl && break; \
+	  grep -qs "listed for the next session" $(LOGS)/5_3_eco_hold_route_$$attempt.log && [ $$attempt -lt 3 ] || exit 1; \
+	done
 	EXTRACT_STAGE=5_3_eco_hold $(OPENROAD) -log $(LOGS)/5_3_eco_hold_extract.log $(LIB)/extract.tcl
 
 # threshold-voltage swaps, clock swaps first and setup swaps last

@@ -20,8 +20,8 @@ proc end_phase {name} {
 # on the reference pins of the port delays (ArrivalVisitor::enqueueRefPinInputDelays), so the
 # shift session repairs the result of the functional one
 # the detailed router sweeps the whole die in every iteration, however few nets it routes
-# (30 minutes an iteration in run trial-3f88af3), so it runs once, in the shift session: the
-# functional session leaves its touched nets with new guides and no wires, and the extraction
+# (30 minutes an iteration in run trial-3f88af3), so it runs once, after the shift session: both
+# sessions leave their touched nets with new guides and no wires, and the extraction
 # between the sessions gives those nets no wire parasitics, which for hold is the pessimistic side
 set mode $::env(ECO_MODE)
 set base [dict get {func 5_2_route shift 5_3_eco_hold_func} $mode]
@@ -198,7 +198,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco_hold_$mode.rpt
 end_phase global_route
 
-# the cells that this session added, for the shift session's router, which judges the markers
+# the cells that this session added, for the router session, which judges the markers
 # that name them or their nets
 set added_cells {}
 foreach inst $new_cells {
@@ -207,40 +207,6 @@ foreach inst $new_cells {
 set channel [open $report_dir/eco_hold_cells_$mode.txt w]
 puts $channel [join [lsort [dict keys $added_cells]] \n]
 close $channel
-
-set pass_results "not routed in this session"
-set own_markers {}
-set unrouted {}
-if {$mode eq "shift"} {
-  set channel [open $report_dir/eco_hold_cells_func.txt]
-  foreach name [split [string trim [read $channel]] \n] {
-    if {$name ne ""} {
-      dict set added_cells $name 1
-    }
-  }
-  close $channel
-
-  # the router routes every net that has guides, and the routed database keeps the guides of all
-  # of them, so only the nets without wires, touched in either session, keep theirs
-  clear_routed_guides $block
-  set routed_nets [unwired_nets $block]
-  puts "nets to route: [dict size $routed_nets]"
-
-  # the router sweeps the whole die even with nothing to route, so it runs only for new wires;
-  # with its own iterations on this database it cannot converge, since it holds markers among
-  # the wires it keeps that it can never clear (run record of release 1.2, the deskew rule), so
-  # it runs passes of its first iteration and the markers of the step's own nets and cells count
-  if {[dict size $routed_nets]} {
-    lassign [route_passes $block routed_nets $added_cells {1 2 3} {-droute_end_iter 0} \
-      $report_dir/eco_hold_drc] pass_results own_markers
-  } else {
-    set pass_results "no net to route"
-  }
-  end_phase detailed_route
-
-  set unrouted [nets_without_wires $block]
-  check_antennas -report_file $report_dir/eco_hold_antennas.txt
-}
 
 set report [open $report_dir/eco_hold_$mode.txt w]
 puts $report "Hold repair of mode $mode on $base at a margin of $eco_hold_margin ps\n"
@@ -260,17 +226,16 @@ dict for {name swap} $hold_swaps {
 puts $report "Buffers inserted: [llength $new_cells], cells resized: [llength $resized_cells]"
 puts $report "Endpoints under the margin before the repair: $short_endpoints"
 puts $report "Nets whose wires were removed in this session: [dict size $touched]"
-puts $report "Router passes (pass, violations, markers among unchanged objects, markers of the step's own): $pass_results"
-puts $report "Nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
 puts $report "\n[format "%-16s %9s" Phase Seconds]"
 foreach {name seconds} $phase_times {
   puts $report [format "%-16s %9d" $name $seconds]
 }
 close $report
 
-if {$mode eq "shift" && ([llength $own_markers] || [llength $unrouted])} {
-  error "the incremental route left [llength $own_markers] markers of its own and [llength $unrouted] nets without wires"
-}
-
+# the router runs in sessions of its own, so that a pass that stops can start again from here
 rename_clashing_nets $block
-write_db $build_dir/$result.odb
+if {$mode eq "shift"} {
+  write_db $build_dir/5_3_eco_hold_unrouted.odb
+} else {
+  write_db $build_dir/$result.odb
+}

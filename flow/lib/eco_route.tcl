@@ -54,36 +54,32 @@ proc read_markers {path earlier} {
 # guides in the next; extra_args holds the router's iteration limit, empty for its own iterations
 # routed_nets_var names the caller's dict of routed nets, which gains the rerouted neighbours
 # returns the pass results (pass, violations, markers among unchanged objects, own markers) and
-# the own markers of the last pass
-proc route_passes {block routed_nets_var added_cells passes extra_args drc_stem} {
+# the own markers of the last pass; no_access_file, where given, gains the nets of pins that
+# stop a pass with DRT-1231
+proc route_passes {block routed_nets_var added_cells passes extra_args drc_stem {no_access_file ""}} {
   upvar 1 $routed_nets_var routed_nets
   set pass_results {}
   set earlier {}
   foreach pass $passes {
-    # the router can stop with DRT-1231 on a pin of a net that the ECO never touched (run
-    # flow-51573cc, 70% into the sweep). That net then loses its wires and gets guides, and the
-    # pass runs again
-    set stopped_pins {}
-    while 1 {
-      utl::teeFileBegin ${drc_stem}_$pass.log
-      set failed [catch {detailed_route -output_drc ${drc_stem}_$pass.rpt {*}$extra_args -verbose 1} message]
-      utl::teeFileEnd
-      if {!$failed} break
-      set pins [pins_without_access ${drc_stem}_$pass.log]
+    # a stop on a pin without access point lists the pin's net for the next session
+    utl::teeFileBegin ${drc_stem}_$pass.log
+    set failed [catch {detailed_route -output_drc ${drc_stem}_$pass.rpt {*}$extra_args -verbose 1} message]
+    utl::teeFileEnd
+    if {$failed} {
       set nets {}
-      foreach pin $pins {
-        if {[dict exists $stopped_pins $pin]} continue
-        dict set stopped_pins $pin 1
+      foreach pin [pins_without_access ${drc_stem}_$pass.log] {
         set net [pin_net $block $pin]
         if {$net ne "NULL"} {
-          dict set nets [$net getName] 1
+          lappend nets [$net getName]
         }
       }
-      if {$message ne "DRT-1231" || [dict size $nets] == 0} {
+      if {$message ne "DRT-1231" || [llength $nets] == 0 || $no_access_file eq ""} {
         error $message
       }
-      puts "pass $pass stopped on [join $pins {, }], routing again with [join [dict keys $nets] {, }]"
-      reroute_nets $block [dict keys $nets] routed_nets ${drc_stem}_grt_${pass}_access.rpt
+      set channel [open $no_access_file a]
+      puts $channel [join $nets \n]
+      close $channel
+      error "router pass $pass stopped with DRT-1231 on [join $nets {, }], listed for the next session"
     }
     set own_markers {}
     set standing_count 0
