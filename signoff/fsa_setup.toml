@@ -121,8 +121,10 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=stale_unlocked"]
 
-# one lost marker keeps the lane locked, so an extra marker 11 to 13 words early in the next frame is read past
-# on each lane in turn, then 4 skips on the other lanes, with and without skew and ppm, and no overflow
+# a lost marker and then an extra one, a moved marker, a lost and a moved one, and two lost and an extra one, on
+# every lane in every run, then 4 skips on the other lanes, with and without skew and ppm, and no overflow; the
+# group is taken again at the first true marker after the stray one when one marker was missed, one frame
+# later when two were
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

@@ -129,6 +129,7 @@ module fsa_recovery_tb;
   longint tx_next [4] = '{0, 0, 0, 0};
   longint lane_frame [4] = '{-1, -1, -1, -1};
   longint skips_sent [4] = '{0, 0, 0, 0};
+  longint marker_sent [4][longint];
   int noise_every = 0;
   longint noise_frames [4] = '{0, 0, 0, 0};
   logic [31:0] frame_marks [4][256];
@@ -307,6 +308,7 @@ module fsa_recovery_tb;
     if (position == 0) begin
       prepare_frame(k, frame, format.mark_len);
       ctl = CtlFrame;
+      marker_sent[k][frame] = cycle;
     end else if (position <= format.mark_len) begin
       ctl = CtlMark;
       data = frame_marks[k][position - 1];
@@ -530,6 +532,11 @@ module fsa_recovery_tb;
   int skip_after = -1;
   int skip_count = 4;
 
+  // the true marker after the misplaced one at which the group must be taken again, unchecked if 0
+  int take_due = 0;
+  bit out_until_due = 1'b0;
+  int realign_due = -1;
+
   int rejoin_worst = 0;
   int leave_worst = 0;
   int rejoin_limit_at_worst = 0;
@@ -539,6 +546,38 @@ module fsa_recovery_tb;
   // an unlocked lane may pass two misplaced markers and take the third, one frame more than a locked lane
   function automatic int rejoin_limit(input int frame_len, input longint skips);
     return 2 * (3 * frame_len + 8 + int'(skips)) + 16;
+  endfunction
+
+  // the first or last cycle in which a frame's word 0 was sent over the lanes
+  function automatic longint word0_sent(input longint frame, input bit latest);
+    longint found;
+    found = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (!marker_sent[k].exists(frame))
+        return -1;
+      if (found < 0 || (latest ? marker_sent[k][frame] > found : marker_sent[k][frame] < found))
+        found = marker_sent[k][frame];
+    end
+    return found;
+  endfunction
+
+  // A lane that is still locked takes the first true marker after a misplaced one by its frame position,
+  // and an unlocked lane the one after that. No lane holds a whole frame, so the take of marker n falls
+  // after marker n was sent on every lane and before marker n + 1 was sent on any. The bounds below use
+  // the other extreme over the lanes for margin. A lane that the group takes back once before the
+  // misplaced marker can be timed from that take, so `out_until_due` clear keeps only the upper bound.
+  function automatic void check_take(input int k, input longint take, input string what);
+    longint due;
+    longint lower;
+    longint upper;
+    due = error_frame + take_due;
+    lower = word0_sent(out_until_due ? due : due - 1, 1'b0);
+    upper = word0_sent(due + 1, 1'b1);
+    if (lower < 0 || upper < 0)
+      fail($sformatf("no send time for the markers of frames %0d and %0d", due, due + 1));
+    else if (take <= lower || take >= upper)
+      fail($sformatf("lane %0d is taken again in cycle %0d, not at the marker of frame %0d (cycles %0d to %0d), after the %s",
+                     k, take, due, lower, upper, what));
   endfunction
 
   // LANE_STS_K gives the local frame slot s of the lane's last FRAME take. The slot count starts two or three
@@ -743,6 +782,8 @@ module fsa_recovery_tb;
       end
       if (!have_left)
         fail($sformatf("lane %0d is not in the group before the %s", j, what));
+      if (!out_seen && take_due > 0)
+        fail($sformatf("lane %0d is never seen out of the group after the %s", j, what));
       if (!out_seen)
         continue;
       if (back_index < 0)
@@ -763,10 +804,13 @@ module fsa_recovery_tb;
         takes_unmatched++;
       end else if (take > back.at)
         take = back.at;
-      // a lane that an unlocking event has already taken out is timed from the misplaced marker
+      if (take_due > 0)
+        check_take(j, take, what);
+
+      // a lane that an unlocking event or two missed markers have already taken out is timed from the misplaced marker
       from = left.at - 4;
       from_skips = left.skips;
-      if (window_event != "" && error_sent_at > from) begin
+      if ((window_event != "" || take_due > 1) && error_sent_at > from) begin
         from = error_sent_at;
         from_skips = error_skips;
       end
@@ -797,6 +841,9 @@ module fsa_recovery_tb;
     read_value(AddrErrors, errors_after);
     if (errors_after[23:8] != errors_before[23:8])
       fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it", errors_after, what, errors_before));
+    if (realign_due >= 0 && 8'(errors_after[31:24] - errors_before[31:24]) != 8'(realign_due))
+      fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it, and not %0d realignment(s) more",
+                     errors_after, what, errors_before, realign_due));
     note($sformatf("%s: back within %0d cycles (limit %0d), ERRORS 0x%08h -> 0x%08h", what, episode_worst,
                    episode_limit, errors_before, errors_after));
   endtask
@@ -1017,23 +1064,40 @@ module fsa_recovery_tb;
                    FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
-  // one lost marker
+  // lost markers
 
-  // A single lost marker leaves the lane locked, so an extra FRAME 11 to 13 words before its next true
-  // marker is still stray. Taken instead, it would leave the lane that far ahead when the 4 skips on the
-  // other lanes arrive.
-  task automatic run_lost_markers(input int frame_len, input int mark_len, input int rounds);
+  // Each lane in turn gets one of four cases, and over four rounds every lane gets every case:
+  // 0  a lost marker, then an extra FRAME 11 to 13 words before the next true marker
+  // 1  the frame's own marker moved 8 to 13 words before the next true marker
+  // 2  a lost marker, then a moved marker as in case 1
+  // 3  two lost markers, then an extra FRAME 8 to 13 words early
+  // One missed marker leaves the lane locked, so cases 0 and 1 take the group again at the first true marker
+  // after the stray one, and case 0 realigns twice because the group aligns once in between. Two missed
+  // markers unlock the lane, so cases 2 and 3 wait one frame more. The skips on the other lanes follow as in
+  // marker_skips, and an extra FRAME taken as a marker would leave its lane that far ahead of them.
+  task automatic run_lost_markers(input int frame_len, input int mark_len, input int first_round, input int rounds);
+    int lane;
+    int kind;
     int early;
+    bit moved;
     set_format(frame_len, mark_len);
-    lost_markers = 1;
     for (int n = 0; n < 4 * rounds && !failed; n++) begin
-      early = $urandom_range(11, 13);
+      lane = n % 4;
+      kind = (lane + first_round + n / 4) % 4;
+      lost_markers = (kind == 0 || kind == 2) ? 1 : (kind == 3) ? 2 : 0;
+      moved = kind == 1 || kind == 2;
+      early = (kind == 0) ? $urandom_range(11, 13) : $urandom_range(8, 13);
+      take_due = (kind < 2) ? 1 : 2;
+      out_until_due = kind != 0;
+      realign_due = (kind == 0) ? 2 : 1;
       skip_after = $urandom_range(0, early);
-      misplace_marker(n % 4, 1'b0, frame_len - early, frame_len);
-      skip_after = -1;
+      misplace_marker(lane, moved, frame_len - early, frame_len);
     end
+    skip_after = -1;
     lost_markers = 0;
-    note($sformatf("FRAME_LEN %0d: %0d lost markers followed by an extra one and skips, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+    take_due = 0;
+    realign_due = -1;
+    note($sformatf("FRAME_LEN %0d: %0d lost or moved markers, each taken again at the due frame, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
                    frame_len, 4 * rounds, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
@@ -1042,12 +1106,12 @@ module fsa_recovery_tb;
     note_seed();
 
     start_exact(ppm);
-    run_lost_markers(128, 32, 1);
+    run_lost_markers(128, 32, 0, 1);
 
     // then skew spanning 8 words between two random lanes, with the lanes at their own rates
     retime_skewed(ppm);
-    run_lost_markers(128, 32, 1);
-    run_lost_markers(48, 8, 2);
+    run_lost_markers(128, 32, 1, 1);
+    run_lost_markers(48, 8, 2, 2);
   endtask
 
   // markers misplaced while the lane is unlocked
