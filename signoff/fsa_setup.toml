@@ -168,7 +168,8 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=unlocked_gap"]
 
-# the same after two missed markers, the second in the misplaced marker's own frame or one or two frames before it
+# the same after two missed markers, the second in the misplaced marker's own frame or one or two frames before it,
+# and without a true marker in between the group is taken again two frames after the misplaced one
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

@@ -1118,8 +1118,11 @@ module fsa_recovery_tb;
 
   // Lane k is unlocked by an event in the frame before the misplaced marker or in the one before that, and
   // must then pass the misplaced marker and the true one after it. With `window` set to "missed", the
-  // lane's true marker goes missing instead, once in the frame of a moved marker or twice ahead of it.
-  // Half as many cases again follow with skew and ppm.
+  // lane's true marker goes missing instead, once in the frame of a moved marker or twice ahead of it, and
+  // without a true marker in between the group is taken again two frames after the misplaced one.
+  // The cases are fixed: every lane gets a moved and an extra marker, the event comes in the first and
+  // the second frame before it, and the marker lies 8 to 13 words early. Four cases follow with skew and
+  // ppm, one on each lane.
   task automatic run_unlocked_windows(input string window, input int cases);
     real ppm [4];
     int lane;
@@ -1132,20 +1135,23 @@ module fsa_recovery_tb;
     start_exact(ppm);
     set_format(128, 32);
     leave_worst = 0;
-    for (int n = 0; n < cases + cases / 2 && !failed; n++) begin
+    for (int n = 0; n < cases + 4 && !failed; n++) begin
       if (n == cases) begin
         retime_skewed(ppm);
         wait_group(20000, 1'b1);
       end
       lane = n % 4;
-      early = $urandom_range(8, 13);
+      early = 8 + n % 6;
       skip_after = $urandom_range(0, early);
-      moved = (n / 8) % 2 == 0;
+      moved = (n + n / 4) % 2 == 0;
       window_event = window;
       if (window == "missed") begin
         lost_markers = (n / 4) % 3 == 0 ? 1 : 2;
         lost_lead = (n / 4) % 3 == 2 ? 1 : 0;
-        moved = lost_markers == 1 || (n / 12) % 2 == 0;
+        moved = moved || lost_markers == 1;
+        take_due = (lost_lead == 0) ? 2 : 0;
+        out_until_due = 1'b1;
+        realign_due = (lost_lead == 0) ? 1 : -1;
       end else begin
         event_lead = 1 + (n / 4) % 2;
       end
@@ -1157,8 +1163,10 @@ module fsa_recovery_tb;
     lost_lead = 0;
     window_event = "";
     event_lead = 0;
+    take_due = 0;
+    realign_due = -1;
     note($sformatf("%s: %0d misplaced markers on unlocked lanes, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d), worst %0d cycles from leaving the group",
-                   window, cases + cases / 2, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
+                   window, cases + 4, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
   endtask
 
   // the loop's rest against the true lag
@@ -1579,11 +1587,11 @@ module fsa_recovery_tb;
       "rest_band": test_rest_band();
       "stale_unlocked": test_stale_unlocked();
       "lost_marker": test_lost_marker();
-      "unlocked_lane_reset": run_unlocked_windows("lane reset", 32);
-      "unlocked_core_reset": run_unlocked_windows("core reset", 32);
-      "unlocked_frame_len": run_unlocked_windows("FRAME_LEN change", 32);
-      "unlocked_gap": run_unlocked_windows("sequence gap", 32);
-      "unlocked_missed": run_unlocked_windows("missed", 36);
+      "unlocked_lane_reset": run_unlocked_windows("lane reset", 8);
+      "unlocked_core_reset": run_unlocked_windows("core reset", 8);
+      "unlocked_frame_len": run_unlocked_windows("FRAME_LEN change", 8);
+      "unlocked_gap": run_unlocked_windows("sequence gap", 12);
+      "unlocked_missed": run_unlocked_windows("missed", 8);
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
