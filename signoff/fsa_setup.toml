@@ -138,6 +138,15 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_restart_tb.sv"]
 inc = ["."]
 plusargs = ["+test=restart_window"]
 
+# three lanes send 32 skips, so the fourth overflows with its next marker in phase still buffered, and an
+# extra marker on it fails the marker check. That marker then lies more than 13 entries above the other
+# lanes and must be dropped, so the overflow neither realigns the group again nor repeats
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=stale_overflow"]
+
 # a lane reset of each lane in turn, then a moved or extra marker 8 to 13 words early in the first or second
 # frame after it and 4 skips on the other lanes, with exact clocks and no skew, then with skew and ppm, and no
 # overflow or lost status read

@@ -607,6 +607,19 @@ module fsa_recovery_tb;
     if (event_lead > 0)
       what = {what, $sformatf(", frame %0d after a %s", event_lead, window_event)};
 
+    // the other lanes' skips start 5 words before the misplaced marker, and lane k sends its own right after
+    if (stale_gap) begin
+      skip_event_t skip;
+      skip.count = GapSkips;
+      for (int j = 0; j < 4; j++) begin
+        skip.lane = j;
+        skip.frame = (j == k) ? frame + (error_position - 5 + GapSkips) / frame_len : frame;
+        skip.position = (j == k) ? (error_position - 5 + GapSkips) % frame_len : error_position - 5;
+        skip_events.push_back(skip);
+      end
+      what = {what, $sformatf(", %0d skips after word %0d on the other lanes", GapSkips, error_position - 5)};
+    end
+
     // the lane with the misplaced marker sends its own skips three frames later, which restores the skew
     if (skip_after >= 0) begin
       skip_event_t skip;
@@ -632,6 +645,10 @@ module fsa_recovery_tb;
   // the overflow that a sequence gap needs is allowed once, on this lane, before the misplaced marker
   localparam int GapSkips = 32;
   int overflow_lane = -1;
+
+  // the overflow of a stale gap comes after the misplaced marker, so it is allowed in the whole episode
+  bit stale_gap = 1'b0;
+  int gaps_due = 0;
 
   // Packets are held from the end of the frame before the event until the lane restarts, because the
   // words that lane 0 drops in that time are lost by design. The skips of a gap stop the group for long
@@ -765,7 +782,7 @@ module fsa_recovery_tb;
         if (poll_lane[m] != j)
           continue;
         r = results[polls[m]];
-        if (r.value[3] && (j != overflow_lane || r.at > error_sent_at))
+        if (r.value[3] && (j != overflow_lane || (r.at > error_sent_at && !stale_gap)))
           fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, after the %s", j, r.value, what));
         if (r.value[2]) begin
           if (!out_seen) begin
@@ -839,7 +856,7 @@ module fsa_recovery_tb;
     end
 
     read_value(AddrErrors, errors_after);
-    if (errors_after[23:8] != errors_before[23:8])
+    if (errors_after[15:8] != errors_before[15:8] || errors_after[23:16] != 8'(errors_before[23:16] + gaps_due))
       fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it", errors_after, what, errors_before));
     if (realign_due >= 0 && 8'(errors_after[31:24] - errors_before[31:24]) != 8'(realign_due))
       fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it, and not %0d realignment(s) more",
@@ -1112,6 +1129,36 @@ module fsa_recovery_tb;
     retime_skewed(ppm);
     run_lost_markers(128, 32, 1, 1);
     run_lost_markers(48, 8, 2, 2);
+  endtask
+
+  // stale marker after an overflow
+
+  // The other lanes send 32 skips 12 words before the end of a frame, so the group stops and lane k
+  // overflows with the next frame's marker still in its buffer, and lane k then sends as many skips to
+  // restore the skew. An extra FRAME on lane k 5 words after the start of the skips fails the marker check
+  // once the group resumes. Lane k then holds its marker in phase more than 13 entries above the other
+  // lanes, which lost no words behind theirs, and must drop it, so that the overflow is read while the
+  // group hunts and neither realigns the group again nor repeats. Lane 0 is left out, because the status
+  // reads that it would drop in the overflow are lost by design.
+  task automatic test_stale_overflow();
+    localparam int FrameLen = 48;
+    real ppm [4];
+    note_seed();
+
+    start_exact(ppm);
+    set_format(FrameLen, 8);
+    stale_gap = 1'b1;
+    realign_due = 1;
+    gaps_due = 1;
+    for (int k = 1; k < 4 && !failed; k++) begin
+      overflow_lane = k;
+      misplace_marker(k, 1'b0, FrameLen - 7, FrameLen);
+    end
+    stale_gap = 1'b0;
+    realign_due = -1;
+    gaps_due = 0;
+    note($sformatf("FRAME_LEN %0d: stale markers after an overflow on lanes 1 to 3, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
   // markers misplaced while the lane is unlocked
@@ -1587,6 +1634,7 @@ module fsa_recovery_tb;
       "rest_band": test_rest_band();
       "stale_unlocked": test_stale_unlocked();
       "lost_marker": test_lost_marker();
+      "stale_overflow": test_stale_overflow();
       "unlocked_lane_reset": run_unlocked_windows("lane reset", 8);
       "unlocked_core_reset": run_unlocked_windows("core reset", 8);
       "unlocked_frame_len": run_unlocked_windows("FRAME_LEN change", 8);

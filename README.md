@@ -431,15 +431,18 @@ Status of release 2.1:
   the stop flag after an overflow, which `make proofs` shows to change no
   output (`deskew_stop_after_overflow`), 90 and 101 (answered by
   `make check_clock_gates` and `make proofs`), and 103, the phase lock's
-  missed-marker flag of lane 3 inverted. `lost_marker` was written for 103
-  and fails when that read of the flag is inverted by hand in the RTL, yet
-  sign-off's run of mutant 103 passes it; the difference is not found, and
-  103 stays an open survivor. Survivor 1 (the stale rule) is caught by
-  `stale_unlocked`. By the locked bench alone, which binds at a release,
-  26 of 30 and 17 of 20 are caught (bars 26 and 14).
-- The eight recovery runs take about 45 s together (7.9 s for
-  `marker_error` down to 1.3 s for `stale_unlocked`, Verilator wall times),
-  over the 40 s that sign-off asks of all bench runs together.
+  missed-marker flag of lane 3 inverted. In lane 3 alone the flag only
+  decides at which true marker the group is taken again after a stray one,
+  and `lost_marker` now checks that frame on every lane: it fails with the
+  flag of lane 3 alone inverted, stuck at 1 or stuck at 0. Sign-off's mutant
+  run has not been repeated since. With the current phase rule
+  `stale_unlocked` no longer reaches the stale rule, and no bench failed with
+  the rule disabled until `stale_overflow`, in which a lane overflows with a
+  marker in phase still buffered. By the locked bench alone, which binds at a
+  release, 26 of 30 and 17 of 20 are caught (bars 26 and 14).
+- The fourteen recovery runs take about 45 s together (6.7 s for
+  `replay_seed` down to 0.4 s for `stale_overflow`, Verilator wall times on
+  one core), over the 40 s that sign-off asks of all bench runs together.
 
 ## What is needed
 
