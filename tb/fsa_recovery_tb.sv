@@ -564,8 +564,9 @@ module fsa_recovery_tb;
   // A lane that is still locked takes the first true marker after a misplaced one by its frame position,
   // and an unlocked lane the one after that. No lane holds a whole frame, so the take of marker n falls
   // after marker n was sent on every lane and before marker n + 1 was sent on any. The bounds below use
-  // the other extreme over the lanes for margin. A lane that the group takes back once before the
-  // misplaced marker can be timed from that take, so `out_until_due` clear keeps only the upper bound.
+  // the other extreme over the lanes for margin. When the group is taken once between a lost marker and
+  // the misplaced one, the polls can miss the short stretch out that follows, so with `out_until_due`
+  // clear the lower bound is the marker before.
   function automatic void check_take(input int k, input longint take, input string what);
     longint due;
     longint lower;
