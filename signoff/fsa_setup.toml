@@ -121,8 +121,10 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=stale_unlocked"]
 
-# one lost marker keeps the lane locked, so an extra marker 11 to 13 words early in the next frame is read past
-# on each lane in turn, then 4 skips on the other lanes, with and without skew and ppm, and no overflow
+# a lost marker and then an extra one, a moved marker, a lost and a moved one, and two lost and an extra one, on
+# every lane in every run, then 4 skips on the other lanes, with and without skew and ppm, and no overflow; the
+# group is taken again at the first true marker after the stray one when one marker was missed, one frame
+# later when two were
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
@@ -135,6 +137,15 @@ top = "fsa_restart_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_restart_tb.sv"]
 inc = ["."]
 plusargs = ["+test=restart_window"]
+
+# three lanes send 32 skips, so the fourth overflows with its next marker in phase still buffered, and an
+# extra marker on it fails the marker check. That marker then lies more than 13 entries above the other
+# lanes and must be dropped, so the overflow neither realigns the group again nor repeats
+[[extra_bench]]
+top = "fsa_recovery_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
+inc = ["."]
+plusargs = ["+test=stale_overflow"]
 
 # a lane reset of each lane in turn, then a moved or extra marker 8 to 13 words early in the first or second
 # frame after it and 4 skips on the other lanes, with exact clocks and no skew, then with skew and ppm, and no
@@ -166,7 +177,8 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]
 inc = ["."]
 plusargs = ["+test=unlocked_gap"]
 
-# the same after two missed markers, the second in the misplaced marker's own frame or one or two frames before it
+# the same after two missed markers, the second in the misplaced marker's own frame or one or two frames before it,
+# and without a true marker in between the group is taken again two frames after the misplaced one
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

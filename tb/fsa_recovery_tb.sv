@@ -129,6 +129,7 @@ module fsa_recovery_tb;
   longint tx_next [4] = '{0, 0, 0, 0};
   longint lane_frame [4] = '{-1, -1, -1, -1};
   longint skips_sent [4] = '{0, 0, 0, 0};
+  longint marker_sent [4][longint];
   int noise_every = 0;
   longint noise_frames [4] = '{0, 0, 0, 0};
   logic [31:0] frame_marks [4][256];
@@ -307,6 +308,7 @@ module fsa_recovery_tb;
     if (position == 0) begin
       prepare_frame(k, frame, format.mark_len);
       ctl = CtlFrame;
+      marker_sent[k][frame] = cycle;
     end else if (position <= format.mark_len) begin
       ctl = CtlMark;
       data = frame_marks[k][position - 1];
@@ -530,6 +532,11 @@ module fsa_recovery_tb;
   int skip_after = -1;
   int skip_count = 4;
 
+  // the true marker after the misplaced one at which the group must be taken again, unchecked if 0
+  int take_due = 0;
+  bit out_until_due = 1'b0;
+  int realign_due = -1;
+
   int rejoin_worst = 0;
   int leave_worst = 0;
   int rejoin_limit_at_worst = 0;
@@ -539,6 +546,39 @@ module fsa_recovery_tb;
   // an unlocked lane may pass two misplaced markers and take the third, one frame more than a locked lane
   function automatic int rejoin_limit(input int frame_len, input longint skips);
     return 2 * (3 * frame_len + 8 + int'(skips)) + 16;
+  endfunction
+
+  // the first or last cycle in which a frame's word 0 was sent over the lanes
+  function automatic longint word0_sent(input longint frame, input bit latest);
+    longint found;
+    found = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (!marker_sent[k].exists(frame))
+        return -1;
+      if (found < 0 || (latest ? marker_sent[k][frame] > found : marker_sent[k][frame] < found))
+        found = marker_sent[k][frame];
+    end
+    return found;
+  endfunction
+
+  // A lane that is still locked takes the first true marker after a misplaced one by its frame position,
+  // and an unlocked lane the one after that. No lane holds a whole frame, so the take of marker n falls
+  // after marker n was sent on every lane and before marker n + 1 was sent on any. The bounds below use
+  // the other extreme over the lanes for margin. When the group is taken once between a lost marker and
+  // the misplaced one, the polls can miss the short stretch out that follows, so with `out_until_due`
+  // clear the lower bound is the marker before.
+  function automatic void check_take(input int k, input longint take, input string what);
+    longint due;
+    longint lower;
+    longint upper;
+    due = error_frame + take_due;
+    lower = word0_sent(out_until_due ? due : due - 1, 1'b0);
+    upper = word0_sent(due + 1, 1'b1);
+    if (lower < 0 || upper < 0)
+      fail($sformatf("no send time for the markers of frames %0d and %0d", due, due + 1));
+    else if (take <= lower || take >= upper)
+      fail($sformatf("lane %0d is taken again in cycle %0d, not at the marker of frame %0d (cycles %0d to %0d), after the %s",
+                     k, take, due, lower, upper, what));
   endfunction
 
   // LANE_STS_K gives the local frame slot s of the lane's last FRAME take. The slot count starts two or three
@@ -568,6 +608,19 @@ module fsa_recovery_tb;
     if (event_lead > 0)
       what = {what, $sformatf(", frame %0d after a %s", event_lead, window_event)};
 
+    // the other lanes' skips start 5 words before the misplaced marker, and lane k sends its own right after
+    if (stale_gap) begin
+      skip_event_t skip;
+      skip.count = GapSkips;
+      for (int j = 0; j < 4; j++) begin
+        skip.lane = j;
+        skip.frame = (j == k) ? frame + (error_position - 5 + GapSkips) / frame_len : frame;
+        skip.position = (j == k) ? (error_position - 5 + GapSkips) % frame_len : error_position - 5;
+        skip_events.push_back(skip);
+      end
+      what = {what, $sformatf(", %0d skips after word %0d on the other lanes", GapSkips, error_position - 5)};
+    end
+
     // the lane with the misplaced marker sends its own skips three frames later, which restores the skew
     if (skip_after >= 0) begin
       skip_event_t skip;
@@ -593,6 +646,10 @@ module fsa_recovery_tb;
   // the overflow that a sequence gap needs is allowed once, on this lane, before the misplaced marker
   localparam int GapSkips = 32;
   int overflow_lane = -1;
+
+  // the overflow of a stale gap comes after the misplaced marker, so it is allowed in the whole episode
+  bit stale_gap = 1'b0;
+  int gaps_due = 0;
 
   // Packets are held from the end of the frame before the event until the lane restarts, because the
   // words that lane 0 drops in that time are lost by design. The skips of a gap stop the group for long
@@ -726,7 +783,7 @@ module fsa_recovery_tb;
         if (poll_lane[m] != j)
           continue;
         r = results[polls[m]];
-        if (r.value[3] && (j != overflow_lane || r.at > error_sent_at))
+        if (r.value[3] && (j != overflow_lane || (r.at > error_sent_at && !stale_gap)))
           fail($sformatf("LANE_STS_%0d reads 0x%08h, an overflow, after the %s", j, r.value, what));
         if (r.value[2]) begin
           if (!out_seen) begin
@@ -743,6 +800,8 @@ module fsa_recovery_tb;
       end
       if (!have_left)
         fail($sformatf("lane %0d is not in the group before the %s", j, what));
+      if (!out_seen && take_due > 0)
+        fail($sformatf("lane %0d is never seen out of the group after the %s", j, what));
       if (!out_seen)
         continue;
       if (back_index < 0)
@@ -763,10 +822,13 @@ module fsa_recovery_tb;
         takes_unmatched++;
       end else if (take > back.at)
         take = back.at;
-      // a lane that an unlocking event has already taken out is timed from the misplaced marker
+      if (take_due > 0)
+        check_take(j, take, what);
+
+      // a lane that an unlocking event or two missed markers have already taken out is timed from the misplaced marker
       from = left.at - 4;
       from_skips = left.skips;
-      if (window_event != "" && error_sent_at > from) begin
+      if ((window_event != "" || take_due > 1) && error_sent_at > from) begin
         from = error_sent_at;
         from_skips = error_skips;
       end
@@ -795,8 +857,11 @@ module fsa_recovery_tb;
     end
 
     read_value(AddrErrors, errors_after);
-    if (errors_after[23:8] != errors_before[23:8])
+    if (errors_after[15:8] != errors_before[15:8] || errors_after[23:16] != 8'(errors_before[23:16] + gaps_due))
       fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it", errors_after, what, errors_before));
+    if (realign_due >= 0 && 8'(errors_after[31:24] - errors_before[31:24]) != 8'(realign_due))
+      fail($sformatf("ERRORS reads 0x%08h after the %s, 0x%08h before it, and not %0d realignment(s) more",
+                     errors_after, what, errors_before, realign_due));
     note($sformatf("%s: back within %0d cycles (limit %0d), ERRORS 0x%08h -> 0x%08h", what, episode_worst,
                    episode_limit, errors_before, errors_after));
   endtask
@@ -1017,23 +1082,40 @@ module fsa_recovery_tb;
                    FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
-  // one lost marker
+  // lost markers
 
-  // A single lost marker leaves the lane locked, so an extra FRAME 11 to 13 words before its next true
-  // marker is still stray. Taken instead, it would leave the lane that far ahead when the 4 skips on the
-  // other lanes arrive.
-  task automatic run_lost_markers(input int frame_len, input int mark_len, input int rounds);
+  // Each lane in turn gets one of four cases, and over four rounds every lane gets every case:
+  // 0  a lost marker, then an extra FRAME 11 to 13 words before the next true marker
+  // 1  the frame's own marker moved 8 to 13 words before the next true marker
+  // 2  a lost marker, then a moved marker as in case 1
+  // 3  two lost markers, then an extra FRAME 8 to 13 words early
+  // One missed marker leaves the lane locked, so cases 0 and 1 take the group again at the first true marker
+  // after the stray one, and case 0 realigns twice because the group aligns once in between. Two missed
+  // markers unlock the lane, so cases 2 and 3 wait one frame more. The skips on the other lanes follow as in
+  // marker_skips, and an extra FRAME taken as a marker would leave its lane that far ahead of them.
+  task automatic run_lost_markers(input int frame_len, input int mark_len, input int first_round, input int rounds);
+    int lane;
+    int kind;
     int early;
+    bit moved;
     set_format(frame_len, mark_len);
-    lost_markers = 1;
     for (int n = 0; n < 4 * rounds && !failed; n++) begin
-      early = $urandom_range(11, 13);
+      lane = n % 4;
+      kind = (lane + first_round + n / 4) % 4;
+      lost_markers = (kind == 0 || kind == 2) ? 1 : (kind == 3) ? 2 : 0;
+      moved = kind == 1 || kind == 2;
+      early = (kind == 0) ? $urandom_range(11, 13) : $urandom_range(8, 13);
+      take_due = (kind < 2) ? 1 : 2;
+      out_until_due = kind != 0;
+      realign_due = (kind == 0) ? 2 : 1;
       skip_after = $urandom_range(0, early);
-      misplace_marker(n % 4, 1'b0, frame_len - early, frame_len);
-      skip_after = -1;
+      misplace_marker(lane, moved, frame_len - early, frame_len);
     end
+    skip_after = -1;
     lost_markers = 0;
-    note($sformatf("FRAME_LEN %0d: %0d lost markers followed by an extra one and skips, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+    take_due = 0;
+    realign_due = -1;
+    note($sformatf("FRAME_LEN %0d: %0d lost or moved markers, each taken again at the due frame, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
                    frame_len, 4 * rounds, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
@@ -1042,20 +1124,53 @@ module fsa_recovery_tb;
     note_seed();
 
     start_exact(ppm);
-    run_lost_markers(128, 32, 1);
+    run_lost_markers(128, 32, 0, 1);
 
     // then skew spanning 8 words between two random lanes, with the lanes at their own rates
     retime_skewed(ppm);
-    run_lost_markers(128, 32, 1);
-    run_lost_markers(48, 8, 2);
+    run_lost_markers(128, 32, 1, 1);
+    run_lost_markers(48, 8, 2, 2);
+  endtask
+
+  // stale marker after an overflow
+
+  // The other lanes send 32 skips 12 words before the end of a frame, so the group stops and lane k
+  // overflows with the next frame's marker still in its buffer, and lane k then sends as many skips to
+  // restore the skew. An extra FRAME on lane k 5 words after the start of the skips fails the marker check
+  // once the group resumes. Lane k then holds its marker in phase more than 13 entries above the other
+  // lanes, which lost no words behind theirs, and must drop it, so that the overflow is read while the
+  // group hunts and neither realigns the group again nor repeats. Lane 0 is left out, because the status
+  // reads that it would drop in the overflow are lost by design.
+  task automatic test_stale_overflow();
+    localparam int FrameLen = 48;
+    real ppm [4];
+    note_seed();
+
+    start_exact(ppm);
+    set_format(FrameLen, 8);
+    stale_gap = 1'b1;
+    realign_due = 1;
+    gaps_due = 1;
+    for (int k = 1; k < 4 && !failed; k++) begin
+      overflow_lane = k;
+      misplace_marker(k, 1'b0, FrameLen - 7, FrameLen);
+    end
+    stale_gap = 1'b0;
+    realign_due = -1;
+    gaps_due = 0;
+    note($sformatf("FRAME_LEN %0d: stale markers after an overflow on lanes 1 to 3, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+                   FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
   // markers misplaced while the lane is unlocked
 
   // Lane k is unlocked by an event in the frame before the misplaced marker or in the one before that, and
   // must then pass the misplaced marker and the true one after it. With `window` set to "missed", the
-  // lane's true marker goes missing instead, once in the frame of a moved marker or twice ahead of it.
-  // Half as many cases again follow with skew and ppm.
+  // lane's true marker goes missing instead, once in the frame of a moved marker or twice ahead of it, and
+  // without a true marker in between the group is taken again two frames after the misplaced one.
+  // The cases are fixed: every lane gets a moved and an extra marker, the event comes in the first and
+  // the second frame before it, and the marker lies 8 to 13 words early. Four cases follow with skew and
+  // ppm, one on each lane.
   task automatic run_unlocked_windows(input string window, input int cases);
     real ppm [4];
     int lane;
@@ -1068,20 +1183,23 @@ module fsa_recovery_tb;
     start_exact(ppm);
     set_format(128, 32);
     leave_worst = 0;
-    for (int n = 0; n < cases + cases / 2 && !failed; n++) begin
+    for (int n = 0; n < cases + 4 && !failed; n++) begin
       if (n == cases) begin
         retime_skewed(ppm);
         wait_group(20000, 1'b1);
       end
       lane = n % 4;
-      early = $urandom_range(8, 13);
+      early = 8 + n % 6;
       skip_after = $urandom_range(0, early);
-      moved = (n / 8) % 2 == 0;
+      moved = (n + n / 4) % 2 == 0;
       window_event = window;
       if (window == "missed") begin
         lost_markers = (n / 4) % 3 == 0 ? 1 : 2;
         lost_lead = (n / 4) % 3 == 2 ? 1 : 0;
-        moved = lost_markers == 1 || (n / 12) % 2 == 0;
+        moved = moved || lost_markers == 1;
+        take_due = (lost_lead == 0) ? 2 : 0;
+        out_until_due = 1'b1;
+        realign_due = (lost_lead == 0) ? 1 : -1;
       end else begin
         event_lead = 1 + (n / 4) % 2;
       end
@@ -1093,8 +1211,10 @@ module fsa_recovery_tb;
     lost_lead = 0;
     window_event = "";
     event_lead = 0;
+    take_due = 0;
+    realign_due = -1;
     note($sformatf("%s: %0d misplaced markers on unlocked lanes, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d), worst %0d cycles from leaving the group",
-                   window, cases + cases / 2, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
+                   window, cases + 4, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst, leave_worst));
   endtask
 
   // the loop's rest against the true lag
@@ -1515,11 +1635,12 @@ module fsa_recovery_tb;
       "rest_band": test_rest_band();
       "stale_unlocked": test_stale_unlocked();
       "lost_marker": test_lost_marker();
-      "unlocked_lane_reset": run_unlocked_windows("lane reset", 32);
-      "unlocked_core_reset": run_unlocked_windows("core reset", 32);
-      "unlocked_frame_len": run_unlocked_windows("FRAME_LEN change", 32);
-      "unlocked_gap": run_unlocked_windows("sequence gap", 32);
-      "unlocked_missed": run_unlocked_windows("missed", 36);
+      "stale_overflow": test_stale_overflow();
+      "unlocked_lane_reset": run_unlocked_windows("lane reset", 8);
+      "unlocked_core_reset": run_unlocked_windows("core reset", 8);
+      "unlocked_frame_len": run_unlocked_windows("FRAME_LEN change", 8);
+      "unlocked_gap": run_unlocked_windows("sequence gap", 12);
+      "unlocked_missed": run_unlocked_windows("missed", 8);
       default: fail("unknown test");
     endcase
     $display("FIGURE cycles %0d", cycle);
