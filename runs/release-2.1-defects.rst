@@ -85,6 +85,93 @@ run of dbe9270) now catches mutant 1, but mutant 103 (``missed`` inverted in
 lane 3) still survives it, and the difference from the hand-made form has
 not been found.
 
+Markers before the lock
+-----------------------
+
+The lock of 51573cc left the same cause wherever a lane was not locked. An
+unlocked lane took every ``FRAME`` as in phase, so after a reset, a lane
+reset, a ``FRAME_LEN`` change, a sequence gap or a second missed marker a
+moved or extra marker 8 to 13 words early was taken with that spread, and 4
+skips on the other lanes then overflowed the lane. The count since the last
+``FRAME`` also started at 0, so a ``FRAME`` exactly ``FRAME_LEN`` words after
+the lane started locked it, moved or not.
+
+Since b7062d3 a ``FRAME`` is in phase only when it follows the previous
+``FRAME`` by exactly ``FRAME_LEN`` words, or when a locked lane's frame
+position expects it. The count since the last ``FRAME`` starts saturated
+after a reset and after a sequence gap, and a ``FRAME`` that carries a gap
+is stray. Alignment after a reset, a lane reset or a gap therefore takes one
+frame more, and the interface's rejoin bound grows by one frame to
+``2 * (3 * FRAME_LEN + 8 + n) + 16`` cycles. The restart bench probed the
+first written word with a single ``FRAME``, which is now never in phase; its
+probe now sends two, ``FRAME_LEN`` words apart, with the same checks.
+``stale_unlocked`` failed the old bound (``lane 0 is back in the group 282
+cycles after it left, limit 224``) and passes the new one (283 of 320).
+
+Five new runs of the recovery bench, one for each window, put a moved or an
+extra marker 8 to 13 words early in the first or second frame after the
+event, on each lane, with 4 skips on the other lanes in the next frame; 8
+cases with exact clocks and 4 with skew and ppm (12 and 4 for the gap).
+``lost_marker`` now checks at which marker the group is taken again: one
+lost marker keeps the lane locked, so the take must come at the first true
+marker after the stray one, and two lost markers a frame later. It fails
+with lane 3's ``missed`` flag alone inverted (mutant 103), stuck at 1 or
+stuck at 0, in a scratch copy of the RTL. No run failed with the stale rule
+disabled until ``stale_overflow``, in which a lane overflows while its next
+marker in phase is still in the buffer. Verilator, ``+verilator+seed+1``,
+one core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - On df49cd8
+     - On 02ce086
+   * - ``unlocked_lane_reset``
+     - ``LANE_STS_3 reads 0x00001a99, an overflow, after the extra marker at
+       word 117 of frame 37 on lane 3 (FRAME_LEN 128), frame 1 after a lane
+       reset``
+     - pass, 12 cases, worst rejoin 317 of 808 cycles, 2.2 s
+   * - ``unlocked_core_reset``
+     - ``LANE_STS_3 reads 0x00000fe9, an overflow``, the same marker, frame 1
+       after a core reset
+     - pass, worst rejoin 417 of 808, 1.7 s
+   * - ``unlocked_frame_len``
+     - ``LANE_STS_3 reads 0x040023ba, an overflow``, the same marker, frame 1
+       after a ``FRAME_LEN`` change
+     - pass, worst rejoin 330 of 856, 1.7 s
+   * - ``unlocked_gap``
+     - ``2 status reads get no result after the marker moved at word 118 of
+       frame 86 on lane 0 (FRAME_LEN 128), frame 1 after a sequence gap``,
+       ``ERRORS 0x10090000 -> 0x120a0001``
+     - pass, 16 cases, worst rejoin 299 of 808, 2.1 s
+   * - ``unlocked_missed``
+     - ``ERRORS reads 0x02000000 after the marker moved at word 120 of frame
+       10 on lane 0 (FRAME_LEN 128) after 1 lost marker(s) ... and not 1
+       realignment(s) more``
+     - pass, worst rejoin 314 of 808, 2.5 s
+   * - ``lost_marker``
+     - ``ERRORS reads 0x05000000 after the marker moved at word 119 of frame
+       27 on lane 2 (FRAME_LEN 128) after 1 lost marker(s) ... and not 1
+       realignment(s) more``
+     - pass, every take at the due frame, worst rejoin 188 of 328 at
+       ``FRAME_LEN`` 48, 1.6 s
+   * - ``stale_overflow``
+     - pass (the stale rule is the same); with ``stale`` held at 0:
+       ``ERRORS reads 0x02010000 after the extra marker at word 41 of frame
+       15 on lane 1 ... and not 1 realignment(s) more``
+     - pass, worst rejoin 169 of 384, 0.2 s
+
+The rejoin is timed from the misplaced marker. After a reset the lane has
+left the group at the reset, and timed from there it came back within 1,089
+cycles (lane reset), 1,185 (core reset) and 1,275 (two lost markers); the
+interface gives no bound for a rejoin after a reset. Under the new rule
+``stale_unlocked``'s moved marker is read past, so it no longer reaches the
+spread rule, which ``stale_overflow`` now covers. The fourteen recovery runs
+take about 45 s together, over the 40 s that sign-off asks of all bench runs
+together.
+
 Rounded delay word
 ------------------
 
