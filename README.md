@@ -386,16 +386,17 @@ Open for release 2.0:
 
 ## Release 2.1
 
-Release 2.1 corrects two defects of the RTL at 680cce0 that release 2.0's
+Release 2.1 corrects three defects of the RTL at 680cce0 that release 2.0's
 corrections left, in one change laid out again from an empty build (run
-flow-51573cc, record "Release 2.1: marker phase and rounded delay word").
-Each has a test in the recovery bench that fails on 680cce0 and passes on
-51573cc (Verilator, `+verilator+seed+1`):
+flow-b7062d3, record "Release 2.1: marker phase and rounded delay word").
+Each has tests in the recovery bench that fail on the RTL before the
+correction and pass on the RTL of b7062d3 (Verilator, `+verilator+seed+1`):
 
-| Defect | Correction | Run | On 680cce0 |
+| Defect | Correction | Run | Before the correction |
 |---|---|---|---|
-| A marker moved or added 8 to 13 words before the next true one was taken with that spread, and 4 skips on the other lanes in the next frame then overflowed its lane | each lane's read side keeps its marker phase, locked once two markers come exactly `FRAME_LEN` words apart; a locked lane marks any other `FRAME` stray, and a lane in alignment reads past stray markers (specification, Lane front end and Deskew) | `marker_skips` | `2 status reads get no result after the marker moved at word 116 of frame 9 on lane 0 (FRAME_LEN 128), 4 skips after word 6 of frame 10 on the other lanes, ERRORS 0x00000000 -> 0x02020001` |
-| The loop rested with the delay word 1.25 codes below `E/4` for estimates of 1 modulo 4, and left the band for estimates alternating around the lag (R6-1, R6-3) | the delay word rounds the correction, `(C + 2) >> 2` saturated at 8191, to the transport and to `DELAY_K`, and the model with it | `rest_band` | `DELAY_0 reads 5255 (integrator -1), -1.25 codes from L/4 = 5256.25, 50194 cycles after the first valid estimate of lane 0 at true lag 21025` |
+| A marker moved or added 8 to 13 words before the next true one was taken with that spread, and 4 skips on the other lanes in the next frame then overflowed its lane | each lane's read side keeps its marker phase, locked once two markers come exactly `FRAME_LEN` words apart; a locked lane marks any other `FRAME` stray, and a lane in alignment reads past stray markers (specification, Lane front end and Deskew) | `marker_skips` | on 680cce0, `2 status reads get no result after the marker moved at word 116 of frame 9 on lane 0 (FRAME_LEN 128), 4 skips after word 6 of frame 10 on the other lanes, ERRORS 0x00000000 -> 0x02020001` |
+| After a reset, a lane reset, a `FRAME_LEN` change, a sequence gap or a second missed marker, an unlocked lane still waited at a moved or extra marker and overflowed in the same way | a `FRAME` is in phase only exactly `FRAME_LEN` words after the previous one, or where a locked lane's frame position expects it; the count starts saturated after a reset or a gap, so alignment there takes one frame more and the rejoin bound is `2 * (3 * FRAME_LEN + 8 + n) + 16` cycles (interface, Deskew) | `unlocked_lane_reset`, `unlocked_core_reset`, `unlocked_frame_len`, `unlocked_gap`, `unlocked_missed` | on df49cd8, for example `LANE_STS_3 reads 0x00001a99, an overflow, after the extra marker at word 117 of frame 37 on lane 3 (FRAME_LEN 128), frame 1 after a lane reset` |
+| The loop rested with the delay word 1.25 codes below `E/4` for estimates of 1 modulo 4, and left the band for estimates alternating around the lag (R6-1, R6-3) | the delay word rounds the correction, `(C + 2) >> 2` saturated at 8191, to the transport and to `DELAY_K`, and the model with it | `rest_band` | on 680cce0, `DELAY_0 reads 5255 (integrator -1), -1.25 codes from L/4 = 5256.25, 50194 cycles after the first valid estimate of lane 0 at true lag 21025` |
 
 The locked bench's rest test was renewed for the rounded word (it compares
 the samples' effect of two delay words and waits for the updates left before
