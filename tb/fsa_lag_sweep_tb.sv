@@ -28,26 +28,47 @@ module fsa_lag_sweep_tb;
 
   // lane steps
 
-  // a lane moves to next_lag and next_late from frame next_from on, and sends noise for its marks in frame
-  // noise_frame
-  int next_lag [4];
-  int next_late [4];
-  longint next_from = 0;
-  longint noise_frame = -1;
+  // From frame `from` of each lane on, every lane sends its own lag and lateness, or noise for its marks, until
+  // the next step
+  typedef struct {
+    bit noise;
+    int lag [4];
+    int late [4];
+  } step_t;
+
+  step_t steps [longint];
   logic [31:0] lag_marks [4][MarkLen];
   logic [31:0] noise_marks [4][MarkLen];
 
+  function automatic void add_step(input longint from, input bit noise, input int lag [4], input int late [4]);
+    steps[from].noise = noise;
+    steps[from].lag = lag;
+    steps[from].late = late;
+  endfunction
+
+  function automatic void add_noise(input longint from);
+    int none [4] = '{-1, -1, -1, -1};
+    add_step(from, 1'b1, none, none);
+  endfunction
+
   function automatic void new_frame(input int k);
     logic [31:0] words [];
-    if (tx_frames[k] >= next_from && (next_lag[k] != frame_lag[k] || next_late[k] != frame_late[k])) begin
-      frame_lag[k] = next_lag[k];
-      frame_late[k] = next_late[k];
-      frame_words(sequence_bits, frame_lag[k], frame_late[k], MarkLen, words);
-      for (int j = 0; j < MarkLen; j++)
-        lag_marks[k][j] = words[j];
+    longint from;
+    from = tx_frames[k];
+    if (steps.exists(from) || steps.prev(from)) begin
+      if (steps[from].noise) begin
+        frame_marks[k] = noise_marks[k];
+      end else begin
+        if (steps[from].lag[k] != frame_lag[k] || steps[from].late[k] != frame_late[k]) begin
+          frame_lag[k] = steps[from].lag[k];
+          frame_late[k] = steps[from].late[k];
+          frame_words(sequence_bits, frame_lag[k], frame_late[k], MarkLen, words);
+          for (int j = 0; j < MarkLen; j++)
+            lag_marks[k][j] = words[j];
+        end
+        frame_marks[k] = lag_marks[k];
+      end
     end
-    for (int j = 0; j < MarkLen; j++)
-      frame_marks[k][j] = (tx_frames[k] == noise_frame) ? noise_marks[k][j] : lag_marks[k][j];
     tx_frames[k]++;
   endfunction
 
@@ -115,15 +136,18 @@ module fsa_lag_sweep_tb;
         previous[k] = settled.peak;
       end
     end
+  endfunction
 
-    // noise that the last low peak takes for an invalid window
+  // noise that no search at any lag takes for a valid window
+  function automatic void make_noise();
+    logic [31:0] words [];
     words = new[MarkLen];
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < MarkLen; j++) begin
         noise_marks[k][j] = $urandom;
         words[j] = noise_marks[k][j];
       end
-      if (track(sequence_bits, words, Thresh, plan[LowPoints - 1].peak).valid)
+      if (acquire(sequence_bits, words, Thresh).valid)
         fail($sformatf("noise marks of lane %0d pass the threshold", k));
     end
   endfunction
@@ -148,7 +172,7 @@ module fsa_lag_sweep_tb;
                    plan[n].expected[2].peak_sum, plan[n].expected[3].peak_sum));
   endtask
 
-  task automatic wait_tracking(input int n, input longint limit);
+  task automatic wait_tracking(input string after, input longint limit);
     logic [31:0] value;
     bit tracking;
     longint start;
@@ -161,43 +185,144 @@ module fsa_lag_sweep_tb;
           tracking = 1'b0;
       end
       if (cycle - start > limit)
-        fail($sformatf("lanes do not track after the acquisition of point %0d", n));
+        fail($sformatf("lanes do not track after %s", after));
       if (!tracking)
         wait_cycles(64);
     end while (!tracking);
   endtask
 
-  task automatic schedule(input int n);
-    for (int k = 0; k < 4; k++) begin
-      next_lag[k] = plan[n].lag[k];
-      next_late[k] = plan[n].late[k];
-    end
-    next_from = tx_frames[0];
-  endtask
-
   // the second window at a point is the first that starts from its own peak, and reads go out in the frame
   // after it
   task automatic run_point(input int n);
-    schedule(n);
+    longint from;
+    from = tx_frames[0];
+    if (plan[n].acquire && n > 0) begin
+      add_noise(from);
+      from++;
+    end
+    add_step(from, 1'b0, plan[n].lag, plan[n].late);
     if (n == 0)
       start_frames();
-    else if (plan[n].acquire) begin
-      noise_frame = next_from;
-      next_from++;
-    end
 
     if (plan[n].acquire) begin
-      wait_frame(next_from + 2);
-      wait_tracking(n, 12000);
+      wait_frame(from + 2);
+      wait_tracking($sformatf("the acquisition of point %0d", n), 12000);
       wait_frame(tx_frames[0] + 2);
     end else
-      wait_frame(next_from + 2);
+      wait_frame(from + 2);
     check_point(n);
+  endtask
+
+  // history SRAMs
+
+  // A tracking window of noise returns a lane to acquisition before its next frame starts, with both history
+  // SRAMs free. That next window is then captured in SRAM 0, and the one after it in SRAM 1 while SRAM 0 is
+  // replayed, whatever the deskew and the replay times.
+  typedef struct {
+    int lag [4];
+    int late [4];
+    estimate_t expected [4];
+  } lag_set_t;
+
+  lag_set_t start_set;
+  lag_set_t first_set;
+  lag_set_t dropped_set;
+  lag_set_t second_set;
+
+  function automatic void make_lag_set(output lag_set_t set, input int lag [4], input int late [4]);
+    logic [31:0] words [];
+    set.lag = lag;
+    set.late = late;
+    for (int k = 0; k < 4; k++) begin
+      frame_words(sequence_bits, lag[k], late[k], MarkLen, words);
+      set.expected[k] = acquire(sequence_bits, words, Thresh);
+      if (!set.expected[k].valid || !same_estimate(track(sequence_bits, words, Thresh, set.expected[k].peak),
+                                                   set.expected[k]))
+        fail($sformatf("lane %0d: lag %0d with %0d late does not acquire and track alike", k, lag[k], late[k]));
+    end
+  endfunction
+
+  function automatic void make_history_plan();
+    make_lag_set(start_set, '{90, 200, 310, 420}, '{5, 11, 0, 20});
+    make_lag_set(first_set, '{130, 241, 352, 463}, '{9, 3, 17, 26});
+    make_lag_set(dropped_set, '{40, 150, 270, 380}, '{14, 22, 7, 1});
+    make_lag_set(second_set, '{182, 293, 404, 61}, '{19, 6, 28, 12});
+  endfunction
+
+  task automatic read_lags(output logic [31:0] values [4]);
+    for (int k = 0; k < 4; k++)
+      read_value(AddrLag + k, values[k]);
+  endtask
+
+  // polls every LAG_K until it moves from its value before the round and checks the first new value
+  task automatic expect_next_lags(input string round, input logic [31:0] earlier [4], input lag_set_t set,
+                                  input longint limit);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit [3:0] moved;
+    longint start;
+    moved = '0;
+    start = cycle;
+    while (moved != 4'b1111) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!moved[k]) begin
+          read_value(AddrLag + k, value);
+          expected = {1'b1, 15'd0, 16'(set.expected[k].estimate)};
+          if (value != earlier[k]) begin
+            moved[k] = 1'b1;
+            if (value !== expected)
+              fail($sformatf("%s: LAG_%0d first reads 0x%08h, expected 0x%08h (lag %0d, %0d late)", round, k,
+                             value, expected, set.lag[k], set.late[k]));
+          end
+        end
+      end
+      if (moved != 4'b1111 && cycle - start > limit)
+        fail($sformatf("%s: LAG_K of lanes 0b%04b still reads as before after %0d cycles", round, ~moved, limit));
+      if (moved != 4'b1111)
+        wait_cycles(64);
+    end
+    note($sformatf("%s: estimates %0d %0d %0d %0d", round, set.expected[0].estimate, set.expected[1].estimate,
+                   set.expected[2].estimate, set.expected[3].estimate));
+  endtask
+
+  task automatic run_history();
+    logic [31:0] earlier [4];
+    longint from;
+
+    add_step(0, 1'b0, start_set.lag, start_set.late);
+    start_frames();
+    wait_frame(2);
+    wait_tracking("reset", 12000);
+    wait_frame(tx_frames[0] + 2);
+
+    // SRAM 0 holds a valid window and SRAM 1 another, and the first captured is searched first
+    read_lags(earlier);
+    from = tx_frames[0];
+    add_noise(from);
+    add_step(from + 1, 1'b0, first_set.lag, first_set.late);
+    add_step(from + 2, 1'b0, dropped_set.lag, dropped_set.late);
+    add_step(from + 3, 1'b0, first_set.lag, first_set.late);
+    expect_next_lags("window in SRAM 0", earlier, first_set, 8000);
+    wait_tracking("the window in SRAM 0", 12000);
+    wait_frame(tx_frames[0] + 2);
+
+    // SRAM 0 holds noise and SRAM 1 the only valid window
+    read_lags(earlier);
+    from = tx_frames[0];
+    add_noise(from);
+    add_step(from + 2, 1'b0, second_set.lag, second_set.late);
+    add_noise(from + 3);
+    expect_next_lags("window in SRAM 1", earlier, second_set, 8000);
   endtask
 
   initial begin
     start_run();
-    make_plan();
+    case (test_name)
+      "lag_sweep": make_plan();
+      "history_buffers": make_history_plan();
+      default: fail("unknown test");
+    endcase
+    make_noise();
     start_clocks_and_lanes();
     reset_dut();
 
@@ -205,9 +330,12 @@ module fsa_lag_sweep_tb;
     write_settings();
     wait_packets();
 
-    // acquire low, track up, then noise and acquire high, track down
-    for (int n = 0; n < Points; n++)
-      run_point(n);
+    if (test_name == "lag_sweep") begin
+      // acquire low, track up, then noise and acquire high, track down
+      for (int n = 0; n < Points; n++)
+        run_point(n);
+    end else
+      run_history();
 
     end_run();
   end
