@@ -47,8 +47,7 @@ module fsa_lag_sweep_tb;
   endfunction
 
   function automatic void add_noise(input longint from);
-    int none [4] = '{-1, -1, -1, -1};
-    add_step(from, 1'b1, none, none);
+    steps[from].noise = 1'b1;
   endfunction
 
   function automatic void new_frame(input int k);
@@ -219,8 +218,7 @@ module fsa_lag_sweep_tb;
   // SRAMs free. That next window is then captured in SRAM 0, and the one after it in SRAM 1 while SRAM 0 is
   // replayed, whatever the deskew and the replay times.
   typedef struct {
-    int lag [4];
-    int late [4];
+    step_t step;
     estimate_t expected [4];
   } lag_set_t;
 
@@ -231,8 +229,9 @@ module fsa_lag_sweep_tb;
 
   function automatic void make_lag_set(output lag_set_t set, input int lag [4], input int late [4]);
     logic [31:0] words [];
-    set.lag = lag;
-    set.late = late;
+    set.step.noise = 1'b0;
+    set.step.lag = lag;
+    set.step.late = late;
     for (int k = 0; k < 4; k++) begin
       frame_words(sequence_bits, lag[k], late[k], MarkLen, words);
       set.expected[k] = acquire(sequence_bits, words, Thresh);
@@ -272,7 +271,7 @@ module fsa_lag_sweep_tb;
             moved[k] = 1'b1;
             if (value !== expected)
               fail($sformatf("%s: LAG_%0d first reads 0x%08h, expected 0x%08h (lag %0d, %0d late)", round, k,
-                             value, expected, set.lag[k], set.late[k]));
+                             value, expected, set.step.lag[k], set.step.late[k]));
           end
         end
       end
@@ -285,34 +284,38 @@ module fsa_lag_sweep_tb;
                    set.expected[2].estimate, set.expected[3].estimate));
   endtask
 
-  task automatic run_history();
+  // a noise window while every lane tracks, then the next three windows
+  task automatic history_round(input string round, input step_t windows [3], input lag_set_t searched);
     logic [31:0] earlier [4];
     longint from;
+    read_lags(earlier);
+    from = tx_frames[0];
+    add_noise(from);
+    for (int n = 0; n < 3; n++)
+      steps[from + 1 + n] = windows[n];
+    expect_next_lags(round, earlier, searched, 8000);
+  endtask
 
-    add_step(0, 1'b0, start_set.lag, start_set.late);
+  task automatic wait_settled(input string after);
+    wait_tracking(after, 12000);
+    wait_frame(tx_frames[0] + 2);
+  endtask
+
+  task automatic run_history();
+    step_t noise;
+    noise.noise = 1'b1;
+
+    steps[0] = start_set.step;
     start_frames();
     wait_frame(2);
-    wait_tracking("reset", 12000);
-    wait_frame(tx_frames[0] + 2);
+    wait_settled("reset");
 
     // SRAM 0 holds a valid window and SRAM 1 another, and the first captured is searched first
-    read_lags(earlier);
-    from = tx_frames[0];
-    add_noise(from);
-    add_step(from + 1, 1'b0, first_set.lag, first_set.late);
-    add_step(from + 2, 1'b0, dropped_set.lag, dropped_set.late);
-    add_step(from + 3, 1'b0, first_set.lag, first_set.late);
-    expect_next_lags("window in SRAM 0", earlier, first_set, 8000);
-    wait_tracking("the window in SRAM 0", 12000);
-    wait_frame(tx_frames[0] + 2);
+    history_round("window in SRAM 0", '{first_set.step, dropped_set.step, first_set.step}, first_set);
+    wait_settled("the window in SRAM 0");
 
     // SRAM 0 holds noise and SRAM 1 the only valid window
-    read_lags(earlier);
-    from = tx_frames[0];
-    add_noise(from);
-    add_step(from + 2, 1'b0, second_set.lag, second_set.late);
-    add_noise(from + 3);
-    expect_next_lags("window in SRAM 1", earlier, second_set, 8000);
+    history_round("window in SRAM 1", '{noise, second_set.step, noise}, second_set);
   endtask
 
   initial begin
