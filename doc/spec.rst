@@ -1104,6 +1104,12 @@ and compares every sample with the model. ``fsa_lag_sweep_tb``
 (``test=lag_sweep``) puts every lag of every correlator's array at the peak
 or beside it, with fractions on either side, and compares ``LAG_K`` and
 ``LANE_STS_K`` of every lane exactly with the model.
+Its run ``test=history_buffers`` sends a window of noise while every lane
+tracks, so that the next two windows of each lane are captured in history
+SRAM 0 and SRAM 1 whatever the deskew and replay times. It first sends valid
+windows at two lags, and the first new ``LAG_K`` must come from the one in
+SRAM 0. It then sends noise before and after a single valid window, which lies in
+SRAM 1, and the first new ``LAG_K`` must come from that window.
 
 ``make proofs`` applies each mutation in ``tests/cases`` to a copy of the RTL
 and builds a miter of the module against its unchanged copy in Yosys. Every

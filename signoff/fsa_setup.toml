@@ -68,6 +68,13 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
 inc = ["."]
 plusargs = ["+test=lag_sweep"]
 
+# a window in each history SRAM of every lane after a noise window in tracking, searched in the order of capture
+[[extra_bench]]
+top = "fsa_lag_sweep_tb"
+files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
+inc = ["."]
+plusargs = ["+test=history_buffers"]
+
 # a misplaced frame marker on each lane in turn at FRAME_LEN 128 and 48, with skew and ppm, then a
 # stale marker on every ordered pair of lanes, and no overflow while every lane rejoins within the bound
 [[extra_bench]]
