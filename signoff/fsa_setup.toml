@@ -139,8 +139,9 @@ inc = ["."]
 plusargs = ["+test=restart_window"]
 
 # three lanes send 32 skips, so the fourth overflows with its next marker in phase still buffered, and an
-# extra marker on it fails the marker check. That marker then lies more than 13 entries above the other
-# lanes and must be dropped, so the overflow neither realigns the group again nor repeats
+# extra marker on it fails the marker check. With one of the other lanes 8 words late, that marker lies more
+# than 13 entries above the late lane alone and must be dropped, so the overflow neither realigns the group
+# again nor repeats, on every ordered lane pair
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

@@ -716,6 +716,7 @@ module fsa_recovery_tb;
     int episode_worst;
     int episode_limit;
     bit holding;
+    bit quiet;
 
     holding = 1'b0;
     error_moved = moved;
@@ -738,7 +739,10 @@ module fsa_recovery_tb;
         what = aim_marker(k, frame, frame_len);
         holding = 1'b0;
       end
-      if (packets.size() < 2 && !holding) begin
+      // lane 0 drops the packet words that it receives while its buffer is full, by design
+      quiet = stale_gap && k == 0 && ((lane_frame[0] == frame && lane_position(0) >= frame_len - 24) ||
+                                      (lane_frame[0] == frame + 1 && (lane_position(0) <= 24 || skips_held[0] > 0)));
+      if (packets.size() < 2 && !holding && !quiet) begin
         polls.push_back(request_read(AddrLaneSts + lane));
         poll_lane.push_back(lane);
         lane = (lane + 1) % 4;
@@ -1137,13 +1141,15 @@ module fsa_recovery_tb;
   // The other lanes send 32 skips 12 words before the end of a frame, so the group stops and lane k
   // overflows with the next frame's marker still in its buffer, and lane k then sends as many skips to
   // restore the skew. An extra FRAME on lane k 5 words after the start of the skips fails the marker check
-  // once the group resumes. Lane k then holds its marker in phase more than 13 entries above the other
-  // lanes, which lost no words behind theirs, and must drop it, so that the overflow is read while the
-  // group hunts and neither realigns the group again nor repeats. Lane 0 is left out, because the status
-  // reads that it would drop in the overflow are lost by design.
+  // once the group resumes. Lane j trails the others by 8 words, as for the unlocked pairs, and lane k fills
+  // to the top of its buffer either way. Its marker in phase then lies 15 entries above lane j but only 6 to
+  // 9 above the other lanes, which lost no words behind theirs, so only the comparison of k with j finds it
+  // stale. Lane k must drop it, so that the overflow is read while the group hunts and neither realigns the
+  // group again nor repeats. Status polls pause around an overflow of lane 0.
   task automatic test_stale_overflow();
     localparam int FrameLen = 48;
     real ppm [4];
+    int k;
     note_seed();
 
     start_exact(ppm);
@@ -1151,14 +1157,18 @@ module fsa_recovery_tb;
     stale_gap = 1'b1;
     realign_due = 1;
     gaps_due = 1;
-    for (int k = 1; k < 4 && !failed; k++) begin
-      overflow_lane = k;
-      misplace_marker(k, 1'b0, FrameLen - 7, FrameLen);
+    for (int j = 0; j < 4 && !failed; j++) begin
+      set_late_lane(j);
+      for (int n = 1; n < 4 && !failed; n++) begin
+        k = (j + n) % 4;
+        overflow_lane = k;
+        misplace_marker(k, 1'b0, FrameLen - 7, FrameLen);
+      end
     end
     stale_gap = 1'b0;
     realign_due = -1;
     gaps_due = 0;
-    note($sformatf("FRAME_LEN %0d: stale markers after an overflow on lanes 1 to 3, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+    note($sformatf("FRAME_LEN %0d: stale markers after an overflow on every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
                    FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
