@@ -318,7 +318,9 @@ Gray-bus reports), ``release-2.0-route-units-flow-b28c48e.png`` (its layout by
 unit, which the final database draws the same) and
 ``release-2.0-final-flow-b28c48e.png`` (its final layout with wiring),
 ``release-2.1-defects.rst`` (the two defects of release 2.1, the deskew rules
-tried, and the stages of run flow-51573cc) and
+tried, and the stages of run flow-51573cc),
+``stale-pairs.rst`` (the spread rule's survivor and the stale run on every
+ordered lane pair) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).

@@ -436,14 +436,20 @@ Status of release 2.1:
   decides at which true marker the group is taken again after a stray one,
   and `lost_marker` now checks that frame on every lane: it fails with the
   flag of lane 3 alone inverted, stuck at 1 or stuck at 0. Sign-off's mutant
-  run has not been repeated since. With the current phase rule
+  run on 5d5122e left 1, 20, 27, 90 and 101. With the current phase rule
   `stale_unlocked` no longer reaches the stale rule, and no bench failed with
   the rule disabled until `stale_overflow`, in which a lane overflows with a
   marker in phase still buffered. By the locked bench alone, which binds at a
-  release, 26 of 30 and 17 of 20 are caught (bars 26 and 14).
-- The fourteen recovery runs take about 45 s together (6.7 s for
-  `replay_seed` down to 0.4 s for `stale_overflow`, Verilator wall times on
-  one core), over the 40 s that sign-off asks of all bench runs together.
+  release, the run on 5d5122e caught 25 of 30 and 17 of 20 (bars 26 and 14).
+- Survivor 1 of that run, the stale rule's comparison of lane 1 with lane 3
+  stuck at 0, survived because in `stale_overflow` every other lane lay low.
+  That run now puts one other lane 8 words late on each of the twelve
+  ordered lane pairs and fails with any one comparison held at 0 (run
+  record Stale rule on every lane pair). The mutant run has not been
+  repeated since.
+- The fourteen recovery runs take about 46 s together (6.7 s for
+  `replay_seed`, 1.3 s for `stale_overflow`, Verilator wall times on one
+  core), over the 40 s that sign-off asks of all bench runs together.
 
 ## What is needed
 
