@@ -38,7 +38,7 @@ Verilator, sign-off's mutated netlist with the new bench, and the plain RTL:
      - ``ERRORS reads 0x0c0b0000 after the extra marker at word 41 of frame
        158 on lane 1 (FRAME_LEN 48), 32 skips after word 36 on the other
        lanes, 0x0a0a0000 before it, and not 1 realignment(s) more``
-     - pass, 0.5 to 1.0 s
+     - pass, 0.5 to 1.1 s
    * - Plain RTL, new bench, seeds 1 to 3
      - (not applicable)
      - pass, 12 pairs, worst rejoin 199 of 384 cycles, 1.3 s
