@@ -320,7 +320,9 @@ unit, which the final database draws the same) and
 ``release-2.1-defects.rst`` (the two defects of release 2.1, the deskew rules
 tried, and the stages of run flow-51573cc),
 ``history-buffers.rst`` (the run that fills both history SRAMs of every
-lane, on mutant 20 and on copies of the RTL with one SRAM disabled) and
+lane, on mutant 20 and on copies of the RTL with one SRAM disabled),
+``stale-pairs.rst`` (the spread rule's survivor and the stale run on every
+ordered lane pair) and
 ``views-readback.rst`` (the hand-off views read
 back, before routing, on the final database of run flow-f104b8c and on that
 of run flow-6f29234).
