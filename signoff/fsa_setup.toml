@@ -75,8 +75,9 @@ files = ["model/fsa_model_pkg.sv", "tb/fsa_lag_sweep_tb.sv"]
 inc = ["."]
 plusargs = ["+test=history_buffers"]
 
-# a misplaced frame marker on each lane in turn at FRAME_LEN 128 and 48, with skew and ppm, then a
-# stale marker on every ordered pair of lanes, and no overflow while every lane rejoins within the bound
+# a misplaced frame marker on each lane in turn at FRAME_LEN 128 and 48, with skew and ppm, then an
+# early marker on every ordered pair of lanes, and no overflow while every lane rejoins within the bound;
+# under the phase rule those markers are read past, so the spread rule is reached only in stale_overflow
 [[extra_bench]]
 top = "fsa_recovery_tb"
 files = ["model/fsa_model_pkg.sv", "tb/fsa_recovery_tb.sv"]

@@ -911,7 +911,8 @@ module fsa_recovery_tb;
                    frame_len, count, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
-  // stale markers, one ordered lane pair at a time
+  // early markers, one ordered lane pair at a time; the phase rule reads them past, so the
+  // spread rule is not reached here (stale_overflow reaches it)
 
   // A lane can send no faster than its own clock, within 430 ppm of the chassis word rate, so the skew is
   // only ever raised, by skips, while the lanes are out of the group.
@@ -946,7 +947,7 @@ module fsa_recovery_tb;
         misplace_marker(k, 1'b1, frame_len - 8, frame_len);
       end
     end
-    note($sformatf("FRAME_LEN %0d: stale markers on every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+    note($sformatf("FRAME_LEN %0d: early markers on every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
                    frame_len, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
@@ -1082,7 +1083,7 @@ module fsa_recovery_tb;
       end
     end
     lost_markers = 0;
-    note($sformatf("FRAME_LEN %0d: stale markers on unlocked lanes over every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
+    note($sformatf("FRAME_LEN %0d: moved markers on unlocked lanes over every ordered lane pair, %0d not seen by a poll, %0d takes without a slot, worst rejoin %0d cycles (limit %0d)",
                    FrameLen, errors_unseen, takes_unmatched, rejoin_worst, rejoin_limit_at_worst));
   endtask
 
