@@ -1063,11 +1063,12 @@ values are at most 50,000 cycles and 4.0 samples per cycle.
        next frame marker, within the bound given under Deskew.
 
 Of the 30 mutants that sign-off draws over all modules, one survives every
-bench, and of the 20 drawn in control logic, two survive (run
-function_pairs at 790e016; by the locked bench alone 27 of 30 and 18 of 20
-are caught).
-Each is answered by a check of its own or by a proof case, as listed. The
-numbers are those of sign-off's current draw.
+bench, and of the 20 drawn in control logic, two survive (sign-off of
+``fsa_1200`` in run flow-b7062d3, whose bench list holds every bench; by the
+locked bench alone 25 of 30 and 17 of 20 are caught, since the locked
+``test=history`` no longer reaches correlator 2's second history SRAM). Each
+is answered by a check of its own or by a proof case, as listed. The numbers
+are those of sign-off's current draw.
 
 .. list-table::
    :header-rows: 1
@@ -1076,7 +1077,7 @@ numbers are those of sign-off's current draw.
    * - Mutant
      - Change
      - Answer
-   * - 26
+   * - 27
      - ``fsa_deskew``: the stop flag cleared in the cycle that an overflow
        ends alignment.
      - Proved equal at every output (``deskew_stop_after_overflow``). The

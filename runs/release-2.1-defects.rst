@@ -247,3 +247,101 @@ swapped cells. Whether a buffer's legalized place or a swapped master left
 it without an access point has not been examined, since the session's
 report is written only at its end. The clock and setup steps, finishing,
 views and sign-off have not run.
+
+The pin belongs to ``net1441``, a scan-enable branch that the step did not
+touch. The flop was not swapped, its master has 14,246 routed instances with
+stored access points, and the nearest hold buffer stood 5.2 um away. A
+scratch run of the same session stopped at the same pin after 37 minutes on
+6 threads. Removing that net's wires and calling the router again in the
+same session finished the pass in 9 seconds with 3 markers of its own, but
+the call kept the stopped state and had not rewired the net. The hold step
+therefore routes in sessions of its own since 62d67d3: the shift session
+writes ``5_3_eco_hold_unrouted.odb``, a router session routes the touched
+nets, and a pass that stops with ``DRT-1231`` lists the named pins' nets and
+ends the session; make starts up to three sessions, each giving the listed
+nets new guides first.
+
+Layout of the corrected RTL, run flow-b7062d3
+---------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record RUN=b7062d3`` from an empty
+build with the RTL of b7062d3. Synthesis to detailed routing ran with the
+flow of b7062d3. Make was then restarted with the flow of 62d67d3, whose hold
+step differs only in the router sessions, and went on from the routed
+database. The slacks are at 833 ps up to the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - flow-b7062d3
+     - flow-51573cc
+   * - Floorplan
+     - 93,956 instances, starting utilization 51.5%
+     - 93,939, 51.5%
+   * - Placement, setup at SS (ideal clocks)
+     - +0.6 ps
+     - +0.6 ps
+   * - Clock trees, ``func``
+     - setup -0.4 ps (4 endpoints), hold +0.4 ps at FF
+     - setup -1.0 ps (6 endpoints), hold +0.1 ps at FF
+   * - Global route
+     - overflow 0, 815,494 um; setup +1.9 ps, hold +25.0 ps SS and +3.5 ps
+       FF
+     - overflow 0, 818,663 um; setup -22.3 ps
+   * - Detailed route
+     - 0 violations after 7 iterations (27,365 after the first), 1 h 53 min
+       on 12 threads after a 9-minute pause at the start
+     - 0 after 7 (27,146 after the first), 2 h 9 min
+   * - Hold step
+     - ``func``: 1 swap; ``shift``: 3 swaps; no buffer, no router session
+       needed (``Nets routed: 0``)
+     - stopped with ``DRT-1231``
+   * - Setup swaps
+     - +2.3 to +15.6 ps at SS (2 swaps); SLVT 10.4% of cells
+     - not reached
+   * - Final, flow's own extraction
+     - setup +15.6 ps SS, hold +10.6 ps SS and +0.2 ps FF
+     - not reached
+
+Sign-off at 1.125 GHz, ``signoff run signoff/fsa.toml --record`` in the same
+``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +70.6 ps (``func``) and +633.8 ps (``shift``) at SS, hold
++1.0 ps and +1.1 ps at FF, IR drop 1.82% and power 144.56 mW. The own checks
+passed 6 of 7. ``make report_timing_own`` failed its clock report:
+
+.. code-block:: text
+
+   clk_core   13947   287.0   310.2   350.4   63.4    20    291.8    355.7   173   40.2 over  over   FAIL insertion over 350 ps, port registers over 30 ps
+   clk_scan   14283   296.4   319.9   359.8   63.4    24    301.2    365.2   323   39.9 over  over   FAIL insertion over 350 ps, port registers over 30 ps
+
+Both figures come from one leaf. Its latest register,
+``u_interp0/history[0][66]_reg``, and the register of ``scan_out[0]`` sit on
+``clkbuf_leaf_24_clk_regs`` (55.0 ps), which hangs behind
+``max_length4391`` (39.0 ps), one of the two buffers that the tree step's
+clock-net repair put on long wires. Release 2.0 had the same two
+long-wire buffers and met both limits (343.4 ps and 32.0 ps), so the
+placement of this run put that leaf at the end of a long wire. Every clock
+cell on the path is already at SLVT, so the clock step's same-width swaps
+had nothing to offer. The next layout needs that leaf kept off the long
+wire, for example a tree stage that splits the leaf or lets the repair
+buffer drive fewer levels. That is open work, listed as
+``clock_insertion`` and ``clock_port_spread`` in ``signoff/pending``.
+
+The 1.2 GHz grade on the same database, ``signoff run signoff/fsa_1200.toml
+--record`` after it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fsa_1200 (not signed off): 25 passed; failed: clocks; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail port_skew/func/FF/clk_core: 0.041993 ns (at most 0.04165), u_interp0/history[0][291]_reg/CLK at 0.2538, mean 0.2118; 1 of 173 port registers over
+
+Setup and hold pass at 833 ps (``slack`` 42 of 42). The failing register is
+the same one, and ``power`` and ``ir`` stay open as in release 2.0.
+

@@ -267,6 +267,15 @@ area (sign-off's ``cell_area_um2``) for a routed run.
      - 0
      - 0 (router)
      - 13,616.8 synthesized
+   * - flow-b7062d3
+     - b7062d3, phase rule for unlocked lanes; hold step onwards 62d67d3
+     - GDS at 833 ps, sign-off of ``fsa`` (``SIGNOFF PASS``), own clock report fails (insertion 350.4 ps, port spread 40.2 ps); ``fsa_1200`` fails ``clocks``, ``power`` and ``ir`` open
+     - +70.6 at 888 ps (+15.6 at 833 ps, flow's)
+     - 0.0
+     - +1.0 (FF, ``func``)
+     - 0
+     - 0
+     - 14,735
 
 Records: ``place-e6bffa3.rst`` (first placement), ``place-mapping.rst``
 (mapping and tap count, runs expA, expB and expT3), ``check_floorplan-fail.rst``
@@ -317,8 +326,11 @@ locked bench, the deskew's placed timing and run flow-b28c48e's stages),
 Gray-bus reports), ``release-2.0-route-units-flow-b28c48e.png`` (its layout by
 unit, which the final database draws the same) and
 ``release-2.0-final-flow-b28c48e.png`` (its final layout with wiring),
-``release-2.1-defects.rst`` (the two defects of release 2.1, the deskew rules
-tried, and the stages of run flow-51573cc),
+``release-2.1-defects.rst`` (the defects of release 2.1, the deskew rules
+tried, the stages of run flow-51573cc, the phase rule for unlocked lanes and
+run flow-b7062d3), ``flow-b7062d3-stages.rst``, ``clock-trees-flow-b7062d3.txt``
+and ``gray-buses-flow-b7062d3.txt`` (that run's stage table and own clock and
+Gray-bus reports), ``release-2.1-final-flow-b7062d3.png`` (its final layout),
 ``history-buffers.rst`` (the run that fills both history SRAMs of every
 lane, on mutant 20 and on copies of the RTL with one SRAM disabled),
 ``stale-pairs.rst`` (the spread rule's survivor and the stale run on every

@@ -6,13 +6,15 @@ their marker sequences, filters each lag in a PI loop, and delays four NCO
 banks by that amount through 3-tap windowed-sinc interpolators, so that every
 module's waveforms start on the same sample. It is one flat block, `fsa`
 (top module `fsa_top`), in ASAP7 at 1.125 GHz, with 20 SRAM macros. The
-main line holds release 2.1, which corrects two more defects of the RTL
-(section Release 2.1). Its layout, run flow-51573cc, routed with no
-violation, and its hold step then stopped with a router error; it is **not
-signed off**. Release 2.0 (commit 680cce0, run flow-b28c48e) corrects four
-defects of the RTL (section Release 2.0) and is signed off at 1.125 GHz
-(`SIGNOFF PASS` with `--record` and with `--release`); its 1.2 GHz grade on
-the same database and outline is not signed off.
+main line holds release 2.1, which corrects three more defects of the RTL
+(section Release 2.1). Its layout, run flow-b7062d3, ends `SIGNOFF PASS` at
+1.125 GHz, but the project's own clock report fails: `clk_core` reaches
+350.4 ps of insertion against 350 ps and one port register lies 40 ps from
+its clock's mean, so it is **not signed off** (`signoff/pending`). Release
+2.0 (commit 680cce0, run flow-b28c48e) corrects four defects of the RTL
+(section Release 2.0) and is signed off at 1.125 GHz (`SIGNOFF PASS` with
+`--record` and with `--release`); its 1.2 GHz grade on the same database and
+outline is not signed off.
 
 ![Routed layout by unit](runs/final_units.png)
 
@@ -43,8 +45,19 @@ SRAMs' typical-only timing views are estimates.
 
 ## Targets and measured results
 
-The table gives the signed-off releases. Release 2.1 (main) has no column
-yet: its run flow-51573cc has not reached sign-off (section Release 2.1).
+The table gives the signed-off releases and release 2.1 (main), which is
+not signed off. The release 2.1 column is run flow-b7062d3: `make signoff
+THREADS=12 SIGNOFF_ARGS=--record RUN=b7062d3` from an empty build with the
+RTL of b7062d3, synthesis to detailed routing with the flow of b7062d3, and
+the hold step onwards, after a restart of make, with the flow of 62d67d3
+(record "Release 2.1: marker phase and rounded delay word", section Layout
+of the corrected RTL). Its sign-off figures are that run's `signoff run
+signoff/fsa.toml --record`, its own checks those of the same `make signoff`;
+stage table `runs/flow-b7062d3-stages.rst`, clock and Gray-bus reports
+`runs/clock-trees-flow-b7062d3.txt` and `runs/gray-buses-flow-b7062d3.txt`,
+picture `runs/release-2.1-final-flow-b7062d3.png`. The function rows are
+sign-off's in the same run, whose bench list lacked `history_buffers`
+(added during the run).
 
 The release 2.0 column is run flow-b28c48e: `make signoff THREADS=10
 SIGNOFF_ARGS=--record RUN=b28c48e`, synthesis to detailed routing from an
@@ -89,41 +102,41 @@ commit" for the two repeats). The release 1.0 column is run
 `flow-6f29234` (synthesis to the shift stage at bec6ed7, routing at
 6f29234, the rest at e3f851e), record "Fifth full pass, run flow-6f29234".
 
-| Target | Required | Release 2.0, flow-b28c48e (1.125 GHz) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
-|---|---|---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply (`--record`); `--release` on the same database `SIGNOFF PASS`, 29 checks pass (`record` 18 of 18), 5 do not apply; `fsa_1200` fails `power` and `ir` only | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
-| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
-| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,336 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
-| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
-| Line and branch coverage | 90% each | 98.2% and 96.7% (sign-off's count; 97.8% and 96.2% by the locked bench alone) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30) and 90.0% (18 of 20) with every bench; by the locked bench alone 27 of 30 and 18 of 20 (function_pairs at 790e016; survivors 26, 90 and 101, answered by `make proofs` and `make check_clock_gates`) | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
-| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
-| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
-| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +66.6 ps (`func`, 888 ps), +635.1 ps (`shift`); the flow's own +11.6 ps at 833 ps | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
-| Hold, both modes, SS, TT and FF | no negative slack | +0.04 ps (FF, `shift`), +3.3 ps (FF, `func`); SS +14.8 and +5.2 ps, TT +11.9 and +9.7 ps | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
-| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | 2,754: 2,753 before the hold step (`make report_hold_buffers` on `5_2_route`, 1,627 of them at SRAM inputs) and 1 there | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
-| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 99,803 (92,960 synthesized) | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
-| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 14,566.2 um2 (-2.0% against release 1.2) | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
-| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 636,962 um | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
-| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 144.02 mW (-0.17% against release 1.2) | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
-| Slew and capacitance | Liberty and SDC | all within | all within | all within | all within | met | `electrical` |
-| Clock-pin slew | 60 ps at TT | 36.2 ps | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
-| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 32.0 ps (`clk_scan` in `shift`, SS), which sign-off's `clocks` check passes (22 of 22) | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
-| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` and `clk_scan` 55.7 ps (SS) and 57.3 ps (FF); lane clocks up to 24.4 ps (`rclk3`, FF) | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Clock insertion | at most 350 ps | 343.4 ps (`clk_core`, SS), 343.9 ps (`clk_scan`, SS) | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
-| Port registers, plan's balance | within 25 ps of the mean at SS and FF | `clk_core` 22.9 ps (SS) and 16.8 ps (FF); `clk_scan` 32.0 ps at SS, missed (`clock_port_spread` in `signoff/pending`), 16.9 ps at FF; lane clocks within 9.8 ps | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
-| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 32.6 ps and 204.7 ps at SS, 11.8 ps and 99.4 ps at FF | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
-| Static IR drop | at most 3% per rail | 1.82% (12.7 mV, worst rail) | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
-| DRC, LVS, routing | clean | router 0 violations after 7 iterations, the hold step's pass 0 of its own; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
-| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 92,960 synthesized, 99,803 placed | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
-| Outline | 5:1 at 52% starting utilization | release 1.2's core held fixed; die 483.84 x 96.66 um, starting utilization 51.2% | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
-| Floorplan and scan targets | `make check_floorplan` passes | every line passes on `6_final` | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
-| Scan chains | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
-| SLVT share | at most 35% of cells | 10.2% (`5_3_eco`) | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
-| Four-state reset check | no control output unknown | passes | passes on the patched RTL | passes | passes | met | `make check_xprop` |
-| Hand-off views read back | every view reads | 10 of 10 steps on the final database, both grades' constraints | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
-| ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | — | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
-| New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | — | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
+| Target | Required | Release 2.1, flow-b7062d3 (1.125 GHz) | Release 2.0, flow-b28c48e (1.125 GHz) | Release 1.2, eco-1dc6560 | Release 1.1, flow-7bdfe99 | Release 1.0, flow-6f29234 | Status (1.2) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks pass, 6 do not apply (`--record`); own checks 6 of 7, `make report_timing_own` fails (clock insertion and port registers, below); `fsa_1200` fails `clocks` (one port register 42.0 ps from the mean at FF, over 5% of 833 ps), with `power` and `ir` open; setup and hold pass (`slack` 42 of 42); `--release` not run | `SIGNOFF PASS`, 28 checks pass, 6 do not apply (`--record`); `--release` on the same database `SIGNOFF PASS`, 29 checks pass (`record` 18 of 18), 5 do not apply; `fsa_1200` fails `power` and `ir` only | `SIGNOFF PASS`, 29 checks pass (with `frozen` 7 of 7 and `goals` 9 of 9), 5 do not apply | `SIGNOFF PASS`, 28 checks pass, 6 do not apply; `--release` on the same database 29 pass, 5 do not apply | `SIGNOFF PASS`, 28 pass, 6 do not apply; the release run 29 and 5 | met | `signoff run --record`, `--release` |
+| Bench on RTL, synthesized and final netlists | every run passes | 20 of 20 bench items; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | 20 of 20 bench items with the two new cases; 24 of 24 netlist items | 20 of 20 bench items; 24 of 24 netlist items | the same | met | `bench`, `gatesim` |
+| Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,594 cycles | 6,336 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
+| Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
+| Line and branch coverage | 90% each | 98.3% and 96.9% (sign-off's count; 97.5% and 95.6% by the locked bench alone) | 98.2% and 96.7% (sign-off's count; 97.8% and 96.2% by the locked bench alone) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90.0% (18 of 20), survivors 20, 27, 90 and 101; with every bench (the `fsa_1200` sign-off of the same run) 96.7% (29 of 30) and 90.0%, survivors 27, 90 and 101; by the locked bench alone 25 of 30, under the release bar of 26 (`fsa:mutants` in `signoff/pending`), and 17 of 20 | 96.7% (29 of 30) and 90.0% (18 of 20) with every bench; by the locked bench alone 27 of 30 and 18 of 20 (function_pairs at 790e016; survivors 26, 90 and 101, answered by `make proofs` and `make check_clock_gates`) | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
+| Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
+| Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +70.6 ps (`func`, 888 ps), +633.8 ps (`shift`); the flow's own +15.6 ps at 833 ps | +66.6 ps (`func`, 888 ps), +635.1 ps (`shift`); the flow's own +11.6 ps at 833 ps | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
+| Hold, both modes, SS, TT and FF | no negative slack | +1.0 ps (FF, `func`), +1.1 ps (FF, `shift`); SS +13.3 and +6.0 ps, TT +7.5 and +7.6 ps | +0.04 ps (FF, `shift`), +3.3 ps (FF, `func`); SS +14.8 and +5.2 ps, TT +11.9 and +9.7 ps | +0.2 ps (FF, both modes); SS +16.6 and +10.8 ps, TT +12.6 ps | +2.3 ps (FF, both modes); SS +12.0 and +9.8 ps, TT +8.8 ps | +11.8 ps | met | `slack` |
+| Hold buffers by name | release 1.1 at most 5,000; release 1.2 adds none | 2,837 (`make report_hold_buffers` on `5_2_route`, 1,650 of them at SRAM inputs); the hold step added none (3 threshold-voltage swaps in `shift`, 1 in `func`) | 2,754: 2,753 before the hold step (`make report_hold_buffers` on `5_2_route`, 1,627 of them at SRAM inputs) and 1 there | no buffer added or removed (`frozen`: the 52 added cells are the cone plan's, the 8 removed its dead gates); `make report_hold_buffers` not run on the ECO | 2,120 | 16,778 | met, by `frozen` and the cone report | `make report_hold_buffers` |
+| Placed cells | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 101,166 (93,936 synthesized) | 99,803 (92,960 synthesized) | 103,273 (+0.04%) | 103,229 | 117,839 | met | `placed_cells` |
+| Cell area | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 14,734.8 um2 (+1.2% against release 2.0) | 14,566.2 um2 (-2.0% against release 1.2) | 14,868.0 um2 (+0.02%) | 14,864.9 um2 | 15,927.8 um2 | met | `cell_area_um2` |
+| Wire length | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 647,943 um | 636,962 um | 665,479 um (+0.16%) | 664,438 um | 669,103 um | met | `wire_length_um` |
+| Power at TT | release 1.1 below release 1.0; release 1.2 within 1% of release 1.1 | 144.56 mW (+0.4% against release 2.0) | 144.02 mW (-0.17% against release 1.2) | 144.26 mW (+0.00%) | 144.3 mW | 146.4 mW | met | `power` |
+| Slew and capacitance | Liberty and SDC | all within | all within | all within | all within | all within | met | `electrical` |
+| Clock-pin slew | 60 ps at TT | 42.4 ps | 36.2 ps | 43.5 ps | 38.8 ps | 39.1 ps | met | `clocks` |
+| Port registers against their clock's mean | sign-off: 5% of the period or 30 ps | 42.3 ps (`clk_scan`, FF), within sign-off's 5% of 888 ps (`clocks` 22 of 22) | 32.0 ps (`clk_scan` in `shift`, SS), which sign-off's `clocks` check passes (22 of 22) | 22.1 ps | 21.5 ps | 24.9 ps | met | `clocks` |
+| Clock skew per domain and mode | at most 80 ps at SS and FF | `clk_core` 63.4 ps (SS) and 58.9 ps (FF), `clk_scan` 63.4 and 65.3 ps; lane clocks up to 11.0 ps (`rclk0`, FF) | `clk_core` and `clk_scan` 55.7 ps (SS) and 57.3 ps (FF); lane clocks up to 24.4 ps (`rclk3`, FF) | `clk_core` 70.8 ps (SS) and 50.0 ps (FF), `clk_scan` 70.8 and 51.2 ps; lane clocks up to 20.5 ps | `clk_core` and `clk_scan` 71.1 ps (SS) and 50.0 ps (FF); lane clocks up to 18.7 ps | 72.4 and 61.3 ps; lanes up to 20.5 ps | met | `make report_timing_own`, `runs/clock-trees-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Clock insertion | at most 350 ps | missed: 350.4 ps (`clk_core`, SS) and 359.8 ps (`clk_scan`, SS) at one leaf behind the tree step's long-wire buffer (`clock_insertion` in `signoff/pending`) | 343.4 ps (`clk_core`, SS), 343.9 ps (`clk_scan`, SS) | 331.3 ps (`clk_core`, SS), 332.2 ps (`clk_scan`, SS) | 329.5 ps (`clk_core`, SS), 336.1 ps (`clk_scan`, SS) | 333.4 and 339.9 ps | met | `make report_timing_own` |
+| Port registers, plan's balance | within 25 ps of the mean at SS and FF | missed: `clk_core` 40.2 ps (SS) and 42.0 ps (FF), `clk_scan` 39.9 and 42.3 ps, at `scan_out[0]`'s register on that leaf (`clock_port_spread`); lane clocks within 7.6 ps | `clk_core` 22.9 ps (SS) and 16.8 ps (FF); `clk_scan` 32.0 ps at SS, missed (`clock_port_spread` in `signoff/pending`), 16.9 ps at FF; lane clocks within 9.8 ps | 22.1 ps (`clk_core`) and 21.8 ps (`clk_scan`) at SS, 16.2 and 16.4 ps at FF; lane clocks within 5.5 ps | 18.3 ps (`clk_core`) and 18.0 ps (`clk_scan`) at SS, 21.3 and 21.5 ps at FF; lane clocks within 4.7 ps | 24.9 and 24.6 ps at SS, 17.5 and 17.4 ps at FF | met | `make report_timing_own` |
+| Gray buses | at most 150 ps skew and 800 ps delay at SS and FF | worst 39.7 ps and 205.5 ps at SS, 16.2 ps and 100.7 ps at FF | worst 32.6 ps and 204.7 ps at SS, 11.8 ps and 99.4 ps at FF | worst 31.3 ps and 183.4 ps at SS, 14.6 ps and 89.9 ps at FF | worst 33.0 ps and 182.8 ps at SS, 15.6 ps and 89.6 ps at FF | 26.6 and 233.4 ps at SS, 13.4 and 113.0 ps at FF | met | `make report_timing_own`, `runs/gray-buses-flow-f15a179.txt` (equal in flow-7bdfe99) |
+| Static IR drop | at most 3% per rail | 1.82% (12.7 mV, worst rail) | 1.82% (12.7 mV, worst rail) | VDD 1.57%, VSS 1.83% | VDD 1.57%, VSS 1.83% | the same | met | `ir` |
+| DRC, LVS, routing | clean | router 0 violations after 7 iterations; the hold step needed no route; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations after 7 iterations, the hold step's pass 0 of its own; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | router 0 violations; `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | the same | met | `drc`, `lvs`, `routing` |
+| Size | about 50,000 placed cells (an estimate); plan corrected to 100,000 synthesized cells | 93,936 synthesized, 101,166 placed | 92,960 synthesized, 99,803 placed | 97,427 synthesized, 103,273 placed | 97,452 synthesized, 103,229 placed | 97,452 and 117,839 | within the corrected plan | `synth_cells`, `placed_cells`; specification, unit table |
+| Outline | 5:1 at 52% starting utilization | the same core; die 483.84 x 96.66 um, starting utilization 51.5% | release 1.2's core held fixed; die 483.84 x 96.66 um, starting utilization 51.2% | unchanged (`frozen` outline) | die 483.84 x 96.66 um (5.006:1), 52.0% at the floorplan | the same | met | `make check_floorplan` |
+| Floorplan and scan targets | `make check_floorplan` passes | every line passes (`make check_floorplan` on `3_place`) | every line passes on `6_final` | passes (on `5_3_eco`, with release 1.1's floorplan for the starting utilization) | passes | passes | met | `make check_floorplan` |
+| Scan chains | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the final netlist | 16 of 16 on the ECO's final netlist | 16 of 16 on the final netlist | 16 of 16 | met | `make check_scan` |
+| SLVT share | at most 35% of cells | 10.4% (`5_3_eco`) | 10.2% (`5_3_eco`) | 14.7% | 14.6% | 12.8% | met | `make report_vt_mix STAGE=5_3_eco` |
+| Four-state reset check | no control output unknown | passes | passes | passes on the patched RTL | passes | passes | met | `make check_xprop` |
+| Hand-off views read back | every view reads | 10 of 10 steps | 10 of 10 steps on the final database, both grades' constraints | 8 of 8 steps on the ECO's final database | 8 of 8 steps on the final database | 8 of 8 | met | `make check_views` |
+| ECO change (release 1.2) | start cells kept in place, ports, pins, outline and clock tree kept; goals from the plan and the route | — | — | 52 cells added, 8 removed, 0 moved, 42 resized, 72,207 nets rerouted; `frozen` 7 of 7 with 8 removed gates and 4 lane-clock buffers' threshold voltage under `except` | — | — | met | `frozen`, `goals` |
+| New bench cases on the released RTL (release 1.2) | the overflow case with full skew fails on release 1.1 | — | — | fails: lane 3 at 22 entries two frames after the rejoin, outside 14 to 18 | — | — | met | record "Release 1.2 ECO, the deskew rule" |
 
 ## Release 1.0
 
@@ -231,7 +244,7 @@ How each release is rebuilt, each from a clean checkout of its commit:
 | 1.1 | 7bdfe99 | `make signoff` | release 1.1 and its sign-off |
 | 1.2 | d3cf998 | `make signoff` | release 1.1 from its frozen sources, then the ECO on its routed database, and the sign-off of both |
 | 2.0 | 680cce0 | `make signoff` | release 2.0 and the sign-off of both grades |
-| 2.1 | main | `make signoff` | release 2.1 and the sign-off of both grades (not yet run to the end) |
+| 2.1 | main | `make signoff` | release 2.1 and the sign-off of both grades (run flow-b7062d3: `fsa` `SIGNOFF PASS`, own clock report and `fsa_1200` `clocks` fail) |
 
 Release 1.2's figures come from commit 1dc6560, whose stage inputs equal
 those of af3459c (the ECO's stages), 5a4f843 (the route) and d3cf998 (the
@@ -407,49 +420,47 @@ at the next marker of every lane (worst rejoin 243 of 552 cycles in
 
 Status of release 2.1:
 
-- Not signed off. Run flow-51573cc (`make signoff THREADS=12
-  SIGNOFF_ARGS=--record RUN=51573cc`, from an empty build) placed at
-  +0.6 ps (833 ps, ideal clocks), routed with 0 violations after 7
-  iterations (653,921 um, 2 h 9 min), and on its routed extraction reads
-  setup -11.6 ps at SS at 833 ps in `func` (about +43 ps at the customer's
-  888 ps) and hold +19.7 ps at SS and +2.5 ps at FF. The hold step's
-  `shift` session made 13 threshold-voltage swaps and 6 hold buffers in
-  lane 3's chain, and its router pass stopped 24 minutes in, at 70% of the
-  first iteration, with `[ERROR DRT-1231] Pin
-  u_lane3/buffer_wdata\[37\]_reg/SE does not have access point` (record
-  "Release 2.1: marker phase and rounded delay word", section Layout). The
-  cause is not found yet; `make eco_hold` stops there (`eco_hold_route` in
-  `signoff/pending`), and nothing after the route has been measured.
-- The one setup miss at 833 ps is the enable of correlator 0's PRBS clock
-  gate, a clock-gating check whose gate sits early in the tree. It bears on
-  the 1.2 GHz grade, which already fails `power` and `ir` (section Release
-  2.0).
-- Before a lane locks, within two frames of a reset, a change of
-  `FRAME_LEN` or a sequence gap, an extra or moved marker is taken as it
-  was before the change (specification, Deskew); no bench shows that window
-  overflowing, and none looks for it.
-- With every bench (CI dry run of dbe9270), the mutants that survive are 27,
-  the stop flag after an overflow, which `make proofs` shows to change no
-  output (`deskew_stop_after_overflow`), 90 and 101 (answered by
-  `make check_clock_gates` and `make proofs`), and 103, the phase lock's
-  missed-marker flag of lane 3 inverted. In lane 3 alone the flag only
-  decides at which true marker the group is taken again after a stray one,
-  and `lost_marker` now checks that frame on every lane: it fails with the
-  flag of lane 3 alone inverted, stuck at 1 or stuck at 0. Sign-off's mutant
-  run on 5d5122e left 1, 20, 27, 90 and 101. With the current phase rule
-  `stale_unlocked` no longer reaches the stale rule, and no bench failed with
-  the rule disabled until `stale_overflow`, in which a lane overflows with a
-  marker in phase still buffered. By the locked bench alone, which binds at a
-  release, the run on 5d5122e caught 25 of 30 and 17 of 20 (bars 26 and 14).
-- Survivor 1 of that run, the stale rule's comparison of lane 1 with lane 3
-  stuck at 0, survived because in `stale_overflow` every other lane lay low.
-  That run now puts one other lane 8 words late on each of the twelve
-  ordered lane pairs and fails with any one comparison held at 0 (run
-  record Stale rule on every lane pair). The mutant run has not been
-  repeated since.
-- The fourteen recovery runs take about 46 s together (6.7 s for
-  `replay_seed`, 1.3 s for `stale_overflow`, Verilator wall times on one
-  core), over the 40 s that sign-off asks of all bench runs together.
+- Not signed off. Run flow-b7062d3 (`make signoff THREADS=12
+  SIGNOFF_ARGS=--record RUN=b7062d3`, from an empty build) placed at
+  +0.6 ps (833 ps, ideal clocks), had +1.9 ps and no overflow at global
+  route, routed with 0 violations after 7 iterations, needed 4 hold swaps
+  and no hold buffer, and reached +15.6 ps at 833 ps after the setup swaps.
+  `signoff run signoff/fsa.toml --record` ended `SIGNOFF PASS` (28 checks
+  pass). `make report_timing_own` fails: `clk_core` reaches 350.4 ps at SS
+  (`clk_scan` 359.8 ps in `shift`) and the register of `scan_out[0]` lies
+  40.2 ps from the mean, both on one leaf behind a buffer that the tree
+  step's clock-net repair put on a long wire (`clock_insertion` and
+  `clock_port_spread` in `signoff/pending`). Release 2.0 met both (343.4 ps
+  and 32.0 ps). A flow change at that repair and a new layout are needed.
+- The 1.2 GHz grade on the same database (`signoff run
+  signoff/fsa_1200.toml --record` in the same `make signoff`) ends
+  `SIGNOFF FAIL`: `slack` passes at 833 ps, `clocks` fails on the same
+  port register (42.0 ps from the mean at FF against 41.65 ps, 5% of
+  833 ps; `fsa_1200:clocks`), and `power` and `ir` stay open as in release
+  2.0.
+- At a release only the locked bench counts for mutants, and it catches 25
+  of 30 (bar 26). Survivor 20 (the clock of correlator 2's second history
+  SRAM stuck at 0) was caught by the locked `test=history` before the
+  change, which makes alignment after a reset one frame longer and moves
+  lane 2's windows off that SRAM; `history_buffers` now catches it with
+  every bench (`fsa:mutants` in `signoff/pending`).
+- With every bench (the `fsa_1200` sign-off of run flow-b7062d3, whose
+  bench list holds `history_buffers`), the mutants that survive are 27, the
+  stop flag after an overflow, which `make proofs` shows to change no output
+  (`deskew_stop_after_overflow`), and 90 and 101 (answered by
+  `make check_clock_gates` and `make proofs`). Survivor 103, the phase
+  lock's missed-marker flag of lane 3, is caught by `lost_marker`, which
+  checks at which marker the group is taken again, and survivor 1, one
+  comparison of the stale rule, by `stale_overflow` on every ordered lane
+  pair (run record Stale rule on every lane pair).
+- The hold step now routes in sessions of its own, and a pass that stops
+  with `DRT-1231` (run flow-51573cc) is listed and started again in a new
+  session. Run flow-b7062d3 added no hold buffer, so that path has not run
+  on a real stop yet; a scratch run of the same stop in one session
+  showed that a second router call there keeps the stopped state.
+- The recovery and lag-sweep runs take about 47 s together (Verilator wall
+  times on one core), over the 40 s that sign-off asks of all bench runs
+  together.
 
 ## What is needed
 
