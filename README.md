@@ -109,7 +109,7 @@ commit" for the two repeats). The release 1.0 column is run
 | Settling with 8 words of skew and ±200 ppm | at most 50,000 cycles | 6,594 cycles | 6,336 cycles | 6,335 cycles | 6,335 cycles | 6,335 | met | `bench_settle_cycles` |
 | Sustained throughput | 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | 4.0 | 4.0 | met | `bench_samples_per_cycle` |
 | Line and branch coverage | 90% each | 98.3% and 96.9% (sign-off's count; 97.5% and 95.6% by the locked bench alone) | 98.2% and 96.7% (sign-off's count; 97.8% and 96.2% by the locked bench alone) | 97.98% and 96.55% | 97.75% and 96.24% | the same | met | `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90.0% (18 of 20), survivors 20, 27, 90 and 101; with every bench (the `fsa_1200` sign-off of the same run) 96.7% (29 of 30) and 90.0%, survivors 27, 90 and 101; by the locked bench alone 25 of 30, under the release bar of 26 (`fsa:mutants` in `signoff/pending`), and 17 of 20 | 96.7% (29 of 30) and 90.0% (18 of 20) with every bench; by the locked bench alone 27 of 30 and 18 of 20 (function_pairs at 790e016; survivors 26, 90 and 101, answered by `make proofs` and `make check_clock_gates`) | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 90.0% (18 of 20), survivors 20, 27, 90 and 101; with every bench (the `fsa_1200` sign-off of the same run) 96.7% (29 of 30) and 90.0%, survivors 27, 90 and 101; by the locked bench alone 25 of 30, under the release bar of 26, so a `--release` run would fail `mutants`, and 17 of 20 | 96.7% (29 of 30) and 90.0% (18 of 20) with every bench; by the locked bench alone 27 of 30 and 18 of 20 (function_pairs at 790e016; survivors 26, 90 and 101, answered by `make proofs` and `make check_clock_gates`) | 96.7% (29 of 30) and 85.0% (17 of 20), the same four survivors | 96.7% (29 of 30) and 85.0% (17 of 20); survivor 90 caught by `make check_clock_gates`, 2, 100 and 105 proved by `make proofs` | the same | met | `mutants`; record "Bench closure" |
 | Equivalence with the synthesized netlist and the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6 (with the new synthesis), `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | the same | met | sign-off |
 | Crossings | every crossing synchronized and listed | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | met | `crossings` |
 | Setup at SS, both modes | no negative slack; release 1.1 at least +10 ps | +70.6 ps (`func`, 888 ps), +633.8 ps (`shift`); the flow's own +15.6 ps at 833 ps | +66.6 ps (`func`, 888 ps), +635.1 ps (`shift`); the flow's own +11.6 ps at 833 ps | +11.2 ps (`func`), +631.1 ps (`shift`) | +11.8 ps (`func`), +646.6 ps (`shift`) | +0.7 ps (`func`) | met | `slack` |
@@ -443,7 +443,9 @@ Status of release 2.1:
   SRAM stuck at 0) was caught by the locked `test=history` before the
   change, which makes alignment after a reset one frame longer and moves
   lane 2's windows off that SRAM; `history_buffers` now catches it with
-  every bench (`fsa:mutants` in `signoff/pending`).
+  every bench. Only a `--release` run applies that bar, and sign-off refuses a
+  pending row for a check that passes in the run at hand, so the miss is
+  listed here and not in `signoff/pending`.
 - With every bench (the `fsa_1200` sign-off of run flow-b7062d3, whose
   bench list holds `history_buffers`), the mutants that survive are 27, the
   stop flag after an overflow, which `make proofs` shows to change no output
