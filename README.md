@@ -415,8 +415,8 @@ The locked bench's rest test was renewed for the rounded word (it compares
 the samples' effect of two delay words and waits for the updates left before
 the rest), and passes with it. A stray marker in the aligned group still
 fails the marker check and costs one realignment; the group is then taken
-at the next marker of every lane (worst rejoin 243 of 552 cycles in
-`marker_skips`).
+at the next marker of every lane (worst rejoin 243 cycles in
+`marker_skips` on 51573cc, within the bound of that RTL, 552 cycles).
 
 Status of release 2.1:
 
