@@ -205,8 +205,7 @@ module fsa_lag_sweep_tb;
 
     if (plan[n].acquire) begin
       wait_frame(from + 2);
-      wait_tracking($sformatf("the acquisition of point %0d", n), 12000);
-      wait_frame(tx_frames[0] + 2);
+      wait_settled($sformatf("the acquisition of point %0d", n));
     end else
       wait_frame(from + 2);
     check_point(n);

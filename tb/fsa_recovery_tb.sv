@@ -594,6 +594,19 @@ module fsa_recovery_tb;
     return found;
   endfunction
 
+  // count skips on every lane at a word of a frame, and on lane k at a word of its own
+  function automatic void queue_skips(input int k, input int count, input longint frame, input int position,
+                                      input longint own_frame, input int own_position);
+    skip_event_t skip;
+    skip.count = count;
+    for (int j = 0; j < 4; j++) begin
+      skip.lane = j;
+      skip.frame = (j == k) ? own_frame : frame;
+      skip.position = (j == k) ? own_position : position;
+      skip_events.push_back(skip);
+    end
+  endfunction
+
   // the misplaced marker goes into `frame` of lane k, and the skips into the frame after it
   function automatic string aim_marker(input int k, input longint frame, input int frame_len);
     string what;
@@ -610,27 +623,14 @@ module fsa_recovery_tb;
 
     // the other lanes' skips start 5 words before the misplaced marker, and lane k sends its own right after
     if (stale_gap) begin
-      skip_event_t skip;
-      skip.count = GapSkips;
-      for (int j = 0; j < 4; j++) begin
-        skip.lane = j;
-        skip.frame = (j == k) ? frame + (error_position - 5 + GapSkips) / frame_len : frame;
-        skip.position = (j == k) ? (error_position - 5 + GapSkips) % frame_len : error_position - 5;
-        skip_events.push_back(skip);
-      end
+      queue_skips(k, GapSkips, frame, error_position - 5, frame + (error_position - 5 + GapSkips) / frame_len,
+                  (error_position - 5 + GapSkips) % frame_len);
       what = {what, $sformatf(", %0d skips after word %0d on the other lanes", GapSkips, error_position - 5)};
     end
 
     // the lane with the misplaced marker sends its own skips three frames later, which restores the skew
     if (skip_after >= 0) begin
-      skip_event_t skip;
-      skip.count = skip_count;
-      for (int j = 0; j < 4; j++) begin
-        skip.lane = j;
-        skip.frame = (j == k) ? frame + 3 : frame + 1;
-        skip.position = (j == k) ? frame_len / 2 : skip_after;
-        skip_events.push_back(skip);
-      end
+      queue_skips(k, skip_count, frame + 1, skip_after, frame + 3, frame_len / 2);
       what = {what, $sformatf(", %0d skips after word %0d of frame %0d on the other lanes", skip_count, skip_after,
                               frame + 1)};
     end
@@ -657,7 +657,7 @@ module fsa_recovery_tb;
   // start behind the lane that is furthest ahead.
   task automatic run_window_event(input int k, inout int frame_len, inout logic [31:0] errors_before);
     int start;
-    skip_event_t skip;
+    longint gap_frame;
     wait_packets();
     case (window_event)
       "lane reset": begin
@@ -688,14 +688,9 @@ module fsa_recovery_tb;
         start = lane_position(k) + 4 + tx_skew[k] - tx_skew.min()[0];
         if (start + 2 * GapSkips + 8 > frame_len)
           fail($sformatf("the skips of the gap on lane %0d start at word %0d, too late in the frame", k, start));
-        skip.frame = lane_frame[k];
-        skip.count = GapSkips;
-        for (int j = 0; j < 4; j++) begin
-          skip.lane = j;
-          skip.position = (j == k) ? start + GapSkips : start;
-          skip_events.push_back(skip);
-        end
-        while ((lane_frame[k] == skip.frame && lane_position(k) <= start + GapSkips) || skips_held[k] > 0)
+        gap_frame = lane_frame[k];
+        queue_skips(k, GapSkips, gap_frame, start, gap_frame, start + GapSkips);
+        while ((lane_frame[k] == gap_frame && lane_position(k) <= start + GapSkips) || skips_held[k] > 0)
           wait_cycles(2);
         errors_before[23:16] += 8'd1;
         overflow_lane = k;
